@@ -279,7 +279,11 @@ set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup
+
+# From here on no repair may take out a port's buffer: the one on ring_rst_n,
+# which also feeds the reset bypass, was removed for setup and left the pin
+# driving logic straight.
+repair_timing -setup -skip_buffer_removal
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 -corner fast \
   > $::env(TOP_BUILD)/reports/6_clock_tree.hold_before.rpt
 

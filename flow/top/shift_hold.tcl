@@ -15,6 +15,11 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 -cor
   > $reports/6_shift_hold.before.rpt
 report_worst_slack -min
 
+# The flat timing across both levels takes the mean clock arrival over the
+# partitions' registers too, which lies about 10 ps after the top's own. The
+# outputs fed by top registers are padded against that later reference.
+set_output_delay {*}[at_mean_arrival shift] -min -10 [all_outputs]
+
 # as in the clock tree stage, the slice inputs wait for the global routes
 set_false_path -hold -from [get_ports -filter "direction == input" slice*]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
