@@ -36,10 +36,10 @@ gds = "build/xcf_partition/final.gds"
 lib = { slow = "$partition_views/xcf_partition.slow.lib", typical = "$partition_views/xcf_partition.$partition_typical.lib", fast = "$partition_views/xcf_partition.$partition_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_partition_*/scan_in*"]
+hold = { scan_en = 0, "u_partition_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement; the RTL leaves scan_in unread and scan_out low, and ties each partition's scan_in pins low until the top's chains are stitched through them"
+reason = "scan flops are swapped in and the chains stitched after placement; the RTL leaves scan_in unread and scan_out low, and ties each partition's scan_in pins low, which the stitched chains drive; with scan_en low the partitions ignore those pins, so they are held low for the comparison"
 
 [[crossing]]
 scheme = "reset"
