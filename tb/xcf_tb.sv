@@ -425,6 +425,9 @@ module xcf_tb;
     bit  source_hold     [SLICES] = '{default: 1'b0};
     bit  source_taken    [SLICES] = '{default: 1'b0};
     bit  source_dead     [SLICES] = '{default: 1'b0};  // held beat of a line that a core reset failed
+    bit  source_reset    [SLICES] = '{default: 1'b0};  // slice in its own reset until the core release
+    int  release_dest    [SLICES] = '{default: -1};    // destination of the slice's first line after a release
+    int  release_line    [SLICES] = '{default: -1};    // that line
     int  source_gap_pct   = 0;
     int  source_pause_pct = 0;
 
@@ -876,6 +879,8 @@ module xcf_tb;
         end
         else if (core_release_pending) begin
             core_release_pending = 1'b0;
+            for (int s = 0; s < SLICES; s++)
+                source_reset[s] = 1'b0;
             if (release_burst)
                 queue_release_burst();
             rst_n = 1'b1;
@@ -887,11 +892,19 @@ module xcf_tb;
     task automatic queue_release_burst();
         int copy;
         for (int s = 0; s < SLICES; s++) begin
+            release_line[s] = -1;
             copy = free_copy();
             if (copy < 0)
                 continue;
             open_copy(copy, 2);
-            send_line(issue_line(s, (s + 1) % SLICES, copy, random_address(), 0));
+            // a slice that was in its own reset starts with a line to where its partial line went
+            if (release_dest[s] >= 0) begin
+                release_line[s] = issue_line(s, release_dest[s], copy, random_address(), 0);
+                source_queue[s].push_front(release_line[s]);
+                release_dest[s] = -1;
+            end
+            else
+                send_line(issue_line(s, (s + 1) % SLICES, copy, random_address(), 0));
             send_line(issue_line(s, (s + 3) % SLICES, copy, random_address(), 0));
         end
     endtask
@@ -1016,7 +1029,7 @@ module xcf_tb;
 
     task automatic start_line(input int s);
         int id;
-        if (source_hold[s] || source_queue[s].size() == 0 || !rst_n)
+        if (source_hold[s] || source_reset[s] || source_queue[s].size() == 0 || !rst_n)
             return;
         id = source_queue[s][0];
         if (!line_unopened[id] && line_copy[id] < 32 && !copy_busy[line_copy[id]] && line_copy[id] < COPIES)
@@ -1824,6 +1837,76 @@ module xcf_tb;
         source_gap_pct   = 0;
         source_pause_pct = 0;
         check_registers();
+        test_held_copies();
+    endtask
+
+    // Slice 2 copies to itself, and slices 5 and 6 copy to each other. With their fills held
+    // off, each source's share of its destination fills up and its ingress stalls behind it.
+    // Then each slice holds its own ingress off for a long time and takes its fills again:
+    // every line already started must fill during the hold, and the copies complete after it.
+    task automatic test_held_copies();
+        int source    [3] = '{2, 5, 6};
+        int dest      [3] = '{2, 6, 5};
+        int copy      [3] = '{1, 6, 7};
+        int started   [$];
+        int filled    [3];
+        int first;
+        logic [31:0] value;
+        phase("slice2 copies to itself and slices 5 and 6 to each other, fills held off");
+        for (int k = 0; k < 3; k++) begin
+            wait_copy_free(copy[k]);
+            sink_block[dest[k]] = 1'b1;
+            open_copy(copy[k], 24);
+        end
+        first = line_count;
+        for (int i = 0; i < 24; i++)
+            for (int k = 0; k < 3; k++)
+                send_line(issue_line(source[k], dest[k], copy[k], random_address(), 1));
+        wait_cycles(300);
+
+        // eight lines of each share wait in the buffers
+        for (int k = 0; k < 3; k++) begin
+            read_register(dest[k] + 1, REG_WAITING, value);
+            if (value !== 32'd8)
+                fail($sformatf("WAITING of slice%0d reads %0d with slice%0d's share full", dest[k], value, source[k]));
+        end
+
+        // ingress held off, fills taken again
+        phase("ingress of slices 2, 5 and 6 held off for 2,000 cycles, fills taken");
+        for (int k = 0; k < 3; k++)
+            source_hold[source[k]] = 1'b1;
+        for (int id = first; id < line_count; id++)
+            if (line_state[id] != QUEUED || id == source_line[line_source[id]])
+                started.push_back(id);
+        for (int k = 0; k < 3; k++)
+            sink_block[dest[k]] = 1'b0;
+        wait_cycles(2000);
+        filled = '{0, 0, 0};
+        foreach (started[i]) begin
+            for (int k = 0; k < 3; k++)
+                if (line_copy[started[i]] == copy[k] && line_state[started[i]] == FILLED)
+                    filled[k]++;
+            if (line_state[started[i]] != FILLED)
+                fail($sformatf("line %0d from slice%0d to slice%0d (copy %0d seq %0d) not filled while its source's ingress was held",
+                               started[i], line_source[started[i]], line_dest[started[i]],
+                               line_copy[started[i]], line_seq[started[i]]));
+        end
+        for (int k = 0; k < 3; k++) begin
+            if (filled[k] < 9)
+                fail($sformatf("only %0d lines from slice%0d to slice%0d went in before the hold, a full share and more expected",
+                               filled[k], source[k], dest[k]));
+            if (!copy_busy[copy[k]])
+                fail($sformatf("copy %0d completed while its slice's ingress was held", copy[k]));
+        end
+
+        // released, every copy completes
+        for (int k = 0; k < 3; k++)
+            source_hold[source[k]] = 1'b0;
+        settle();
+        for (int k = 0; k < 3; k++)
+            if (copy_busy[copy[k]])
+                fail($sformatf("copy %0d from slice%0d to slice%0d did not complete after the hold", copy[k], source[k], dest[k]));
+        check_registers();
     endtask
 
     // steps from the model's protocol case file
@@ -1955,6 +2038,9 @@ module xcf_tb;
     task automatic test_core_reset();
         int victim;
         int id;
+        int     stale_line    [3] = '{-1, -1, -1};
+        int     fresh_line    [3] = '{-1, -1, -1};
+        longint release_cycle [3] = '{0, 0, 0};
         traffic_max_lines = 16;
         start_traffic(1000000);
         // a slice stopped after beat 0, 1 or 2 of a line, still offering the next beat
@@ -1972,11 +2058,58 @@ module xcf_tb;
             phase($sformatf("core reset with slice%0d stopped after beat %0d", victim, stop - 1));
             core_reset(3 + stop);
         end
+
         wait_cycles(300);
         traffic_stop = 1'b1;
         wait (!traffic_running);
         settle();
         check_registers();
+
+        // A slice stopped after beat 0, 1 or 2 by its own reset, which withdraws the line, and the
+        // core reset some cycles later. At the release the slice starts afresh at beat 0 with a
+        // line to the same slice, which must fill whole, and the partial line never. Traffic stops
+        // at the slice's reset, so that the release finds free copy IDs.
+        for (int stop = 1; stop < 4; stop++) begin
+            victim = (stop * 5 + 2) % SLICES;
+            start_traffic(1000000);
+            wait_cycles(300);
+            for (int tries = 0; tries < 5000; tries++) begin
+                @(posedge clk);
+                #(period_ns / 4.0);
+                if (source_line[victim] >= 0 && source_beat[victim] == stop && source_taken[victim])
+                    break;
+            end
+            if (source_beat[victim] != stop || source_line[victim] < 0)
+                fail($sformatf("slice%0d never came to beat %0d of a line", victim, stop));
+            else begin
+                id = source_line[victim];
+                stale_line[stop - 1] = id;
+                line_state[id] = LOST;
+                source_line[victim] = -1;
+                source_reset[victim] = 1'b1;
+                release_dest[victim] = line_dest[id];
+                phase($sformatf("slice%0d reset after beat %0d of a line to slice%0d, core reset %0d cycles later",
+                                victim, stop - 1, line_dest[id], stop * stop * 6));
+            end
+            traffic_stop = 1'b1;
+            wait_cycles(stop * stop * 6);
+            core_reset(4 + stop);
+            release_cycle[stop - 1] = core_release_at;
+            fresh_line[stop - 1] = release_line[victim];
+            if (fresh_line[stop - 1] < 0)
+                fail($sformatf("bench: slice%0d got no line after the release", victim));
+            wait (!traffic_running);
+        end
+        settle();
+        check_registers();
+        for (int stop = 1; stop < 4; stop++) begin
+            id = fresh_line[stop - 1];
+            if (stale_line[stop - 1] >= 0 && line_state[stale_line[stop - 1]] == FILLED)
+                fail($sformatf("partial line %0d of a reset slice was filled", stale_line[stop - 1]));
+            if (id >= 0 && (line_state[id] != FILLED || line_first[id] < release_cycle[stop - 1]))
+                fail($sformatf("first line %0d of slice%0d after its reset, to slice%0d: state %0d, beat 0 at cycle %0d, release at %0d",
+                               id, line_source[id], line_dest[id], line_state[id], line_first[id], release_cycle[stop - 1]));
+        end
 
         // mid-line at slice 6's egress: beat 1 taken, then ready held low
         start_traffic(1000000);
