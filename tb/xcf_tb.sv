@@ -1893,7 +1893,7 @@ module xcf_tb;
         end
         for (int k = 0; k < 3; k++) begin
             if (filled[k] < 9)
-                fail($sformatf("only %0d lines from slice%0d to slice%0d went in before the hold, a full share and more expected",
+                fail($sformatf("only %0d lines from slice%0d to slice%0d filled during the hold, a full share and more expected",
                                filled[k], source[k], dest[k]));
             if (!copy_busy[copy[k]])
                 fail($sformatf("copy %0d completed while its slice's ingress was held", copy[k]));
