@@ -108,8 +108,8 @@ The state of each finding names the run that covers it and its result. The runs 
      - A slice reset in the middle of a line leaves a partial line in the crossbar, holding its destination, and nothing can end it.
      - high
      - Interface rule. A slice reset while copies are open must come with a core reset of the forwarder, since the crossbar buses carry no beat index or abort.
-     - ``core_reset`` (a slice stopped after each of beats 0, 1 and 2, then the core reset; after beat 3 the line is whole)
-     - pass: ``core_reset``, sign-off bench run at 3ec507f. The stopped slice then offers its next beat, which must be discarded. A slice that restarts at beat 0 after its own reset is not modelled.
+     - ``core_reset`` (a slice stopped after each of beats 0, 1 and 2, then the core reset; after beat 3 the line is whole. Also a slice stopped there by its own reset, with the core reset 6 to 54 cycles later, that starts at beat 0 after the release)
+     - pass: ``core_reset``, sign-off bench run at 3ec507f. The stopped slice then offers its next beat, which must be discarded. The case of a slice in its own reset passed in ``core_reset`` at 589f630 (``make sim`` and the sign-off command's bench check): its first line after each release, sent to the slice that its partial line went to, filled whole and correct, and no partial line filled.
    * - R16
      - An unaligned copy of 4,096 lines can send 513 lines to one slice and overflow the 9-bit sequence.
      - high
@@ -120,14 +120,14 @@ The state of each finding names the run that covers it and its result. The runs 
      - The ordering rules do not prevent deadlock if a slice's fills wait behind its own copy reads. Two slices whose fills each wait for their own ingress, and whose ingress waits for credits held at the other's egress, stop for good.
      - high
      - Interface rule. A slice accepts every offered fill within a bounded time, even while its ingress is held off indefinitely. The message model includes this dependency, with a switch that removes the independence and must show the deadlock.
-     - ``make model``, and ``backpressure`` (fills go on while a slice's ingress is held off)
-     - pass: model run ``messages`` finds no deadlock, and ``messages_fill_rule_off`` and ``messages_fill_rule_off_mutual`` find the expected deadlocks. ``backpressure`` passed (240 lines filled at slice 3 while its ingress was held), sign-off bench run at 3ec507f. Open: no bench case has a slice copy to itself, or two slices copy to each other, with their ingress held.
+     - ``make model``, and ``backpressure`` (fills go on while a slice's ingress is held off, also for a slice that copies to itself and two slices that copy to each other)
+     - pass: model run ``messages`` finds no deadlock, and ``messages_fill_rule_off`` and ``messages_fill_rule_off_mutual`` find the expected deadlocks. ``backpressure`` passed (240 lines filled at slice 3 while its ingress was held), sign-off bench run at 3ec507f. ``backpressure`` at 589f630 also passed with slice 2 copying to itself and slices 5 and 6 to each other: with each source's share of its destination full, each slice held its ingress off for 2,000 cycles, the ten lines each had started filled during the hold, and all three copies completed after it (``make sim`` and the sign-off command's bench check).
    * - R18
      - A header parity error has no defined outcome, and the credit's owner is in the damaged word.
      - medium
      - Copy, sequence and source of each waiting line are kept in flops beside its tag. On a parity error the fill is suppressed, the sequence advances, the credit returns, the line is counted, ``retire_error`` is raised, and the hub sees the copy's completion with ``hub_done_error`` set.
-     - A directed test that forces a bit of the header macro's read word, and the reasoning over the slot's four states in the specification (Errors)
-     - Open: no bench run injects a parity error. The bench sees only the ports, so ``hub_done_error``, ``PARITY_ERRORS`` and ``FAILED_COPIES`` are only seen to stay zero, and the models leave header parity out.
+     - The header parity bench, ``make sim-parity`` (doc/verification.rst), which forces one bit of the header macro's read word on one line at a time, and the reasoning over the slot's four states in the specification (Errors)
+     - pass: ``make sim-parity`` at 3771ee7 and 589f630, with a copy bit, a source bit and the parity bit damaged. The fill was suppressed, later sequences filled in order, the credit came back to the right source, ``retire_error``, ``PARITY_ERRORS``, ``FAILED_COPIES`` and ``hub_done_error`` showed each error, and later lines were unaffected. Without the force the bench fails. Open: that bench is not part of sign-off, whose bench may not reach inside the design, so sign-off's coverage and mutant checks never see a parity error, and the models leave header parity out.
    * - R19
      - A late repeat of a line. A slice presents a line again after its copy has completed, and the ID has been reused. The repeat cannot be told from a line of the new copy, so it can be filled again or counted for that copy. A repeat from another slice can also overtake its original, which then arrives late.
      - medium

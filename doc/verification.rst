@@ -1,7 +1,7 @@
 Pontevedra-XCF verification
 ===========================
 
-The forwarder is verified at its top level by one self-checking testbench, ``tb/xcf_tb.sv`` (module ``xcf_tb``), written from the interface note and the specification. The design under test stands once as ``dut`` (``xcf_top``) with its eight partitions, and the bench sees only its ports. The partition is signed off where it stands, by the same bench and the same twelve runs (designs/xcf_partition.json names ``dut.u_partition_0``, the instance that sign-off's mutants are placed in).
+The forwarder is verified at its top level by one self-checking testbench, ``tb/xcf_tb.sv`` (module ``xcf_tb``), written from the interface note and the specification. The design under test stands once as ``dut`` (``xcf_top``) with its eight partitions, and the bench sees only its ports. The partition is signed off where it stands, by the same bench and the same twelve runs (designs/xcf_partition.json names ``dut.u_partition_0``, the instance that sign-off's mutants are placed in). A second, small bench outside sign-off damages a header word inside a partition, which no port can do (section Header parity bench).
 
 The bench builds with the simulator in its two-state mode (``--binary --timing``), as sign-off builds it, and each run is one ``+test=NAME`` with an optional ``+seed=N``. ``+period_ns`` sets the core clock and defaults to 0.888 ns. The ring clock is 4.0 ns in every run.
 
@@ -11,9 +11,11 @@ The bench builds with the simulator in its two-state mode (``--binary --timing``
    * - command
      - what it does
    * - ``make sim``
-     - builds the bench and runs every entry of design.json's plusargs list, each with its own log under build/tb/runs
+     - builds the bench and runs every entry of design.json's plusargs list, each with its own log under build/tb/runs, then the header parity bench
    * - ``make sim-one TEST=NAME SEED=N``
      - one run, printed to the terminal
+   * - ``make sim-parity``
+     - builds and runs the header parity bench (section Header parity bench), log in build/tb/parity/run.log
    * - ``make latency``
      - the ``latency`` case with a monitor on the data macro writes, which writes doc/latency.rst
    * - ``make check-cases``
@@ -57,7 +59,7 @@ Around a core reset the bench follows the port timing of the interface note (Tra
 Runs
 ----
 
-design.json lists twelve runs. Together they take about 20 to 30 s of wall time on the RTL, depending on the machine's load.
+design.json lists twelve runs. At 589f630 they simulate 217,737 core cycles together and took 20.0 and 22.6 s of wall time in two passes on a loaded machine, against 205,615 cycles and 18.4 and 20.0 s for the bench of b7075d4 in the same passes. The slice reset cases added 5,113 cycles to ``core_reset`` and the held copies 7,009 to ``backpressure``. In the sign-off command's bench check at 589f630 every run passed, and the simulator's own wall times of the twelve runs summed to 12.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -72,11 +74,11 @@ design.json lists twelve runs. Together they take about 20 to 30 s of wall time 
    * - ``copies``
      - One source streams 100 lines to an idle slice, and ingress and egress each move 400 beats in 400 cycles. Ten back-to-back copies that reuse one ID as soon as its ``hub_done`` is taken, 24 copies of one line, a copy of 4,096 lines (512 to each slice, from all sources) and a copy of exactly 512 lines to one slice from an unaligned address.
    * - ``backpressure``
-     - 900 random lines with fill ready, ``hub_done_ready``, ingress gaps and pauses between beats all at random. Then slice 3's ingress is held off for the whole of 240 lines to slice 3, and its fills must go on.
+     - 900 random lines with fill ready, ``hub_done_ready``, ingress gaps and pauses between beats all at random. Then slice 3's ingress is held off for the whole of 240 lines to slice 3, and its fills must go on. Last, slice 2 copies 24 lines to itself while slices 5 and 6 copy 24 lines each to each other. Their fills are held off until each source's share of its destination is full (``WAITING`` of slices 2, 5 and 6 must read 8) and its ingress has stalled behind it. Each of the three slices then holds its ingress off for 2,000 cycles and takes its fills again. Every line it had started before the hold, at least nine each, must fill during the hold, no copy may complete during it, and every copy completes once the ingress is let go.
    * - ``protocol``
      - The model's steps: bad copy IDs at ingress (16, 23 and 31), bad opens and an open of an open copy, a duplicate while the original waits, a stale line, completion and reuse of the ID with the new line 3 checked, the share of a source back to eight after the duplicate (eight lines pass a blocked egress and a ninth holds back the line behind it), duplicates from a second source, beats with the wrong index, a line filled before its open, a missing sequence with ``WAITING`` and a growing ``STALL_CYCLES``, and two sources sharing one copy. Every register of every node against the model.
    * - ``core_reset``
-     - Core resets alone during random traffic, with the slice and hub models not reset: a slice stopped after beat 0, 1 and 2 of a line, which offers the next beat after the reset and must see it discarded; a slice holding beat 2 of a fill; and a reset with nothing in flight. After each reset every slice offers a line and the hub an open from the first cycle, every later line is checked, and the registers must have been cleared.
+     - Core resets alone during random traffic, with the slice and hub models not reset: a slice stopped after beat 0, 1 and 2 of a line, which offers the next beat after the reset and must see it discarded; a slice stopped after beat 0, 1 and 2 by its own reset, which withdraws the line, with the core reset 6, 24 and 54 cycles later; a slice holding beat 2 of a fill; and a reset with nothing in flight. A slice that was in its own reset starts at the release with beat 0 of a new line to the slice that its partial line went to. That line must fill whole and correct, and the partial line must never fill. After each reset every slice offers a line and the hub an open from the first cycle, every later line is checked, and the registers must have been cleared.
    * - ``reset_sweep``
      - A core reset of four cycles started on each core cycle from 6 before to 27 after a read frame has passed partition 4's node (hop 5), and from 6 before to 21 after at the top's node (hop 0). Each fetch must end with the register's value and status 1, or with status 3 and data 0, and both outcomes must occur.
    * - ``ring_reset``
@@ -92,10 +94,44 @@ design.json lists twelve runs. Together they take about 20 to 30 s of wall time 
 
 The ``latency`` case is not a sign-off run. It sends four lines from every source to a different slice in each of eight rotations, for ``make latency``.
 
+Header parity bench
+-------------------
+
+A header word with bad parity can only arise inside a partition, so the sign-off bench, which sees only the ports, cannot make one. ``tb/xcf_parity_tb.sv`` (module ``xcf_parity_tb``) is a small bench of its own that does. It is not a sign-off run and is not listed in design.json. It builds ``xcf_top`` and damages partition 4's header macro. The bench keeps its own copy of that macro from the macro's write and read pins and forces the wrapper's read word (``u_line_buffer.u_header.read_data``) to the copy. While the copy holds the armed line's word, one bit of it is inverted. The match takes the whole header and the source, so exactly one line is damaged each time.
+
+Every case sends its lines to slice 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - case
+     - damaged line
+     - checks
+   * - copy bit
+     - bit 0 (copy ID) of copy 3, sequence 2 of 6, from slice 1, while copy 2, which the damaged word names, runs from slice 5
+     - sequence 2 never fills, and 3 to 5 fill in order after 1; one retire with ``retire_error`` for source 1 and copy 3; copy 3 done with ``hub_done_error``, copy 2 done without it
+   * - source bit
+     - bit 49 of copy 6, sequence 1, so the word names source 4 instead of 6
+     - as above for source 6; then, with fills held off, source 6 places exactly eight lines of a new copy (``WAITING`` reads 8) and the ninth does not fill
+   * - parity bit
+     - bit 63 of copy 9, sequence 2, the copy's last line
+     - the error retire completes the copy, with ``hub_done_error``
+   * - shares
+     - none
+     - with fills held off, sources 1 and 2 send nine lines each and ``WAITING`` reads 16
+   * - clean lines
+     - none
+     - four lines from every source, all filled, copy done without ``hub_done_error``
+
+At the end every undamaged line must have filled exactly once and no damaged line at all. There must be three retires with ``retire_error`` and seven completions, three of them in error. On the ring, partition 4 must read ``PARITY_ERRORS`` 3, ``DROPPED`` 0, ``WAITING`` 0 and ``LINES_OUT`` equal to the lines it filled, partition 0 ``PARITY_ERRORS`` 0, and the top ``FAILED_COPIES`` 3, ``COPIES_DONE`` 7 and ``OPEN_MASK`` 0.
+
+``make sim-parity PARITY_ARGS=+no_damage`` runs the same cases without the force, and the bench must then fail. At 3771ee7 it did, with ``BENCH FAIL: 39 errors``: the damaged lines were filled, no ``retire_error`` came and ``hub_done_error`` stayed low. In that mode the bench also compares its copy of the macro with the real read word on every edge, and they agreed on every edge.
+
 Results
 -------
 
-Results on the RTL of this commit, from ``make sim``:
+Results from ``make sim`` at 589f630:
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +172,9 @@ Results on the RTL of this commit, from ``make sim``:
    * - ``workload``
      - pass
      - 144.14 GB/s (100.0% of the port rate), 8,265 cycles
+   * - header parity bench
+     - pass
+     - 4,211 cycles, 0.33 s (not a sign-off run)
 
 Before the ``deep`` run was added, the sign-off command's coverage check of the top (at 3ec507f) ran the eleven runs of that commit, which all passed, and reached 99.7% of the RTL's lines (620 of 622) and 98.5% of its branches (260 of 264). What was not reached lies in the top's registers, the reset control and the ring node's frame handling, and is listed in the check's uncovered.txt. The partition's whole sign-off run at 4435f13 passed the bench and coverage checks with the eleven runs, and its mutant check caught 15 of 30 mutants over all modules (50%) and 14 of 20 in control logic.
 
@@ -180,13 +219,13 @@ Design review findings
    * - R14
      - ``core_reset`` (slice queues of failed copies discarded, IDs reused at once with their data checked)
    * - R15
-     - ``core_reset`` (a slice stopped after beats 0, 1 and 2; after beat 3 the line is whole)
+     - ``core_reset`` (a slice stopped after beats 0, 1 and 2, and a slice stopped there by its own reset that starts afresh at beat 0 after the core reset; after beat 3 the line is whole)
    * - R16
      - ``copies`` (512 lines to one slice from an unaligned address)
    * - R17
-     - ``backpressure`` (fills go on while a slice's ingress is held off), and the sink models in every run
+     - ``backpressure`` (fills go on while a slice's ingress is held off, also for a slice that copies to itself and two that copy to each other), and the sink models in every run
    * - R18
-     - not covered: a header parity error cannot be made from the ports
+     - the header parity bench, ``make sim-parity``, outside sign-off: a header parity error cannot be made from the ports
 
 Choices the interface leaves open
 ---------------------------------
@@ -194,6 +233,7 @@ Choices the interface leaves open
 The bench makes these choices where the interface leaves room, and a design that keeps the interface must pass with them:
 
 * A slice stopped in the middle of a line by a core reset offers its next beat once the handshakes are down, holds it until it is taken after the release, and then stops. A beat already offered stays offered. A line that has not started is withdrawn.
+* A slice in its own reset drops ``valid`` right after a beat has been taken, so no offered beat is withdrawn, offers nothing until the core reset is released, and then starts with beat 0 of a new line.
 * Slices and the hub offer nothing new while ``rst_n`` is low, and the hub's queued opens of failed copies are dropped.
 * Core resets in the runs last 4 to 7 cycles. The power-up resets last 24 core cycles and 6 ring cycles.
 * ``WAITING`` is compared only while nothing moves, when it equals the lines written and not filled.
@@ -201,9 +241,9 @@ The bench makes these choices where the interface leaves room, and a design that
 Not covered
 -----------
 
-* Header parity errors, so ``PARITY_ERRORS``, ``FAILED_COPIES`` and ``hub_done_error`` are only seen to stay zero.
+* Header parity errors in the sign-off runs, where ``PARITY_ERRORS``, ``FAILED_COPIES`` and ``hub_done_error`` are only seen to stay zero. The header parity bench covers them, but sign-off's coverage and mutant checks do not run it.
 * Scan shift and ``scan_mode``. The bench holds ``scan_en``, ``scan_mode`` and ``scan_in`` low and does not look at ``scan_out``.
-* A hub or slice that breaks the rules: a copy counted past its total, a slice reset on its own, a line presented twice after its copy completes.
+* A hub or slice that breaks the rules: a copy counted past its total, a slice reset with no core reset after it, a line presented twice after its copy completes.
 * Unknown values: the runs are two-state. Gate-level runs from random and all-ones starts are made by sign-off.
 * Other values of ``OPEN_COPIES`` than 16, other clock periods, and ring frames that break the format.
 * Latency under contention. The latency table is measured without it.
@@ -217,7 +257,7 @@ Survivors that no short test reaches:
 
 * A tag clock gate's enable without its reset term (slots 31 and 33 of the partition, slot 54 at the top). The tag flops then keep their old values through a core reset, but every read of them is qualified by a waiting bit that the reset clears.
 * The release pointer's bit 5 stuck at 1. It moves the round-robin start among lines of different copies, whose release order is free.
-* The parity error of a retired line, in the partition and the completion tracker. A header word with bad parity cannot be made from the ports.
+* The parity error of a retired line, in the partition and the completion tracker. A header word with bad parity cannot be made from the ports. The header parity bench reaches it, but it is not one of sign-off's benches.
 * Bit 14 of ``PROTOCOL_ERRORS``, which needs 16,384 protocol errors.
 * The ring node's data window extended to position 7, which only a frame without the idle byte after it reaches.
 
@@ -227,3 +267,9 @@ Known misses
 ------------
 
 None: every run passes on the current RTL, and tb/pending is empty. The bench was seen to fail on earlier RTL. Before the interface stated the port timing of a core reset, ``core_reset`` and ``reset_sweep`` found the handshakes up for four to five edges after ``rst_n`` fell, and with resets of three cycles the first line of every slice after the release was taken and lost. Against a port-only stand-in of the top, ``smoke`` fails.
+
+The cases added for R15, R17 and R18 were each seen to fail on a bad input, using scratch copies that were not committed:
+
+* ``core_reset`` with the line buffer's beat position kept through a core reset, and with its first group of resets left out so that only the slice reset cases meet the fault, failed at cycle 4,777, 33 cycles after slice 7 was reset after beat 0 of a line to slice 1. Slices 0, 2 and 3 filled lines that were never sent, with headers of copy 0 and sequence 0.
+* ``backpressure`` with the three slices' fills held off through the whole hold, as a slice that takes fills only while its own ingress runs would do, failed at cycle 11,746 with 33 errors. None of the 30 lines started before the hold, ten from each slice, had filled.
+* The header parity bench without the force (``PARITY_ARGS=+no_damage``), as in section Header parity bench.
