@@ -501,7 +501,7 @@ module xcf_parity_tb;
         repeat (20) @(posedge clk);
 
         // copy ID bit flipped, mid-copy
-        // Seq 2 of copy 3 reads back as copy 2, which runs beside it; the outcome must still go to copy 3.
+        // Seq 2 of copy 3 reads back as copy 2, which runs beside it. The outcome must still go to copy 3.
         $display("[cycle %0d] copy bit of copy 3 seq 2 damaged", cycle);
         open_copy(3, 6);
         open_copy(2, 3);
