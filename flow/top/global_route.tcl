@@ -15,7 +15,7 @@ global_route -allow_congestion
 # Setup and hold are repaired once more on the global routes' wires, and the
 # design is routed again.
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
