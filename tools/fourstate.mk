@@ -11,6 +11,9 @@ FOURSTATE_SEED    ?= 1
 FOURSTATE_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FOURSTATE_CELLS   := $(wildcard $(FOURSTATE_KIT)/asap7sc7p5t_*_RVT_TT_*.v)
 FOURSTATE_ICG     := $(FOURSTATE_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the kit cells that the RTL instantiates (reset bypass)
+FOURSTATE_RTL_CELLS := $(FOURSTATE_ICG) $(FOURSTATE_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                       $(FOURSTATE_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 FOURSTATE_RTL      = $(foreach file,$(shell python3 $(ROOT)/scripts/design_files.py $(ROOT)/design.json design), \
                        $(if $(filter rtl/%,$(file)),$(FOURSTATE_RTL_DIR)/$(file:rtl/%=%),$(ROOT)/$(file)))
 FOURSTATE_FLAGS    = -nospecify --threads 2 --seed $(FOURSTATE_SEED) +seed=$(FOURSTATE_SEED)
@@ -41,11 +44,11 @@ fourstate:
 
 fourstate-rtl-top:
 	@mkdir -p $(FOURSTATE_BUILD)
-	$(call fourstate_run,rtl_top,xcf_fourstate_tb,$(FOURSTATE_RTL) $(FOURSTATE_ICG) $(ROOT)/tb/xcf_fourstate_tb.sv)
+	$(call fourstate_run,rtl_top,xcf_fourstate_tb,$(FOURSTATE_RTL) $(FOURSTATE_RTL_CELLS) $(ROOT)/tb/xcf_fourstate_tb.sv)
 
 fourstate-rtl-partition:
 	@mkdir -p $(FOURSTATE_BUILD)
-	$(call fourstate_run,rtl_partition,xcf_fourstate_partition_tb,$(FOURSTATE_RTL) $(FOURSTATE_ICG) $(ROOT)/tb/xcf_fourstate_partition_tb.sv)
+	$(call fourstate_run,rtl_partition,xcf_fourstate_partition_tb,$(FOURSTATE_RTL) $(FOURSTATE_RTL_CELLS) $(ROOT)/tb/xcf_fourstate_partition_tb.sv)
 
 fourstate-netlist-partition:
 	@mkdir -p $(FOURSTATE_BUILD)
