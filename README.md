@@ -27,6 +27,17 @@ The design is **not signed off**. Every open item stands in signoff/pending with
 
 Figures from the flow's own reports use the partition's Liberty views at the top; only flat timing reads both levels' netlists and extracted wires.
 
+## RTL freeze
+
+The RTL is frozen at commit 5474c9c, the last change to rtl/, which built the reset synchronizers' test bypass from kit cells after the crossing check found the raw reset reaching the reset pipeline. The outlines that the 53% start gives are fixed with it:
+
+| level | die outline | core |
+|---|---|---|
+| `xcf_top` | 506.736 x 272.700 um | eight partitions in two rows, the spine and two port strips |
+| `xcf_partition` | 119.178 x 80.190 um | 117.018 x 78.030 um, 52.9% at the start |
+
+A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names it.
+
 ## Building
 
 The tools the project needs are the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`). tools/ holds everything that names those four tools, with their versions and which step each runs.
