@@ -257,7 +257,7 @@ The copy, sequence and source of each waiting line are kept in the scoreboard's 
 
 A damaged word with an even number of flipped bits passes the parity check and is filled with a wrong header. The slice's own checks are the only protection against that case.
 
-The header word can be damaged only inside the partition, so no port can reach this outcome. The testbench sees only the ports, and no run injects a parity error, so this outcome is untested (design review R18).
+The header word can be damaged only inside the partition, so no port can reach this outcome. The main testbench sees only the ports and injects no parity error. A directed bench of its own (``make sim-parity``) damages one read word of partition 4's header macro in a copy bit, a source bit and the parity bit, and checks this outcome at the ports and the ring registers (design review R18).
 
 Resets
 ------
