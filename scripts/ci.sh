@@ -37,6 +37,7 @@ signoff_step() {
 # FUNCTION
 step lock             signoff lock
 step reference_model  make -s model-check check-cases
+step parity_bench     make -s sim-parity
 step function_top     signoff_step "$CI_OUT/function_top" signoff/xcf_top.toml --only lock,design,bench,coverage,mutants
 
 # PARTITION THROUGH PLACEMENT
