@@ -19,9 +19,19 @@ module fakeregfile_64x64 (
             memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
 
+    // READ ERROR HOOK
+    // A word whose bits 47:14 hold TRAP_ADDRESS reads out with bit 0 inverted. In the header
+    // macro these bits are the line address, so a test can damage one header word from the
+    // slice ports. The hook is plain logic, not a plusarg, because the mutant check of sign-off
+    // synthesizes this model into its netlist, where no plusarg can be read.
+    localparam [33:0] TRAP_ADDRESS = 34'h3_DEAD_0BAD;
+
     always @(posedge rclk) begin
-        if (ren_in)
+        if (ren_in) begin
             rdata_out <= memory[raddr_in];
+            if (memory[raddr_in][47:14] == TRAP_ADDRESS)
+                rdata_out[0] <= ~memory[raddr_in][0];
+        end
     end
 
 endmodule
