@@ -66,7 +66,7 @@
     ],
     "seconds": 35,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke +damage_header",
       "+test=random +seed=2",
       "+test=copies +seed=3",
       "+test=backpressure +seed=4",

@@ -67,7 +67,7 @@
     "seconds": 35,
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke +damage_header",
       "+test=random +seed=2",
       "+test=copies +seed=3",
       "+test=backpressure +seed=4",

@@ -13,6 +13,7 @@ module xcf_tb;
     localparam int FILL    = 0;
     localparam int DROP    = 1;
     localparam int DISCARD = 2;
+    localparam int DAMAGED = 3;    // header word read with bad parity, never filled
 
     localparam int QUEUED  = 0;
     localparam int SENDING = 1;
@@ -65,6 +66,7 @@ module xcf_tb;
     longint ring_cycle     = 0;
     int     errors         = 0;
     longint watchdog_ns    = 400000;
+    bit     damage_header  = 1'b0;    // +damage_header adds the header parity case to smoke
 
     function automatic void fail(input string message);
         errors++;
@@ -87,6 +89,7 @@ module xcf_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+        damage_header = $test$plusargs("damage_header");
         fork
             forever #(period_ns / 2.0) clk = ~clk;
             begin
@@ -390,6 +393,16 @@ module xcf_tb;
     logic [31:0] scratch_part [SLICES] = '{default: '0};
     logic [31:0] scratch_top           = '0;
 
+    // HEADER DAMAGE
+    // The register-file model inverts bit 0 of a word whose bits 47:14 hold this address.
+    // In a header macro that is a line whose header fails its parity check at egress.
+    localparam logic [33:0] HEADER_TRAP = 34'h3_DEAD_0BAD;
+
+    int damaged_line   = -1;
+    bit damaged_passed = 1'b0;                        // its place in its copy has been passed
+    bit copy_damaged [32] = '{default: 1'b0};         // completion must carry hub_done_error
+    int error_dones    = 0;
+
     function automatic logic [31:0] open_mask();
         logic [31:0] mask;
         mask = '0;
@@ -496,6 +509,8 @@ module xcf_tb;
     function automatic logic [33:0] random_address();
         logic [63:0] value;
         value = random64();
+        if (value[33:0] == HEADER_TRAP)
+            fail("bench: a random address equals the header trap address");
         return value[33:0];
     endfunction
 
@@ -659,7 +674,7 @@ module xcf_tb;
                     expected_part[s][REG_LINES_IN]++;
                 if (line_fate[id] == DROP)
                     expected_part[line_dest[id]][REG_DROPPED]++;
-                if (line_fate[id] == FILL)
+                if (line_fate[id] == FILL || line_fate[id] == DAMAGED)
                     expected_part[line_dest[id]][REG_WAITING]++;
             end
         end
@@ -742,6 +757,9 @@ module xcf_tb;
         id = expect_line[key];
         expect_line.delete(key);
         pending_fills--;
+        if (damaged_line >= 0 && !damaged_passed && d == line_dest[damaged_line] && copy == line_copy[damaged_line] &&
+            expect_next[d][copy] == line_seq[damaged_line] && seq > line_seq[damaged_line])
+            pass_damaged_line();
         if (seq != expect_next[d][copy])
             fail($sformatf("slice%0d copy %0d filled seq %0d, expected seq %0d next", d, copy, seq, expect_next[d][copy]));
         expect_next[d][copy] = seq + 1;
@@ -765,6 +783,20 @@ module xcf_tb;
             fail($sformatf("copy %0d filled %0d lines of %0d", copy, copy_filled[copy], copy_total[copy]));
         if (copy_open[copy] && copy_filled[copy] == copy_total[copy])
             copy_complete[copy] = cycle;
+    endtask
+
+    // The damaged line leaves its slot without a fill and counts for its copy.
+    task automatic pass_damaged_line();
+        int d;
+        int c;
+        d = line_dest[damaged_line];
+        c = line_copy[damaged_line];
+        damaged_passed = 1'b1;
+        line_state[damaged_line] = LOST;
+        expect_next[d][c]++;
+        copy_filled[c]++;
+        expected_part[d][REG_WAITING]--;
+        expected_part[d][REG_PARITY_ERRORS]++;
     endtask
 
     task automatic sample_hub();
@@ -799,9 +831,11 @@ module xcf_tb;
                     fail($sformatf("hub_done offers copy %0d, which is not open", c));
                 else if (copy_filled[c] != copy_total[c])
                     fail($sformatf("hub_done offers copy %0d after %0d of its %0d lines", c, copy_filled[c], copy_total[c]));
-                if (hub_done_error !== 1'b0)
-                    fail($sformatf("hub_done_error set for copy %0d, and no header was damaged", c));
+                if (hub_done_error !== copy_damaged[c])
+                    fail($sformatf("hub_done_error is %b for copy %0d, expected %0d", hub_done_error, c, copy_damaged[c]));
             end
+            if (hub_done_ready && hub_done_error === 1'b1)
+                error_dones++;
             if (hub_done_ready)
                 take_done(c);
         end
@@ -836,6 +870,9 @@ module xcf_tb;
         if (c >= 32)
             return;
         failed_copies[c] = 1'b0;
+        if (copy_damaged[c])
+            expected_top[REG_FAILED_COPIES]++;
+        copy_damaged[c]  = 1'b0;
         copy_open[c]     = 1'b0;
         copy_busy[c]     = 1'b0;
         copy_filled[c]   = 0;
@@ -959,6 +996,7 @@ module xcf_tb;
         for (int c = 0; c < 32; c++) begin
             if (!failed_copies[c])
                 continue;
+            copy_damaged[c]  = 1'b0;
             copy_open[c]     = 1'b0;
             copy_busy[c]     = 1'b0;
             copy_filled[c]   = 0;
@@ -1692,6 +1730,57 @@ module xcf_tb;
         end
         settle();
         check_registers();
+        if (damage_header)
+            header_damage();
+    endtask
+
+    // Copy 14 sends six lines from slice 3 to slice 0, and the header word of its seq 2 is damaged
+    // in partition 0. Copy 15 runs beside it from slice 6 to slice 0 and must complete clean.
+    task automatic header_damage();
+        logic [31:0] value;
+        int dones_before [2];
+        phase("header parity error on copy 14 seq 2 at slice0");
+        wait_copy_free(14);
+        wait_copy_free(15);
+        dones_before = '{copy_dones[14], copy_dones[15]};
+        open_copy(14, 6);
+        open_copy(15, 4);
+        for (int q = 0; q < 6; q++) begin
+            if (q == 2) begin
+                damaged_line = new_line(3, 0, 14, issue_seq[0][14], HEADER_TRAP, DAMAGED, 0);
+                issue_seq[0][14]++;
+                copy_damaged[14] = 1'b1;
+                send_line(damaged_line);
+            end
+            else
+                send_line(issue_line(3, 0, 14, random_address(), 0));
+            if (q < 4)
+                send_line(issue_line(6, 0, 15, random_address(), 0));
+        end
+        settle();
+        if (line_state[damaged_line] != LOST || !damaged_passed)
+            fail($sformatf("damaged line %0d: state %0d, later lines of copy 14 did not pass it", damaged_line,
+                           line_state[damaged_line]));
+        if (copy_dones[14] != dones_before[0] + 1 || copy_dones[15] != dones_before[1] + 1 || error_dones != 1)
+            fail($sformatf("copies 14 and 15 done %0d and %0d times, %0d completions with hub_done_error, expected 1",
+                           copy_dones[14] - dones_before[0], copy_dones[15] - dones_before[1], error_dones));
+        read_register(1, REG_PARITY_ERRORS, value);
+        if (value !== 32'd1)
+            fail($sformatf("PARITY_ERRORS of slice0 reads %0d, expected 1", value));
+        read_register(0, REG_FAILED_COPIES, value);
+        if (value !== 32'd1)
+            fail($sformatf("FAILED_COPIES reads %0d, expected 1", value));
+
+        // the rest of slice0's counters and the top's copy counters against the bench's counts
+        for (int address = REG_LINES_IN; address < PART_REGS; address++) begin
+            batch_hop.push_back(1);
+            batch_address.push_back(address);
+        end
+        for (int address = REG_COPIES_OPENED; address < TOP_REGS; address++) begin
+            batch_hop.push_back(0);
+            batch_address.push_back(address);
+        end
+        compare_batch();
     endtask
 
     task automatic test_random();
