@@ -1,7 +1,7 @@
 Pontevedra-XCF verification
 ===========================
 
-The forwarder is verified at its top level by one self-checking testbench, ``tb/xcf_tb.sv`` (module ``xcf_tb``), written from the interface note and the specification. The design under test stands once as ``dut`` (``xcf_top``) with its eight partitions, and the bench sees only its ports. The partition is signed off where it stands, by the same bench and the same twelve runs (designs/xcf_partition.json names ``dut.u_partition_0``, the instance that sign-off's mutants are placed in). A second, small bench outside sign-off damages a header word inside a partition, which no port can do (section Header parity bench).
+The forwarder is verified at its top level by one self-checking testbench, ``tb/xcf_tb.sv`` (module ``xcf_tb``), written from the interface note and the specification. The design under test stands once as ``dut`` (``xcf_top``) with its eight partitions, and the bench sees only its ports. The partition is signed off where it stands, by the same bench and the same twelve runs (designs/xcf_partition.json names ``dut.u_partition_0``, the instance that sign-off's mutants are placed in). No port can damage a header word inside a partition. The register-file model therefore damages the word of one trap address, which lets one sign-off run reach the header parity error (section Header damage in the sign-off runs), and a second, small bench outside sign-off forces header words directly (section Header parity bench).
 
 The bench builds with the simulator in its two-state mode (``--binary --timing``), as sign-off builds it, and each run is one ``+test=NAME`` with an optional ``+seed=N``. ``+period_ns`` sets the core clock and defaults to 0.888 ns. The ring clock is 4.0 ns in every run.
 
@@ -50,7 +50,7 @@ The scoreboard checks, for every fill:
 * the header (copy, sequence and address) against the line that was sent, the data and check bits against the corrected beat, and the sequence against the next one of its copy at that slice;
 * the line's fate: a line the rules drop must never fill, and every other line must fill.
 
-The hub model checks that ``hub_done`` offers only an open copy whose every line has filled, that ``hub_done_error`` stays low, that a completion is held until taken, and that every completed copy is offered within 200 cycles of its last fill. Every run ends with nothing queued, nothing missing and no copy open.
+The hub model checks that ``hub_done`` offers only an open copy whose every line has filled, that ``hub_done_error`` is set exactly for a copy with a damaged header word, that a completion is held until taken, and that every completed copy is offered within 200 cycles of its last fill. Every run ends with nothing queued, nothing missing and no copy open.
 
 The ring host sends frames of seven bytes with at least one idle byte between them and checks every frame that comes back: byte 0 with hop count 15 from its target, or decremented nine times when no node takes it, the address, the data of read and write frames unchanged, and a status that the operation allows. ``ring_out_valid`` must come in runs of exactly seven bytes. Reads and writes are followed by a fetch, and a fetch sent eight ring cycles or more after its access must find it done. Register reads against the bench's own counts are made only while nothing moves, many at once with every frame back to back.
 
@@ -68,7 +68,7 @@ design.json lists twelve runs. At 589f630 they simulate 217,737 core cycles toge
    * - run
      - what it checks
    * - ``smoke``
-     - One line for each of the 64 source and destination pairs, all eight sources at once in each of eight rotations. Two sources stream twelve lines each to one slice, and each must get a line every 8 cycles or so (round robin, no gap over 12 cycles). A slice pauses 20 cycles in the middle of a line while another source waits for the same slice (the grant is held). Copies of one line. Path counters on the ring.
+     - One line for each of the 64 source and destination pairs, all eight sources at once in each of eight rotations. Two sources stream twelve lines each to one slice, and each must get a line every 8 cycles or so (round robin, no gap over 12 cycles). A slice pauses 20 cycles in the middle of a line while another source waits for the same slice (the grant is held). Copies of one line. Path counters on the ring. With ``+damage_header``, as listed, the header damage case follows (section Header damage in the sign-off runs).
    * - ``random``
      - The 256 case-file beats sent from every source to every slice, then 700 random lines in random copies of up to 32 lines from up to three sources each, with single and double errors. Fills carry the corrected or unchanged beats, and ``CORRECTED``, ``UNCORRECTABLE``, ``LINES_IN`` and ``LINES_OUT`` of every partition match the bench's counts.
    * - ``copies``
@@ -93,6 +93,25 @@ design.json lists twelve runs. At 589f630 they simulate 217,737 core cycles toge
      - The sustained workload: in phase p, source s sends 16-line blocks to slice (s + p) mod 8, 2,048 lines from each source in copies of 256 (32 to each slice), each ID reopened as soon as its copy completes. Prints ``FIGURE throughput_gbps`` from the fill bytes between 10% and 90% of the run's beats, over those cycles at the bench's period, and ``FIGURE cycles``. It fails below 99.9% of the port rate.
 
 The ``latency`` case is not a sign-off run. It sends four lines from every source to a different slice in each of eight rotations, for ``make latency``.
+
+Header damage in the sign-off runs
+----------------------------------
+
+The sign-off mutant check synthesizes the register-file model into the mutated partition's flat netlist, so a hook in the model must be plain logic. A forced wire or hierarchical path does not exist there, and the check's reader stops at ``$value$plusargs`` as an unsupported system task (seen in a trial read of the model). ``tb/macros/fakeregfile_64x64.v`` inverts bit 0 of every read word whose bits 47:14 equal 0x3_DEAD_0BAD. In a header macro these bits hold the line address and bit 0 is bit 0 of the copy ID, so the word fails its parity check. No other word reads differently, and the bench fails a run if a random address ever equals the trap address. The hook acts the same in every simulation of the model: the RTL runs, the gate-level runs and the mutant checks of both levels.
+
+``smoke`` with ``+damage_header`` ends with this case. Copy 14 sends six lines from slice 3 to slice 0, and its sequence 2 carries the trap address. Copy 15 sends four clean lines from slice 6 to slice 0 beside it. From the specification (section Errors) the bench expects:
+
+* sequence 2 of copy 14 never fills, and sequences 3 to 5 fill in order after 1;
+* copy 14 completes with ``hub_done_error``, and no other completion of the run has it set;
+* ``PARITY_ERRORS`` of partition 0 (hop 1) and ``FAILED_COPIES`` read 1;
+* the rest of partition 0's counters and the top's copy counters match the bench's counts, with the damaged line counted in ``LINES_IN`` and neither in ``LINES_OUT`` nor in ``WAITING``.
+
+At 26871ae the case adds 1,847 core cycles to ``smoke`` (4,516 to 6,363), and the twelve runs simulate 219,584 cycles together.
+
+The case was seen to fail on two bad inputs at 26871ae, built from scratch copies that were not committed:
+
+* With the model's hook taken out, ``smoke`` with ``+damage_header`` failed with 8 errors. Slice 0 filled copy 14, sequence 2 (address 0x3_DEAD_0BAD), copy 14 completed without ``hub_done_error``, and ``PARITY_ERRORS`` and ``FAILED_COPIES`` read 0.
+* With the bench expecting ``PARITY_ERRORS`` to read 0, the run failed with 1 error, at that read.
 
 Header parity bench
 -------------------
@@ -225,7 +244,7 @@ Design review findings
    * - R17
      - ``backpressure`` (fills go on while a slice's ingress is held off, also for a slice that copies to itself and two that copy to each other), and the sink models in every run
    * - R18
-     - the header parity bench, ``make sim-parity``, outside sign-off: a header parity error cannot be made from the ports
+     - ``smoke`` with ``+damage_header`` (one header word damaged by the register-file model's trap address), and the header parity bench, ``make sim-parity``, outside sign-off
 
 Choices the interface leaves open
 ---------------------------------
@@ -241,7 +260,7 @@ The bench makes these choices where the interface leaves room, and a design that
 Not covered
 -----------
 
-* Header parity errors in the sign-off runs, where ``PARITY_ERRORS``, ``FAILED_COPIES`` and ``hub_done_error`` are only seen to stay zero. The header parity bench covers them, but sign-off's coverage and mutant checks do not run it.
+* Header parity errors in the sign-off runs other than the one copy-ID bit of ``smoke``. The header parity bench covers a source bit, the parity bit and the last line of a copy, but sign-off's coverage and mutant checks do not run it.
 * Scan shift and ``scan_mode``. The bench holds ``scan_en``, ``scan_mode`` and ``scan_in`` low and does not look at ``scan_out``.
 * A hub or slice that breaks the rules: a copy counted past its total, a slice reset with no core reset after it, a line presented twice after its copy completes.
 * Unknown values: the runs are two-state. Gate-level runs from random and all-ones starts are made by sign-off.
@@ -253,11 +272,14 @@ Mutants
 
 Sign-off's last mutant check of the partition, when its bench ran ``workload`` alone, caught 11 of 30 mutants in the draw over all modules and 14 of 20 in control logic. We re-ran its survivors against the current bench with the sign-off's own mutated netlist, one run at a time and stopping at the first failure. With every run in the list the draw over all modules has 25 of 30 caught (the ``deep`` run catches ten of them) and the control draw 16 of 20. The sign-off mutant checks of both levels have not been run on this bench yet.
 
+The partition's mutant check at 26871ae (``--only mutants``, 1,494 s) caught 27 of 30 in the draw over all modules (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). ``smoke`` with ``+damage_header`` caught the error flag of the picked retire in the scoreboard and the error bit of the egress line register, which no run had reached. One tag clock gate mutant was set aside by rule and redrawn. The check still failed, on the pending row of the partition's mutants, which it now asks to remove. The top's mutant check has not been run on this bench.
+
 Survivors that no short test reaches:
 
 * A tag clock gate's enable without its reset term (slots 31 and 33 of the partition, slot 54 at the top). The tag flops then keep their old values through a core reset, but every read of them is qualified by a waiting bit that the reset clears.
 * The release pointer's bit 5 stuck at 1. It moves the round-robin start among lines of different copies, whose release order is free.
-* The parity error of a retired line, in the partition and the completion tracker. A header word with bad parity cannot be made from the ports. The header parity bench reaches it, but it is not one of sign-off's benches.
+* One bit of one slot's copy compare in the scoreboard's next-sequence logic (slot 41, bit 3 stuck at 0), not yet analysed.
+* The ring access's register strobe inverted.
 * Bit 14 of ``PROTOCOL_ERRORS``, which needs 16,384 protocol errors.
 * The ring node's data window extended to position 7, which only a frame without the idle byte after it reaches.
 
