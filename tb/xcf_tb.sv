@@ -2223,8 +2223,11 @@ module xcf_tb;
         check_registers();
 
         // a reset with nothing in flight; the release burst keeps every port busy after it
+        // Every node's last access before it is a SCRATCH write, whose words the ring side
+        // still holds through the reset, and SCRATCH must read 0 afterwards.
         wait (!traffic_running);
         settle();
+        write_scratch_all(32'h5A5A_0000);
         phase("core reset with nothing in flight");
         core_reset(7);
         settle();
