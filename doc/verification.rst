@@ -97,7 +97,7 @@ The ``latency`` case is not a sign-off run. It sends four lines from every sourc
 Header damage in the sign-off runs
 ----------------------------------
 
-The sign-off mutant check synthesizes the register-file model into the mutated partition's flat netlist, so a hook in the model must be plain logic. A forced wire or hierarchical path does not exist there, and the check's reader stops at ``$value$plusargs`` as an unsupported system task (seen in a trial read of the model). ``tb/macros/fakeregfile_64x64.v`` inverts bit 0 of every read word whose bits 47:14 equal 0x3_DEAD_0BAD. In a header macro these bits hold the line address and bit 0 is bit 0 of the copy ID, so the word fails its parity check. No other word reads differently, and the bench fails a run if a random address ever equals the trap address. The hook acts the same in every simulation of the model: the RTL runs, the gate-level runs and the mutant checks of both levels.
+The sign-off mutant check synthesizes the register-file model into the mutated partition's flat netlist, so a hook in the model must be plain logic. A forced wire or hierarchical path does not exist there, and the check's reader stops at ``$value$plusargs`` as an unsupported system task (seen in a trial read of the model). ``tb/macros/fakeregfile_64x64.v`` inverts bit 0 of every read word whose bits 47:14 equal 0x3_DEAD_0BAD. In a header macro these bits hold the line address and bit 0 is bit 0 of the copy ID, so the word fails its parity check. No other word reads differently, and the bench fails a run if a random address ever equals the trap address. The hook is in every simulation that uses the model, at RTL, at gate level and in the mutant checks. So far it has run in the RTL runs, the four-state run of the partition's RTL and the partition's mutant check.
 
 ``smoke`` with ``+damage_header`` ends with this case. Copy 14 sends six lines from slice 3 to slice 0, and its sequence 2 carries the trap address. Copy 15 sends four clean lines from slice 6 to slice 0 beside it. From the specification (section Errors) the bench expects:
 
@@ -274,12 +274,13 @@ Sign-off's last mutant check of the partition, when its bench ran ``workload`` a
 
 The partition's mutant check at 26871ae (``--only mutants``, 1,494 s) caught 27 of 30 in the draw over all modules (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). ``smoke`` with ``+damage_header`` caught the error flag of the picked retire in the scoreboard and the error bit of the egress line register, which no run had reached. One tag clock gate mutant was set aside by rule and redrawn. The check still failed, on the pending row of the partition's mutants, which it now asks to remove. The top's mutant check has not been run on this bench.
 
+The survivor with the ring access's register strobe inverted writes the ring side's held words again on every cycle, which does no harm until a core reset clears the registers. ``core_reset`` now writes ``SCRATCH`` at every node just before its idle reset, and its read of every register afterwards must find 0. Built on that run's mutated netlist, ``core_reset`` then failed with ``SCRATCH`` of every partition reading its written value, and passed with no mutant on (23,092 cycles, 747 more). The mutant check has not been re-run with this change.
+
 Survivors that no short test reaches:
 
 * A tag clock gate's enable without its reset term (slots 31 and 33 of the partition, slot 54 at the top). The tag flops then keep their old values through a core reset, but every read of them is qualified by a waiting bit that the reset clears.
 * The release pointer's bit 5 stuck at 1. It moves the round-robin start among lines of different copies, whose release order is free.
 * One bit of one slot's copy compare in the scoreboard's next-sequence logic (slot 41, bit 3 stuck at 0), not yet analysed.
-* The ring access's register strobe inverted.
 * Bit 14 of ``PROTOCOL_ERRORS``, which needs 16,384 protocol errors.
 * The ring node's data window extended to position 7, which only a frame without the idle byte after it reaches.
 
