@@ -34,9 +34,8 @@ TOP_WEST_PIN_PITCH_UM := 0.384
 TOP_BUMP_PITCH_UM  := 30
 TOP_BUMP_PAD_UM    := 15
 TOP_BUMP_SOURCE_UM := 1
-# Until the partition's own run gives its power, each copy is taken at the
-# macros' 16 mW at full load and as much again for its cells.
-TOP_PARTITION_POWER_W := 0.032
+# each copy at the partition's sign-off power on the workload run (run 006)
+TOP_PARTITION_POWER_W := 0.0604
 
 # PLACEMENT AND TIMING
 TOP_OCV_PCT          := 5
@@ -273,9 +272,12 @@ $(TOP_BUILD)/reports/bumps.toml: $(TOP_BUILD)/2_pdn.odb $(TOP_SCRIPTS)/bumps.tcl
 	$(top_env) DEF=$(TOP_BUILD)/2_pdn.def BUMPS=$@ \
 	  $(FLOW_OPENROAD) -no_splash -no_init -exit $(TOP_SCRIPTS)/bumps.tcl
 
-# Static IR drop of the placed top, fed at the bumps.
+# Static IR drop of the placed top, fed at the bumps. OpenROAD runs it from
+# the DEF: the router's own analysis read a quarter of sign-off's drop on the
+# same grid and bumps, with the partitions' current spread over their pins.
 $(TOP_BUILD)/reports/5_place.ir_drop.rpt: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/reports/bumps.toml $(TOP_SCRIPTS)/ir_drop.tcl
-	$(top_env) $(FLOW_PNR) -no_init -log $(TOP_BUILD)/logs/5_place.ir_drop.log $(TOP_SCRIPTS)/ir_drop.tcl > /dev/null \
+	$(top_env) $(FLOW_OPENROAD) -no_splash -exit -no_init -log $(TOP_BUILD)/logs/5_place.ir_drop.log \
+	  $(TOP_SCRIPTS)/ir_drop.tcl > /dev/null \
 	  || { tail -n 30 $(TOP_BUILD)/logs/5_place.ir_drop.log; exit 1; }
 	cat $@
 

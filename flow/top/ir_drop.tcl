@@ -1,14 +1,17 @@
 source $::env(TOP_SCRIPTS)/load.tcl
-read_db $::env(TOP_BUILD)/5_place.odb
+read_def $::env(TOP_BUILD)/5_place.def
 load_timing
 
 # STATIC IR DROP
 # The top's cells take the slow corner's power at the SDC's clocks, and each
 # partition is charged the power given for it. The platform gives M8 and M9
-# no resistance, so they take the extraction rules' values. The sources are
-# the bumps that sign-off is given, each a node of the given size.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# no resistance, and they are no thicker than M7 in the kit's stack, so they
+# take M7's resistance a square. The sources are the bumps that sign-off is
+# given, each a node of the given size.
+set tech [ord::get_db_tech]
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
+}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "xcf_partition"} {
     set_pdnsim_inst_power -inst [$inst getName] -power $::env(TOP_PARTITION_POWER_W)

@@ -17,8 +17,10 @@ report_worst_slack -min
 
 # The flat timing across both levels takes the mean clock arrival over the
 # partitions' registers too, which lies about 10 ps after the top's own. The
-# outputs fed by top registers are padded against that later reference.
-set_output_delay {*}[at_mean_arrival shift] -min -10 [all_outputs]
+# scan outputs, which the top's last chain registers drive, are padded against
+# that later reference. The slice outputs are left alone, since their setup
+# has little to spare.
+set_output_delay {*}[at_mean_arrival shift] -min -10 [get_ports scan_out*]
 
 # as in the clock tree stage, the slice inputs wait for the global routes
 set_false_path -hold -from [get_ports -filter "direction == input" slice*]
