@@ -6,7 +6,7 @@ The plan was reviewed before any design work, from the requirements and the plan
 The state of each finding names the run that covers it and its result. The runs are these:
 
 * Bench runs are ``+test=NAME`` of the one top-level testbench (doc/verification.rst). The eleven runs of design.json passed in the sign-off command's coverage check of ``xcf_top`` on the inputs of commit 3ec507f, with ``BENCH PASS`` in every run's log. That check reached 99.7% of the RTL's lines and 98.5% of its branches. The partition's own sign-off bench check runs ``workload`` alone, and passed on the same inputs.
-* The partition's sign-off run on its routed layout and the inputs of 3ec507f ended FAIL on the mutant check alone (11 of 30 mutants caught, against 85%). Every other check passed or did not apply.
+* The partition's whole sign-off run on its routed layout, at commit 8346143 with all twelve bench runs, ended SIGNOFF PASS: 27 of 30 mutants caught over all modules and 19 of 20 in control logic. The earlier run at 3ec507f had caught 11 of 30.
 * ``make model`` runs the Murphi models (doc/models.rst, section Results).
 * Runs 003 and 004 are the run records in runs/, and the project checks are in doc/checks.rst.
 
@@ -25,7 +25,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - high
      - None in the design. One ingress queue per slice and per-destination round robin are required, and the memory plan has no room for per-destination queues (a look-ahead of eight lines in flops reached 83% in the same model). The port rate holds whenever concurrent lines go to different slices, so the sustained workload rotates destinations. The hashed case is measured and reported.
      - ``workload`` (``FIGURE throughput_gbps``, goal 144.0), ``hashed`` (``FIGURE hashed_throughput_gbps``)
-     - pass: ``workload`` at 144.14 GB/s and ``hashed`` at 88.35 GB/s (61.3% of the port rate), sign-off bench runs at 3ec507f. Open: the README that is to report both figures is not written yet.
+     - pass: ``workload`` at 144.14 GB/s and ``hashed`` at 88.35 GB/s (61.3% of the port rate), sign-off bench runs at 3ec507f. The README reports both figures.
    * - R2
      - A three-beat input queue in the top against a registered credit loop of four cycles. Each source sends three beats in four cycles, 108 GB/s even without contention.
      - high
@@ -127,7 +127,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - medium
      - Copy, sequence and source of each waiting line are kept in flops beside its tag. On a parity error the fill is suppressed, the sequence advances, the credit returns, the line is counted, ``retire_error`` is raised, and the hub sees the copy's completion with ``hub_done_error`` set.
      - The header parity bench, ``make sim-parity`` (doc/verification.rst), which forces one bit of the header macro's read word on one line at a time, and the reasoning over the slot's four states in the specification (Errors)
-     - pass: ``make sim-parity`` at 3771ee7 and 589f630, with a copy bit, a source bit and the parity bit damaged. The fill was suppressed, later sequences filled in order, the credit came back to the right source, ``retire_error``, ``PARITY_ERRORS``, ``FAILED_COPIES`` and ``hub_done_error`` showed each error, and later lines were unaffected. Without the force the bench fails. Open: that bench is not part of sign-off, whose bench may not reach inside the design, so sign-off's coverage and mutant checks never see a parity error, and the models leave header parity out.
+     - pass: ``make sim-parity`` at 3771ee7 and 589f630, with a copy bit, a source bit and the parity bit damaged. The fill was suppressed, later sequences filled in order, the credit came back to the right source, ``retire_error``, ``PARITY_ERRORS``, ``FAILED_COPIES`` and ``hub_done_error`` showed each error, and later lines were unaffected. Without the force the bench fails. That bench is not part of sign-off, whose bench may not reach inside the design. The ``smoke`` run of the sign-off bench damages one header word of copy 14 through the register-file model's read error hook (doc/verification.rst), and checks the same outcome at the ports. It passed in the partition's whole sign-off run at 8346143, whose mutant check then caught the error flag of a picked retire and the reset of the egress line error. The models leave header parity out.
    * - R19
      - A late repeat of a line. A slice presents a line again after its copy has completed, and the ID has been reused. The repeat cannot be told from a line of the new copy, so it can be filled again or counted for that copy. A repeat from another slice can also overtake its original, which then arrives late.
      - medium

@@ -20,3 +20,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 005_top_flat_timing,2026-12-22,xcf_top,global_route,7.1,0,10.8,57,,137639.6,60.9,54054,b573551,setup slack +7.1 ps; slice-input hold repaired here only
 005_top_flat_timing,2026-12-22,xcf_top,route,9.1,0,6.4,,0,137639.6,60.9,54054,b573551,extracted; setup +9.1 ps; flat passes: func SS +12.0 setup, func FF +7.6 hold, shift FF +5.8 hold
 006_partition_signoff,2026-12-22,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,4435f13,whole sign-off run: every check passes but mutants (15 of 30 and 14 of 20)
+007_top_rebuild,2026-12-22,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,b7075d4,rebuilt from an empty build folder and identical to run 006; OPEN on mutants (25 of 30)
+007_top_rebuild,2026-12-22,xcf_top,route,21.2,0,6.8,,0,137639.6,60.9,55253,b7075d4,first rebuild on the frozen RTL; ring_rst_n lost its port buffer; flat shift FF hold -3.6 ps at scan_out[8]
+007_top_rebuild,2026-12-22,xcf_top,route,13.4,0,7.1,,0,137639.6,61.0,57358,de81cd4,port buffers kept after the tree; flat func SS setup +6.0 ps, FF hold +9.4 ps, shift FF hold +4.1 ps
+007_top_rebuild,2026-12-22,xcf_top,signoff,18.4,0,4.8,,0,137639.6,61.0,57358,0bbed50,whole run: every check passes but mutants (22 of 30) and IR (2.81% VDD and 2.92% VSS with the partitions' power)
+007_top_rebuild,2026-12-23,xcf_top,route,31.5,0,4.3,,0,137639.6,61.1,58600,3cf9d61,wider M8 and M9 and denser M7 over the partitions; IR estimate 1.85% and 1.80% at 0.63 V; flat func SS setup -23.8 ps at slice2_in_ready and slice6_in_ready
+008_partition_signoff_pass,2026-12-23,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,8346143,SIGNOFF PASS; mutants 27 of 30 and 19 of 20 in control logic
