@@ -1736,40 +1736,58 @@ module xcf_tb;
 
     // Copy 14 sends six lines from slice 3 to slice 0, and the header word of its seq 2 is damaged
     // in partition 0. Copy 15 runs beside it from slice 6 to slice 0 and must complete clean.
+    // Copy 13 then sends three lines from slice 5 to slice 0 with its seq 1 damaged, so that the
+    // failed count of a second copy is seen.
     task automatic header_damage();
+        damaged_copy(14, 3, 6, 2, 15, 6, 4, 1);
+        damaged_copy(13, 5, 3, 1, -1, 0, 0, 2);
+    endtask
+
+    task automatic damaged_copy(input int copy, input int source, input int lines, input int bad_seq,
+                                input int clean_copy, input int clean_source, input int clean_lines,
+                                input int damage_count);
         logic [31:0] value;
-        int dones_before [2];
-        phase("header parity error on copy 14 seq 2 at slice0");
-        wait_copy_free(14);
-        wait_copy_free(15);
-        dones_before = '{copy_dones[14], copy_dones[15]};
-        open_copy(14, 6);
-        open_copy(15, 4);
-        for (int q = 0; q < 6; q++) begin
-            if (q == 2) begin
-                damaged_line = new_line(3, 0, 14, issue_seq[0][14], HEADER_TRAP, DAMAGED, 0);
-                issue_seq[0][14]++;
-                copy_damaged[14] = 1'b1;
+        int dones_before;
+        int clean_before;
+        phase($sformatf("header parity error on copy %0d seq %0d at slice0", copy, bad_seq));
+        wait_copy_free(copy);
+        if (clean_copy >= 0)
+            wait_copy_free(clean_copy);
+        dones_before = copy_dones[copy];
+        clean_before = clean_copy >= 0 ? copy_dones[clean_copy] : 0;
+        damaged_line = -1;
+        damaged_passed = 1'b0;
+        open_copy(copy, lines);
+        if (clean_copy >= 0)
+            open_copy(clean_copy, clean_lines);
+        for (int q = 0; q < lines; q++) begin
+            if (q == bad_seq) begin
+                damaged_line = new_line(source, 0, copy, issue_seq[0][copy], HEADER_TRAP, DAMAGED, 0);
+                issue_seq[0][copy]++;
+                copy_damaged[copy] = 1'b1;
                 send_line(damaged_line);
             end
             else
-                send_line(issue_line(3, 0, 14, random_address(), 0));
-            if (q < 4)
-                send_line(issue_line(6, 0, 15, random_address(), 0));
+                send_line(issue_line(source, 0, copy, random_address(), 0));
+            if (q < clean_lines)
+                send_line(issue_line(clean_source, 0, clean_copy, random_address(), 0));
         end
         settle();
         if (line_state[damaged_line] != LOST || !damaged_passed)
-            fail($sformatf("damaged line %0d: state %0d, later lines of copy 14 did not pass it", damaged_line,
-                           line_state[damaged_line]));
-        if (copy_dones[14] != dones_before[0] + 1 || copy_dones[15] != dones_before[1] + 1 || error_dones != 1)
-            fail($sformatf("copies 14 and 15 done %0d and %0d times, %0d completions with hub_done_error, expected 1",
-                           copy_dones[14] - dones_before[0], copy_dones[15] - dones_before[1], error_dones));
+            fail($sformatf("damaged line %0d: state %0d, later lines of copy %0d did not pass it", damaged_line,
+                           line_state[damaged_line], copy));
+        if (copy_dones[copy] != dones_before + 1)
+            fail($sformatf("copy %0d done %0d times, expected 1", copy, copy_dones[copy] - dones_before));
+        if (clean_copy >= 0 && copy_dones[clean_copy] != clean_before + 1)
+            fail($sformatf("copy %0d done %0d times, expected 1", clean_copy, copy_dones[clean_copy] - clean_before));
+        if (error_dones != damage_count)
+            fail($sformatf("%0d completions with hub_done_error, expected %0d", error_dones, damage_count));
         read_register(1, REG_PARITY_ERRORS, value);
-        if (value !== 32'd1)
-            fail($sformatf("PARITY_ERRORS of slice0 reads %0d, expected 1", value));
+        if (value !== 32'(damage_count))
+            fail($sformatf("PARITY_ERRORS of slice0 reads %0d, expected %0d", value, damage_count));
         read_register(0, REG_FAILED_COPIES, value);
-        if (value !== 32'd1)
-            fail($sformatf("FAILED_COPIES reads %0d, expected 1", value));
+        if (value !== 32'(damage_count))
+            fail($sformatf("FAILED_COPIES reads %0d, expected %0d", value, damage_count));
 
         // the rest of slice0's counters and the top's copy counters against the bench's counts
         for (int address = REG_LINES_IN; address < PART_REGS; address++) begin
@@ -2121,6 +2139,26 @@ module xcf_tb;
         for (int c = 0; c < 32; c++)
             if (copy_dones[c] != 0)
                 fail($sformatf("copy %0d was reported %0d more times than the model expects", c, copy_dones[c]));
+        protocol_error_flood();
+    endtask
+
+    // Every slice sends 4,096 lines of copy 31 with every beat index 0. Each line adds four to
+    // PROTOCOL_ERRORS (three beat indices and the copy ID), which takes the count past bit 14.
+    task automatic protocol_error_flood();
+        int id;
+        phase("4096 bad lines from every slice");
+        for (int s = 0; s < SLICES; s++)
+            for (int i = 0; i < 4096; i++) begin
+                id = new_line(s, (s + i) % SLICES, 31, i % 512, random_address(), DISCARD, 0);
+                line_index[id] = 2;
+                send_line(id);
+            end
+        settle();
+        for (int s = 0; s < SLICES; s++)
+            if (expected_part[s][REG_PROTOCOL_ERRORS] < 16384)
+                fail($sformatf("bench: PROTOCOL_ERRORS of slice%0d expected at %0d, below 16384", s,
+                               expected_part[s][REG_PROTOCOL_ERRORS]));
+        check_registers();
     endtask
 
     // a core reset alone: mid-line at an ingress, mid-line at an egress, and with every port busy after it
@@ -2290,7 +2328,38 @@ module xcf_tb;
         phase($sformatf("fetch status at hop 0 for resets from -6 to 21 cycles after the read passed: %s", outcomes[1]));
         if (reset_seen == 0 || good == 0)
             fail("the sweep did not cover both outcomes");
+        reads_in_reset();
         check_registers(ALL_REGISTERS);
+    endtask
+
+    // A read that reaches its node while the core reset is held must end with status 3, at every node.
+    task automatic reads_in_reset();
+        int ids [NODES];
+        int status;
+        logic [31:0] value;
+        phase("reads at every node during a core reset of 500 cycles");
+        fork
+            core_reset(500);
+            begin
+                wait_cycles(12);
+                for (int hop = 0; hop < NODES; hop++)
+                    ring_send(hop, OP_READ, REG_ID, 32'h0, ids[hop]);
+                for (int hop = 0; hop < NODES; hop++)
+                    ring_wait(ids[hop]);
+                if (rst_n)
+                    fail("bench: the reads came back after the core reset ended");
+            end
+        join
+        repeat (4) @(posedge ring_clk);
+        for (int hop = 0; hop < NODES; hop++) begin
+            if (frame_status[ids[hop]] != STATUS_OK)
+                fail($sformatf("read of hop %0d during a core reset got status %0d", hop, frame_status[ids[hop]]));
+            ring_access(hop, OP_FETCH, REG_ID, 32'h0, status, value);
+            if (status != STATUS_RESET || value !== 32'h0)
+                fail($sformatf("fetch at hop %0d after a read during a core reset got status %0d data %h, expected status 3",
+                               hop, status, value));
+        end
+        wait_cycles(20);
     endtask
 
     // a ring reset alone during traffic, and one-cycle ring resets around an acknowledge
@@ -2348,7 +2417,33 @@ module xcf_tb;
                 fail($sformatf("ring reset %0d: later read of hop %0d got status %0d data %h, expected %h",
                                offset, hop, status, value, pattern));
         end
+        outcomes_after_ring_reset();
         check_registers(ALL_REGISTERS);
+    endtask
+
+    // A ring reset clears every node's finished outcome, so the fetch after it has nothing to report.
+    task automatic outcomes_after_ring_reset();
+        int ids [NODES];
+        int next_id;
+        phase("finished reads at every node, then a ring reset");
+        for (int hop = 0; hop < NODES; hop++)
+            ring_send(hop, OP_READ, REG_ID, 32'h0, ids[hop]);
+        for (int hop = 0; hop < NODES; hop++)
+            ring_wait(ids[hop]);
+        repeat (12) @(posedge ring_clk);
+        ring_reset(3, -1, 0, next_id);
+        repeat (4) @(posedge ring_clk);
+        for (int hop = 0; hop < NODES; hop++) begin
+            if (frame_status[ids[hop]] != STATUS_OK)
+                fail($sformatf("read of hop %0d before the ring reset got status %0d", hop, frame_status[ids[hop]]));
+            ring_send(hop, OP_FETCH, REG_ID, 32'h0, ids[hop]);
+        end
+        for (int hop = 0; hop < NODES; hop++) begin
+            ring_wait(ids[hop]);
+            if (frame_status[ids[hop]] != STATUS_NOTHING)
+                fail($sformatf("fetch at hop %0d after a ring reset got status %0d data %h, expected status 5",
+                               hop, frame_status[ids[hop]], frame_data[ids[hop]]));
+        end
     endtask
 
     // frames of every kind to every node
@@ -2578,6 +2673,9 @@ module xcf_tb;
             wait_copy_free(c);
             open_copy(c, 32 * rounds + (c < SLICES ? 1 : 0));
         end
+        // fills are taken at random once let go, so beats wait in the egress with the macros holding them
+        for (int d = 0; d < SLICES; d++)
+            sink_ready_pct[d] = 50;
         for (int round = 0; round < rounds; round++) begin
             held = (round * 5 + 3) % SLICES;
             phase($sformatf("deep round %0d, slice%0d held back", round, held));
@@ -2674,6 +2772,8 @@ module xcf_tb;
             end
         end
         settle();
+        for (int d = 0; d < SLICES; d++)
+            sink_ready_pct[d] = 100;
         check_registers(ALL_REGISTERS);
     endtask
 
