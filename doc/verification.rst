@@ -76,17 +76,17 @@ design.json lists twelve runs. At 589f630 they simulate 217,737 core cycles toge
    * - ``backpressure``
      - 900 random lines with fill ready, ``hub_done_ready``, ingress gaps and pauses between beats all at random. Then slice 3's ingress is held off for the whole of 240 lines to slice 3, and its fills must go on. Last, slice 2 copies 24 lines to itself while slices 5 and 6 copy 24 lines each to each other. Their fills are held off until each source's share of its destination is full (``WAITING`` of slices 2, 5 and 6 must read 8) and its ingress has stalled behind it. Each of the three slices then holds its ingress off for 2,000 cycles and takes its fills again. Every line it had started before the hold, at least nine each, must fill during the hold, no copy may complete during it, and every copy completes once the ingress is let go.
    * - ``protocol``
-     - The model's steps: bad copy IDs at ingress (16, 23 and 31), bad opens and an open of an open copy, a duplicate while the original waits, a stale line, completion and reuse of the ID with the new line 3 checked, the share of a source back to eight after the duplicate (eight lines pass a blocked egress and a ninth holds back the line behind it), duplicates from a second source, beats with the wrong index, a line filled before its open, a missing sequence with ``WAITING`` and a growing ``STALL_CYCLES``, and two sources sharing one copy. Every register of every node against the model.
+     - The model's steps: bad copy IDs at ingress (16, 23 and 31), bad opens and an open of an open copy, a duplicate while the original waits, a stale line, completion and reuse of the ID with the new line 3 checked, the share of a source back to eight after the duplicate (eight lines pass a blocked egress and a ninth holds back the line behind it), duplicates from a second source, beats with the wrong index, a line filled before its open, a missing sequence with ``WAITING`` and a growing ``STALL_CYCLES``, and two sources sharing one copy. Every register of every node against the model. Last, every slice sends 4,096 lines of copy 31 with every beat index 0, which adds four protocol errors a line, and ``PROTOCOL_ERRORS`` must read past 16,384 (bit 14) at every node.
    * - ``core_reset``
      - Core resets alone during random traffic, with the slice and hub models not reset: a slice stopped after beat 0, 1 and 2 of a line, which offers the next beat after the reset and must see it discarded; a slice stopped after beat 0, 1 and 2 by its own reset, which withdraws the line, with the core reset 6, 24 and 54 cycles later; a slice holding beat 2 of a fill; and a reset with nothing in flight. A slice that was in its own reset starts at the release with beat 0 of a new line to the slice that its partial line went to. That line must fill whole and correct, and the partial line must never fill. After each reset every slice offers a line and the hub an open from the first cycle, every later line is checked, and the registers must have been cleared.
    * - ``reset_sweep``
-     - A core reset of four cycles started on each core cycle from 6 before to 27 after a read frame has passed partition 4's node (hop 5), and from 6 before to 21 after at the top's node (hop 0). Each fetch must end with the register's value and status 1, or with status 3 and data 0, and both outcomes must occur.
+     - A core reset of four cycles started on each core cycle from 6 before to 27 after a read frame has passed partition 4's node (hop 5), and from 6 before to 21 after at the top's node (hop 0). Each fetch must end with the register's value and status 1, or with status 3 and data 0, and both outcomes must occur. Then a core reset of 500 cycles is held while a read of ``ID`` goes to every node, and each fetch after the release must return status 3 with data 0.
    * - ``ring_reset``
-     - A ring reset alone during traffic, with a frame in flight: no line lost, ``SCRATCH`` of every node unchanged, and every counter right after the traffic. Then a one-cycle ring reset on each of 14 ring cycles after a read reaches its node, with a read in the first ring cycle after the reset. The fetch that follows returns the right value, status 3 or status 5, never a wrong value with status 1, and the node serves a whole access after it.
+     - A ring reset alone during traffic, with a frame in flight: no line lost, ``SCRATCH`` of every node unchanged, and every counter right after the traffic. Then a one-cycle ring reset on each of 14 ring cycles after a read reaches its node, with a read in the first ring cycle after the reset. The fetch that follows returns the right value, status 3 or status 5, never a wrong value with status 1, and the node serves a whole access after it. Last, a read at every node is left to finish, a ring reset of three cycles follows with no frame in flight, and the fetch at every node must return status 5.
    * - ``ring_access``
      - ``ID`` and ``SCRATCH`` of all nine nodes, written and read back to back, unmapped reads and writes (status 4), fetches with nothing to report (status 5), frames with operation none, hop counts 9 and 14 that no node takes and hop count 15, at every node a read or write sent right behind a read (status 2, nothing changed), ``SCRATCH`` read twice after a write of ``ID`` with other data, ``LINES_IN`` and ``LINES_OUT`` read during traffic within the bench's bounds, and every register of every node afterwards.
    * - ``deep``
-     - Three rounds in which every slice's fills are held off while all eight sources fill its 64 line slots with lines of all sixteen copies, four sequences of each copy to each slice a round, in a random order of slots. One source is held back until the others have sent, so the round's lowest sequences land in the top eight slots, and each source also repeats one of its own waiting lines, which must be dropped. ``LINES_IN`` to ``WAITING`` of every partition (all but ``STALL_CYCLES``) are read at 56 and at 64 lines held and compared with the bench's counts, and ``STALL_CYCLES`` must be above zero. In the last round every source queues one more line, which waits for a credit in the crossbar's input queue, before the fills are let go. Every line must fill in order and every copy complete.
+     - Three rounds in which every slice's fills are held off while all eight sources fill its 64 line slots with lines of all sixteen copies, four sequences of each copy to each slice a round, in a random order of slots. One source is held back until the others have sent, so the round's lowest sequences land in the top eight slots, and each source also repeats one of its own waiting lines, which must be dropped. ``LINES_IN`` to ``WAITING`` of every partition (all but ``STALL_CYCLES``) are read at 56 and at 64 lines held and compared with the bench's counts, and ``STALL_CYCLES`` must be above zero. In the last round every source queues one more line, which waits for a credit in the crossbar's input queue, before the fills are let go. Once let go, fills are taken with ready high half the time, so beats wait in the egress while the data macros hold them. Every line must fill in order and every copy complete.
    * - ``hashed``
      - 1,000 lines from each source to random destinations. Prints ``FIGURE hashed_throughput_gbps``, which is expected near 0.6 of the port rate and never fails for being low.
    * - ``workload``
@@ -99,14 +99,14 @@ Header damage in the sign-off runs
 
 The sign-off mutant check synthesizes the register-file model into the mutated partition's flat netlist, so a hook in the model must be plain logic. A forced wire or hierarchical path does not exist there, and the check's reader stops at ``$value$plusargs`` as an unsupported system task (seen in a trial read of the model). ``tb/macros/fakeregfile_64x64.v`` inverts bit 0 of every read word whose bits 47:14 equal 0x3_DEAD_0BAD. In a header macro these bits hold the line address and bit 0 is bit 0 of the copy ID, so the word fails its parity check. No other word reads differently, and the bench fails a run if a random address ever equals the trap address. The hook is in every simulation that uses the model, at RTL, at gate level and in the mutant checks. So far it has run in the RTL runs, the four-state run of the partition's RTL and the partition's mutant check.
 
-``smoke`` with ``+damage_header`` ends with this case. Copy 14 sends six lines from slice 3 to slice 0, and its sequence 2 carries the trap address. Copy 15 sends four clean lines from slice 6 to slice 0 beside it. From the specification (section Errors) the bench expects:
+``smoke`` with ``+damage_header`` ends with this case. Copy 14 sends six lines from slice 3 to slice 0, and its sequence 2 carries the trap address. Copy 15 sends four clean lines from slice 6 to slice 0 beside it. Copy 13 then sends three lines from slice 5 to slice 0 with its sequence 1 damaged, so that a second copy's failed count is seen. From the specification (section Errors) the bench expects:
 
-* sequence 2 of copy 14 never fills, and sequences 3 to 5 fill in order after 1;
-* copy 14 completes with ``hub_done_error``, and no other completion of the run has it set;
-* ``PARITY_ERRORS`` of partition 0 (hop 1) and ``FAILED_COPIES`` read 1;
+* sequence 2 of copy 14 never fills, and sequences 3 to 5 fill in order after 1, and the same for sequence 1 of copy 13;
+* copies 14 and 13 complete with ``hub_done_error``, and no other completion of the run has it set;
+* ``PARITY_ERRORS`` of partition 0 (hop 1) and ``FAILED_COPIES`` read 1 after copy 14 and 2 after copy 13;
 * the rest of partition 0's counters and the top's copy counters match the bench's counts, with the damaged line counted in ``LINES_IN`` and neither in ``LINES_OUT`` nor in ``WAITING``.
 
-At 26871ae the case adds 1,847 core cycles to ``smoke`` (4,516 to 6,363), and the twelve runs simulate 219,584 cycles together.
+At 26871ae the case adds 1,847 core cycles to ``smoke`` (4,516 to 6,363), and the twelve runs simulate 219,584 cycles together. The copy 13 case of 9959918 adds 1,820 more (8,183).
 
 The case was seen to fail on two bad inputs at 26871ae, built from scratch copies that were not committed:
 
@@ -281,10 +281,43 @@ Survivors that no short test reaches:
 * A tag clock gate's enable without its reset term (slots 31 and 33 of the partition, slot 54 at the top). The tag flops then keep their old values through a core reset, but every read of them is qualified by a waiting bit that the reset clears.
 * The release pointer's bit 5 stuck at 1. It moves the round-robin start among lines of different copies, whose release order is free.
 * One bit of one slot's copy compare in the scoreboard's next-sequence logic (slot 41, bit 3 stuck at 0), not yet analysed.
-* Bit 14 of ``PROTOCOL_ERRORS``, which needs 16,384 protocol errors.
 * The ring node's data window extended to position 7, which only a frame without the idle byte after it reaches.
 
 The ``SCRATCH`` reads after a write of ``ID`` catch a write strobe stuck on for ``SCRATCH`` (26 of 30 in the draw over all modules, by the same re-run). The ring node's busy term without its request still survives the frames sent right behind a running access, which come back with status 2 from the mutant too. A frame that meets the access after its acknowledge has fallen in the core but before the ring side has seen it is still to be tried.
+
+Top mutant check survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's mutant check (``--only mutants``) caught 22 of 30 in the draw over all modules, against a bar of 26. We went through its survivors against the interface note and added checks at 9959918 for those that the ports can show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - port-visible difference and check
+   * - partition 2, data macro read bit 46 forced to 1 when no read is made
+     - a beat held in the macro while the fill waits for ready is filled with bit 46 set. No run let fills wait with upper slots in use, so ``deep`` now takes its released fills with ready high half the time
+   * - completion tracker, failed count of copy 13 from partition 0 lost
+     - copy 13 would complete without ``hub_done_error``. ``smoke`` with ``+damage_header`` now damages sequence 1 of copy 13 at slice 0
+   * - ``PROTOCOL_ERRORS`` bit 14 of partition 6 stuck at 0
+     - reads wrong from 16,384 errors on. ``protocol`` now sends 4,096 bad lines from every slice, 20,257 cycles
+   * - ring reset branch of partition 0 stuck high
+     - the node keeps a finished outcome through a ring reset, so a fetch after it returns status 1 and not 5. ``ring_reset`` now fetches at every node after a ring reset
+   * - partition 1's ring access without its core reset term (control draw)
+     - a read that reaches the node during a core reset is served after the release with status 1. ``reset_sweep`` read only ``ID``, which a late read returns unchanged. It now holds a core reset of 500 cycles while a read reaches every node, and every fetch must return status 3
+   * - partition 0's ring node, joined-frame flag held for one cycle only
+     - none. The node before it is reset in the same ring cycle and sends nothing during the reset, so a frame joined part-way is at most one byte long at hops 1 to 8
+   * - partition 1's ring node, data window extended to position 7
+     - none. Position 7 needs eight valid bytes in a row, which the frame format does not allow
+   * - partition 6's egress, bit 6 of the header piece's shift amount inverted
+     - none that we can find. The shift then points past the 48-bit header, which synthesis treats as a free value, and the mutant survived every run although every fill header at slice 6 is checked
+   * - crossbar input queue 0, entry 3 not loaded on a push with a pop
+     - none. That needs a push into a full queue, which a source's four credits rule out
+
+Each new check passes on the RTL. None has been seen to fail yet: the top's mutant check of 9959918, which would show each one failing on its mutant, had not finished its mutant runs when this note was written (run folder outside the repository, started at 01:49 UTC).
+
+At 9959918 the twelve runs simulate 245,826 core cycles, 25,495 more than the 220,331 of the bench before. ``protocol`` went from 11,016 to 31,273 cycles, ``smoke`` from 6,363 to 8,183, ``reset_sweep`` from 23,282 to 24,912, ``ring_reset`` from 26,534 to 27,444 and ``deep`` from 45,246 to 46,124. In the sign-off command's bench check of 9959918 (``--only design,bench,mutants``) every run passed, and the simulator's wall times of the twelve runs summed to 10.4 s, against 9.8 s for the bench before in an earlier check.
 
 Known misses
 ------------
