@@ -272,7 +272,7 @@ Mutants
 
 Sign-off's last mutant check of the partition, when its bench ran ``workload`` alone, caught 11 of 30 mutants in the draw over all modules and 14 of 20 in control logic. We re-ran its survivors against the current bench with the sign-off's own mutated netlist, one run at a time and stopping at the first failure. With every run in the list the draw over all modules has 25 of 30 caught (the ``deep`` run catches ten of them) and the control draw 16 of 20. The sign-off mutant checks of both levels have not been run on this bench yet.
 
-The partition's mutant check at 26871ae (``--only mutants``, 1,494 s) caught 27 of 30 in the draw over all modules (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). ``smoke`` with ``+damage_header`` caught the error flag of the picked retire in the scoreboard and the error bit of the egress line register, which no run had reached. One tag clock gate mutant was set aside by rule and redrawn. The check still failed, on the pending row of the partition's mutants, which it now asks to remove. The top's mutant check has not been run on this bench.
+The partition's mutant check at 26871ae (``--only mutants``, 1,494 s) caught 27 of 30 in the draw over all modules (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). ``smoke`` with ``+damage_header`` caught the error flag of the picked retire in the scoreboard and the error bit of the egress line register, which no run had reached. One tag clock gate mutant was set aside by rule and redrawn. The check still failed, on the pending row of the partition's mutants, which it now asks to remove.
 
 The survivor with the ring access's register strobe inverted writes the ring side's held words again on every cycle, which does no harm until a core reset clears the registers. ``core_reset`` now writes ``SCRATCH`` at every node just before its idle reset, and its read of every register afterwards must find 0. Built on that run's mutated netlist, ``core_reset`` then failed with ``SCRATCH`` of every partition reading its written value, and passed with no mutant on (23,092 cycles, 747 more). The mutant check has not been re-run with this change.
 
@@ -315,7 +315,26 @@ The top's mutant check (``--only mutants``) caught 22 of 30 in the draw over all
    * - crossbar input queue 0, entry 3 not loaded on a push with a pop
      - none. That needs a push into a full queue, which a source's four credits rule out
 
-Each new check passes on the RTL. None has been seen to fail yet: the top's mutant check of 9959918, which would show each one failing on its mutant, had not finished its mutant runs when this note was written (run folder outside the repository, started at 01:49 UTC).
+The top's mutant check of 9959918 (``--only design,bench,mutants``, 2,603 s for the mutants) then caught 26 of 30 in the draw over all modules (86.7%, bar 85%) and 20 of 20 in control logic (100%, bar 70%). The survivors are the four above for which no port shows a difference. Each new check was seen to fail on its own mutant in that check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - first failing run and its message
+   * - data macro read bit 46
+     - ``deep``, cycle 12,653: ``slice2 line 562 (copy 14 seq 2 from slice 7) beat 2 data ...bde14b88..., expected ...bde10b88...``
+   * - failed count of copy 13
+     - ``smoke`` with ``+damage_header``, cycle 6,360: ``hub_done_error is 0 for copy 13, expected 1``
+   * - ``PROTOCOL_ERRORS`` bit 14
+     - ``protocol``, cycle 31,234: ``register 00000007 of hop 7 reads 0, expected 16384``
+   * - ring reset branch of partition 0
+     - ``ring_reset``, cycle 18,891: ``fetch at hop 1 after a ring reset got status 1 data 58430001, expected status 5``, and the same at the other partitions, whose branch flops synthesis merges into one
+   * - ring access without its core reset term
+     - ``reset_sweep``, cycle 17,193: ``fetch at hop 2 after a read during a core reset got status 1 data 58430001, expected status 3``
+
+The check still fails, on the pending row of the top's mutants, which it now asks to remove.
 
 At 9959918 the twelve runs simulate 245,826 core cycles, 25,495 more than the 220,331 of the bench before. ``protocol`` went from 11,016 to 31,273 cycles, ``smoke`` from 6,363 to 8,183, ``reset_sweep`` from 23,282 to 24,912, ``ring_reset`` from 26,534 to 27,444 and ``deep`` from 45,246 to 46,124. In the sign-off command's bench check of 9959918 (``--only design,bench,mutants``) every run passed, and the simulator's wall times of the twelve runs summed to 10.4 s, against 9.8 s for the bench before in an earlier check.
 
