@@ -13,14 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # current from the bumps, and each M9 strap lies under one column of bumps.
 # The columns alternate between VDD and VSS every half bump pitch, centred on
 # the die with VDD outermost, at least half a pad from the edges. M9 carries
-# no signals, so its straps are made wide.
+# no signals, so each column is three straps of 4 um, the widest that the
+# deck allows, with the 1 um that wide M9 needs between them.
 set bump_pitch $::env(TOP_BUMP_PITCH_UM)
 set half_pitch [expr {$bump_pitch / 2.0}]
 set die [ord::get_db_block]
 set die_width [expr {[[$die getDieArea] dx] / double([$die getDbUnitsPerMicron])}]
 set columns [expr {int(floor(($die_width - $::env(TOP_BUMP_PAD_UM)) / $half_pitch)) + 1}]
 set first_column [expr {($die_width - ($columns - 1) * $half_pitch) / 2.0}]
-set m9_width 12.0
+set m9_width 4.0
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -29,8 +30,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # at the spacing that width needs.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$half_pitch - $m9_width}] \
-  -pitch $bump_pitch -offset $first_column -starts_with POWER
+foreach shift {-5.0 0.0 5.0} {
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$half_pitch - $m9_width}] \
+    -pitch $bump_pitch -offset [expr {$first_column + $shift}] -starts_with POWER
+}
 
 # The cut pitches keep the stacked vias above M6 within the deck's spacing.
 add_pdn_connect -grid top -layers {M1 M2}
