@@ -31,18 +31,7 @@ foreach net_name {VDD VSS} start [list $first_row [expr {$first_row + $half_pitc
       }
     }
   }
-  # the straps under one pad make one column, centred on them
-  set centres [lsort -integer -unique [lmap strap $straps {expr {([lindex $strap 0] + [lindex $strap 2]) / 2}}]]
-  set columns {}
-  set group {}
-  foreach x $centres {
-    if {[llength $group] > 0 && $x - [lindex $group 0] > $margin} {
-      lappend columns [expr {([lindex $group 0] + [lindex $group end]) / 2}]
-      set group {}
-    }
-    lappend group $x
-  }
-  if {[llength $group] > 0} { lappend columns [expr {([lindex $group 0] + [lindex $group end]) / 2}] }
+  set columns [lsort -integer -unique [lmap strap $straps {expr {([lindex $strap 0] + [lindex $strap 2]) / 2}}]]
   set points {}
   set missing 0
   foreach x $columns {

@@ -13,8 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # current from the bumps, and each M9 strap lies under one column of bumps.
 # The columns alternate between VDD and VSS every half bump pitch, centred on
 # the die with VDD outermost, at least half a pad from the edges. M9 carries
-# no signals, so each column is three straps of 4 um, the widest that the
-# deck allows, with the 1 um that wide M9 needs between them.
+# no signals, so its straps are 4 um wide, the widest that the deck allows
+# (M9.W.5).
 set bump_pitch $::env(TOP_BUMP_PITCH_UM)
 set half_pitch [expr {$bump_pitch / 2.0}]
 set die [ord::get_db_block]
@@ -30,10 +30,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # at the spacing that width needs.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-foreach shift {-5.0 0.0 5.0} {
-  add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$half_pitch - $m9_width}] \
-    -pitch $bump_pitch -offset [expr {$first_column + $shift}] -starts_with POWER
-}
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$half_pitch - $m9_width}] \
+  -pitch $bump_pitch -offset $first_column -starts_with POWER
 
 # The cut pitches keep the stacked vias above M6 within the deck's spacing.
 add_pdn_connect -grid top -layers {M1 M2}
