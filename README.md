@@ -4,26 +4,28 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-The design is **not signed off**. Every open item stands in signoff/pending with its figure. The partition's whole sign-off run (at 4435f13) fails only its mutant check. The top has had no whole run on its current layout: its last sign-off run (checks other than mutants and DRC, on the layout of 1088010) failed equivalence and RTL matching on the partitions' scan_in pins, the reset crossings, power and IR, whose causes have since been fixed in the RTL and the configuration but not rerun. The top layout of the flat-timing figures below was built from the RTL before the reset bypass change of 5474c9c.
+The design is **not signed off**. The partition is: its whole sign-off run at 8346143 ended SIGNOFF PASS (runs/008_partition_signoff_pass.rst). The top's whole run at 3cf9d61 passed every check but three: mutants (22 of 30, since raised to 26 of 30 by new bench checks in a run of that check alone), DRC (M9 straps wider than the deck allows, since narrowed) and IR drop. With each partition charged its own 60.4 mW, the top's grid drops more than its 1.5% share, and no whole run has been made on the final grid. Every open item stands in signoff/pending with its figure, and runs/007_top_rebuild.rst gives the runs.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +11.4 ps; top +9.1 ps against the partition's views; flat across both levels +12.0 ps | partition sign-off at 3ec507f; top flow final report and `make flat-timing` at b573551 (runs/005_top_flat_timing.rst) |
-| hold at FF (10 ps uncertainty) | slack >= 0 | partition +10.2 ps; top +6.4 ps against the views; flat +7.6 ps functional, +5.8 ps shift | as above |
+| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +11.4 ps; top +18.4 ps against the partition's views; flat across both levels -18.2 ps at two slice-ready outputs (open) | partition sign-off at 8346143; top sign-off at 3cf9d61; `make flat-timing` on the layout of eb0a84c |
+| hold at FF (10 ps uncertainty) | slack >= 0 | partition +10.2 ps; top +4.8 ps against the views; flat +7.5 ps functional, +6.7 ps shift | as above |
 | placed WNS at SS | within 44 ps | partition -15.3 ps, top (views) see runs/ | runs/004_partition_route.rst, runs/004_top_scan_and_edge_rows.rst |
 | ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency`, doc/latency.rst |
-| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload` at 3ec507f |
-| hashed destinations | reported | about 88 GB/s | bench `hashed` |
+| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs |
+| hashed destinations | reported | 88.35 GB/s | bench `hashed`, both sign-off runs |
 | partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, 1.49:1 (119.178 x 80.190 um) | runs/003_partition_floorplan.rst |
 | channels between partitions | <= 12 um | held by the floorplan check | `make check-top-floorplan` |
 | layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check |
-| SLVT share | <= 32% of cells | partition 5.4%, top 1.3% (synthesis) | partition final report, `make check-slvt` |
-| static IR drop per rail | <= 2% (both levels added) | partition 0.42%; top not yet measured at sign-off | partition sign-off at 4435f13 |
+| SLVT share | <= 32% of cells | partition 5.4%, top 1.4% | `make check-slvt` on the layouts of run 007 |
+| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 2.49% and 2.54% by the estimate at 0.63 V on the final grid (open) | partition sign-off at 8346143; `make ir-top` at eb0a84c |
+| power, workload run at TT | reported | partition 60.4 mW; top 510.3 mW with eight partitions | sign-off runs at 8346143 and 3cf9d61 |
 | cells, partition | about 21,000 | 21,087 at OPEN_COPIES = 16 | runs/synthesis.rst |
 | cells, top | about 18,000 | 28,952 (7,673 of them inverters behind QN-only flops) | `make synth-top` at 5474c9c |
-| bench mutants | 85% of 30, 70% of 20 in control | partition 50% and 70%, top 73.3% and 95% (open) | partition sign-off at 4435f13, top at 4e7cead |
+| bench mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 86.7% and 100% | partition sign-off at 8346143; top mutant check at 0edbf60 |
+| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim` on the layouts of run 007 |
 
 Figures from the flow's own reports use the partition's Liberty views at the top; only flat timing reads both levels' netlists and extracted wires.
 
