@@ -10,7 +10,7 @@ The design is **not signed off**. The partition is: its whole sign-off run at 83
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +11.4 ps; top +18.4 ps against the partition's views; flat across both levels -18.2 ps at two slice-ready outputs (open) | partition sign-off at 8346143; top sign-off at 3cf9d61; `make flat-timing` on the layout of eb0a84c |
+| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +11.4 ps; top +18.4 ps against the partition's views; flat across both levels -18.2 ps at two slice-ready outputs (open) | partition sign-off at 8346143; top sign-off at 0bbed50; `make flat-timing` on the layout of eb0a84c |
 | hold at FF (10 ps uncertainty) | slack >= 0 | partition +10.2 ps; top +4.8 ps against the views; flat +7.5 ps functional, +6.7 ps shift | as above |
 | placed WNS at SS | within 44 ps | partition -15.3 ps, top (views) see runs/ | runs/004_partition_route.rst, runs/004_top_scan_and_edge_rows.rst |
 | ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency`, doc/latency.rst |
@@ -21,7 +21,7 @@ The design is **not signed off**. The partition is: its whole sign-off run at 83
 | layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check |
 | SLVT share | <= 32% of cells | partition 5.4%, top 1.4% | `make check-slvt` on the layouts of run 007 |
 | static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 2.49% and 2.54% by the estimate at 0.63 V on the final grid (open) | partition sign-off at 8346143; `make ir-top` at eb0a84c |
-| power, workload run at TT | reported | partition 60.4 mW; top 510.3 mW with eight partitions | sign-off runs at 8346143 and 3cf9d61 |
+| power, workload run at TT | reported | partition 60.4 mW; top 510.3 mW with eight partitions | sign-off runs at 8346143 and 0bbed50 |
 | cells, partition | about 21,000 | 21,087 at OPEN_COPIES = 16 | runs/synthesis.rst |
 | cells, top | about 18,000 | 28,952 (7,673 of them inverters behind QN-only flops) | `make synth-top` at 5474c9c |
 | bench mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 86.7% and 100% | partition sign-off at 8346143; top mutant check at 0edbf60 |
