@@ -132,7 +132,7 @@ Whole runs and the final grid
      - result
    * - whole, at 0bbed50
      - de81cd4 grid (M9 4 um, M8 1.6 um every 10 um)
-     - every check passes but mutants (22 of 30) and IR (2.81% and 2.92%); levels passed on the partition's OPEN run
+     - every check passes but mutants (22 of 30), IR (2.81% and 2.92%) and levels, which read the partition's run as OPEN and the register-file model as changed since it (SIGNOFF FAIL)
    * - whole, at 3cf9d61
      - M9 12 um, M8 2.0 um every 6 um, M7 every 2.7 um over the partitions
      - mutants 22 of 30; DRC failed 38 markers of M9.W.5 ("Max. width of M9") on the 12 um straps, which the deck flags where 4 um straps passed; every other check up to the grid passed; its IR check had not ended when this record was written
