@@ -4,7 +4,7 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-The design is **not signed off**. The partition is: its whole sign-off run at 8346143 ended SIGNOFF PASS (runs/008_partition_signoff_pass.rst). The top's whole run at 3cf9d61 passed every check but three: mutants (22 of 30, since raised to 26 of 30 by new bench checks in a run of that check alone), DRC (M9 straps wider than the deck allows, since narrowed) and IR drop. With each partition charged its own 60.4 mW, the top's grid drops more than its 1.5% share, and no whole run has been made on the final grid. Every open item stands in signoff/pending with its figure, and runs/007_top_rebuild.rst gives the runs.
+The design is **not signed off**. The partition is: its whole sign-off run at 8346143 ended SIGNOFF PASS (runs/008_partition_signoff_pass.rst). The top's whole run at 0bbed50 passed every check but mutants (22 of 30), IR drop (2.81% and 2.92% against the top's 1.5%, with each partition charged its own 60.4 mW) and levels, which found the partition's run of that time OPEN. Its run at 3cf9d61, on a wider grid, failed DRC on M9 straps wider than the deck allows, which are narrowed again. The mutant figure has since reached 26 of 30 with new bench checks, in a run of that check alone. No whole run has been made on the final grid, whose IR estimate still exceeds the limit. Every open item stands in signoff/pending with its figure, and runs/007_top_rebuild.rst gives the runs.
 
 ## Targets and results
 
