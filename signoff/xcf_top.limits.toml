@@ -67,3 +67,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 144.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 138187.0
