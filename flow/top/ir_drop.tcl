@@ -18,7 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-set supply 0.63   ;# the slow corner's
+set supply 0.7   ;# the typical corner's, at which the partitions' power is given
 set reports $::env(TOP_BUILD)/reports
 set summary [open $reports/5_place.ir_drop.rpt w]
 set bumps [open $reports/bumps.toml]

@@ -9,29 +9,40 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Rails on M1 and M2 feed the top's rows. M7 straps run over the whole die,
-# so over a partition they cross its M6 supply pins. M8 and M9 carry the
-# current from the bumps, and each M9 strap lies under one column of bumps.
-# The columns alternate between VDD and VSS every half bump pitch, centred on
-# the die with VDD outermost, at least half a pad from the edges. M9 carries
-# no signals, so its straps are 4 um wide, the widest that the deck allows
-# (M9.W.5).
-set bump_pitch $::env(TOP_BUMP_PITCH_UM)
-set half_pitch [expr {$bump_pitch / 2.0}]
-set die [ord::get_db_block]
-set die_width [expr {[[$die getDieArea] dx] / double([$die getDbUnitsPerMicron])}]
-set columns [expr {int(floor(($die_width - $::env(TOP_BUMP_PAD_UM)) / $half_pitch)) + 1}]
-set first_column [expr {($die_width - ($columns - 1) * $half_pitch) / 2.0}]
-set m9_width 4.0
+# so over a partition they cross its M6 supply pins. M8 carries the current
+# sideways to the M9 straps, and M9 to the bumps.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-# M7 straps every 5.4 um per net. M8 carries each partition's current out
-# sideways to the bump columns, so its straps take the layer's widest width
-# at the spacing that width needs.
+# M7 straps every 5.4 um per net. M8 takes the layer's widest width at the
+# spacing that width needs.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$half_pitch - $m9_width}] \
-  -pitch $bump_pitch -offset $first_column -starts_with POWER
+
+# BUMP COLUMNS
+# A partition's current enters the top along its centre column, so the bump
+# columns are laid out from the partitions' centres (bump_columns.tcl). Each
+# column is two M9 straps of 4 um, the widest that the deck allows (M9.W.5),
+# 2.3 um apart, so that one pad lands on both. The grid generator drops
+# parallel M9 straps of one net that stand closer (seen at 1.1 and 2.0 um).
+source $::env(TOP_SCRIPTS)/bump_columns.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m9_width 4.0
+set m9_gap 2.3
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+foreach column [bump_columns $block] {
+  lassign $column x net
+  foreach side {-1 1} {
+    set centre [expr {$x + $side * ($m9_width + $m9_gap) / 2.0}]
+    # the generator's offset counts from the core's left edge and must leave a strap's width
+    if {$centre - $m9_width / 2.0 < $core_left || $centre + $m9_width > $core_right} { continue }
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch [expr {2.0 * $core_right}] \
+      -offset [expr {$centre - $core_left}] -number_of_straps 1
+  }
+}
 
 # The cut pitches keep the stacked vias above M6 within the deck's spacing.
 add_pdn_connect -grid top -layers {M1 M2}
