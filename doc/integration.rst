@@ -112,7 +112,7 @@ The order of the flops along each chain follows their placement and is given by 
 TSV keep-out
 ------------
 
-The stacking team's 40 x 40 um TSV field lands in the spine. A 5 um ring of via drivers and pre-bond test circuits surrounds it, so the keep-out is 50 x 50 um. It is centered vertically in the spine and its center lies at 68% of the die width, which on the 462 x 256 um die puts it at x = 289 to 339 um and y = 103 to 153 um from the die's lower left corner.
+The stacking team's 40 x 40 um TSV field lands in the spine. A 5 um ring of via drivers and pre-bond test circuits surrounds it, so the keep-out is 50 x 50 um. It is centered vertically in the spine and its center lies at 68% of the die width, which on the 506.736 x 272.700 um die puts it at x = 319.58 to 369.58 um and y = 111.35 to 161.35 um from the die's lower left corner.
 
 * The forwarder places no cells and routes no wires on M1 to M9 in the keep-out. Its abstract marks the area as blocked on every layer.
 * The power grid of every layer ends at the keep-out's edge, and no bump source of the forwarder's grid lies inside it.
@@ -123,7 +123,40 @@ IR drop
 
 Each rail may drop 2% in all. The drops of the two levels add, so the partition keeps 0.5% from its M6 supply pins to its cells and the top keeps 1.5% from the bumps to the partitions' pins and its own cells. The partition abstract carries its supply pins on M6, which the top's M7 straps cross.
 
-The top's figure assumes micro-bumps on a 30 um pitch for each rail, standing in for the chiplet's bump plan. A bump plan with wider spacing, or with bumps missing over the forwarder, needs the top's drop run again. The power figures assume 3 mW for each 128x64 macro and 2 mW for each 64x64 macro at full load, with the logic's activity taken from the bench's sustained workload.
+The power figures assume 3 mW for each 128x64 macro and 2 mW for each 64x64 macro at full load, with the logic's activity taken from the bench's sustained workload.
+
+Bump requirement
+~~~~~~~~~~~~~~~~
+
+Each partition draws about 86 mA, and its current enters the top's grid along the partition's vertical centre line, where the top's M7 straps meet the partition's M6 supply pins. From there it must reach a bump of each rail. With a uniform bump plan some partitions had their nearest bump column of one rail 15 um or more to the side, and that current crossed over on M8 before it could rise to M9. The forwarder therefore needs its bump columns placed from the partitions' centres, and the chiplet's bump plan must provide them:
+
+* micro-bumps with 15 um pads on a 30 um pitch for each rail, in columns that alternate between VDD and VSS every 15 um
+* over each partition, a VDD column 7.5 um left of its centre and a VSS column 7.5 um right of it, then alternating every 15 um out to four columns a rail
+* rows that alternate between the rails every 15 um, so each bump's nearest neighbour of the other rail stands 21.2 um away diagonally
+* VDD rows at y = 8.85 + 30k um and VSS rows at y = 23.85 + 30k um (k = 0 to 8) from the die's lower left corner
+
+.. list-table:: Bump columns, x from the die's lower left corner
+   :header-rows: 1
+
+   * - partition centre (um)
+     - VDD columns (um)
+     - VSS columns (um)
+   * - 59.589
+     - 22.089, 52.089, 82.089, 112.089
+     - 37.089, 67.089, 97.089 (7.089 carries straps only)
+   * - 188.805
+     - 151.305, 181.305, 211.305, 241.305
+     - 136.305, 166.305, 196.305, 226.305
+   * - 317.973
+     - 280.473, 310.473, 340.473, 370.473
+     - 265.473, 295.473, 325.473, 355.473
+   * - 447.141
+     - 409.641, 439.641, 469.641 (499.641 carries straps only)
+     - 394.641, 424.641, 454.641, 484.641
+
+The columns at 7.089 and 499.641 um have no bumps, since their pads would cross the die's edge. Six grid points fall inside the TSV keep-out (VDD at x = 340.473 um, VSS at x = 325.473 and 355.473 um, in the spine's middle rows) and carry no bump. No legal place is left for them nearby, because each column already holds a bump every 30 um above and below the keep-out. The two VDD grid points at x = 370.473 um beside them carry no bump either, since that column's left strap stops at the keep-out's edge and a pad there would reach 6.6 um into it. This leaves 131 bumps of each rail. The list that sign-off uses is generated from the grid (``make bumps-top``) and held equal to the committed copy by ``make check-top-bumps``.
+
+Under each bump column the top draws two M9 straps of 4 um, 2.3 um apart, and at each bump a bar 3.6 um tall joins them, so that the pad lands on one M9 shape. A chiplet bump plan that moves these columns, widens the pitch or leaves out bumps over the forwarder needs the top's drop run again.
 
 Status
 ------

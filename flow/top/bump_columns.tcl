@@ -19,3 +19,32 @@ proc bump_columns {block} {
   }
   return $columns
 }
+
+# Bump rows of a net in database units: rows alternate between the rails
+# every half pitch, centred on the die with VDD outermost, at least half a pad
+# from the edges.
+proc bump_rows {block net} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set pitch [expr {round($::env(TOP_BUMP_PITCH_UM) * $dbu)}]
+  set half_pitch [expr {$pitch / 2}]
+  set margin [expr {round($::env(TOP_BUMP_PAD_UM) / 2.0 * $dbu)}]
+  set rows [expr {([$die dy] - 2 * $margin) / $half_pitch + 1}]
+  set y [expr {([$die dy] - ($rows - 1) * $half_pitch) / 2 + ($net eq "VDD" ? 0 : $half_pitch)}]
+  set result {}
+  for {} {$y <= [$die yMax] - $margin} {incr y $pitch} { lappend result $y }
+  return $result
+}
+
+# The M9 straps of a net as {xMin yMin xMax yMax} in database units
+proc m9_straps {block net} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $straps
+}

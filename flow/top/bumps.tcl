@@ -13,25 +13,14 @@ set die [$block getDieArea]
 
 # BUMP GRID
 # Each rail has a column of bumps over each of its bump columns, one bump a
-# pitch. Rows alternate between VDD and VSS every half pitch, centred on the
-# die with VDD outermost, so the two rails form a checkerboard. A bump is a
-# source only where its pad lands on a strap of its own net (not over the
-# keep-out), at least half a pad from the die edge.
-set pitch [expr {round($::env(TOP_BUMP_PITCH_UM) * $dbu)}]
-set half_pitch [expr {$pitch / 2}]
+# pitch, in rows that alternate between the rails (bump_columns.tcl), so the
+# two rails form a checkerboard. A bump is a source only where its centre
+# lands on M9 of its own net, which is the bar that joins the column's
+# straps, and at least half a pad from the die edge.
 set margin [expr {round($::env(TOP_BUMP_PAD_UM) / 2.0 * $dbu)}]
-set rows [expr {([$die dy] - 2 * $margin) / $half_pitch + 1}]
-set first_row [expr {([$die dy] - ($rows - 1) * $half_pitch) / 2}]
 set sources {}
-foreach net_name {VDD VSS} start [list $first_row [expr {$first_row + $half_pitch}]] {
-  set straps {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
-        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-      }
-    }
-  }
+foreach net_name {VDD VSS} {
+  set shapes [m9_straps $block $net_name]
   set points {}
   set missing 0
   set used 0
@@ -41,11 +30,11 @@ foreach net_name {VDD VSS} start [list $first_row [expr {$first_row + $half_pitc
     set x [expr {round($x * $dbu)}]
     if {$x < $margin || $x > [$die xMax] - $margin} { continue }
     incr used
-    for {set y $start} {$y <= [$die yMax] - $margin} {incr y $pitch} {
+    foreach y [bump_rows $block $net_name] {
       set found 0
-      foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
-        if {$x + $margin >= $x0 && $x - $margin <= $x1 && $y >= $y0 && $y <= $y1} { set found 1; break }
+      foreach shape $shapes {
+        lassign $shape x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set found 1; break }
       }
       if {$found} {
         lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -54,7 +43,7 @@ foreach net_name {VDD VSS} start [list $first_row [expr {$first_row + $half_pitc
       }
     }
   }
-  puts "$net_name: [llength $points] bumps in $used columns, $missing grid points off a strap"
+  puts "$net_name: [llength $points] bumps in $used columns, $missing grid points off M9"
   lappend sources "sources.$net_name = \[[join $points {, }]\]"
 }
 

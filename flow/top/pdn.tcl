@@ -60,6 +60,40 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
+
+# BUMP LANDINGS
+# At each bump an M9 bar joins the column's two straps, so that the pad lands
+# on one shape. The bar stays under 4 um tall, or the joined shape would break
+# the deck's maximum width (M9.W.5). A bar is drawn only where both straps
+# reach the bump, so none lies in the keep-out.
+set m9 [[ord::get_db_tech] findLayer M9]
+set bar_half [expr {round(1.8 * $dbu)}]
+set pad_half [expr {round($::env(TOP_BUMP_PAD_UM) / 2.0 * $dbu)}]
+set die [$block getDieArea]
+foreach net {VDD VSS} {
+  set straps [m9_straps $block $net]
+  set landings [odb::dbSWire_create [$block findNet $net] ROUTED]
+  foreach column [bump_columns $block] {
+    lassign $column x column_net
+    if {$column_net ne $net} { continue }
+    set x [expr {round($x * $dbu)}]
+    if {$x < $pad_half || $x > [$die xMax] - $pad_half} { continue }
+    foreach y [bump_rows $block $net] {
+      set left ""
+      set right ""
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$y - $bar_half < $y0 || $y + $bar_half > $y1} { continue }
+        if {$x1 <= $x && $x - $x1 < $pad_half} { set left $x1 }
+        if {$x0 >= $x && $x0 - $x < $pad_half} { set right $x0 }
+      }
+      if {$left eq "" || $right eq ""} { continue }
+      odb::dbSBox_create $landings $m9 [expr {$left - $bar_half}] [expr {$y - $bar_half}] \
+        [expr {$right + $bar_half}] [expr {$y + $bar_half}] STRIPE
+    }
+  }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
