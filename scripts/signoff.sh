@@ -12,9 +12,11 @@ make --no-print-directory final-partition views-partition picture-partition || s
 make --no-print-directory gds-top final-top bumps-top picture-top || status=1
 
 # SIGN-OFF
-# The command exits 0 on OPEN, so the verdict line is read as well.
+# The command exits 0 on OPEN, so the verdict line is read as well. Its core
+# count is pinned, so that a run repeats.
+jobs=${SIGNOFF_JOBS:-12}
 for level in xcf_partition xcf_top; do
-    signoff run signoff/$level.toml > build/signoff.$level.log 2>&1 || status=1
+    signoff run signoff/$level.toml -j "$jobs" --record > build/signoff.$level.log 2>&1 || status=1
     cat build/signoff.$level.log
     grep -q '^SIGNOFF PASS' build/signoff.$level.log || status=1
 done
