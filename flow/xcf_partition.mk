@@ -54,6 +54,20 @@ $(PARTITION_BUILD)/3_place.sha: flow-force $(PARTITION_BUILD)/3_1_global_place.o
 $(PARTITION_BUILD)/3_place.odb: $(PARTITION_BUILD)/3_place.sha
 	$(call partition_stage,3_place,3_1_global_place.odb,$(PARTITION_PLACE_STEPS))
 
+# PLACED NETLIST
+# written from the placed DEF for the equivalence check, which proves it
+# against the RTL before the tree and the routes
+$(PARTITION_BUILD)/3_place.v: $(PARTITION_BUILD)/3_place.odb $(ROOT)/scripts/def_netlist.tcl
+	@echo "partition netlist: 3_place.def to Verilog"
+	@LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS)" DEF=$(PARTITION_BUILD)/3_place.def NETLIST=$@.new \
+	  $(FLOW_OPENROAD) -no_splash -no_init -exit $(ROOT)/scripts/def_netlist.tcl > $(PARTITION_BUILD)/logs/3_place.v.log 2>&1 \
+	  && test -s $@.new || { tail -20 $(PARTITION_BUILD)/logs/3_place.v.log; exit 1; }
+	@mv -f $@.new $@
+
+.PHONY: equivalence-partition-placed
+equivalence-partition-placed: $(PARTITION_BUILD)/3_place.v
+	@$(MAKE) --no-print-directory -C $(ROOT) equivalence-partition-layout PARTITION_LAYOUT_NETLIST=$<
+
 # CLOCK TREE
 # from here on the fast corner is loaded for hold
 PARTITION_CTS_STEPS := clock_tree report
@@ -147,10 +161,11 @@ PARTITION_VIEWS         := $(PARTITION_BUILD)/views
 PARTITION_TYPICAL_LIBS  := $(call asap7_cell_libs,TT) $(FLOW_MACRO_LIBS)
 partition_view_libs      = $(if $(filter slow,$(1)),$(FLOW_SLOW_LIBS),$(if $(filter fast,$(1)),$(FLOW_FAST_LIBS),$(PARTITION_TYPICAL_LIBS)))
 
-partition_view = @echo "partition views: $(1) corner from final.odb" && $(partition_env) INPUT=final.odb \
-  VIEWS=$(PARTITION_VIEWS) VIEW_CORNER=$(1) VIEW_LIBS="$(call partition_view_libs,$(1))" XCF_VIEWS=1 \
-  $(FLOW_PNR) -log $(PARTITION_BUILD)/logs/views.$(1).log $(PARTITION_SCRIPTS)/views.tcl > /dev/null 2>&1 \
-  || { tail -20 $(PARTITION_BUILD)/logs/views.$(1).log; exit 1; }
+# $(call partition_view,CORNER[,DATABASE,FOLDER])
+partition_view = @echo "partition views: $(1) corner from $(or $(2),final.odb)" && $(partition_env) INPUT=$(or $(2),final.odb) \
+  VIEWS=$(or $(3),$(PARTITION_VIEWS)) VIEW_CORNER=$(1) VIEW_LIBS="$(call partition_view_libs,$(1))" XCF_VIEWS=1 \
+  $(FLOW_PNR) -log $(PARTITION_BUILD)/logs/views$(if $(2),.$(basename $(2))).$(1).log $(PARTITION_SCRIPTS)/views.tcl > /dev/null 2>&1 \
+  || { tail -20 $(PARTITION_BUILD)/logs/views$(if $(2),.$(basename $(2))).$(1).log; exit 1; }
 
 $(PARTITION_VIEWS)/xcf_partition.sha: flow-force $(PARTITION_BUILD)/final.odb
 	$(call flow_stamp,$@,$(PARTITION_BUILD)/final.sha $(PARTITION_SCRIPTS)/views.tcl \
@@ -166,6 +181,30 @@ $(PARTITION_VIEWS)/xcf_partition.typical.lib: $(PARTITION_VIEWS)/xcf_partition.l
 
 $(PARTITION_VIEWS)/xcf_partition.fast.lib: $(PARTITION_VIEWS)/xcf_partition.lef
 	$(call partition_view,fast)
+
+# EARLY VIEWS
+# The same views from the placed database, with wires estimated from the
+# placement, so that CI can time the top's constraints against the partition
+# without routing it. They are no hand-off views.
+PARTITION_PLACED_VIEWS := $(PARTITION_BUILD)/placed_views
+
+$(PARTITION_PLACED_VIEWS)/xcf_partition.sha: flow-force $(PARTITION_BUILD)/3_place.odb
+	$(call flow_stamp,$@,$(PARTITION_BUILD)/3_place.sha $(PARTITION_SCRIPTS)/views.tcl \
+	  $(PARTITION_SCRIPTS)/constraints.tcl $(FLOW_SETTINGS)/timing.tcl,$(PNR) $(FLOW_SLOW_LIBS) $(PARTITION_TYPICAL_LIBS) $(FLOW_FAST_LIBS))
+
+$(PARTITION_PLACED_VIEWS)/xcf_partition.lef: $(PARTITION_PLACED_VIEWS)/xcf_partition.sha
+	$(call partition_view,slow,3_place.odb,$(PARTITION_PLACED_VIEWS))
+
+$(PARTITION_PLACED_VIEWS)/xcf_partition.slow.lib: $(PARTITION_PLACED_VIEWS)/xcf_partition.lef ;
+
+$(PARTITION_PLACED_VIEWS)/xcf_partition.typical.lib: $(PARTITION_PLACED_VIEWS)/xcf_partition.lef
+	$(call partition_view,typical,3_place.odb,$(PARTITION_PLACED_VIEWS))
+
+$(PARTITION_PLACED_VIEWS)/xcf_partition.fast.lib: $(PARTITION_PLACED_VIEWS)/xcf_partition.lef
+	$(call partition_view,fast,3_place.odb,$(PARTITION_PLACED_VIEWS))
+
+.PHONY: placed-views-partition
+placed-views-partition: $(foreach corner,slow typical fast,$(PARTITION_PLACED_VIEWS)/xcf_partition.$(corner).lib)
 
 # PICTURES AND CHECK
 # the congestion map is drawn by the top's map script from the same CSV form
@@ -212,6 +251,39 @@ check-partition-floorplan: $(PARTITION_BUILD)/3_place.odb
 	($(call partition_check,$(PARTITION_BUILD)/2_floorplan.def,floorplan)) || status=1; \
 	($(call partition_check,$(PARTITION_BUILD)/3_place.def,placed)) || status=1; \
 	exit $$status
+
+# BAD INPUTS OF THE FLOW CHECKS
+# Each case of tests/cases/flow takes the partition through placement in a
+# build folder of its own, and the flow must stop with the message given. An
+# SDC case stands in for the functional SDC. A Tcl case runs as a step of the
+# placement stage, just before the flow checks.
+FLOW_CASES       := $(ROOT)/tests/cases/flow
+FLOW_CASES_BUILD := $(BUILD)/flow_cases
+
+flow_case_sdc  = PARTITION_SDC=$(FLOW_CASES)/$(1).sdc
+flow_case_edit = PARTITION_PLACE_STEPS="$(patsubst flow_checks,../../tests/cases/flow/$(1) flow_checks,$(PARTITION_PLACE_STEPS))"
+
+# $(call flow_case,NAME,OVERRIDE,MESSAGE)
+define flow_case
+	@rm -rf $(FLOW_CASES_BUILD)/$(1) && mkdir -p $(FLOW_CASES_BUILD)/$(1)
+	@if $(MAKE) --no-print-directory -C $(ROOT) place-partition BUILD=$(FLOW_CASES_BUILD)/$(1) \
+	    PARTITION_NETLIST=$(PARTITION_NETLIST) $(2) > $(FLOW_CASES_BUILD)/$(1).log 2>&1; then \
+	  echo "FAIL flow case $(1): the flow passed"; exit 1; \
+	fi; \
+	found=$$(grep -m 1 -o "$(3).*" $(FLOW_CASES_BUILD)/$(1).log); \
+	if [ -z "$$found" ]; then \
+	  echo "FAIL flow case $(1): stopped, but not with '$(3)'"; tail -5 $(FLOW_CASES_BUILD)/$(1).log; exit 1; \
+	fi; \
+	echo "pass flow case $(1), stopped with: $$found"
+endef
+
+.PHONY: check-flow-cases
+check-flow-cases: $(PARTITION_NETLIST)
+	$(call flow_case,unconstrained_output,$(call flow_case_sdc,unconstrained_output),constraints leave gaps)
+	$(call flow_case,unmatched_constraint,$(call flow_case_sdc,unmatched_constraint),SDC warnings in)
+	$(call flow_case,macro_outside_core,$(call flow_case_edit,macro_outside_core),macro .* lies outside the core)
+	$(call flow_case,supply_pin_off,$(call flow_case_edit,supply_pin_off),supply pins are not on VDD or VSS)
+	$(call flow_case,strap_cut,$(call flow_case_edit,strap_cut),VDD grid is not connected)
 
 # the final DEF is held to the same targets as the placed one
 check-partition-final: $(PARTITION_BUILD)/final.odb

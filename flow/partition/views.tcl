@@ -16,8 +16,16 @@ set views $::env(VIEWS)
 file mkdir $views
 
 # WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/xcf_partition.$corner.spef.new
+# Extracted from the routes. The early views of the placed database, which CI
+# gives the top's constraint check, estimate them from the placement and have
+# no SPEF.
+set routed [grt::have_detailed_routes]
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/xcf_partition.$corner.spef.new
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 write_timing_model -library_name xcf_partition_$corner $views/xcf_partition.$corner.lib.new
@@ -32,5 +40,7 @@ if {$corner eq "slow"} {
   file rename -force $views/xcf_partition.lef.new $views/xcf_partition.lef
   file rename -force $views/xcf_partition.v.new $views/xcf_partition.v
 }
-file rename -force $views/xcf_partition.$corner.spef.new $views/xcf_partition.$corner.spef
+if {$routed} {
+  file rename -force $views/xcf_partition.$corner.spef.new $views/xcf_partition.$corner.spef
+}
 file rename -force $views/xcf_partition.$corner.lib.new $views/xcf_partition.$corner.lib
