@@ -270,7 +270,23 @@ module xcf_tb;
     logic [31:0]  secded_totals [3]       = '{default: '0};
     logic [63:0]  protocol_step [STEPS]   = '{default: '0};
 
+    // The simulator only warns on a file that it cannot open and leaves the
+    // table at zero, which ends the protocol steps at once. A missing case
+    // file therefore stops the bench.
+    function automatic void require_case_file(input string path);
+        int file;
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            $display("BENCH FAIL: cannot read case file %s (the bench runs from the repository's root)", path);
+            $fatal(1);
+        end
+        $fclose(file);
+    endfunction
+
     initial begin
+        require_case_file("tests/cases/secded.hex");
+        require_case_file("tests/cases/secded_totals.hex");
+        require_case_file("tests/cases/protocol.hex");
         $readmemh("tests/cases/secded.hex", secded_vector);
         $readmemh("tests/cases/secded_totals.hex", secded_totals);
         $readmemh("tests/cases/protocol.hex", protocol_step);
