@@ -2808,6 +2808,117 @@ module xcf_tb;
     endtask
 
     // MAIN
+    // RUNS
+    // Each run is started from an initial block of its own. Called from one
+    // case statement, every run was inlined into a single function of the
+    // simulator's C++, which took most of the bench's build.
+    bit run_started  = 1'b0;
+    bit run_finished = 1'b0;
+
+    initial begin
+        wait (run_started);
+        if (test_name == "smoke") begin
+            test_smoke();
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "random") begin
+            test_random();
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "copies") begin
+            test_copies();
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "backpressure") begin
+            test_backpressure();
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "protocol") begin
+            test_protocol();
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "core_reset") begin
+            test_core_reset();
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "reset_sweep") begin
+            test_reset_sweep();
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "ring_reset") begin
+            test_ring_reset();
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "ring_access") begin
+            test_ring_access();
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "hashed") begin
+            test_workload(1'b1, 1000);
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "workload") begin
+            test_workload(1'b0, 2048);
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "deep") begin
+            test_deep(3);
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_started);
+        if (test_name == "latency") begin
+            test_latency();
+            run_finished = 1'b1;
+        end
+    end
+
     initial begin
         random_state = mix64(64'(seed) ^ 64'h5843_F00D);
         #1;
@@ -2830,22 +2941,14 @@ module xcf_tb;
         release_burst = test_name != "protocol" && test_name != "latency";
         power_up();
         settle();
-        case (test_name)
-            "smoke":        test_smoke();
-            "random":       test_random();
-            "copies":       test_copies();
-            "backpressure": test_backpressure();
-            "protocol":     test_protocol();
-            "core_reset":   test_core_reset();
-            "reset_sweep":  test_reset_sweep();
-            "ring_reset":   test_ring_reset();
-            "ring_access":  test_ring_access();
-            "hashed":       test_workload(1'b1, 1000);
-            "workload":     test_workload(1'b0, 2048);
-            "deep":         test_deep(3);
-            "latency":      test_latency();
-            default:        fail($sformatf("unknown test %s", test_name));
-        endcase
+        if (test_name inside {"smoke", "random", "copies", "backpressure", "protocol", "core_reset",
+                              "reset_sweep", "ring_reset", "ring_access", "hashed", "workload", "deep",
+                              "latency"}) begin
+            run_started = 1'b1;
+            wait (run_finished);
+        end
+        else
+            fail($sformatf("unknown test %s", test_name));
         settle();
         if (line_count > 0 && pending_fills != 0)
             fail($sformatf("%0d lines never filled", pending_fills));
