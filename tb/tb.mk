@@ -78,10 +78,11 @@ sim-parity: $(TB_BUILD)/parity/xcf_parity_tb
 cases:
 	python3 $(ROOT)/model/xcf_model.py cases $(ROOT)/tests/cases
 
+# the flow's bad inputs in tests/cases/flow are no model output
 check-cases: model-check
 	rm -rf $(TB_BUILD)/cases
 	python3 $(ROOT)/model/xcf_model.py cases $(TB_BUILD)/cases
-	diff -r $(TB_BUILD)/cases $(ROOT)/tests/cases
+	diff -r --exclude=flow $(TB_BUILD)/cases $(ROOT)/tests/cases
 
 model-check:
 	python3 $(ROOT)/model/xcf_model.py check
