@@ -73,6 +73,97 @@ Clock arrival at the partition's port registers
 
 * Seen to fail: on the placed partition (3_place.def), before the tree, 676 port registers were on the clock pin's own net.
 
+Flow checks of the partition
+----------------------------
+
+The partition's placement stage ends with flow/partition/flow_checks.tcl, and every stage reads the SDC through flow/partition/constraints.tcl. The stage fails, and leaves no database, on any of these:
+
+* an unconstrained endpoint, from ``check_setup`` with ``scan_en`` held at 0 as in the functional mode;
+* a query in the SDC that finds no object, or an SDC line that the timer cannot apply. The timer only warns on these, so constraints.tcl captures what it prints while the SDC is read and stops on such a warning;
+* an illegal macro: not fixed, turned away from R0, R180, MX or MY, outside the core, overlapping another macro, or standing on a row (the taps cut the rows a halo short of every macro);
+* a supply pin of any instance that is on no net or on the wrong one, which ``check_power_grid`` does not see, since it follows the shapes of each net;
+* a VDD or VSS shape that is cut off from its grid, from ``check_power_grid``.
+
+``make check-flow-cases`` takes the partition through placement once for each bad input in tests/cases/flow, in its own folder under build/flow_cases, and passes only when the flow stops with the expected message. An SDC case stands in for the functional SDC and sources it first. A Tcl case runs as a step of the placement stage, just before the flow checks, so that detailed placement's own legality check does not catch it first. The messages below are from the CI run of d52f48d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - case
+     - bad input
+     - the flow stopped with
+   * - unconstrained_output.sdc
+     - ``ring_out_valid`` without its output delay
+     - ``constraints leave gaps``, with ``ring_out_valid`` the one unconstrained endpoint in reports/3_place.check_setup.rpt
+   * - unmatched_constraint.sdc
+     - a false path from the misspelt port ``slice_in_vld``
+     - ``2 SDC warnings in tests/cases/flow/unmatched_constraint.sdc``, the first that port ``slice_in_vld`` was not found, in the floorplan stage
+   * - macro_outside_core.tcl
+     - the easternmost macro (``u_line_buffer.u_check.u_macro``) moved 2 um east
+     - ``macro u_line_buffer.u_check.u_macro lies outside the core``
+   * - supply_pin_off.tcl
+     - the VDD pin of that macro taken off its net
+     - ``1 supply pins are not on VDD or VSS, first u_line_buffer.u_check.u_macro/VDD``
+   * - strap_cut.tcl
+     - the 24 vias of the easternmost VDD strap on M5 (x = 117.796 um) removed
+     - ``VDD grid is not connected``, the report naming that strap as an unconnected shape
+
+Before these checks the flow passed the second and fourth cases. The unmatched port only left a warning in the log, and the grid check reported every shape of VDD connected while the macro's VDD pin was on no net.
+
+Landing checks
+--------------
+
+``make ci``, the test command of .ci/run, runs scripts/ci.sh on every landing. It takes both levels through placement and routes neither. The partition is placed with its flow checks, and the top is placed on timing views and an abstract written from the placed partition (``make placed-views-partition``, wires estimated from the placement), which are no hand-off views. The steps run in two lanes side by side: the sign-off command's function checks of the top on four cores, and every other step in order on four more. Every step runs after a failure, each leaves its log in build/ci, a failed step's last lines are printed at the end, and the last line counts the steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - step
+     - what it runs
+   * - function_top
+     - ``signoff run signoff/xcf_top.toml --only lock,design,bench,coverage,mutants``
+   * - lock, reference_model, parity_bench
+     - ``signoff lock``, the reference model's self-test with the case files compared, and the header parity bench
+   * - synth_partition, place_partition
+     - synthesis, then floorplan, global placement, scan stitching, repair and detailed placement with the flow checks above
+   * - flow_cases
+     - ``make check-flow-cases``, every bad input of tests/cases/flow
+   * - floorplan_partition
+     - ``make check-partition-floorplan`` on the floorplan and the placed DEF
+   * - equivalence_partition
+     - ``make equivalence-partition-placed``, the netlist written from 3_place.def proved against the RTL, with ``scan_en`` held at 0
+   * - early_partition
+     - ``signoff run signoff/xcf_partition.toml --early build/xcf_partition/3_place.def``
+   * - placed_views, synth_top, place_top
+     - the placed partition's views, the top's synthesis, and the top through detailed placement on those views
+   * - floorplan_top
+     - ``make check-top-floorplan`` on the placed top
+   * - early_top
+     - ``signoff run signoff/xcf_top.toml --early build/xcf_top/5_place.def -D partition_views=build/xcf_partition/placed_views``
+
+The top's early run needs no view of the partition. Without one it passed on the synthesized netlist, with a note that the partition's paths, unconstrained endpoints and unclocked registers were not judged, and its constrained check had 12 items. With the placed views it judges them too (19 items), and on the placed top it also judges the taps. CI therefore runs it on the placed top with those views. The routed partition and its hand-off views stay with ``make signoff``.
+
+We timed ``env -i HOME=/tmp/empty-home PATH=$PATH bash .ci/run`` at d52f48d from an empty build folder, on the shared machine with other runs going. It took 11 min 19 s and passed all 15 steps, where the scope before (the partition routed to its final database and its views, on the bench of b23461a) had taken about 31 minutes in an earlier run, with 12 steps passed. In a run of the function step alone at b23461a on the same machine, the bench and coverage builds had not ended after 25 minutes, and we stopped it (the verification note, section Runs, gives the cause). The function lane sets the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - steps
+     - time
+   * - function
+     - function_top: bench 188 s, coverage 196 s and mutants 675 s, which sign-off runs side by side (86.7% of 30 mutants caught, 100% of 20 in control logic)
+     - 677 s
+   * - layout
+     - lock 1 s, reference_model 1 s, parity_bench 31 s, synth_partition 5 s, place_partition 7 s, flow_cases 31 s, floorplan_partition 8 s, equivalence_partition 5 s, early_partition 71 s, placed_views 13 s, synth_top 5 s, place_top 22 s, floorplan_top 10 s, early_top 118 s
+     - 328 s
+
+The early runs passed with these figures: the partition 15,840 timed endpoints and 19 constrained items on 23,901 placed cells, the top 39,748 timed endpoints on 45,655 placed cells. The placed partition's netlist was proved equal to the RTL in 5 s, and a copy of the same netlist from the CI run of bdfaa4f, with one AND2 changed to an OR2, was found not equivalent (exit 1) in 79 s.
+
+The CI environment needs no home folder. .ci/run sets ``TMPDIR``, ``LANG`` and, where they are unset, ``FLOW_HOME`` (/opt/orfs/flow, where the ASAP7 platform is found) and ``PDK_ROOT``, and installs make, Python, g++ and Perl, which the simulator's builds use.
+
 Latest results
 --------------
 
@@ -170,3 +261,6 @@ Not checked
 * The four-state runs are short and directed, and judge only the listed control signals, not data.
 * The top's scan run reads the partition netlist that the top's layout read. That it matches the partition's current layout is not checked.
 * The IR sum adds worst figures, which need not lie at the same place.
+* The SDC check knows the timer's warnings by their "not found" text and by those that name a line of an SDC file. A query with ``-quiet`` that finds nothing, or a warning worded otherwise, passes it.
+* The Tcl bad inputs are applied after detailed placement, just before the flow checks, so they show that the checks catch them, not what the earlier stages do with such a layout. Detailed placement's own legality check stopped an overlapping macro there in a trial.
+* The top's flow has none of the partition's flow checks. In CI the top is held to its floorplan check and its early sign-off run, on views of a partition without a clock tree.

@@ -34,6 +34,10 @@ The model writes the case files in tests/cases, each marked as generated:
 
 Every run first decodes all 256 vectors with the bench's own decoder and fails if it disagrees with the model.
 
+The bench opens the case files by their path from the repository's root, which is where make and the sign-off command start it. The simulator itself only warns on a file that it cannot open and leaves the table at zero. Run from another folder, the ``protocol`` run then ended its steps at once and still printed BENCH PASS. The bench therefore opens each file before it reads it, and a file that it cannot open stops the run with exit 1:
+
+* Seen to fail: the bench of f3d9a60 started from /tmp with ``+test=protocol`` printed ``BENCH FAIL: cannot read case file tests/cases/secded.hex (the bench runs from the repository's root)`` and exited 1. A build without the check had printed three warnings, run 21,038 cycles without a protocol step and ended with BENCH PASS. With tests/cases/protocol.hex renamed, ``smoke`` from the root stopped in the same way on that file.
+
 Testbench
 ---------
 
@@ -60,6 +64,8 @@ Runs
 ----
 
 design.json lists twelve runs. At 589f630 they simulate 217,737 core cycles together and took 20.0 and 22.6 s of wall time in two passes on a loaded machine, against 205,615 cycles and 18.4 and 20.0 s for the bench of b7075d4 in the same passes. The slice reset cases added 5,113 cycles to ``core_reset`` and the held copies 7,009 to ``backpressure``. In the sign-off command's bench check at 589f630 every run passed, and the simulator's own wall times of the twelve runs summed to 12.5 s.
+
+Each run is started from an initial block of its own, which waits for the common power-up and hands back when the run ends. Called from one case statement, every run was inlined into a single function of the simulator's C++, of about 180,000 lines. At b23461a the compiler was still on that function after 25 minutes of the sign-off bench and coverage builds, with the ``-O1`` that sign-off uses. With the runs apart, the largest C++ file fell from 12.7 MB to 2.4 MB, and sign-off's bench check, build and twelve runs, took 188 s in the CI run of d52f48d. ``make sim`` at 0e1d6cf passed all runs with the same 245,826 cycles and the same figures as before (88.35 and 144.14 GB/s).
 
 .. list-table::
    :header-rows: 1
