@@ -109,6 +109,8 @@ The partition's placement stage ends with flow/partition/flow_checks.tcl, and ev
      - the 24 vias of the easternmost VDD strap on M5 (x = 117.796 um) removed
      - ``VDD grid is not connected``, the report naming that strap as an unconnected shape
 
+The target itself fails when a case does not stop the flow. With the ``unset_output_delay`` line taken out of unconstrained_output.sdc, it printed ``FAIL flow case unconstrained_output: the flow passed``, ran the other four cases and exited 2.
+
 Before these checks the flow passed the second and fourth cases. The unmatched port only left a warning in the log, and the grid check reported every shape of VDD connected while the macro's VDD pin was on no net.
 
 Landing checks

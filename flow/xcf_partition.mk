@@ -263,27 +263,29 @@ FLOW_CASES_BUILD := $(BUILD)/flow_cases
 flow_case_sdc  = PARTITION_SDC=$(FLOW_CASES)/$(1).sdc
 flow_case_edit = PARTITION_PLACE_STEPS="$(patsubst flow_checks,../../tests/cases/flow/$(1) flow_checks,$(PARTITION_PLACE_STEPS))"
 
-# $(call flow_case,NAME,OVERRIDE,MESSAGE)
-define flow_case
-	@rm -rf $(FLOW_CASES_BUILD)/$(1) && mkdir -p $(FLOW_CASES_BUILD)/$(1)
-	@if $(MAKE) --no-print-directory -C $(ROOT) place-partition BUILD=$(FLOW_CASES_BUILD)/$(1) \
-	    PARTITION_NETLIST=$(PARTITION_NETLIST) $(2) > $(FLOW_CASES_BUILD)/$(1).log 2>&1; then \
-	  echo "FAIL flow case $(1): the flow passed"; exit 1; \
-	fi; \
-	found=$$(grep -m 1 -o "$(3).*" $(FLOW_CASES_BUILD)/$(1).log); \
-	if [ -z "$$found" ]; then \
-	  echo "FAIL flow case $(1): stopped, but not with '$(3)'"; tail -5 $(FLOW_CASES_BUILD)/$(1).log; exit 1; \
-	fi; \
-	echo "pass flow case $(1), stopped with: $$found"
-endef
+# $(call flow_case,NAME,OVERRIDE,MESSAGE): one case in a subshell, which fails
+# when the flow passes or stops for another reason
+flow_case = ( rm -rf $(FLOW_CASES_BUILD)/$(1) && mkdir -p $(FLOW_CASES_BUILD)/$(1); \
+  if $(MAKE) --no-print-directory -C $(ROOT) place-partition BUILD=$(FLOW_CASES_BUILD)/$(1) \
+      PARTITION_NETLIST=$(PARTITION_NETLIST) $(2) > $(FLOW_CASES_BUILD)/$(1).log 2>&1; then \
+    echo "FAIL flow case $(1): the flow passed"; exit 1; \
+  fi; \
+  found=$$(grep -m 1 -o "$(3).*" $(FLOW_CASES_BUILD)/$(1).log); \
+  if [ -z "$$found" ]; then \
+    echo "FAIL flow case $(1): stopped, but not with '$(3)'"; tail -5 $(FLOW_CASES_BUILD)/$(1).log; exit 1; \
+  fi; \
+  echo "pass flow case $(1), stopped with: $$found" )
 
+# every case runs, and any that fails fails the target
 .PHONY: check-flow-cases
 check-flow-cases: $(PARTITION_NETLIST)
-	$(call flow_case,unconstrained_output,$(call flow_case_sdc,unconstrained_output),constraints leave gaps)
-	$(call flow_case,unmatched_constraint,$(call flow_case_sdc,unmatched_constraint),SDC warnings in)
-	$(call flow_case,macro_outside_core,$(call flow_case_edit,macro_outside_core),macro .* lies outside the core)
-	$(call flow_case,supply_pin_off,$(call flow_case_edit,supply_pin_off),supply pins are not on VDD or VSS)
-	$(call flow_case,strap_cut,$(call flow_case_edit,strap_cut),VDD grid is not connected)
+	@status=0; \
+	$(call flow_case,unconstrained_output,$(call flow_case_sdc,unconstrained_output),constraints leave gaps) || status=1; \
+	$(call flow_case,unmatched_constraint,$(call flow_case_sdc,unmatched_constraint),SDC warnings in) || status=1; \
+	$(call flow_case,macro_outside_core,$(call flow_case_edit,macro_outside_core),macro .* lies outside the core) || status=1; \
+	$(call flow_case,supply_pin_off,$(call flow_case_edit,supply_pin_off),supply pins are not on VDD or VSS) || status=1; \
+	$(call flow_case,strap_cut,$(call flow_case_edit,strap_cut),VDD grid is not connected) || status=1; \
+	exit $$status
 
 # the final DEF is held to the same targets as the placed one
 check-partition-final: $(PARTITION_BUILD)/final.odb
