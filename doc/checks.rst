@@ -145,7 +145,7 @@ Landing checks
    * - early_top
      - ``signoff run signoff/xcf_top.toml --early build/xcf_top/5_place.def -D partition_views=build/xcf_partition/placed_views``
 
-The top's early run needs no view of the partition. Without one it passed on the synthesized netlist, with a note that the partition's paths, unconstrained endpoints and unclocked registers were not judged, and its constrained check had 12 items. With the placed views it judges them too (19 items), and on the placed top it also judges the taps. CI therefore runs it on the placed top with those views. The routed partition and its hand-off views stay with ``make signoff``.
+The top's early run needs no view of the partition. Without one it passed on the synthesized netlist of b23461a, with a note that the partition's paths, unconstrained endpoints and unclocked registers were not judged, and its constrained check had 12 items. With the placed views it judges them too (19 items), and on the placed top it also judges the taps. CI therefore runs it on the placed top with those views. The routed partition and its hand-off views stay with ``make signoff``.
 
 We timed ``env -i HOME=/tmp/empty-home PATH=$PATH bash .ci/run`` at d52f48d from an empty build folder, on the shared machine with other runs going. It took 11 min 19 s and passed all 15 steps, where the scope before (the partition routed to its final database and its views, on the bench of b23461a) had taken about 31 minutes in an earlier run, with 12 steps passed. In a run of the function step alone at b23461a on the same machine, the bench and coverage builds had not ended after 25 minutes, and we stopped it (the verification note, section Runs, gives the cause). The function lane sets the time:
 
