@@ -227,6 +227,26 @@ clock-report-top: $(TOP_PARTITION_LATENCY)
 	  CLOCK_SKEW_LIMIT_PS=$(TOP_CLOCK_SKEW_PS) $(FLOW_PNR) -no_init $(ROOT)/scripts/top_clock_report.tcl 2>&1 \
 	  | grep -v '^\[INFO\|^read \|^generated-by\|^wrote '; test $${PIPESTATUS[0]} -eq 0
 
+# HOLD BUFFERS
+# The top's hold buffers by the paths that they pad and the stage that added
+# them, with the clock skew of each class, at the fast corner. A report: it
+# fails only when it cannot read its inputs or misses a buffer.
+HOLD_REPORT_DB    ?= $(TOP_BUILD)/8_route.odb
+HOLD_REPORT_STAGE ?= 8_route
+HOLD_REPORT_SPEF  ?= $(TOP_BUILD)/final.spef
+HOLD_REPORT_DEFS  ?= $(foreach stage,6_clock_tree 6_shift_hold 7_global_route,$(stage) $(TOP_BUILD)/$(stage).def)
+HOLD_REPORT       ?= $(TOP_BUILD)/reports/hold_buffers.rpt
+
+.PHONY: hold-report-top
+hold-report-top:
+	@mkdir -p $(dir $(HOLD_REPORT)) $(TOP_BUILD)/logs
+	@cd $(TOP_BUILD) && env PLATFORM_DIR=$(ASAP7) HOLD_DB=$(HOLD_REPORT_DB) HOLD_DB_STAGE=$(HOLD_REPORT_STAGE) \
+	  HOLD_SPEF=$(HOLD_REPORT_SPEF) HOLD_STAGE_DEFS="$(HOLD_REPORT_DEFS)" HOLD_SDC=$(TOP_SDC) \
+	  HOLD_FAST_LIBS="$(FLOW_FAST_LIBS)" HOLD_PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) \
+	  HOLD_PARTITION_LATENCY=$(TOP_PARTITION_LATENCY) HOLD_REPORT=$(HOLD_REPORT) \
+	  $(FLOW_PNR) -no_init -log $(TOP_BUILD)/logs/hold_buffers.log $(ROOT)/scripts/hold_buffer_report.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^\[WARNING\|^read \|^generated-by\|^wrote '; test $${PIPESTATUS[0]} -eq 0
+
 # FLAT TIMING
 # Both levels' final netlists with their own extracted wires, each mode at
 # each corner. The partition's netlist and wires are those written with its
