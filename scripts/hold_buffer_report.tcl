@@ -166,6 +166,12 @@ foreach clock {clk ring_clk} {
 }
 set shift_mean [expr {([dict get $top_mean clk] + [dict get $top_mean ring_clk]) / 2.0}]
 
+# The partitions' views time their outputs from the clock pin without the
+# inside latency, while their input checks include it. So the skew is given
+# both ways: with the inside latency at both ends (as flat timing sees it),
+# and without it where a partition launches (as the top sees the views).
+set inside_weight 1
+
 # Clock of a partition pin: the ring chain (scan_in[3], scan_out[3]) and the
 # ring's own pins run on ring_clk.
 proc partition_clock {pin_name} {
@@ -174,7 +180,7 @@ proc partition_clock {pin_name} {
 }
 proc partition_arrival {instance clock} {
   set arrival [mid_arrival [get_pins $instance/$clock]]
-  return [expr {$arrival + [dict get $::inside $clock]}]
+  return [expr {$arrival + $::inside_weight * [dict get $::inside $clock]}]
 }
 
 # Arrival of the clock that launches or captures at a netlist terminal of a
@@ -212,23 +218,36 @@ proc classify {head} {
     if {![is_scan_term $sink]} { set scan 0 }
   }
   if {$scan && $source ne ""} {
-    set launch [scan_arrival $source]
-    set captures [lmap sink $sinks {scan_arrival $sink}]
-    set capture [expr {[tcl::mathop::+ {*}$captures] / double([llength $captures])}]
-    return [list scan [expr {$capture - $launch}] "" [term_name $source] [term_name [lindex $sinks 0]]]
+    set skews {}
+    foreach weight {1 0} {
+      set ::inside_weight $weight
+      set launch [scan_arrival $source]
+      set ::inside_weight 1
+      set captures [lmap sink $sinks {scan_arrival $sink}]
+      set capture [expr {[tcl::mathop::+ {*}$captures] / double([llength $captures])}]
+      lappend skews [expr {$capture - $launch}]
+    }
+    set ::inside_weight 1
+    return [list scan {*}$skews "" [term_name $source] [term_name [lindex $sinks 0]]]
   }
 
   set path [lindex [find_timing_paths -path_delay min -through [get_pins [$head getName]/A]] 0]
-  if {$path eq ""} { return [list untimed "" "" [expr {$source eq "" ? "-" : [term_name $source]}] "-"] }
+  if {$path eq ""} { return [list untimed "" "" "" [expr {$source eq "" ? "-" : [term_name $source]}] "-"] }
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
   set start_clock [get_full_name [get_property $path startpoint_clock]]
   set end_clock [get_full_name [get_property $path endpoint_clock]]
   set start_name [get_full_name $start]
   set end_name [get_full_name $end]
-  set launch [path_arrival $start $start_clock]
-  set capture [path_arrival $end $end_clock]
-  set difference [expr {$launch eq "" || $capture eq "" ? "" : $capture - $launch}]
+  set skews {}
+  foreach weight {1 0} {
+    set ::inside_weight $weight
+    set launch [path_arrival $start $start_clock]
+    set ::inside_weight 1
+    set capture [path_arrival $end $end_clock]
+    lappend skews [expr {$launch eq "" || $capture eq "" ? "" : $capture - $launch}]
+  }
+  set ::inside_weight 1
   set slack [get_property $path slack]
 
   if {[regexp {^slice\d+_} $start_name]} {
@@ -244,7 +263,7 @@ proc classify {head} {
   } else {
     set class other
   }
-  return [list $class $difference $slack $start_name $end_name]
+  return [list $class {*}$skews $slack $start_name $end_name]
 }
 
 # CHAINS
@@ -261,20 +280,23 @@ set titles [dict create scan "scan shift hops" slice_in "slice inputs" slice_out
 set count [dict create]
 set chains [dict create]
 set differences [dict create]
+set view_differences [dict create]
 set slacks [dict create]
 set examples [dict create]
 foreach class $classes {
   dict set chains $class 0
   dict set differences $class {}
+  dict set view_differences $class {}
   dict set slacks $class {}
   foreach stage $stages { dict set count $class $stage 0 }
 }
 dict for {name inst} $holds {
   set driver [driver_of [[input_of $inst] getNet]]
   if {$driver ne "" && ![string match *dbBTerm* $driver] && [is_hold [$driver getInst]]} { continue }
-  lassign [classify $inst] class difference slack start end
+  lassign [classify $inst] class difference view_difference slack start end
   dict incr chains $class
   if {$difference ne ""} { dict lappend differences $class $difference }
+  if {$view_difference ne ""} { dict lappend view_differences $class $view_difference }
   if {$slack ne ""} { dict lappend slacks $class $slack }
   if {![dict exists $examples $class]} { dict set examples $class "$start -> $end" }
 
@@ -301,11 +323,12 @@ set header "database $::env(HOLD_DB), wires $wires, fast corner, functional mode
 puts $out $header
 puts $out [format "top registers' mean clock arrival: clk %.1f ps, ring_clk %.1f ps; partition inside latency: clk %.1f ps, ring_clk %.1f ps" \
   [dict get $top_mean clk] [dict get $top_mean ring_clk] [dict get $inside clk] [dict get $inside ring_clk]]
-puts $out "skew: capture clock arrival minus launch clock arrival (mid of early and late), min / mean / max"
+puts $out "skew: capture clock arrival minus launch clock arrival (mid of early and late), min / mean / max,"
+puts $out "with the partitions' inside latency (flat) and without it at a launching partition (as the views time it)"
 puts $out ""
 set line [format "%-36s %7s %6s" class buffers chains]
 foreach stage $stages { append line [format " %14s" $stage] }
-append line [format "  %24s  %20s" "skew ps" "hold slack ps"]
+append line [format "  %24s  %24s  %20s" "skew flat ps" "skew views ps" "hold slack ps"]
 puts $out $line
 set total 0
 foreach class $classes {
@@ -313,8 +336,8 @@ foreach class $classes {
   incr total $buffers
   set line [format "%-36s %7d %6d" [dict get $titles $class] $buffers [dict get $chains $class]]
   foreach stage $stages { append line [format " %14d" [dict get $count $class $stage]] }
-  append line [format "  %24s  %20s" [join [stats [dict get $differences $class]] " / "] \
-    [join [stats [dict get $slacks $class]] " / "]]
+  append line [format "  %24s  %24s  %20s" [join [stats [dict get $differences $class]] " / "] \
+    [join [stats [dict get $view_differences $class]] " / "] [join [stats [dict get $slacks $class]] " / "]]
   puts $out $line
 }
 set line [format "%-36s %7d %6s" total $total ""]
