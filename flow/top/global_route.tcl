@@ -16,7 +16,12 @@ global_route -allow_congestion
 # design is routed again.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
+
+# Hold is padded only where an end misses the margin. By default the repair
+# also pads ends that meet it, which gave 8,902 buffers here where 3,146 met
+# the margin at both corners, and five on each slice*_in_ready output that
+# cost its setup in flat timing.
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -guide_file $::env(TOP_BUILD)/7_global_route.guide \
