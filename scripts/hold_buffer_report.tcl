@@ -232,7 +232,7 @@ proc classify {head} {
   }
 
   set path [lindex [find_timing_paths -path_delay min -through [get_pins [$head getName]/A]] 0]
-  if {$path eq ""} { return [list untimed "" "" "" [expr {$source eq "" ? "-" : [term_name $source]}] "-"] }
+  if {$path eq ""} { return [list shift_only "" "" "" [expr {$source eq "" ? "-" : [term_name $source]}] "-"] }
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
   set start_clock [get_full_name [get_property $path startpoint_clock]]
@@ -273,10 +273,10 @@ set holds [dict create]
 foreach inst [$block getInsts] {
   if {[is_hold $inst]} { dict set holds [$inst getName] $inst }
 }
-set classes {scan slice_in slice_out from_partition into_partition ring other untimed}
+set classes {scan slice_in slice_out from_partition into_partition ring other shift_only}
 set titles [dict create scan "scan shift hops" slice_in "slice inputs" slice_out "slice outputs" \
   from_partition "crossbar hops from the partitions" into_partition "crossbar hops into the partitions" \
-  ring "ring" other "other" untimed "untimed in the functional mode"]
+  ring "ring" other "other" shift_only "timed in the shift mode only"]
 set count [dict create]
 set chains [dict create]
 set differences [dict create]
@@ -348,7 +348,7 @@ foreach stage $stages {
 }
 puts $out $line
 puts $out ""
-puts $out "one path a class (worst hold through the first buffer of a chain):"
+puts $out "an example of each class (the worst hold path through one of its chains):"
 foreach class $classes {
   if {[dict exists $examples $class]} { puts $out [format "  %-34s %s" [dict get $titles $class] [dict get $examples $class]] }
 }
