@@ -7,6 +7,10 @@ SYNTH_THREADS ?= 4
 EQ_THREADS    ?= 4
 EQ_WALL_S     ?= 3600
 
+# The router's hold repair also pads ends that already meet the margin,
+# unless told to keep nothing in hand there.
+PNR_HOLD_OPTIONS ?= -hold_missed_only
+
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_DIR       := $(ROOT)/rtl
 RTL_FILES     ?= $(sort $(wildcard $(RTL_DIR)/*.v))
