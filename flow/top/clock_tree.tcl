@@ -293,7 +293,7 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 -cor
 # and they cost the setup of the partitions' port clock gates, whose clock
 # comes early.
 set_false_path -hold -from [get_ports -filter "direction == input" slice*]
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -hold_missed_only
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) {*}$::env(TOP_HOLD_OPTIONS)
 detailed_placement
 check_placement -verbose
 

@@ -17,11 +17,10 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -skip_buffer_removal
 
-# Hold is padded only where an end misses the margin. By default the repair
-# also pads ends that meet it, which gave 8,902 buffers here where 3,146 met
-# the margin at both corners, and five on each slice*_in_ready output that
-# cost its setup in flat timing.
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -hold_missed_only
+# Hold is padded only where an end misses the margin (TOP_HOLD_OPTIONS).
+# Padding the ends that met it as well tripled the hold buffers here, and the
+# five on each slice*_in_ready output took its setup in flat timing.
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) {*}$::env(TOP_HOLD_OPTIONS)
 detailed_placement
 check_placement -verbose
 global_route -guide_file $::env(TOP_BUILD)/7_global_route.guide \

@@ -24,7 +24,7 @@ set_output_delay {*}[at_mean_arrival shift] -min -10 [get_ports scan_out*]
 
 # as in the clock tree stage, the slice inputs wait for the global routes
 set_false_path -hold -from [get_ports -filter "direction == input" slice*]
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -hold_missed_only
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) {*}$::env(TOP_HOLD_OPTIONS)
 detailed_placement
 check_placement -verbose
 
