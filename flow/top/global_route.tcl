@@ -17,6 +17,14 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -skip_buffer_removal
 
+# The slice inputs are padded against an arrival TOP_SLICE_HOLD_EXTRA_PS
+# earlier than their budget. From these wires to the routed ones the
+# registers that the budget counts from gain more clock latency than the
+# partitions' pins, which took up to 10 ps of their hold, and the shift mode
+# counts them from a reference a few ps earlier still.
+set_input_delay {*}[at_mean_arrival clk] -min -$::env(TOP_SLICE_HOLD_EXTRA_PS) \
+  [get_ports -filter "direction == input" slice*]
+
 # Hold is padded only where an end misses the margin (TOP_HOLD_OPTIONS).
 # Padding the ends that met it as well tripled the hold buffers here, and the
 # five on each slice*_in_ready output took its setup in flat timing.
