@@ -26,3 +26,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 007_top_rebuild,2026-12-22,xcf_top,signoff,18.4,0,4.8,,0,137639.6,61.0,57358,0bbed50,whole run: every check passes but mutants (22 of 30) and IR (2.81% VDD and 2.92% VSS with the partitions' power)
 007_top_rebuild,2026-12-23,xcf_top,route,31.5,0,4.3,,0,137639.6,61.1,58600,3cf9d61,wider M8 and M9 and denser M7 over the partitions; IR estimate 1.85% and 1.80% at 0.63 V; flat func SS setup -23.8 ps at slice2_in_ready and slice6_in_ready
 008_partition_signoff_pass,2026-12-23,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,8346143,SIGNOFF PASS; mutants 27 of 30 and 19 of 20 in control logic
+009_top_hold_classes,2026-12-23,xcf_top,route,31.7,0,4.3,,0,137639.6,61.1,58600,42a0f85,before: 10327 hold buffers; flat func SS setup -18.2 ps at slice6_in_ready and slice2_in_ready
+009_top_hold_classes,2026-12-23,xcf_top,route,7.8,0,0.8,,0,137639.6,60.6,50976,30acba2,hold padded only at ends that miss the margin: 4697 hold buffers; flat passes with func SS setup +12.0 ps and hold +2.5 ps
+009_top_hold_classes,2026-12-23,xcf_top,signoff,16.7,0,-0.5,,,137639.6,60.6,50976,30acba2,slack check only: shift FF hold -0.5 ps at slice5_in_valid (1 of 18567 endpoints)
+009_top_hold_classes,2026-12-23,xcf_top,route,7.9,0,4.5,,0,137639.6,60.6,51496,530e67c,slice inputs padded 10 ps past their budget at global route: 5217 hold buffers; flat passes with func SS setup +12.0 ps and hold +2.6 ps
+009_top_hold_classes,2026-12-23,xcf_top,signoff,17.7,0,2.2,,,137639.6,60.6,51496,530e67c,slack check only: PASS in both modes at every corner; worst hold a scan hop at SS
