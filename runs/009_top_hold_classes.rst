@@ -15,10 +15,7 @@ The views time a partition's outputs from its clock pin without the inside laten
 Cause of the surplus
 --------------------
 
-At the global route stage the worst hold at FF was -16.0 ps, and 1,838 ends were under the 10 ps margin. The repair then added 8,902 buffers, far more than those misses need, because it also pads ends that already meet the margin, to keep slack in hand. ``slice6_in_ready`` had +7.4 ps at FF and +6.4 ps at SS on the global routes, so it missed the margin by 3.6 ps, yet it left the repair with +72.2 ps at FF and +140.0 ps at SS. At SS the five buffers add about 180 ps, which the view's short clock-to-output hid from the flow: the global routes read +195.6 ps of setup after the repair, where flat timing on the routed layout read -23.8 ps::
-
-   [INFO RSZ-0046] Found 1838 endpoints with hold violations.
-       final |    1273 |    8902 |            0 |    +0.9% |  12.263 |   0.000 | u_ring_node.in_data\[1\]$_DFF_P_/D
+At the global route stage the worst hold at FF was -16.0 ps, and 1,838 ends were under the 10 ps margin. The repair then added 8,902 buffers, far more than those misses need, because it also pads ends that already meet the margin, to keep slack in hand. ``slice6_in_ready`` had +7.4 ps at FF and +6.4 ps at SS on the global routes, so it missed the margin by 3.6 ps, yet it left the repair with +72.2 ps at FF and +140.0 ps at SS. At SS the five buffers add about 180 ps, which the view's short clock-to-output hid from the flow: the global routes read +195.6 ps of setup after the repair, where flat timing on the routed layout read -23.8 ps. The worst hold at FF after the repair was +12.3 ps.
 
 We first tried other ways of repairing, each on the database that the global route stage reads (the layout of 3cf9d61), with the stage's own commands:
 
