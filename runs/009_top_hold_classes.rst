@@ -8,7 +8,7 @@ All layouts here were built in a build folder of their own with ``make gds-top f
 Counting
 --------
 
-``scripts/hold_buffer_report.tcl`` reads the routed database with its extracted wires at the fast corner alone, in the functional mode, and takes every cell named ``hold*``. The stage that added a buffer is the first stage DEF that holds its name (tree, shift hold, global route). A chain of hold buffers is classed by its ends: a chain whose loads are all scan inputs is a scan hop, and any other chain by the worst hold path through its first buffer. The skew of a class is the capture clock's arrival minus the launch clock's, each halfway between early and late. It is given twice: with each partition's registers at its pin plus its mean inside latency (94.7 ps for clk at FF), as flat timing sees them, and with a launching partition at its pin, as the top times the partition's view.
+``scripts/hold_buffer_report.tcl`` reads the routed database with its extracted wires at the fast corner alone, in the functional mode, and takes every cell named ``hold*``. The stage that added a buffer is the first stage DEF that holds its name (tree, shift hold, global route). A chain of hold buffers is classed by its ends: a chain whose loads are all scan inputs is a scan hop, and any other chain by the worst hold path through its first buffer. The skew of a class is the capture clock's arrival minus the launch clock's, each halfway between early and late. It is given twice: with each partition's registers at its pin plus its mean inside latency (94.7 ps for clk at FF), as flat timing sees them, and with a launching partition at its pin, as the top times the partition's view. The report stops with FAIL where an input is missing (seen with ``HOLD_REPORT_DEFS="6_clock_tree /tmp/none.def"``, exit 2) and where its classes do not add up to the database's hold buffers.
 
 The views time a partition's outputs from its clock pin without the inside latency, while their input checks include it. On ``slice_in_ready`` the fast view gives 118.7 ps from the pin, where the flat run reads 220.4 ps, and the slow view 229 ps where the flat run reads 476 ps. The open timer reads the views the same way (``sta`` and ``openroad`` on the routed top both give 118.7 ps), so sign-off's check at the top sees the partitions' outputs about 95 ps early at FF. That is the skew of about +95 ps that the two classes from the partitions show under the views, against about 0 ps flat.
 
