@@ -426,7 +426,7 @@ Power grid and IR drop
 
 The partition's grid uses M1 to M6. Follow-pin rails on M1 and M2 feed the rows, stripes on M5 and M6 run over the whole partition, and the macros' own M4 straps join the M5 stripes. The supply pins are the M6 stripes.
 
-The top's grid uses M7 straps over the partitions, which cross the partitions' M6 supply pins, and a grid on M8 and M9 over the whole die. In the spine and the strips the top has its own rails and stripes down to M1. Every layer of the grid ends at the keep-out's edge. The sources are micro-bumps on a 30 um pitch for each rail, which stand in for the chiplet's bump plan. The built grid has 151 VDD and 140 VSS bumps (run 003 of the top).
+The top's grid uses M7 straps over the partitions, which cross the partitions' M6 supply pins, and a grid on M8 and M9 over the whole die. In the spine and the strips the top has its own rails and stripes down to M1. Every layer of the grid ends at the keep-out's edge. The sources are micro-bumps on a 30 um pitch for each rail, which stand in for the chiplet's bump plan. A partition's current enters the top along its centre line, so the bump columns are placed from the partitions' centres, with a column of each rail 7.5 um either side of each centre. Each column is two 4 um M9 straps, joined under every bump. The built grid has 131 bumps of each rail (run 010), and the integration note gives the bump requirement.
 
 A cell in a partition sees the top's drop from a bump to the partition's M6 pins, plus the partition's own drop from those pins to its rails. The two drops add, so the 2% of each rail is split between the levels:
 
@@ -450,7 +450,7 @@ The partition's share is small because the top's M7 straps land on its M6 stripe
 
 The bump pitch follows from the top's share. Each bump feeds an area of one pitch squared, so at a fixed power density its current grows with the pitch squared, while the sideways resistance it sees changes little. The drop in the top therefore grows roughly with the pitch squared. The design review's estimate for bumps on a 50 um pitch was about 2.2% for the top, above its 1.5%. The pitch for 1.5% is 50 x sqrt(1.5 / 2.2) = 41 um. On a 30 um pitch the estimate falls to 2.2 x (30 / 50)² = 0.8%, which leaves about half of the top's share for the missing bumps and grid around the keep-out and for the M7 straps and vias down to the partitions.
 
-The macros draw 4 x 3 + 2 x 2 = 16 mW in each partition at full load, 128 mW in all, which is about 200 mA at 0.63 V. The logic's power comes from the workload's activity. The partition's sign-off run on the inputs of 3ec507f gave a static drop of 0.42% against its 0.5%. It is an estimate, because the macros' power is only what their views and the figures above state. The top's drop has not been run by sign-off, so the sum of both levels is not yet checked (doc/checks.rst).
+The macros draw 4 x 3 + 2 x 2 = 16 mW in each partition at full load, 128 mW in all, which is about 200 mA at 0.63 V. The logic's power comes from the workload's activity. The partition's sign-off run on the inputs of 3ec507f gave a static drop of 0.42% against its 0.5%. It is an estimate, because the macros' power is only what their views and the figures above state. The top's sign-off drop was 1.30% on VDD and 1.34% on VSS at 8418a53 (run 010), so both levels add to 1.73% and 1.76% against 2% (``make check-ir-sum``).
 
 Memories
 --------

@@ -18,11 +18,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 004_top_scan_and_edge_rows,2026-12-22,xcf_top,global_route,-639.8,-1191.0,,39,,137639.6,60.3,46661,0b8d32f,IR estimate VDD 0.51% VSS 0.69%
 005_top_flat_timing,2026-12-22,xcf_top,route,7.6,0,10.5,,0,137639.6,61.0,57281,1088010,before; flow setup +7.6 ps; flat func SS setup -39.4 ps (8 endpoints) and shift FF hold -7.6 ps (98 endpoints)
 005_top_flat_timing,2026-12-22,xcf_top,global_route,7.1,0,10.8,57,,137639.6,60.9,54054,b573551,setup slack +7.1 ps; slice-input hold repaired here only
-005_top_flat_timing,2026-12-22,xcf_top,route,9.1,0,6.4,,0,137639.6,60.9,54054,b573551,extracted; setup +9.1 ps; flat passes: func SS +12.0 setup, func FF +7.6 hold, shift FF +5.8 hold
+005_top_flat_timing,2026-12-22,xcf_top,route,9.1,0,6.4,,0,137639.6,60.9,54054,b573551,extracted; setup +9.1 ps; flat passes: func SS +12.0 setup; func FF +7.6 hold; shift FF +5.8 hold
 006_partition_signoff,2026-12-22,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,4435f13,whole sign-off run: every check passes but mutants (15 of 30 and 14 of 20)
 007_top_rebuild,2026-12-22,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,b7075d4,rebuilt from an empty build folder and identical to run 006; OPEN on mutants (25 of 30)
 007_top_rebuild,2026-12-22,xcf_top,route,21.2,0,6.8,,0,137639.6,60.9,55253,b7075d4,first rebuild on the frozen RTL; ring_rst_n lost its port buffer; flat shift FF hold -3.6 ps at scan_out[8]
-007_top_rebuild,2026-12-22,xcf_top,route,13.4,0,7.1,,0,137639.6,61.0,57358,de81cd4,port buffers kept after the tree; flat func SS setup +6.0 ps, FF hold +9.4 ps, shift FF hold +4.1 ps
+007_top_rebuild,2026-12-22,xcf_top,route,13.4,0,7.1,,0,137639.6,61.0,57358,de81cd4,port buffers kept after the tree; flat func SS setup +6.0 ps; FF hold +9.4 ps; shift FF hold +4.1 ps
 007_top_rebuild,2026-12-22,xcf_top,signoff,18.4,0,4.8,,0,137639.6,61.0,57358,0bbed50,whole run: every check passes but mutants (22 of 30) and IR (2.81% VDD and 2.92% VSS with the partitions' power)
 007_top_rebuild,2026-12-23,xcf_top,route,31.5,0,4.3,,0,137639.6,61.1,58600,3cf9d61,wider M8 and M9 and denser M7 over the partitions; IR estimate 1.85% and 1.80% at 0.63 V; flat func SS setup -23.8 ps at slice2_in_ready and slice6_in_ready
 008_partition_signoff_pass,2026-12-23,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,8346143,SIGNOFF PASS; mutants 27 of 30 and 19 of 20 in control logic
@@ -31,3 +31,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 009_top_hold_classes,2026-12-23,xcf_top,signoff,16.7,0,-0.5,,,137639.6,60.6,50976,30acba2,slack check only: shift FF hold -0.5 ps at slice5_in_valid (1 of 18567 endpoints)
 009_top_hold_classes,2026-12-23,xcf_top,route,7.9,0,4.5,,0,137639.6,60.6,51496,530e67c,slice inputs padded 10 ps past their budget at global route: 5217 hold buffers; flat passes with func SS setup +12.0 ps and hold +2.6 ps
 009_top_hold_classes,2026-12-23,xcf_top,signoff,17.7,0,2.2,,,137639.6,60.6,51496,530e67c,slack check only: PASS in both modes at every corner; worst hold a scan hop at SS
+010_top_ir_bump_plan,2026-12-23,xcf_top,signoff,,,,,0,137639.6,,,413337e,drc only: pass with two 4 um M9 straps a bump column (286 of 1428 windows)
+010_top_ir_bump_plan,2026-12-23,xcf_top,signoff,,,,,,137639.6,,,8418a53,power and ir only: 511.1 mW; IR 1.30% VDD and 1.34% VSS (limit 1.5%); both levels add to 1.76%
+011_merged_top,2026-12-23,xcf_top,route,31.0,0,4.8,,0,137639.6,60.8,54621,7c04694,bump columns from the partitions' centres and hold padded only where missed: 6104 hold buffers; flat passes with func SS setup +11.5 ps and FF hold +4.8 ps
