@@ -1,7 +1,7 @@
 Pontevedra-XCF design review
 ============================
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. The fixes are part of the specification and the interface note.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs. The fixes are part of the specification and the interface note.
 
 The state of each finding names the run that covers it and its result. The runs are these:
 
@@ -134,6 +134,18 @@ The state of each finding names the run that covers it and its result. The runs 
      - Interface rule. A slice presents each line once. A repeat that arrives while its copy is open is dropped as stale or duplicate, so it cannot corrupt a waiting line. An open flag in each partition, a hold on opens while lines are in flight, and a stricter rule for reusing an ID would close the hazard in the forwarder, and were not built (doc/models.rst, Considered and not adopted).
      - ``make model`` (``messages_late_repeat``, ``messages_late_original``, ``messages_no_repeat``), and ``protocol`` for repeats that arrive while the copy is open
      - Model runs ``messages_late_repeat`` and ``messages_late_original`` show the hazard (data, as expected), and ``messages_no_repeat`` passes. ``protocol`` passed with repeats inside the copy, sign-off bench run at 3ec507f. Open: a repeat from another slice that overtakes its original while the copy is open has no bench case. A late repeat breaks the rules and has no case.
+   * - R20
+     - The top's static drop read 2.81% on VDD and 2.92% on VSS in its whole sign-off run at 0bbed50, against 1.5%. A partition's 60.4 mW enters the top along its centre line, and with uniform bump columns the nearest column of one rail stood up to 16 um to the side, so that rail's current crossed over on M8 before it rose to M9. Wider M7, M8 and M9 brought the estimate to 1.66% and 1.60% at the widths that the deck allows.
+     - high
+     - Bump columns placed from the partitions' centres, a column of each rail 7.5 um either side of each centre, each column two 4 um M9 straps joined under every bump. The chiplet's bump plan must provide these columns (integration note, Bump requirement).
+     - sign-off ``--only power,ir`` on the layout, ``make check-ir-sum``, ``make check-top-bumps`` in ``make checks``
+     - pass: 1.30% and 1.34% at 8418a53, both levels added 1.73% and 1.76% against 2% (run 010)
+   * - R21
+     - The top grew from 28,952 synthesized cells to 57,358 routed, 10,327 of them hold buffers. Hold repair at global route also padded ends that already met its margin, and five buffers on each of ``slice6_in_ready`` and ``slice2_in_ready`` left flat setup at SS at -18.2 ps.
+     - medium
+     - Hold is padded only at ends that miss the margin, in the tree, shift-hold and global route stages, and the slice inputs are padded 10 ps past their budget at global route, since detailed routing took up to 10 ps of their hold. ``make hold-report-top`` counts the hold buffers by the paths they pad.
+     - ``make flat-timing``, sign-off ``--only slack``, ``make hold-report-top``
+     - pass: 5,217 hold buffers and flat setup +12.0 ps at SS, sign-off slack +17.7 ps setup and +2.2 ps hold at 530e67c (run 009). On the merged layout of 7c04694, 6,104 hold buffers and flat timing +11.5 ps setup at SS and +4.8 ps hold at FF. Open: on 7c04694, 1,515 buffers on paths from the partitions' outputs (683 at the slice outputs, 832 on crossbar hops) pad a skew of about 95 ps that the partitions' timing views show and flat timing does not.
 
 Lesser points
 -------------
