@@ -145,7 +145,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - medium
      - Hold is padded only at ends that miss the margin, in the tree, shift-hold and global route stages, and the slice inputs are padded 10 ps past their budget at global route, since detailed routing took up to 10 ps of their hold. ``make hold-report-top`` counts the hold buffers by the paths they pad.
      - ``make flat-timing``, sign-off ``--only slack``, ``make hold-report-top``
-     - pass: 5,217 hold buffers and flat setup +12.0 ps at SS, sign-off slack +17.7 ps setup and +2.2 ps hold at 530e67c (run 009). On the merged layout of 7c04694, 6,104 hold buffers and flat timing +11.5 ps setup at SS and +4.8 ps hold at FF. Open: on 7c04694, 1,515 buffers on paths from the partitions' outputs (683 at the slice outputs, 832 on crossbar hops) pad a skew of about 95 ps that the partitions' timing views show and flat timing does not.
+     - pass: 5,217 hold buffers and flat setup +12.0 ps at SS, sign-off slack +17.7 ps setup and +2.2 ps hold at 530e67c (run 009). On the merged layout of 7c04694, 6,104 hold buffers and flat timing +11.5 ps setup at SS and +4.8 ps hold at FF. On the merged layout, 1,515 of them pad paths from the partitions' output registers (683 at the slice outputs, 832 on crossbar hops), whose hold in flat timing is a few picoseconds.
 
 Lesser points
 -------------

@@ -10,7 +10,7 @@ Counting
 
 ``scripts/hold_buffer_report.tcl`` reads the routed database with its extracted wires at the fast corner alone, in the functional mode, and takes every cell named ``hold*``. The stage that added a buffer is the first stage DEF that holds its name (tree, shift hold, global route). A chain of hold buffers is classed by its ends: a chain whose loads are all scan inputs is a scan hop, and any other chain by the worst hold path through its first buffer. The skew of a class is the capture clock's arrival minus the launch clock's, each halfway between early and late. It is given twice: with each partition's registers at its pin plus its mean inside latency (94.7 ps for clk at FF), as flat timing sees them, and with a launching partition at its pin, as the top times the partition's view. The report stops with FAIL where an input is missing (seen with ``HOLD_REPORT_DEFS="6_clock_tree /tmp/none.def"``, exit 2) and where its classes do not add up to the database's hold buffers.
 
-The views time a partition's outputs from its clock pin without the inside latency, while their input checks include it. On ``slice_in_ready`` the fast view gives 118.7 ps from the pin, where the flat run reads 220.4 ps, and the slow view 229 ps where the flat run reads 476 ps. The open timer reads the views the same way (``sta`` and ``openroad`` on the routed top both give 118.7 ps), so sign-off's check at the top sees the partitions' outputs about 95 ps early at FF. That is the skew of about +95 ps that the two classes from the partitions show under the views, against about 0 ps flat.
+A first reading of these figures took the views to time a partition's outputs from its clock pin without the inside latency. A later check does not bear this out. The fast view's clock-to-output arc for ``slice_in_ready`` is 122.2 ps at its smallest slew and load, and the partition's own timing at FF (final database, extracted wires, ``report_checks -to slice_in_ready -path_delay min``) reaches the pin 120.2 ps after its clock pin, 68.3 ps of which is clock latency. The 220.4 ps of the flat run counts from the top's clock port. The views therefore carry the inside latency, and the report's second skew column, which places a launching partition's registers at its clock pin, gives the skew of the clocks at the pins, which the views' arcs make up for. It is not a timing difference between the views and flat timing. Why the flow read +195.6 ps of setup at ``slice6_in_ready`` where flat timing read -23.8 ps was not settled.
 
 Cause of the surplus
 --------------------
@@ -53,7 +53,7 @@ The slice inputs had been left at the margin on the global routes and lost up to
 Classes before and after
 ------------------------
 
-Hold buffers by class from ``make hold-report-top`` (fast corner, extracted wires). Skews are means over the chains of a class, flat and as the views time them. Slack is the worst hold at FF through a chain of the class, with the partitions as views.
+Hold buffers by class from ``make hold-report-top`` (fast corner, extracted wires). Skews are means over the chains of a class, flat and with a launching partition at its clock pin. Slack is the worst hold at FF through a chain of the class, with the partitions as views.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ Hold buffers by class from ``make hold-report-top`` (fast corner, extracted wire
    * - class
      - before (42a0f85)
      - after (530e67c)
-     - skew flat / views
+     - skew flat / at pins
      - worst hold after
    * - scan shift hops
      - 1,825 (708 tree, 20 shift, 1,097 global route)
@@ -151,7 +151,7 @@ The worst flat setup at SS is now inside a partition (``u_ingress.port_beat[125]
 Not done or not checked
 -----------------------
 
-- The two classes from the partitions (1,386 buffers) are needed only because the views leave out the partitions' inside latency on their outputs. Flat timing reads about 100 ps more hold on them at FF. Sign-off times the top by the views, so they stay. Views whose outputs carry the inside latency would remove them and would also show the top the setup of the partitions' outputs, which it now reads about 250 ps too optimistic at SS. That belongs to the partition's view writing and was not changed here.
+- The two classes from the partitions (1,386 buffers) pad paths from a partition's output registers to the top's registers and ports, whose hold in flat timing is a few picoseconds. Whether sizing or ordering could remove some of them was not tried.
 - The scan hops are padded because a flop's output reaches the next scan input with no logic between, against 10 ps of uncertainty and the derates on branches of the tree that are not shared. Ordering each chain by clock leaf, so that neighbours share a leaf buffer, was not tried.
 - The slice inputs are padded for their budget: a minimum input delay of 0 at the mean clock arrival, into partitions clocked at that mean. Their count rose by 190 with the extra 10 ps.
 - Hold is thinner than before in flat timing (+2.6 ps at SS, against +22.6 ps), since nothing is padded past the margin any more. The flow's margin of 10 ps now has to cover every change from the global routes to the routed wires.

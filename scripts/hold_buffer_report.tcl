@@ -166,10 +166,10 @@ foreach clock {clk ring_clk} {
 }
 set shift_mean [expr {([dict get $top_mean clk] + [dict get $top_mean ring_clk]) / 2.0}]
 
-# The partitions' views time their outputs from the clock pin without the
-# inside latency, while their input checks include it. So the skew is given
-# both ways: with the inside latency at both ends (as flat timing sees it),
-# and without it where a partition launches (as the top sees the views).
+# The skew is given both ways: with the inside latency at both ends (as flat
+# timing sees the registers), and with a launching partition at its clock pin.
+# The second is the skew of the clocks at the pins, which the views'
+# clock-to-output arcs make up for, since they include the inside latency.
 set inside_weight 1
 
 # Clock of a partition pin: the ring chain (scan_in[3], scan_out[3]) and the
@@ -324,11 +324,11 @@ puts $out $header
 puts $out [format "top registers' mean clock arrival: clk %.1f ps, ring_clk %.1f ps; partition inside latency: clk %.1f ps, ring_clk %.1f ps" \
   [dict get $top_mean clk] [dict get $top_mean ring_clk] [dict get $inside clk] [dict get $inside ring_clk]]
 puts $out "skew: capture clock arrival minus launch clock arrival (mid of early and late), min / mean / max,"
-puts $out "with the partitions' inside latency (flat) and without it at a launching partition (as the views time it)"
+puts $out "with the partitions' inside latency (flat) and with a launching partition at its clock pin"
 puts $out ""
 set line [format "%-36s %7s %6s" class buffers chains]
 foreach stage $stages { append line [format " %14s" $stage] }
-append line [format "  %24s  %24s  %20s" "skew flat ps" "skew views ps" "hold slack ps"]
+append line [format "  %24s  %24s  %20s" "skew flat ps" "skew at pins ps" "hold slack ps"]
 puts $out $line
 set total 0
 foreach class $classes {
