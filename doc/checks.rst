@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command judges function, timing, layout and the decks of each level. A few targets of the specification are outside it, and we cover them with short checks of our own: a shift of every scan chain through the layout netlists, a four-state run in which no control output may be unknown after reset, the SLVT share of each level, the IR drop of both levels added together, and a report of the clock arrival at the partition's port registers. ``make checks`` runs them all, and each has its own target.
+The sign-off command judges function, timing, layout and the decks of each level. A few targets of the specification are outside it, and we cover them with short checks of our own: a shift of every scan chain through the layout netlists, a four-state run in which no control output may be unknown after reset, the SLVT share of each level, the IR drop of both levels added together, the top's bump list against its grid, and a report of the clock arrival at the partition's port registers. ``make checks`` runs them all, and each has its own target.
 
 Every check fails when an input is missing, when a line it reads cannot be parsed, and when a tool crashes or runs out of time. None of them passes by skipping. Outputs go to build/checks/.
 
@@ -72,6 +72,11 @@ Clock arrival at the partition's port registers
 ``scripts/clock_arrival_report.tcl`` reads the partition's DEF and SPEF with one corner's Liberty and the functional SDC, propagates the clocks, and reports the arrival at every flop that an input port reaches and every flop that reaches an output port, with all flops for comparison. The figures carry the SDC's derates. The sign-off command judges this skew. The report gives the insertion delay and spread that the top's tree and the port budgets have to allow for. It fails when a port register has no tree buffer between it and the clock pin, when a register takes more than one clock, and when no port register is found.
 
 * Seen to fail: on the placed partition (3_place.def), before the tree, 676 port registers were on the clock pin's own net.
+
+Bump list
+---------
+
+Sign-off takes the top's bump points from signoff/xcf_top.bumps.toml, a committed copy of what flow/top/bumps.tcl finds on the grid (``make bumps-top``). ``make check-top-bumps`` compares the two and fails when they differ. It failed so on 2026-12-23, when the grid had moved to the partitions' centres at 413337e and the committed list still held the uniform columns (``FAIL bump list: ... differs from build/xcf_top/reports/bumps.toml``), and passed once the list was generated again.
 
 Flow checks of the partition
 ----------------------------
@@ -169,43 +174,33 @@ The CI environment needs no home folder. .ci/run sets ``TMPDIR``, ``LANG`` and, 
 Latest results
 --------------
 
-``make checks`` at commit cdd12d6 on 2026-12-22 from 07:29, 6 min 38 s in all. The layouts and netlists were those in build/ at that time, named below with the time each was written.
+``make signoff`` from a clean checkout of 7c04694 on 2026-12-23 (run 011) ran ``make flat-timing`` and ``make checks`` on the layouts it had just built, after both levels ended SIGNOFF PASS. Together they took 5 minutes.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - input
      - result
+   * - flat timing, func
+     - pass: setup +11.5 ps at SS (``slice6_in_valid`` into partition 6), hold +4.8 ps at FF
+   * - flat timing, shift
+     - pass: hold +18.2 ps at SS and +4.8 ps at FF
    * - scan, partition
-     - routed netlist of the views (views/xcf_partition.v, 06:44)
      - pass: chains 0 to 2 of 1,126 flops and chain 3 of 108, none inverting; 3,426 and 4,444 bits compared
    * - scan, top
-     - build/xcf_top/final.v (07:27) with the partition netlist that the top read (06:48)
      - pass: chains 0 to 7 of 4,347 to 4,349 flops, chain 8 of 983; only chain 3 does not invert
    * - four-state, top RTL
-     - RTL of cdd12d6
      - pass: 534 core and 113 ring checks, two copies completed
-   * - four-state, partition RTL
-     - RTL of cdd12d6
-     - pass: 400 core and 83 ring checks
-   * - four-state, partition netlist
-     - build/xcf_partition/synth/synth.v (06:51)
-     - pass: 400 core and 83 ring checks
-   * - SLVT, partition
-     - final.def (06:35)
-     - pass: 1,693 of 24,956 cells, 6.8%
-   * - SLVT, top
-     - final.def (07:31)
-     - pass: 2,013 of 64,040 cells, 3.1%; 5.9% across the hierarchy
+   * - four-state, partition RTL and netlist
+     - pass: 400 core and 83 ring checks each
+   * - SLVT
+     - pass: partition 1,393 of 25,863 cells (5.4%), top 1,870 of 54,622 (3.4%), 5.0% across the hierarchy
    * - IR sum
-     - partition 3_place.summary (06:34); no top drop report in the build
-     - fail: the top's figure is missing
+     - pass: 0.42% + 1.30% = 1.73% on VDD and 0.42% + 1.34% = 1.76% on VSS, both levels from sign-off
+   * - bump list
+     - pass: the committed list equals the grid's (131 bumps a rail)
    * - clock arrival
-     - partition final.def and final.spef (06:35)
      - report below
-
-The partition's placed estimate (0.29% on VDD, 0.42% on VSS) with the top's placed estimate of run 004 (0.51% and 0.69%) adds to 0.80% on VDD and 1.11% on VSS, within 2.0%. That top figure belongs to an older layout and to an assumed partition power, so the check stays failed until the top's drop is run on the current layout, and both are estimates until sign-off gives its own.
 
 Clock arrival at the port registers of the partition, in ps, with the SDC's derates (early 0.95, late 1.05). Every port register is four tree buffers from ``clk`` or two from ``ring_clk``.
 
@@ -223,37 +218,35 @@ Clock arrival at the port registers of the partition, in ps, with the SDC's dera
    * - slow
      - clk
      - 338 in, 332 out
-     - 193.4, 195.3
-     - 226.8, 229.3
-     - 232.0
-     - 17.4, 19.7
-     - 12.2, 16.9
+     - 180.9, 191.3
+     - 212.5, 224.8
+     - 233.0
+     - 16.6, 35.4
+     - 10.5, 27.3
    * - slow
      - ring_clk
      - 11 in, 10 out
-     - 92.5, 92.6
-     - 106.8, 106.9
-     - 107.1
-     - 1.0, 0.5
-     - 0.8, 0.3
+     - 91.2, 91.8
+     - 105.8, 106.7
+     - 106.9
+     - 4.8, 0.5
+     - 3.8, 0.4
    * - fast
      - clk
      - 338 in, 332 out
-     - 106.1, 109.6
-     - 123.1, 127.4
-     - 132.0
-     - 14.6, 16.9
-     - 8.9, 12.3
+     - 103.5, 109.8
+     - 120.6, 128.0
+     - 131.6
+     - 15.8, 20.0
+     - 9.2, 16.4
    * - fast
      - ring_clk
      - 11 in, 10 out
-     - 52.0, 52.0
-     - 59.6, 59.6
-     - 59.7
-     - 0.3, 0.4
-     - 0.2, 0.3
-
-Without derates and input driver, the timer gives 166.1 to 197.9 ps for the latency of every clk flop at the slow corner. The partition's slow timing view of 06:44 gives its clock pin a largest clock-tree path of 143.6 ps at the smallest input slew, below every one of these, so the view should not be taken for the partition's insertion delay when the top's tree is balanced against it.
+     - 52.3, 52.8
+     - 60.0, 60.8
+     - 60.9
+     - 3.3, 0.6
+     - 2.4, 0.4
 
 Not checked
 -----------

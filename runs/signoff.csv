@@ -18,16 +18,16 @@ xcf_partition,wire_length_um,239480
 xcf_top,bench_cycles,8265
 xcf_top,bench_hashed_throughput_gbps,88.35
 xcf_top,bench_throughput_gbps,144.14
-xcf_top,cell_area_um2,7349.47
+xcf_top,cell_area_um2,7072.17
 xcf_top,core_area_um2,137640
 xcf_top,die_area_um2,138187
 xcf_top,excepted_endpoints,214
 xcf_top,exceptions,16
-xcf_top,hold_slack_ns,0.004768
+xcf_top,hold_slack_ns,0.003428
 xcf_top,max_delays_ns,0.888
 xcf_top,period_ns,0.888
-xcf_top,power_mw,510.254
-xcf_top,setup_slack_ns,0.018361
+xcf_top,power_mw,509.618
+xcf_top,setup_slack_ns,0.031038
 xcf_top,synth_cells,28952
 xcf_top,timed_endpoints,39748
-xcf_top,wire_length_um,744757
+xcf_top,wire_length_um,735457
