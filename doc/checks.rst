@@ -76,7 +76,7 @@ Clock arrival at the partition's port registers
 Bump list
 ---------
 
-Sign-off takes the top's bump points from signoff/xcf_top.bumps.toml, a committed copy of what flow/top/bumps.tcl finds on the grid (``make bumps-top``). ``make check-top-bumps`` compares the two and fails when they differ. It failed so on 2026-12-23, when the grid had moved to the partitions' centres at 413337e and the committed list still held the uniform columns (``FAIL bump list: ... differs from build/xcf_top/reports/bumps.toml``), and passed once the list was generated again.
+Sign-off takes the top's bump points from signoff/xcf_top.bumps.toml, a committed copy of what flow/top/bumps.tcl finds on the grid (``make bumps-top``). ``make check-top-bumps`` compares the two and fails when they differ. It failed so on 2026-12-23, when the bars under the bumps had been added to the grid and two VDD points beside the keep-out had left it, while the committed list was still that of 413337e (``FAIL bump list: ... differs from build/xcf_top/reports/bumps.toml, regenerate it with make bumps-top``). It passed once the list was generated again (8418a53).
 
 Flow checks of the partition
 ----------------------------
