@@ -8,7 +8,7 @@ The state of each finding names the run that covers it and its result. The runs 
 * Bench runs are ``+test=NAME`` of the one top-level testbench (doc/verification.rst). The eleven runs of design.json passed in the sign-off command's coverage check of ``xcf_top`` on the inputs of commit 3ec507f, with ``BENCH PASS`` in every run's log. That check reached 99.7% of the RTL's lines and 98.5% of its branches. The partition's own sign-off bench check runs ``workload`` alone, and passed on the same inputs.
 * The partition's whole sign-off run on its routed layout, at commit 8346143 with all twelve bench runs, ended SIGNOFF PASS: 27 of 30 mutants caught over all modules and 19 of 20 in control logic. The earlier run at 3ec507f had caught 11 of 30.
 * ``make model`` runs the Murphi models (doc/models.rst, section Results).
-* Runs 003 and 004 are the run records in runs/, and the project checks are in doc/checks.rst.
+* Runs 003 to 011 are the run records in runs/, and the project checks are in doc/checks.rst. Run 011 is ``make signoff`` from a clean checkout of 7c04694, which ended SIGNOFF PASS at both levels, with flat timing and every project check passing.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - high
      - A 4 um strip of top rows along each outer edge, which makes the die about 256 um high (272.7 um as built, run 003 of the top).
      - top sign-off of electrical checks at the port buffers, floorplan check in CI (the strip)
-     - Floorplan check of the top passes (run 004, 3.24 um of rows in each strip). Open: the top's sign-off electrical check has not been run.
+     - pass: floorplan check of the top (run 004, 3.24 um of rows in each strip), and the top's sign-off electrical check (13 of 13 items, port buffers included) in the whole run of run 011 at 7c04694.
    * - R8
      - The ring has no ready signal and a read's handshake takes several ring cycles, so a node cannot put read data into the frame that passes it.
      - medium
@@ -79,7 +79,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - medium
      - M7 straps over the partitions, micro-bumps on a 30 um pitch for each rail, and a split of 0.5% in the partition and 1.5% in the top, with the bump pitch derived in the specification (Power grid and IR drop).
      - sign-off power and IR at both levels with the bump sources
-     - Partition: pass, 0.42% static drop against 0.5% in its sign-off run at 3ec507f. Open: the top's sign-off IR run, without which the project's IR sum check fails (doc/checks.rst).
+     - pass: partition 0.42% against 0.5%, top 1.30% and 1.34% against 1.5%, both levels added 1.73% and 1.76% against 2%, in the sign-off runs and ``make check-ir-sum`` of run 011 at 7c04694. The top first read 2.81% and 2.92% (R20).
    * - R11
      - The gap above the keep-out carries all of partition 3's spine wires and half of partition 2's, up to 670 wires against about 740 tracks at half use with the first spine height.
      - medium
@@ -139,7 +139,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - high
      - Bump columns placed from the partitions' centres, a column of each rail 7.5 um either side of each centre, each column two 4 um M9 straps joined under every bump. The chiplet's bump plan must provide these columns (integration note, Bump requirement).
      - sign-off ``--only power,ir`` on the layout, ``make check-ir-sum``, ``make check-top-bumps`` in ``make checks``
-     - pass: 1.30% and 1.34% at 8418a53, both levels added 1.73% and 1.76% against 2% (run 010)
+     - pass: 1.30% and 1.34% at 8418a53 (run 010), and the same in the whole sign-off run of run 011 at 7c04694, both levels added 1.73% and 1.76% against 2%
    * - R21
      - The top grew from 28,952 synthesized cells to 57,358 routed, 10,327 of them hold buffers. Hold repair at global route also padded ends that already met its margin, and five buffers on each of ``slice6_in_ready`` and ``slice2_in_ready`` left flat setup at SS at -18.2 ps.
      - medium

@@ -4,29 +4,28 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-The design is **not signed off**. The partition is: its whole sign-off run at 8346143 ended SIGNOFF PASS (runs/008_partition_signoff_pass.rst). The top's whole run at 0bbed50 passed every check but mutants (22 of 30), IR drop (2.81% and 2.92% against the top's 1.5%, with each partition charged its own 60.4 mW) and levels, which found the partition's run of that time OPEN. Its run at 3cf9d61, on a wider grid, failed DRC on M9 straps wider than the deck allows, which are narrowed again. The mutant figure has since reached 26 of 30 with new bench checks, in a run of that check alone. No whole run has been made on the final grid, whose IR estimate still exceeds the limit. Every open item stands in signoff/pending with its figure, and runs/007_top_rebuild.rst gives the runs.
+Both levels are signed off. One `make signoff` from a clean checkout of 7c04694 ended SIGNOFF PASS at `xcf_partition` and at `xcf_top`, and flat timing across both levels and every project check passed (runs/011_signoff_clean_checkout.rst). The top's static drop, which had read 2.81% and 2.92% against its 1.5%, met the limit once its bump columns were placed from the partitions' centres (runs/010_top_ir_bump_plan.rst), and the chiplet's bump plan must provide those columns (doc/integration.rst, section Bump requirement). signoff/pending is empty.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +11.4 ps; top +18.4 ps against the partition's views; flat across both levels -18.2 ps at two slice-ready outputs (open) | partition sign-off at 8346143; top sign-off at 0bbed50; `make flat-timing` on the layout of eb0a84c |
-| hold at FF (10 ps uncertainty) | slack >= 0 | partition +10.2 ps; top +4.8 ps against the views; flat +7.5 ps functional, +6.7 ps shift | as above |
+| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +11.4 ps; top +31.0 ps against the partition's views; flat across both levels +11.5 ps | run 011 (`make signoff` at 7c04694) |
+| hold (10 ps uncertainty) | slack >= 0 | partition +10.2 ps; top +3.4 ps (shift, FF) against the views; flat +4.8 ps at FF in both modes | run 011 |
 | placed WNS at SS | within 44 ps | partition -15.3 ps, top (views) see runs/ | runs/004_partition_route.rst, runs/004_top_scan_and_edge_rows.rst |
 | ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency`, doc/latency.rst |
-| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs |
-| hashed destinations | reported | 88.35 GB/s | bench `hashed`, both sign-off runs |
+| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 011 |
+| hashed destinations | reported | 88.35 GB/s | bench `hashed`, both sign-off runs of run 011 |
 | partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, 1.49:1 (119.178 x 80.190 um) | runs/003_partition_floorplan.rst |
 | channels between partitions | <= 12 um | held by the floorplan check | `make check-top-floorplan` |
-| layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check |
-| SLVT share | <= 32% of cells | partition 5.4%, top 1.4% | `make check-slvt` on the layouts of run 007 |
-| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 2.49% and 2.54% by the estimate at 0.63 V on the final grid (open) | partition sign-off at 8346143; `make ir-top` at eb0a84c |
-| power, workload run at TT | reported | partition 60.4 mW; top 510.3 mW with eight partitions | sign-off runs at 8346143 and 0bbed50 |
-| cells, partition | about 21,000 | 21,087 at OPEN_COPIES = 16 | runs/synthesis.rst |
-| cells, top | about 18,000 | 28,952 (7,673 of them inverters behind QN-only flops) | `make synth-top` at 5474c9c |
-| bench mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 86.7% and 100% | partition sign-off at 8346143; top mutant check at 0edbf60 |
-| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim` on the layouts of run 007 |
-
+| layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 011 |
+| SLVT share | <= 32% of cells | partition 5.4%, top 3.4%, 5.0% across the hierarchy | `make check-slvt`, run 011 |
+| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 1.30% VDD and 1.34% VSS; both added 1.73% and 1.76% | run 011 (sign-off and `make check-ir-sum`) |
+| power, workload run at TT | reported | partition 60.4 mW; top 509.6 mW with eight partitions | run 011 |
+| cells, partition | about 21,000 | 21,087 at OPEN_COPIES = 16 synthesized, 25,863 routed | runs/synthesis.rst, run 011 |
+| cells, top | about 18,000 | 28,952 synthesized (7,673 of them inverters behind QN-only flops), 54,622 routed with 6,104 hold buffers | run 011, `make hold-report-top` |
+| bench mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 86.7% and 100% | run 011 |
+| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 011 |
 Figures from the flow's own reports use the partition's Liberty views at the top; only flat timing reads both levels' netlists and extracted wires.
 
 ## RTL freeze
@@ -53,6 +52,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make final-partition views-partition` | the partition to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
 | `make gds-top final-top` | the top to GDS with the partitions merged |
 | `make flat-timing` | flat timing across both levels, both modes, slow and fast corners |
+| `make hold-report-top` | the top's hold buffers by the paths they pad, with each class's clock skew |
 | `make checks` | scan shift through every chain, four-state runs, SLVT share, summed IR drop, port-register clock arrival, bump list |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` on each level |
 
