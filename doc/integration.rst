@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/. The layout and timing views come from the signed-off databases of both levels, and the SDC files are the committed constraints in sdc/.
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout and timing views come from the final databases of both levels, and the SDC files are the committed constraints in sdc/. It stops when a view is missing. The views of release 1.0 are those of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -16,31 +16,27 @@ Deliverables
      - file under build/handoff/
    * - GDS
      - partition, and the top merged with its eight partitions
-     - ``xcf_partition.gds``, ``xcf_top.gds``
-   * - LEF abstract
-     - partition, top
-     - ``xcf_partition.lef``, ``xcf_top.lef``
-   * - port budgets
+     - ``xcf_partition/xcf_partition.gds``, ``xcf_top/xcf_top.gds``
+   * - LEF abstract (supply pins on M6, obstructions up to M6)
      - partition
-     - ``xcf_partition.budgets.sdc``
+     - ``xcf_partition/xcf_partition.lef``
    * - Liberty at SS, TT and FF
-     - partition, top
-     - ``xcf_partition.{ss,tt,ff}.lib``, ``xcf_top.{ss,tt,ff}.lib``
+     - partition
+     - ``xcf_partition/xcf_partition.{ss,tt,ff}.lib``
    * - netlist
      - partition, top
-     - ``xcf_partition.v``, ``xcf_top.v``
+     - ``xcf_partition/xcf_partition.v``, ``xcf_top/xcf_top.v``
    * - SPEF
      - partition, top
-     - ``xcf_partition.spef``, ``xcf_top.spef``
+     - ``xcf_partition/xcf_partition.spef``, ``xcf_top/xcf_top.spef``
    * - SDC by mode
      - partition, top
-     - ``xcf_partition.{func,shift}.sdc``, ``xcf_top.{func,shift}.sdc``
-   * - flat timing report
-     - top with its partitions, extracted parasitics
-     - ``xcf_top.flat_timing.rpt``
-   * - latency table
-     - all 64 source and destination pairs
-     - doc/latency.rst, written by ``make latency``
+     - ``xcf_partition/xcf_partition.{func,shift}.sdc``, ``xcf_top/xcf_top.{func,shift}.sdc``
+   * - bump points that the top's IR drop was run with
+     - top
+     - ``xcf_top/xcf_top.bumps.toml``
+
+The flat timing excerpt of the released layout is in runs/011_signoff_clean_checkout.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC files take the port budgets at the registers' mean clock arrival through the sign-off command's SDC procedures (``at_mean_arrival``), so they must be read where that command is installed.
 
 The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The register files have a typical timing model only, so every Liberty arc through a macro at SS and FF is an estimate.
 

@@ -44,3 +44,4 @@ flow-force:
 
 include $(FLOW_DIR)/xcf_partition.mk
 -include $(FLOW_DIR)/xcf_top.mk
+-include $(FLOW_DIR)/handoff.mk

@@ -75,6 +75,21 @@ Project checks
    * - bump list
      - the committed list equals the grid's
 
+Flat timing excerpt (build/xcf_top/flat/ of this run, ``*.summary`` and the worst paths across the boundary in ``*.paths``; slacks in ps)::
+
+   mode  corner  setup  hold   setup across  hold across
+   func  slow    11.5   18.2   11.5          64.5
+   func  fast    189.9  4.8    236.9         16.3
+   shift slow    5829.9 18.2   5829.9        64.1
+   shift fast    6420.3 4.8    6420.3        15.5
+
+   func slow   max  11.5  slice6_in_valid -> u_partition_6/u_ingress.u_skid_gate.u_icg/ENA
+   func slow   max  16.7  slice2_out_ready -> u_partition_2/u_egress.u_out_gate.u_icg/ENA
+   func fast   min  16.3  slice0_out_ready -> u_partition_0/u_egress.skid_valid$_SDFF_PP0_/D
+   shift fast  min  15.5  slice0_out_ready -> u_partition_0/u_egress.skid_valid$_SDFF_PP0_/D
+
+The worst hold of both modes at FF (+4.8 ps) is a scan hop between two of the crossbar's queue registers, inside the top. No net that drives a load lacks extracted wires (``unannotated_nets 0``).
+
 ``make signoff`` exited 0 after 117 minutes.
 
 Not checked

@@ -10,6 +10,7 @@ status=0
 # LAYOUTS
 make --no-print-directory final-partition views-partition picture-partition || status=1
 make --no-print-directory gds-top final-top bumps-top picture-top || status=1
+make --no-print-directory handoff || status=1
 
 # SIGN-OFF
 # The command exits 0 on OPEN, so the verdict line is read as well. Its core
