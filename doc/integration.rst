@@ -157,4 +157,30 @@ Under each bump column the top draws two M9 straps of 4 um, 2.3 um apart, and at
 Status
 ------
 
-The hand-off views are not built yet, and ``make handoff`` is not in place. No figure in these notes has been measured. The reset pipeline depth, the chain lengths and the clock insertion delays are given once the levels are built.
+Release 1.0 is the layout of run 011 (``make signoff`` from a clean checkout of 7c04694), in which both levels ended SIGNOFF PASS and flat timing and every project check passed. The later commits change documents, run records and reports only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, top against the views / flat
+     - +31.0 ps / +11.5 ps
+   * - hold, top against the views / flat
+     - +3.4 ps (shift, FF) / +4.8 ps (FF)
+   * - static IR drop, top / partition / added
+     - 1.30% and 1.34% / 0.42% / 1.73% and 1.76%
+   * - power on the workload run at TT
+     - 509.6 mW, 60.4 mW of it in each partition
+   * - top's clock arrival at its registers / at the partitions' clock pins, SS, flat
+     - 583.4 ps mean / 368.9 to 404.8 ps
+   * - scan chain lengths
+     - top chains 0 to 7: 4,347 to 4,349 flops, chain 8: 983; partition chains 0 to 2: 1,126, chain 3: 108
+
+Known limits:
+
+* With hashed destinations a source's head line holds back the lines behind it, and the ``hashed`` run reaches 88.35 GB/s (61.3% of the port rate). The 144.0 GB/s target holds on the rotating workload.
+* The register-file simulation model has a read-error hook: a word whose bits 47 to 14 equal 34'h3_DEAD_0BAD reads back with bit 0 inverted, in every simulation. The real macro has no such behaviour, and a design must not store that pattern in a header word if it simulates with this model.
+* Mutants that survive sign-off's checks: four of 30 at the top and three of 30 at the partition, each argued in the verification note (section Mutants). None is proven unreachable.
+* Hold is thin at the top (+3.4 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.
+* The DRC deck runs on a sample of windows (286 of the top's 1,428). The bump plan of the integration note (section Bump requirement) is a requirement on the chiplet.
