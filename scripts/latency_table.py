@@ -9,8 +9,8 @@ PLANNED = 6
 
 
 def main(argv):
-    if len(argv) != 3:
-        print("usage: latency_table.py RUN.log OUT.rst", file=sys.stderr)
+    if len(argv) != 4:
+        print("usage: latency_table.py RUN.log OUT.rst SOURCE_COMMIT", file=sys.stderr)
         return 2
     log = open(argv[1]).read().splitlines()
     cells = {}
@@ -56,7 +56,8 @@ def main(argv):
     text.append(f"{LIMIT} cycles and the plan expects {PLANNED}.")
     text.append("")
     span = f"{worst} cycles" if best == worst else f"between {best} and {worst} cycles"
-    text.append(f"We measured {beats // 2} beats, each as its two 64-bit macro words. Every pair took {span}"
+    text.append(f"We measured {beats // 2} beats, each as its two 64-bit macro words, on the RTL and testbench of commit"
+                f" {argv[3]}. Every pair took {span}"
                 + (f", and {unmatched} macro writes matched no measured beat." if unmatched else "."))
     text.append("")
     def cell_text(source, dest):

@@ -101,4 +101,5 @@ latency-build: $(TB_BUILD)/latency/xcf_latency
 latency: $(TB_BUILD)/latency/xcf_latency
 	$(TB_BUILD)/latency/xcf_latency +test=latency +period_ns=$(TB_PERIOD) > $(TB_BUILD)/latency/run.log 2>&1 \
 	    || { tail -20 $(TB_BUILD)/latency/run.log; exit 1; }
-	python3 $(ROOT)/scripts/latency_table.py $(TB_BUILD)/latency/run.log $(ROOT)/doc/latency.rst
+	python3 $(ROOT)/scripts/latency_table.py $(TB_BUILD)/latency/run.log $(ROOT)/doc/latency.rst \
+	    $$(git -C $(ROOT) log -1 --format=%h -- rtl tb/*.sv tb/macros)
