@@ -114,6 +114,104 @@ Every input is driven by BUFx2_ASAP7_75t_L, which stands for the top's port buff
 
 ``scan_en`` and ``scan_mode`` carry no budget in ``func``, where case analysis holds them at 0.
 
+Budgets against the routed top
+------------------------------
+
+We compared every budget with what the routed top takes of the same paths. ``make budget-report`` times the flat design at SS as flat timing does, with both levels' netlists and extracted wires, the top's SDC and the partition's exceptions. It writes ``build/budgets/budgets.func.slow.rpt`` and, for the scan ports, ``budgets.shift.slow.rpt``. The budget of each port group is read from the partition's SDC, and every port of the group must be in the SDC's list that carries it.
+
+For each partition pin the top's share is measured as the budget defines it, from the mean clock arrival at that partition's registers in the flat design:
+
+* An input's share is the late arrival at the partition's first cell behind the pin, less the mean late clock arrival at the partition's registers, since an input delay is added to the late arrival of its reference pin.
+* An output's share is the period, less the setup uncertainty and the required time at the partition's driver of the pin, plus the mean early clock arrival at the partition's registers. It covers the wire, the top's cells, the capturing register's setup and the clock skew between the levels.
+
+The worst pin of every group over all eight copies is listed below, from this run on the build folder ``BUILD`` of 7c04694:
+
+.. code-block:: text
+
+   make budget-report FLAT_TOP_NETLIST=BUILD/xcf_top/final.v FLAT_TOP_SPEF=BUILD/xcf_top/final.spef \
+     FLAT_PARTITION_NETLIST=xcf_partition.v FLAT_PARTITION_SPEF=BUILD/xcf_partition/views/xcf_partition.CORNER.spef
+
+That build keeps no netlist among the partition's views, so ``xcf_partition.v`` was written from its ``final.odb`` with ``write_verilog``, as the views stage does. Each session took about 8 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - budget (ps)
+     - top's share (ps)
+     - margin (ps)
+     - worst partition and pin
+   * - slice in (``slice_in_*``, ``slice_out_ready``)
+     - 390
+     - 509.0
+     - -119.0 (miss)
+     - ``u_partition_6/slice_in_data[115]``
+   * - slice out (``slice_out_*``, ``slice_in_ready``)
+     - 390
+     - 429.9
+     - -39.9 (miss)
+     - ``u_partition_0/slice_in_ready``
+   * - ``xbar_in_*``
+     - 620
+     - 549.9
+     - 70.1
+     - ``u_partition_3/xbar_in_data[69]``
+   * - ``xbar_out_*``
+     - 620
+     - 555.0
+     - 65.0
+     - ``u_partition_4/xbar_out_valid``
+   * - ``retire_*``
+     - 620
+     - 558.0
+     - 62.0
+     - ``u_partition_7/retire_copy[3]``
+   * - credit and clear (``xbar_out_credit``, ``clear_*``)
+     - 620
+     - 552.6
+     - 67.4
+     - ``u_partition_3/clear_copy[3]``
+   * - ``rst_n``
+     - 620
+     - 277.7
+     - 342.3
+     - ``u_partition_3/rst_n``
+   * - ``ring_in_*``
+     - 2000
+     - 1006.3
+     - 993.7
+     - ``u_partition_4/ring_in_data[6]``
+   * - ``ring_out_*``
+     - 2000
+     - 2802.4
+     - -802.4 (miss)
+     - ``u_partition_7/ring_out_data[5]``
+   * - ``ring_rst_n``
+     - 2000
+     - 158.6
+     - 1841.4
+     - ``u_partition_3/ring_rst_n``
+   * - ``scan_in[*]``, shift
+     - 3000
+     - 675.4
+     - 2324.6
+     - ``u_partition_0/scan_in[3]``
+   * - ``scan_out[*]``, shift
+     - 3000
+     - 696.6
+     - 2303.4
+     - ``u_partition_4/scan_out[3]``
+
+Three budgets are missed by the routed top. Flat timing still passes on every one of these paths (slack 114.5, 51.3 and 818.0 ps), because the partition uses far less than it keeps. The misses are the following:
+
+* Slice inputs. The top pads the hold of its slice inputs with three buffers behind the port buffer (88.9 ps for a rising edge on the worst pin), and its own input delay of 355 ps counts from the top's mean clock arrival, which is 20.3 ps later than that of partition 6. The derivation above assumed a port buffer and a short strip wire.
+* Slice outputs. The top adds a hold buffer (37.1 ps) ahead of its port buffer (38.8 ps) on ``slice0_in_ready``, against 30 ps assumed for the strip.
+* Ring outputs of partition 7. Its ``ring_out_*`` drive the top's ``ring_out_*`` ports, which carry 2000 ps of output delay in the top's own SDC. With that delay and 855.5 ps of repeaters and port buffer across the spine, the top takes 2802 ps, so this hop cannot fit a 2000 ps budget at any wire length. The hops between partitions keep their budget, and the worst of them is 854.2 ps (partition 3 to partition 4).
+
+Note that an input's share is measured up to the partition's first cell, so the pin's stub wire inside the partition is counted as the top's. An output's share starts at the partition's driver, whose delay into the top's load stays with the partition. The common clock path credit goes to the top for outputs and to nobody for inputs. A ring input's share also contains the sending partition's clock to output, since an input delay counts from the receiving partition's clock. The scan ports have no timed path in ``func``, where ``scan_en`` is held at 0, so they are compared in ``shift`` alone. Hold is not compared, because every minimum budget is 0.
+
+The report is no sign-off check. It lists a missed budget as ``MISS`` and exits 0, and it fails only when it cannot measure. With ``FLAT_TOP_SPEF`` naming a file that does not exist, both sessions stopped with ``FAIL  no file '.../final.spef' (BUDGET_TOP_SPEF)`` and make exited 2. With a copy of the script whose ``xbar_in`` group asked for ``xbar_inbound_*`` (``BUDGET_SCRIPT``), the func session reported ``FAIL  xbar_in: the patterns {xbar_inbound_*} match no input pin of xcf_partition`` and make exited 2.
+
 What is not covered
 -------------------
 
