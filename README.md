@@ -4,7 +4,7 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-Both levels are signed off. One `make signoff` from a clean checkout of 7c04694 ended SIGNOFF PASS at `xcf_partition` and at `xcf_top`, and flat timing across both levels and every project check passed (runs/011_signoff_clean_checkout.rst). The top's static drop, which had read 2.81% and 2.92% against its 1.5%, met the limit once its bump columns were placed from the partitions' centres (runs/010_top_ir_bump_plan.rst), and the chiplet's bump plan must provide those columns (doc/integration.rst, section Bump requirement). signoff/pending is empty.
+Both levels are signed off. One `make signoff` from a clean checkout of 7c04694 ended SIGNOFF PASS at `xcf_partition` and at `xcf_top`, and flat timing across both levels and every project check passed (runs/011_signoff_clean_checkout.rst). The top's static drop, which had read 2.81% and 2.92% against its 1.5%, met the limit once its bump columns were placed from the partitions' centres (runs/010_top_ir_bump_plan.rst), and the chiplet's bump plan must provide those columns (doc/integration.rst, section Bump requirement). The routed top takes more than the partition's budget at the slice ports and at partition 7's ring outputs, although flat timing meets those paths, and signoff/pending lists these misses (doc/budgets.rst).
 
 ## Targets and results
 
@@ -52,6 +52,8 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make final-partition views-partition` | the partition to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
 | `make gds-top final-top` | the top to GDS with the partitions merged |
 | `make flat-timing` | flat timing across both levels, both modes, slow and fast corners |
+| `make budget-report` | the top's share of every partition port group at SS against the partition's budget |
+| `make handoff` | every hand-off view of both levels under build/handoff, with checksums |
 | `make hold-report-top` | the top's hold buffers by the paths they pad, with each class's clock skew |
 | `make checks` | scan shift through every chain, four-state runs, SLVT share, summed IR drop, port-register clock arrival, bump list |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` on each level |
