@@ -131,7 +131,7 @@ The worst pin of every group over all eight copies is listed below, from this ru
    make budget-report FLAT_TOP_NETLIST=BUILD/xcf_top/final.v FLAT_TOP_SPEF=BUILD/xcf_top/final.spef \
      FLAT_PARTITION_NETLIST=xcf_partition.v FLAT_PARTITION_SPEF=BUILD/xcf_partition/views/xcf_partition.CORNER.spef
 
-That build keeps no netlist among the partition's views, so ``xcf_partition.v`` was written from its ``final.odb`` with ``write_verilog``, as the views stage does. Each session took about 8 s.
+The run read a partition netlist written from that build's ``final.odb`` with ``write_verilog``, as the views stage does, in place of its ``views/xcf_partition.v``. The two were not compared. Each session took about 8 s.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,6 @@ The report is no sign-off check. It lists a missed budget as ``MISS`` and exits 
 What is not covered
 -------------------
 
-* The figures are estimates from the floorplan, not from a placed top. The top's first placement gives the real hop lengths, and flat timing with extracted parasitics is the check of both levels together.
+* The derivation's figures are estimates from the floorplan. The section on the routed top above measures what the top takes, and flat timing with extracted parasitics is the check of both levels together.
 * The 30 ps of skew between levels assumes that the top's tree reaches the partitions' clock pins early by their insertion delay. Hold on the ``xbar_in`` hop depends on it, and only flat timing shows it.
 * The register files have a typical view only, so paths through them are estimates. No partition port is timed through a macro, because every port has a pin register.

@@ -62,9 +62,9 @@ SLVT share
 IR drop of both levels
 ----------------------
 
-The drops of the two levels add, because the top feeds the partition's supply pins and the partition's grid drops further inside. ``scripts/check_ir_sum.py`` takes the worst partition figure and the top's figure on each rail and holds their sum to 2.0%. It reads a sign-off report.json (the ir check's items where they name a rail, else its ``ir_drop_pct`` on every rail), the partition flow's stage summary, or the top flow's drop report, and says which it read. A source without the ir check or without a rail fails. The flow's figures are estimates: the partition's takes every net switching at half the clock rate and the macros at full load, and the top's charges each partition a power that is still assumed.
+The drops of the two levels add, because the top feeds the partition's supply pins and the partition's grid drops further inside. ``scripts/check_ir_sum.py`` takes the worst partition figure and the top's figure on each rail and holds their sum to 2.0%. It reads a sign-off report.json (the ir check's items where they name a rail, else its ``ir_drop_pct`` on every rail), the partition flow's stage summary, or the top flow's drop report, and says which it read. A source without the ir check or without a rail fails. The flow's figures are estimates: the partition's takes every net switching at half the clock rate and the macros at full load, and the top's charges each partition the 60.4 mW of its sign-off run.
 
-* Seen to fail: with no drop report of the top in the build the check fails (``5_place.ir_drop.rpt: missing``). With the limit set to 1.0%, the estimates below failed on VSS at 1.11%.
+* Seen to fail: with no drop report of the top in the build the check fails (``5_place.ir_drop.rpt: missing``). With the limit set to 1.0%, the placed estimates of cdd12d6 (partition 0.42%, top 0.69% on VSS) failed on VSS at 1.11%.
 
 Clock arrival at the partition's port registers
 -----------------------------------------------
@@ -152,7 +152,7 @@ Landing checks
 
 The top's early run needs no view of the partition. Without one it passed on the synthesized netlist of b23461a, with a note that the partition's paths, unconstrained endpoints and unclocked registers were not judged, and its constrained check had 12 items. With the placed views it judges them too (19 items), and on the placed top it also judges the taps. CI therefore runs it on the placed top with those views. The routed partition and its hand-off views stay with ``make signoff``.
 
-We timed ``env -i HOME=/tmp/empty-home PATH=$PATH bash .ci/run`` at d52f48d from an empty build folder, on the shared machine with other runs going. It took 11 min 19 s and passed all 15 steps, where the scope before (the partition routed to its final database and its views, on the bench of b23461a) had taken about 31 minutes in an earlier run, with 12 steps passed. In a run of the function step alone at b23461a on the same machine, the bench and coverage builds had not ended after 25 minutes, and we stopped it (the verification note, section Runs, gives the cause). The function lane sets the time:
+We timed ``env -i HOME=/tmp/empty-home PATH=$PATH bash .ci/run`` at d52f48d from an empty build folder, on the build machine with other runs going. It took 11 min 19 s and passed all 15 steps, where the scope before (the partition routed to its final database and its views, on the bench of b23461a) had taken about 31 minutes in an earlier run, with 12 steps passed. In a run of the function step alone at b23461a on the same machine, the bench and coverage builds had not ended after 25 minutes, and we stopped it (the verification note, section Runs, gives the cause). The function lane sets the time:
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ The plan was reviewed before any design work, from the requirements and the plan
 
 The state of each finding names the run that covers it and its result. The runs are these:
 
-* Bench runs are ``+test=NAME`` of the one top-level testbench (doc/verification.rst). The eleven runs of design.json passed in the sign-off command's coverage check of ``xcf_top`` on the inputs of commit 3ec507f, with ``BENCH PASS`` in every run's log. That check reached 99.7% of the RTL's lines and 98.5% of its branches. The partition's own sign-off bench check runs ``workload`` alone, and passed on the same inputs.
+* Bench runs are ``+test=NAME`` of the one top-level testbench (doc/verification.rst). The eleven runs of design.json at the time passed in the sign-off command's coverage check of ``xcf_top`` on the inputs of commit 3ec507f, with ``BENCH PASS`` in every run's log, and the states below that cite 3ec507f come from that check. All twelve runs of the frozen RTL (``deep`` added) passed again in both levels' sign-off bench checks of run 011 at 7c04694, whose coverage check reached 100% of the RTL's lines and 99.6% of its branches.
 * The partition's whole sign-off run on its routed layout, at commit 8346143 with all twelve bench runs, ended SIGNOFF PASS: 27 of 30 mutants caught over all modules and 19 of 20 in control logic. The earlier run at 3ec507f had caught 11 of 30.
 * ``make model`` runs the Murphi models (doc/models.rst, section Results).
 * Runs 003 to 011 are the run records in runs/, and the project checks are in doc/checks.rst. Run 011 is ``make signoff`` from a clean checkout of 7c04694, which ended SIGNOFF PASS at both levels, with flat timing and every project check passing.
@@ -141,7 +141,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - sign-off ``--only power,ir`` on the layout, ``make check-ir-sum``, ``make check-top-bumps`` in ``make checks``
      - pass: 1.30% and 1.34% at 8418a53 (run 010), and the same in the whole sign-off run of run 011 at 7c04694, both levels added 1.73% and 1.76% against 2%
    * - R21
-     - The top grew from 28,952 synthesized cells to 57,358 routed, 10,327 of them hold buffers. Hold repair at global route also padded ends that already met its margin, and five buffers on each of ``slice6_in_ready`` and ``slice2_in_ready`` left flat setup at SS at -18.2 ps.
+     - The top grew from 28,952 synthesized cells to 58,600 routed at 42a0f85, 10,327 of them hold buffers. Hold repair at global route also padded ends that already met its margin, and five buffers on each of ``slice6_in_ready`` and ``slice2_in_ready`` left flat setup at SS at -18.2 ps.
      - medium
      - Hold is padded only at ends that miss the margin, in the tree, shift-hold and global route stages, and the slice inputs are padded 10 ps past their budget at global route, since detailed routing took up to 10 ps of their hold. ``make hold-report-top`` counts the hold buffers by the paths they pad.
      - ``make flat-timing``, sign-off ``--only slack``, ``make hold-report-top``

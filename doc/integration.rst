@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout and timing views come from the final databases of both levels, and the SDC files are the committed constraints in sdc/. It stops when a view is missing. The views of release 1.0 are those of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS.
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout and timing views come from the final databases of both levels, and the SDC files are the committed constraints in sdc/. It stops when a view is missing. The views of release 1.0 are the layouts of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS. ``make handoff`` was added after that run, and at 78bb1af it collected 15 views from a build of the same layouts (the same top GDS checksum).
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +77,7 @@ Both clocks and both resets enter on the west edge. Neither clock is divided or 
 
 In ``func`` each reset passes a two-stage synchronizer on its own clock and then a reset pipeline of the same depth to every partition and to the top's own logic. The resets act only through clocked stages, so each clock must run while its reset is asserted. Both resets are asserted together at power-up. Either can be asserted alone later, with the outcome given in the specification, section Resets.
 
-The top's clock tree drives the partitions' clock pins ahead of its own registers by the partitions' insertion delay, so the chip sees the top's insertion delay at ``clk`` and ``ring_clk``. The figure comes with the Liberty views.
+The top's clock tree drives the partitions' clock pins ahead of its own registers by the partitions' insertion delay, so the chip sees the top's insertion delay at ``clk`` and ``ring_clk``. In flat timing of run 011 at SS the top's registers are clocked 583.4 ps after ``clk`` on average, and sign-off gives a ``clk`` latency of 546.5 ps at SS, 407.8 ps at TT and 328.9 ps at FF.
 
 Scan
 ----
@@ -110,7 +110,7 @@ TSV keep-out
 
 The stacking team's 40 x 40 um TSV field lands in the spine. A 5 um ring of via drivers and pre-bond test circuits surrounds it, so the keep-out is 50 x 50 um. It is centered vertically in the spine and its center lies at 68% of the die width, which on the 506.736 x 272.700 um die puts it at x = 319.58 to 369.58 um and y = 111.35 to 161.35 um from the die's lower left corner.
 
-* The forwarder places no cells and routes no wires on M1 to M9 in the keep-out. Its abstract marks the area as blocked on every layer.
+* The forwarder places no cells and routes no wires on M1 to M9 in the keep-out. Its DEF carries a placement and routing blockage over the area on every layer. No abstract of the top is delivered.
 * The power grid of every layer ends at the keep-out's edge, and no bump source of the forwarder's grid lies inside it.
 * The ring's circuits belong to the stacking team's views. They must stay within a short wire of each via, and their supply and test connections are made at chip level.
 
@@ -157,7 +157,7 @@ Under each bump column the top draws two M9 straps of 4 um, 2.3 um apart, and at
 Status
 ------
 
-Release 1.0 is the layout of run 011 (``make signoff`` from a clean checkout of 7c04694), in which both levels ended SIGNOFF PASS and flat timing and every project check passed. The later commits change documents, run records and reports only.
+Release 1.0 is the layout of run 011 (``make signoff`` from a clean checkout of 7c04694), in which both levels ended SIGNOFF PASS and flat timing and every project check passed. The later commits add the hand-off and budget report targets and change documents, records and reports, and no flow stage.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +181,8 @@ Known limits:
 
 * With hashed destinations a source's head line holds back the lines behind it, and the ``hashed`` run reaches 88.35 GB/s (61.3% of the port rate). The 144.0 GB/s target holds on the rotating workload.
 * The register-file simulation model has a read-error hook: a word whose bits 47 to 14 equal 34'h3_DEAD_0BAD reads back with bit 0 inverted, in every simulation. The real macro has no such behaviour, and a design must not store that pattern in a header word if it simulates with this model.
-* Mutants that survive sign-off's checks: four of 30 at the top and three of 30 at the partition, each argued in the verification note (section Mutants). None is proven unreachable.
+* Mutants that survive sign-off's checks: four of 30 at the top and three of 30 at the partition, discussed in the verification note (section Mutants). One, a bit of slot 41's copy compare in the scoreboard, is not analysed, and none is proven unreachable.
+* A repeat of a line from another slice that overtakes its original while the copy is open has no bench case (review finding R19).
+* The routed top takes more than the partition's budget at the slice ports and at partition 7's ring outputs (doc/budgets.rst), although flat timing meets those paths.
 * Hold is thin at the top (+3.4 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.
-* The DRC deck runs on a sample of windows (286 of the top's 1,428). The bump plan of the integration note (section Bump requirement) is a requirement on the chiplet.
+* The DRC deck runs on a sample of windows (286 of the top's 1,428). The bump plan of section Bump requirement is a requirement on the chiplet.

@@ -495,7 +495,7 @@ The design review (doc/design_review.rst) maps each finding to its run.
 Figures
 -------
 
-Each figure names the run that made it. Bench figures are from the eleven bench runs, which passed in the sign-off command's coverage check of ``xcf_top`` on the inputs of commit 3ec507f. The partition's sign-off run on the same inputs ended FAIL on its mutant check alone (11 of 30 mutants caught, against 85%). The top has not been signed off, and flat timing across both levels has not been run.
+Each figure names the run that made it. Run 011 is ``make signoff`` from a clean checkout of 7c04694, in which both levels ended SIGNOFF PASS with the twelve bench runs, and flat timing and the project's checks passed (runs/011_signoff_clean_checkout.rst).
 
 .. list-table::
    :header-rows: 1
@@ -507,42 +507,42 @@ Each figure names the run that made it. Bench figures are from the eleven bench 
    * - ``throughput_gbps``
      - 144.0 GB/s
      - 144.14 GB/s
-     - bench ``workload`` at 3ec507f
+     - bench ``workload``, run 011
    * - ``hashed_throughput_gbps``
      - reported, near 0.6 of 144 GB/s
      - 88.35 GB/s (61.3%)
-     - bench ``hashed`` at 3ec507f
+     - bench ``hashed``, run 011
    * - ingress to write latency, 64 pairs
      - 7 cycles or fewer
      - 6 cycles for every pair
-     - ``make latency`` (doc/latency.rst)
-   * - partition setup slack
+     - ``make latency`` on the RTL and bench of 0e1d6cf (doc/latency.rst)
+   * - partition setup / hold slack
      - 0 or more
-     - +11.4 ps (``func``, SS)
-     - partition sign-off at 3ec507f
-   * - partition hold slack
+     - +11.4 ps (``func``, SS) / +10.2 ps (FF)
+     - run 011
+   * - top setup / hold slack, against the partition's views
      - 0 or more
-     - +10.2 ps (FF, both modes)
-     - partition sign-off at 3ec507f
-   * - partition static IR drop
-     - 0.5%
-     - 0.42%
-     - partition sign-off at 3ec507f
-   * - top and flat timing, top IR drop
-     - as above
-     - not run
-     -
-   * - cells at ``OPEN_COPIES`` = 16
+     - +31.0 ps (SS) / +3.4 ps (``shift``, FF)
+     - run 011
+   * - flat setup / hold across both levels
+     - 0 or more
+     - +11.5 ps (SS) / +4.8 ps (FF)
+     - ``make flat-timing``, run 011
+   * - static IR drop, partition / top / both added
+     - 0.5% / 1.5% / 2%
+     - 0.42% / 1.30% and 1.34% / 1.73% and 1.76%
+     - run 011
+   * - cells at ``OPEN_COPIES`` = 16, synthesized
      - about 21,000 and 18,000
-     - 21,087 and 28,187
-     - synthesis runs S1 and S2 (runs/synthesis.rst)
+     - 21,087 and 28,952
+     - run 011 (first synthesis of the top: 28,187, run S2 in runs/synthesis.rst)
    * - partition start utilization
      - 53%
      - 52.9%
      - run 003
    * - SLVT share
      - 32% or less
-     - 6.8% partition, 3.1% top
-     - SLVT check at cdd12d6 (doc/checks.rst)
+     - 5.4% partition, 3.4% top
+     - ``make check-slvt``, run 011
 
 Estimates in this document are the cell areas of the outline, the hop delays, the bump estimate, the IR drop, which rests on stated macro power, and every figure that rests on the macros' typical-only timing model.

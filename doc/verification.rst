@@ -156,7 +156,7 @@ At the end every undamaged line must have filled exactly once and no damaged lin
 Results
 -------
 
-Results from ``make sim`` at 589f630:
+Results from ``make sim`` at 589f630 (the same runs passed again in both levels' sign-off bench checks of run 011 at 7c04694):
 
 .. list-table::
    :header-rows: 1
@@ -276,11 +276,11 @@ Not covered
 Mutants
 -------
 
-Sign-off's last mutant check of the partition, when its bench ran ``workload`` alone, caught 11 of 30 mutants in the draw over all modules and 14 of 20 in control logic. We re-ran its survivors against the current bench with the sign-off's own mutated netlist, one run at a time and stopping at the first failure. With every run in the list the draw over all modules has 25 of 30 caught (the ``deep`` run catches ten of them) and the control draw 16 of 20. The sign-off mutant checks of both levels have not been run on this bench yet.
+Sign-off's last mutant check of the partition, when its bench ran ``workload`` alone, caught 11 of 30 mutants in the draw over all modules and 14 of 20 in control logic. We re-ran its survivors against the current bench with the sign-off's own mutated netlist, one run at a time and stopping at the first failure. With every run in the list the draw over all modules has 25 of 30 caught (the ``deep`` run catches ten of them) and the control draw 16 of 20.
 
-The partition's mutant check at 26871ae (``--only mutants``, 1,494 s) caught 27 of 30 in the draw over all modules (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). ``smoke`` with ``+damage_header`` caught the error flag of the picked retire in the scoreboard and the error bit of the egress line register, which no run had reached. One tag clock gate mutant was set aside by rule and redrawn. The check still failed, on the pending row of the partition's mutants, which it now asks to remove.
+The partition's mutant check at 26871ae (``--only mutants``, 1,494 s) caught 27 of 30 in the draw over all modules (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). ``smoke`` with ``+damage_header`` caught the error flag of the picked retire in the scoreboard and the error bit of the egress line register, which no run had reached. One tag clock gate mutant was set aside by rule and redrawn. The check failed then only on the pending row of the partition's mutants, which it asked to remove, and the row was removed.
 
-The survivor with the ring access's register strobe inverted writes the ring side's held words again on every cycle, which does no harm until a core reset clears the registers. ``core_reset`` now writes ``SCRATCH`` at every node just before its idle reset, and its read of every register afterwards must find 0. Built on that run's mutated netlist, ``core_reset`` then failed with ``SCRATCH`` of every partition reading its written value, and passed with no mutant on (23,092 cycles, 747 more). The mutant check has not been re-run with this change.
+The survivor with the ring access's register strobe inverted writes the ring side's held words again on every cycle, which does no harm until a core reset clears the registers. ``core_reset`` now writes ``SCRATCH`` at every node just before its idle reset, and its read of every register afterwards must find 0. Built on that run's mutated netlist, ``core_reset`` then failed with ``SCRATCH`` of every partition reading its written value, and passed with no mutant on (23,092 cycles, 747 more). The partition's whole sign-off runs at 8346143 and in run 011 (7c04694) include this change.
 
 Survivors that no short test reaches:
 
@@ -290,6 +290,8 @@ Survivors that no short test reaches:
 * The ring node's data window extended to position 7, which only a frame without the idle byte after it reaches.
 
 The ``SCRATCH`` reads after a write of ``ID`` catch a write strobe stuck on for ``SCRATCH`` (26 of 30 in the draw over all modules, by the same re-run). The ring node's busy term without its request still survives the frames sent right behind a running access, which come back with status 2 from the mutant too. A frame that meets the access after its acknowledge has fallen in the core but before the ring side has seen it is still to be tried.
+
+In run 011 (``make signoff`` at 7c04694) the partition's mutant check caught 27 of 30 in the draw over all modules and 19 of 20 in control logic, and the top's 26 of 30 and 20 of 20, all above their bars.
 
 Top mutant check survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,14 +342,14 @@ The top's mutant check of 9959918 (``--only design,bench,mutants``, 2,603 s for 
    * - ring access without its core reset term
      - ``reset_sweep``, cycle 17,193: ``fetch at hop 2 after a read during a core reset got status 1 data 58430001, expected status 3``
 
-The check still fails, on the pending row of the top's mutants, which it now asks to remove.
+That check failed then only on the pending row of the top's mutants, which was then removed.
 
 At 9959918 the twelve runs simulate 245,826 core cycles, 25,495 more than the 220,331 of the bench before. ``protocol`` went from 11,016 to 31,273 cycles, ``smoke`` from 6,363 to 8,183, ``reset_sweep`` from 23,282 to 24,912, ``ring_reset`` from 26,534 to 27,444 and ``deep`` from 45,246 to 46,124. In the sign-off command's bench check of 9959918 (``--only design,bench,mutants``) every run passed, and the simulator's wall times of the twelve runs summed to 10.4 s, against 9.8 s for the bench before in an earlier check.
 
 Known misses
 ------------
 
-None: every run passes on the current RTL, and tb/pending is empty. The bench was seen to fail on earlier RTL. Before the interface stated the port timing of a core reset, ``core_reset`` and ``reset_sweep`` found the handshakes up for four to five edges after ``rst_n`` fell, and with resets of three cycles the first line of every slice after the release was taken and lost. Against a port-only stand-in of the top, ``smoke`` fails.
+None: every run passes on the frozen RTL, and no run is listed as a miss. The bench was seen to fail on earlier RTL. Before the interface stated the port timing of a core reset, ``core_reset`` and ``reset_sweep`` found the handshakes up for four to five edges after ``rst_n`` fell, and with resets of three cycles the first line of every slice after the release was taken and lost. Against a port-only stand-in of the top, ``smoke`` fails.
 
 The cases added for R15, R17 and R18 were each seen to fail on a bad input, using scratch copies that were not committed:
 

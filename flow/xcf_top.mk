@@ -7,9 +7,7 @@ TOP_NETLIST          ?= $(TOP_BUILD)/synth/synth.v
 TOP_SDC              ?= $(ROOT)/sdc/xcf_top.func.sdc
 PARTITION_LEF        ?= $(BUILD)/xcf_partition/views/xcf_partition.lef
 PARTITION_LIB        ?= $(BUILD)/xcf_partition/views/xcf_partition.slow.lib
-# Until the partition has a fast view, its slow one stands in at the fast
-# corner, and hold across the partition's edge is an estimate.
-PARTITION_FAST_LIB   ?= $(firstword $(wildcard $(BUILD)/xcf_partition/views/xcf_partition.fast.lib) $(PARTITION_LIB))
+PARTITION_FAST_LIB   ?= $(BUILD)/xcf_partition/views/xcf_partition.fast.lib
 TOP_IMAGE            := $(ROOT)/doc/images/xcf_top_routed.png
 TOP_CONGESTION_IMAGE := $(ROOT)/doc/images/xcf_top_congestion.png
 
@@ -37,7 +35,7 @@ TOP_BUMP_PAD_UM    := 15
 TOP_BUMP_COLUMNS_PER_PARTITION := 8
 # a pad's V9 array lands on the M9 straps below it over about 12 um square
 TOP_BUMP_SOURCE_UM := 12
-# each copy at the partition's sign-off power on the workload run (run 006)
+# each copy at the partition's sign-off power on the workload run (runs 008 and 011)
 TOP_PARTITION_POWER_W := 0.0604
 
 # PLACEMENT AND TIMING

@@ -6,7 +6,7 @@ We cloned commit 7c04694 into an empty folder, with build/ linked to an empty fo
 Layouts
 -------
 
-The partition's GDS was written 75 s after the start and the top's at 4 min, on four threads. The partition came out identical to its layout of run 008 (same GDS and views). The top had 54,621 cells, 6,104 of them hold buffers, with the flow's setup at +31.0 ps (SS) and hold at +4.8 ps (FF) against the partitions' views, no router markers, and 131 bumps on each rail.
+The partition's GDS was written 75 s after the start and the top's at 4 min, on four threads. The partition came out identical to its layout of run 008 (same GDS and views). The top had 54,621 cells in the flow's count (sign-off counts 54,622 placed cells, with the port buffer that the flow's final report leaves out), 6,104 of them hold buffers, with the flow's setup at +31.0 ps (SS) and hold at +4.8 ps (FF) against the partitions' views, no router markers, and 131 bumps on each rail.
 
 Sign-off
 --------
@@ -97,4 +97,4 @@ Not checked
 
 * The DRC deck ran on 286 of the top's 1,428 windows and 36 of the partition's 108, as sign-off draws them. No other draw was run.
 * The top's hold is thin: +3.4 ps in sign-off and +4.8 ps in flat timing, both at FF. The flow pads hold only where its 10 ps margin is missed (run 009).
-* The commits after 7c04694 change documents, run records and the hold report's labels only. The layouts were not built again from them.
+* The commits after 7c04694 add ``make handoff`` (now part of ``make signoff``), ``make budget-report`` and the latency table's commit, and change documents, records and the hold report's labels. They change no flow stage, so the layouts are the same: ``make handoff`` at 78bb1af in the working build collected 15 views, whose top GDS has the same checksum as this run's (247e907a...). ``make signoff`` was not run again from them.

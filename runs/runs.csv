@@ -33,6 +33,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 009_top_hold_classes,2026-12-23,xcf_top,signoff,17.7,0,2.2,,,137639.6,60.6,51496,530e67c,slack check only: PASS in both modes at every corner; worst hold a scan hop at SS
 010_top_ir_bump_plan,2026-12-23,xcf_top,signoff,,,,,0,137639.6,,,413337e,drc only: pass with two 4 um M9 straps a bump column (286 of 1428 windows)
 010_top_ir_bump_plan,2026-12-23,xcf_top,signoff,,,,,,137639.6,,,8418a53,power and ir only: 511.1 mW; IR 1.30% VDD and 1.34% VSS (limit 1.5%); both levels add to 1.76%
-011_merged_top,2026-12-23,xcf_top,route,31.0,0,4.8,,0,137639.6,60.8,54621,7c04694,bump columns from the partitions' centres and hold padded only where missed: 6104 hold buffers; flat passes with func SS setup +11.5 ps and FF hold +4.8 ps
+011_signoff_clean_checkout,2026-12-23,xcf_top,route,31.0,0,4.8,,0,137639.6,60.8,54621,7c04694,bump columns from the partitions' centres and hold padded only where missed: 6104 hold buffers; flat passes with func SS setup +11.5 ps and FF hold +4.8 ps
 011_signoff_clean_checkout,2026-12-23,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,7c04694,make signoff from a clean checkout: SIGNOFF PASS; mutants 27 of 30 and 19 of 20
 011_signoff_clean_checkout,2026-12-23,xcf_top,signoff,31.0,0,3.4,,0,137639.6,60.8,54622,7c04694,make signoff from a clean checkout: SIGNOFF PASS; IR 1.30% and 1.34%; mutants 26 of 30 and 20 of 20; flat timing and every project check pass

@@ -12,7 +12,6 @@ Both levels are signed off. One `make signoff` from a clean checkout of 7c04694 
 |---|---|---|---|
 | core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +11.4 ps; top +31.0 ps against the partition's views; flat across both levels +11.5 ps | run 011 (`make signoff` at 7c04694) |
 | hold (10 ps uncertainty) | slack >= 0 | partition +10.2 ps; top +3.4 ps (shift, FF) against the views; flat +4.8 ps at FF in both modes | run 011 |
-| placed WNS at SS | within 44 ps | partition -15.3 ps, top (views) see runs/ | runs/004_partition_route.rst, runs/004_top_scan_and_edge_rows.rst |
 | ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency`, doc/latency.rst |
 | sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 011 |
 | hashed destinations | reported | 88.35 GB/s | bench `hashed`, both sign-off runs of run 011 |
@@ -26,6 +25,7 @@ Both levels are signed off. One `make signoff` from a clean checkout of 7c04694 
 | cells, top | about 18,000 | 28,952 synthesized (7,673 of them inverters behind QN-only flops), 54,622 routed with 6,104 hold buffers | run 011, `make hold-report-top` |
 | bench mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 86.7% and 100% | run 011 |
 | scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 011 |
+
 Figures from the flow's own reports use the partition's Liberty views at the top; only flat timing reads both levels' netlists and extracted wires.
 
 ## RTL freeze
