@@ -292,10 +292,10 @@ Each trace below is shortened to the steps that matter. The bench cases use the 
      - ``protocol``, case "a missing sequence holds its successor, and the stall count grows". Slice 2 presents copy 8's sequence 1 for slice 5 before sequence 0, ``WAITING`` reads 1 and ``STALL_CYCLES`` grows until sequence 0 comes. The deadlock itself, a source's eight credits held by lines that wait for a predecessor behind them, has no case.
    * - ``messages_fill_rule_off``
      - Slice 0 sends a line of copy 0 to itself, which waits at egress, then a line of copy 1 to itself, which waits in the queue for the credit, and still has a repeat to present. With its ingress held, slice 0 takes no fill.
-     - ``backpressure``, case "slice 3's ingress held off while its fills go on". In it 240 lines from other slices are filled at slice 3 while a line waits at its ingress. No case has a slice copy to itself while its ingress is held.
+     - ``backpressure``, case "slice 3's ingress held off while its fills go on". In it 240 lines from other slices are filled at slice 3 while a line waits at its ingress. Since 589f630 slice 2 also copies to itself while its ingress is held (review finding R17).
    * - ``messages_fill_rule_off_mutual``
      - Copy 0 sends three lines from slice 0 to slice 1, and copy 1 three from slice 1 to slice 0. Each slice's first line waits at the other's egress, its second waits for the credit, and its third is held at ingress. Neither slice takes its fill.
-     - None. Only one slice's ingress is held in ``backpressure``.
+     - ``backpressure`` since 589f630: slices 5 and 6 copy to each other with both ingress ports held for 2,000 cycles, and all their lines fill (review finding R17).
    * - ``messages_late_repeat``
      - Copy 0 has one line from slice 0 to slice 0, and slice 0 presents it twice. The first is filled and completes the copy. The repeat, granted before the clear, is written after it at next sequence 0 and filled for a copy that is no longer open.
      - ``protocol``, cases "duplicate while the original waits, a stale line, completion, reuse of the ID" and "duplicates of a released line, from its own and from another source". Every repeat lands while its copy is open and is dropped, its credit comes back, and the reused ID fills its own line. A late repeat is outside the rules and its outcome is open, so no case checks it.
@@ -321,7 +321,6 @@ Each trace below is shortened to the steps that matter. The bench cases use the 
 The runs that pass have no bench case of their own. These cases are still to be added to the bench:
 
 * a source's share of one slice filled with lines that wait for a missing sequence behind them, which must stall until a core reset, with ``STALL_CYCLES`` growing,
-* a slice that copies to itself, and two slices that copy to each other, while their ingress ports are held and their fills go on,
 * a repeat from another slice that reaches the destination before its original while the copy is open, so that the original is dropped as stale,
 * a copy of 513 lines with 512 to one slice and one to another held back, and a repeat of sequence 0 after the 512th fill, which must be dropped.
 
