@@ -92,6 +92,11 @@ The worst hold of both modes at FF (+4.8 ps) is a scan hop between two of the cr
 
 ``make signoff`` exited 0 after 117 minutes.
 
+Release runs
+------------
+
+On the same build, ``signoff run signoff/xcf_partition.toml --release -j 6`` ended ``SIGNOFF PASS xcf_partition: 29 passed`` in 23.5 minutes, with its record check comparing 18 figures with runs/signoff.csv. The top's release run (``-j 12``) was started after it.
+
 Not checked
 -----------
 

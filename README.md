@@ -4,7 +4,7 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-Both levels are signed off. One `make signoff` from a clean checkout of 7c04694 ended SIGNOFF PASS at `xcf_partition` and at `xcf_top`, and flat timing across both levels and every project check passed (runs/011_signoff_clean_checkout.rst). The top's static drop, which had read 2.81% and 2.92% against its 1.5%, met the limit once its bump columns were placed from the partitions' centres (runs/010_top_ir_bump_plan.rst), and the chiplet's bump plan must provide those columns (doc/integration.rst, section Bump requirement). The routed top takes more than the partition's budget at the slice ports and at partition 7's ring outputs, although flat timing meets those paths, and signoff/pending lists these misses (doc/budgets.rst).
+This is release 1.0. Its figures come from one `make signoff` from a clean checkout of commit 7c04694 (runs/011_signoff_clean_checkout.rst), which ended SIGNOFF PASS at both levels.
 
 ## Targets and results
 
@@ -27,6 +27,21 @@ Both levels are signed off. One `make signoff` from a clean checkout of 7c04694 
 | scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 011 |
 
 Figures from the flow's own reports use the partition's Liberty views at the top; only flat timing reads both levels' netlists and extracted wires.
+
+## Status of release 1.0
+
+Closed:
+
+- Both levels are signed off. `make signoff` at 7c04694 ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, and flat timing across both levels and every project check passed. `signoff run --release` of the partition on that build also ended SIGNOFF PASS.
+- The top's static drop, which had read 2.81% and 2.92% against its 1.5%, meets the limit with bump columns placed from the partitions' centres (runs/010_top_ir_bump_plan.rst). The chiplet's bump plan must provide those columns (doc/integration.rst, section Bump requirement).
+- The top's hold buffers fell from 10,327 to about 5,200 to 6,100, and the flat setup miss at the slice-ready outputs is gone (runs/009_top_hold_classes.rst).
+- `make handoff` collects every hand-off view of both levels (doc/integration.rst, section Deliverables).
+
+Open:
+
+- The routed top takes more than the partition's budget at the slice ports and at partition 7's ring outputs (doc/budgets.rst), although flat timing meets those paths. signoff/pending lists them. The budget report is not one of the checks that decide sign-off.
+- `signoff run --release` of the top had not finished at the time of this commit.
+- The known limits of doc/integration.rst (section Status): hashed destinations at 88.35 GB/s, the register-file model's read-error hook, the surviving mutants, thin hold at the top (+3.4 ps) and the sampled DRC windows.
 
 ## RTL freeze
 
