@@ -124,7 +124,7 @@ The power figures assume 3 mW for each 128x64 macro and 2 mW for each 64x64 macr
 Bump requirement
 ~~~~~~~~~~~~~~~~
 
-Each partition draws about 86 mA, and its current enters the top's grid along the partition's vertical centre line, where the top's M7 straps meet the partition's M6 supply pins. From there it must reach a bump of each rail. With a uniform bump plan some partitions had their nearest bump column of one rail 15 um or more to the side, and that current crossed over on M8 before it could rise to M9. The forwarder therefore needs its bump columns placed from the partitions' centres, and the chiplet's bump plan must provide them:
+Each partition draws about 86 mA (60.4 mW at 0.7 V in the workload run of run 011), and its current enters the top's grid along the partition's vertical centre line, where the top's M7 straps meet the partition's M6 supply pins. From there it must reach a bump of each rail. With a uniform bump plan some partitions had their nearest bump column of one rail 15 um or more to the side, and that current crossed over on M8 before it could rise to M9. The forwarder therefore needs its bump columns placed from the partitions' centres, and the chiplet's bump plan must provide them:
 
 * micro-bumps with 15 um pads on a 30 um pitch for each rail, in columns that alternate between VDD and VSS every 15 um
 * over each partition, a VDD column 7.5 um left of its centre and a VSS column 7.5 um right of it, then alternating every 15 um out to four columns a rail

@@ -426,7 +426,7 @@ Power grid and IR drop
 
 The partition's grid uses M1 to M6. Follow-pin rails on M1 and M2 feed the rows, stripes on M5 and M6 run over the whole partition, and the macros' own M4 straps join the M5 stripes. The supply pins are the M6 stripes.
 
-The top's grid uses M7 straps over the partitions, which cross the partitions' M6 supply pins, and a grid on M8 and M9 over the whole die. In the spine and the strips the top has its own rails and stripes down to M1. Every layer of the grid ends at the keep-out's edge. The sources are micro-bumps on a 30 um pitch for each rail, which stand in for the chiplet's bump plan. A partition's current enters the top along its centre line, so the bump columns are placed from the partitions' centres, with a column of each rail 7.5 um either side of each centre. Each column is two 4 um M9 straps, joined under every bump. The built grid has 131 bumps of each rail (run 010), and the integration note gives the bump requirement.
+The top's grid uses M7 straps over the partitions, which cross the partitions' M6 supply pins, and a grid on M8 and M9 over the whole die. In the spine and the strips the top has its own rails and stripes down to M1. Every layer of the grid ends at the keep-out's edge. The sources are micro-bumps on a 30 um pitch for each rail, in columns that the chiplet's bump plan must provide. A partition's current enters the top along its centre line, so the bump columns are placed from the partitions' centres, with a column of each rail 7.5 um either side of each centre. Each column is two 4 um M9 straps, joined under every bump. The built grid has 131 bumps of each rail (run 010), and the integration note gives the bump requirement.
 
 A cell in a partition sees the top's drop from a bump to the partition's M6 pins, plus the partition's own drop from those pins to its rails. The two drops add, so the 2% of each rail is split between the levels:
 

@@ -82,4 +82,4 @@ build/ holds every result and is never committed.
 - doc/integration.rst: what chip integration receives and how to use it
 - doc/design_review.rst: the review findings and the runs that cover them
 - doc/verification.rst, doc/models.rst, doc/checks.rst, doc/latency.rst: bench, models, project checks and results
-- runs/: the run table and a record of each run that decided something
+- runs/: the run table (runs.csv), a record of each run that decided something, and the sign-off figures that `signoff run --record` wrote in run 011 (signoff.csv)
