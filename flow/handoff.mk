@@ -32,7 +32,7 @@ define handoff_copy
 endef
 
 .PHONY: handoff
-handoff: views-partition gds-top final-top
+handoff: final-partition views-partition gds-top final-top
 	@rm -rf $(HANDOFF)
 	$(call handoff_copy,xcf_partition,$(HANDOFF_PARTITION))
 	$(call handoff_copy,xcf_top,$(HANDOFF_TOP))
