@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout and timing views come from the final databases of both levels, and the SDC files are the committed constraints in sdc/. It stops when a view is missing. The views of release 1.0 are the layouts of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS. ``make handoff`` was added after that run, and at 78bb1af it collected 15 views from a build of the same layouts (the same top GDS checksum).
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout and timing views come from the final databases of both levels, and the SDC files are the committed constraints in sdc/. It stops when a view is missing. The views of release 1.0 are the layouts of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS. ``make handoff`` was added after that run. From a clean checkout of dbab7b9 with an empty build folder it built both levels and collected 15 views in under 4 minutes, each with the same checksum as the views of the layouts of run 011 (the top's GDS 247e907a...).
 
 .. list-table::
    :header-rows: 1
