@@ -1,7 +1,3 @@
-# Pontevedra-XCF build
-#
-# Every result is rebuilt from the committed files into build/.
-
 SHELL := /bin/bash
 ROOT  := $(abspath .)
 BUILD := $(ROOT)/build

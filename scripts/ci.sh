@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, run by make ci. The steps run in two lanes side by side, the
-# sign-off command's function checks on four cores and everything else in
-# order on four more. Every step runs even after a failure, and the last line
-# counts them.
+# Every step runs even after a failure, and the last line counts them.
 
 set -u
 cd "$(dirname "$0")/.."

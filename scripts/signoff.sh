@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Both levels from the checkout to GDS and their views, then the sign-off
-# command on each level, one at a time, and the project's own checks. Every
-# step runs after a failure, and the script fails if any step did.
+# Every step runs after a failure, and the script fails if any step did.
 
 set -u
 cd "$(dirname "$0")/.."
