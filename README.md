@@ -12,7 +12,7 @@ This is release 1.0. Its figures come from one `make signoff` from a clean check
 |---|---|---|---|
 | core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +11.4 ps; top +31.0 ps against the partition's views; flat across both levels +11.5 ps | run 011 (`make signoff` at 7c04694) |
 | hold (10 ps uncertainty) | slack >= 0 | partition +10.2 ps; top +3.4 ps (shift, FF) against the views; flat +4.8 ps at FF in both modes | run 011 |
-| ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency`, doc/latency.rst |
+| ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency` on the RTL and bench of 0e1d6cf, doc/latency.rst |
 | sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 011 |
 | hashed destinations | reported | 88.35 GB/s | bench `hashed`, both sign-off runs of run 011 |
 | partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, 1.49:1 (119.178 x 80.190 um) | runs/003_partition_floorplan.rst |
@@ -34,7 +34,7 @@ Closed:
 
 - Both levels are signed off. `make signoff` at 7c04694 ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, and flat timing across both levels and every project check passed. `signoff run --release` of the partition on that build also ended SIGNOFF PASS.
 - The top's static drop, which had read 2.81% and 2.92% against its 1.5%, meets the limit with bump columns placed from the partitions' centres (runs/010_top_ir_bump_plan.rst). The chiplet's bump plan must provide those columns (doc/integration.rst, section Bump requirement).
-- The top's hold buffers fell from 10,327 to about 5,200 to 6,100, and the flat setup miss at the slice-ready outputs is gone (runs/009_top_hold_classes.rst).
+- The top's hold buffers fell from 10,327 to 6,104 on the released layout, and the flat setup miss at the slice-ready outputs is gone (runs/009_top_hold_classes.rst).
 - `make handoff` collects every hand-off view of both levels (doc/integration.rst, section Deliverables).
 
 Open:
