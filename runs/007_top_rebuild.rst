@@ -1,6 +1,8 @@
 007 Top rebuilt on the frozen RTL
 =================================
 
+The grid, the hold repair and the layout of this record were replaced later (runs 009 to 011). Its "final" grid and layout are those of eb0a84c.
+
 The top had last been laid out from the RTL before the reset bypass change (5474c9c). We rebuilt both levels from an empty build folder at commit b7075d4 (``make final-partition views-partition``, then ``make gds-top final-top``). The partition came out identical to run 006: the same synthesis (21,087 cells), the same final database, and a whole sign-off run with the same figures (setup +11.4 ps at SS, hold +10.2 ps at FF, 60.4 mW, IR 0.42%). Both levels took under two minutes each on four threads.
 
 Two checks then failed on the new top, and a third check's configuration no longer matched the command.
