@@ -163,8 +163,11 @@ $(TOP_PARTITION_LATENCY): $(TOP_PARTITION_LATENCY).sha
 
 # CLOCK TREE
 # In shift mode the partition's paths from its clk registers to its ring_clk
-# registers and back share about 45 ps of hold at FF between them, so each
-# ring_clk pin lands half of that after its clk pin. Only the tree reads it.
+# registers and back share about 45 ps of hold at FF between them. Each
+# ring_clk pin lands 12 ps after its clk pin at the tree stage, which the
+# routed layout of run 005 spread to 7.8 to 28.5 ps, with +18.8 ps and
+# +5.8 ps of hold in the two directions (22 ps left -7.6 ps in one). Only the
+# tree reads it.
 TOP_RING_PIN_OFFSET_PS := 12
 
 $(TOP_BUILD)/6_clock_tree.sha: flow-force $(TOP_BUILD)/5_place.odb $(TOP_PARTITION_LATENCY)
