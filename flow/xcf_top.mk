@@ -166,7 +166,7 @@ $(TOP_PARTITION_LATENCY): $(TOP_PARTITION_LATENCY).sha
 # registers and back share about 45 ps of hold at FF between them. Each
 # ring_clk pin lands 12 ps after its clk pin at the tree stage, which the
 # routed layout of run 005 spread to 7.8 to 28.5 ps, with +18.8 ps and
-# +5.8 ps of hold in the two directions (22 ps left -7.6 ps in one). Only the
+# +5.8 ps of hold in the two directions (without it, -7.6 ps in one). Only the
 # tree reads it.
 TOP_RING_PIN_OFFSET_PS := 12
 
