@@ -167,9 +167,9 @@ detailed_placement
 # BALANCE
 # Each partition's registers are clocked at its pin's arrival plus their
 # mean latency inside the partition: late arrivals at the slow corner, early
-# ones at the fast corner. The clock tree path in the views reads 35 to 60 ps
-# short of that mean (run 020), so the mean is measured on the partition's
-# netlist and wires. Wires and cells scale apart between the corners, so the
+# ones at the fast corner. The clock tree path in the views does not give that
+# mean, so it is measured on the partition's netlist and wires
+# (partition_latency.tcl). Wires and cells scale apart between the corners, so the
 # mean of the two mismatches is balanced:
 # the branch or the register tree, whichever is early, gets buffers at its
 # head until the two meet within the tolerance.
