@@ -12,10 +12,12 @@ make --no-print-directory handoff || status=1
 
 # SIGN-OFF
 # The command exits 0 on OPEN, so the verdict line is read as well. Its core
-# count is pinned, so that a run repeats.
+# count is pinned, so that a run repeats. SIGNOFF_RELEASE=1 adds the release
+# bars, under which nothing may stay open.
 jobs=${SIGNOFF_JOBS:-12}
+release=${SIGNOFF_RELEASE:+--release}
 for level in xcf_partition xcf_top; do
-    signoff run signoff/$level.toml -j "$jobs" --record > build/signoff.$level.log 2>&1 || status=1
+    signoff run signoff/$level.toml -j "$jobs" $release --record > build/signoff.$level.log 2>&1 || status=1
     cat build/signoff.$level.log
     grep -q '^SIGNOFF PASS' build/signoff.$level.log || status=1
 done
