@@ -33,9 +33,9 @@ For planning we take 0.70 ns/mm for a repeated wire, which assumes that the long
 Distances
 ---------
 
-The spine pins of each partition are centered on its inner edge, and the crossbar is at the die center (x = 231 um, y = 128 um). The longest hop belongs to partitions 0, 3, 4 and 7, whose pins are centered 177 um east or west of the crossbar and 52 um above or below it. That gives 230 um of Manhattan wire. The wires of partitions 3 and 7 pass the keep-out through the gaps above and below it, which keeps the path monotone and its length unchanged. Each source's input queue lies at the crossbar's edge nearest that source, which roughly cancels the spread of a 156-bit bus along the pin row, so we keep 230 um for every bit.
+Distances are taken from the built floorplan of run 011 (die 506.736 x 272.700 um). The spine pins of each partition are on its inner edge, and the crossbar is at the die center (x = 253.4 um, y = 136.4 um). The longest hop belongs to partitions 0, 3, 4 and 7, whose pin rows are centered 194 um east or west of the crossbar and 52 um above or below it. That gives 246 um of Manhattan wire. The wires of partitions 3 and 7 pass the keep-out through the gaps above and below it, which keeps the path monotone and its length unchanged. Each source's input queue lies at the crossbar's edge nearest that source, which roughly cancels the spread of a 156-bit bus along the pin row, so we keep 246 um for every bit.
 
-The ring runs from the top's node at the west end of the spine through partitions 0 to 7 and back to ``ring_out`` on the west edge. Its longest hops are partition 3 to partition 4 (354 um along the spine and 104 um across it, 458 um) and partition 7 to the west edge (460 um).
+The ring runs from the top's node at the west end of the spine through partitions 0 to 7 and back to ``ring_out`` on the west edge. Its longest hops are partition 3 to partition 4 (389 um along the spine and 104 um across it, 493 um) and partition 7 to ``ring_out`` on the west edge (478 um along the spine and 48 um across it, 526 um).
 
 A slice port passes the top's 4 um strip, which holds one port buffer, so its wire in the top is under 10 um.
 
@@ -51,18 +51,18 @@ Top's share of each path
      - partition's part
      - partition's time
    * - ``xbar_out``, retire: partition register to crossbar queue
-     - 230 um wire (161 ps), derate (8), queue write select (25), setup (25), skew (30)
-     - 249 ps
+     - 246 um wire (172 ps), derate (9), queue write select (25), setup (25), skew (30)
+     - 261 ps
      - clock to QN, inverter, port buffer, 10 um
      - 100 ps
    * - ``xbar_in``, credit, clear, ``rst_n``: top register to partition register
-     - clock to QN and inverter (61), 230 um wire (161), derate (8), skew (30)
-     - 260 ps
+     - clock to QN and inverter (61), 246 um wire (172), derate (9), skew (30)
+     - 272 ps
      - port buffer, 10 um, setup
      - 60 ps
    * - ring: node to node
-     - 460 um wire (322 ps), derate (16), skew (30)
-     - 368 ps
+     - 526 um wire (368 ps), derate (18), skew (30)
+     - 416 ps
      - clock to QN, inverter, port buffer
      - 100 ps
    * - slice in: chip's driver, top port, strip
@@ -79,7 +79,7 @@ Top's share of each path
 Budgets
 -------
 
-Each spine hop needs 350 to 380 ps of the 888 ps cycle, uncertainty included, so about 500 ps are spare. We give the top 620 ps (70% of the cycle), which is two and a half times its estimate. The partition keeps 888 - 620 - 30 = 238 ps, more than twice what a pin register and its port buffer take. The top's larger share covers the unknowns of its floorplan: repeaters that repair places off the best spacing, detours at the crossbar and the keep-out, and the first placement's clock tree. The ring gets half of its 4.0 ns cycle on each side, as at the top's own ring ports. The slice ports follow the specification's 355 ps with the top's strip added, rounded up to 390 ps.
+Each spine hop needs 360 to 390 ps of the 888 ps cycle, uncertainty included, so about 500 ps are spare. We give the top 620 ps (70% of the cycle), which is more than twice its estimate. The partition keeps 888 - 620 - 30 = 238 ps, more than twice what a pin register and its port buffer take. The top's larger share covers the unknowns of its floorplan: repeaters that repair places off the best spacing, detours at the crossbar and the keep-out, and the first placement's clock tree. The ring gets half of its 4.0 ns cycle on each side, as at the top's own ring ports. Partition 7's ring outputs are the exception. They drive the top's ``ring_out`` port with no register between, so their share holds the port's own 2000 ps as well as the 526 um back to the west edge (416 ps). The ring outputs therefore get 3000 ps, and the partition keeps 970 ps, nine times what a pin register and its port buffer take. The slice ports follow the specification's 355 ps with the top's strip added, rounded up to 390 ps.
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +99,16 @@ Each spine hop needs 350 to 380 ps of the 888 ps cycle, uncertainty included, so
      - 620, 0 ps
      - 620, 0 ps
      - 238 ps
-   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``scan_in[3]``, ``scan_out[3]``
+   * - ``ring_in_*``, ``ring_rst_n``, ``scan_in[3]``
      - ``ring_clk``
      - 2000, 0 ps
-     - 2000, 0 ps
+     -
      - 1970 ps
+   * - ``ring_out_*``, ``scan_out[3]``
+     - ``ring_clk``
+     -
+     - 3000, 0 ps
+     - 970 ps
    * - every port in ``shift``
      - shift clock
      - 3000, 0 ps
@@ -124,7 +129,7 @@ For each partition pin the top's share is measured as the budget defines it, fro
 * An input's share is the late arrival at the partition's first cell behind the pin, less the mean late clock arrival at the partition's registers, since an input delay is added to the late arrival of its reference pin.
 * An output's share is the period, less the setup uncertainty and the required time at the partition's driver of the pin, plus the mean early clock arrival at the partition's registers. It covers the wire, the top's cells, the capturing register's setup and the clock skew between the levels.
 
-The worst pin of every group over all eight copies is listed below, from this run on the build folder ``BUILD`` of 7c04694:
+The worst pin of every group over all eight copies is listed below, from this run on the build folder ``BUILD`` of run 011 (commit 7c04694):
 
 .. code-block:: text
 
