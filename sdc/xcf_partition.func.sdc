@@ -1,4 +1,4 @@
-# Times in ps, capacitance in fF. Port budgets are derived in doc/budgets.rst.
+# UNITS ps, fF
 
 # CLOCKS
 create_clock -name clk -period 888 [get_ports clk]
@@ -14,9 +14,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # TEST CONTROLS
-# Functional mode: no shift, and the clock gates follow their enables.
+# Scan enable is held low, so no flop shifts and the clock gates follow their
+# enables.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: test mode off.
+# Test mode is held off as at the top. The partition leaves the pin unused,
+# since only the top's reset synchronizers take it.
 set_case_analysis 0 [get_ports scan_mode]
 
 # DRIVERS AND LOADS
@@ -61,22 +63,24 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # The request is a level into a two-stage synchronizer on clk. One core cycle
 # bounds its wire.
 set_max_delay 888 -ignore_clock_latency -from [get_cells {u_ring_node.request$*}] -to [get_cells u_ring_node.u_access.u_request_sync.stage1*]
-# Request: no hold check into the synchronizer.
+# The request is a level from the ring clock's domain into a two-stage
+# synchronizer, so a hold check against clk has no meaning.
 set_false_path -hold -from [get_cells {u_ring_node.request$*}] -to [get_cells u_ring_node.u_access.u_request_sync.stage1*]
 # Address, write flag and data settle before the request rises and hold until
 # the acknowledge is seen. The core reads them only behind the synchronized
 # request, two core cycles later, so a bound of one core cycle keeps them ahead.
 set_max_delay 888 -ignore_clock_latency -from [get_cells {u_ring_node.request_write* u_ring_node.request_address* u_ring_node.request_data*}] -to [get_clocks clk]
-# Held request words: no hold check, they are steady when read.
+# The held request words need no hold check, because they are steady when read.
 set_false_path -hold -from [get_cells {u_ring_node.request_write* u_ring_node.request_address* u_ring_node.request_data*}] -to [get_clocks clk]
 # The acknowledge is a level into a two-stage synchronizer on ring_clk, bounded
 # like the request.
 set_max_delay 888 -ignore_clock_latency -from [get_cells u_ring_node.u_access.acknowledge_q*] -to [get_cells u_ring_node.u_acknowledge_sync.stage1*]
-# Acknowledge: no hold check into the synchronizer.
+# The acknowledge is a level from the core clock's domain into a two-stage
+# synchronizer, so a hold check against ring_clk has no meaning.
 set_false_path -hold -from [get_cells u_ring_node.u_access.acknowledge_q*] -to [get_cells u_ring_node.u_acknowledge_sync.stage1*]
 # Status and read data are loaded with the acknowledge and hold until the
 # request falls. The ring side loads them behind the synchronized acknowledge,
 # two ring cycles later.
 set_max_delay 888 -ignore_clock_latency -from [get_cells {u_ring_node.u_access.status_q* u_ring_node.u_access.data_q*}] -to [get_clocks ring_clk]
-# Held outcome words: no hold check, they are steady when read.
+# The held outcome words need no hold check, because they are steady when read.
 set_false_path -hold -from [get_cells {u_ring_node.u_access.status_q* u_ring_node.u_access.data_q*}] -to [get_clocks ring_clk]

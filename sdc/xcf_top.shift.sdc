@@ -1,4 +1,4 @@
-# Times in ps, capacitance in fF.
+# UNITS ps, fF
 
 # CLOCKS
 # Both clock pins carry the shift clock, so the chains of both domains are
@@ -15,9 +15,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # TEST CONTROLS
-# Shift mode: every scan flop takes its scan input, and the clock gates are open.
+# Scan enable is held high, so every scan flop takes its scan input and the
+# clock gates are open.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the reset pins bypass their synchronizers.
+# Test mode is held on, so the reset pins bypass their synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS
