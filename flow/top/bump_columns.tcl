@@ -1,6 +1,6 @@
-# Bump columns as {x net} pairs in microns, from the partitions' centres: one
-# column of each rail half a bump pitch either side of a centre, then
-# alternating every half pitch over the partition's width.
+# BUMP COLUMNS
+# Columns come as {x net} pairs in microns, but rows and straps in database
+# units.
 proc bump_columns {block} {
   set dbu [$block getDbUnitsPerMicron]
   set half_pitch [expr {$::env(TOP_BUMP_PITCH_UM) / 2.0}]

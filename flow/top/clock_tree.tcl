@@ -25,7 +25,7 @@ set keepout [[lindex [$block getBlockages] 0] getBBox]
 set keepout_box [lmap value [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] {expr {$value / double($dbu)}}]
 
 # BUFFERS BY HAND
-# A buffer at a point in microns, moved off the keep-out and its halo; the
+# A buffer at a point in microns, moved off the keep-out and its halo. The
 # legaliser puts it on a row afterwards.
 set branch_cells {}
 proc clear_of_keepout {x y} {
@@ -64,7 +64,7 @@ proc buffer_loads {name master loads} {
 }
 
 # COLUMNS
-# Each partition column's clock pins share an x, the same in both rows; the
+# Each partition column's clock pins share an x, the same in both rows. The
 # centre of the four columns is the split point of each clock.
 proc column_x {clock} {
   set block [ord::get_db_block]
@@ -79,10 +79,10 @@ proc column_x {clock} {
 # SPINE TRUNK
 # Each clock runs from a buffer at its west pin along the spine's centre line,
 # with repeaters, to the middle of the four partition columns, which is also
-# where the crossbar sits. There it splits: a tree head drives the register
-# tree that the builder makes, and a branch head the partitions' pins. The
-# partitions' pins leave their nets until the register tree is built, and
-# the trunk is common to both, so its variation is no skew between them.
+# where the crossbar sits. There a tree head drives the register tree that the
+# builder makes, and a branch head drives the partitions' pins, which stay off
+# the net until the register tree is built. The trunk is common to both, so
+# its variation is no skew between them.
 set partition_pins {}
 foreach clock $clocks {
   set term [$block findBTerm $clock]
@@ -166,13 +166,12 @@ detailed_placement
 
 # BALANCE
 # Each partition's registers are clocked at its pin's arrival plus their
-# mean latency inside the partition: late arrivals at the slow corner, early
-# ones at the fast corner. The clock tree path in the views does not give that
-# mean, so it is measured on the partition's netlist and wires
-# (partition_latency.tcl). Wires and cells scale apart between the corners, so the
-# mean of the two mismatches is balanced:
-# the branch or the register tree, whichever is early, gets buffers at its
-# head until the two meet within the tolerance.
+# mean latency inside the partition, late at the slow corner and early at the
+# fast one. The clock tree path in the views does not give that mean, so it is
+# measured on the partition's netlist and wires (partition_latency.tcl). Wires
+# and cells scale apart between the corners, so the mean of the two
+# mismatches is balanced. Whichever of the branch and the register tree is
+# early gets buffers at its head until the two meet within the tolerance.
 #
 # ring_clk is balanced from its partition pins instead. In shift mode each
 # partition's handshake between its clk and ring_clk registers is timed in
@@ -186,8 +185,8 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Arrivals at the top's flops and at each partition pin: the late one is the
-# slow corner's, the early one the fast corner's.
+# Arrivals at the top's flops and at each partition pin. The late edge is the
+# slow corner's and the early edge the fast corner's.
 proc register_arrivals {clock edge} {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -280,18 +279,19 @@ load_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# From here on no repair may take out a port's buffer: the one on ring_rst_n,
-# which also feeds the reset bypass, was removed for setup and left the pin
-# driving logic straight.
+# From here on no repair may take out a port's buffer. Setup repair would
+# otherwise remove the one on ring_rst_n, which also feeds the reset bypass,
+# and leave the pin driving logic directly.
 repair_timing -setup -skip_buffer_removal
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 -corner fast \
   > $::env(TOP_BUILD)/reports/6_clock_tree.hold_before.rpt
 
-# Hold from the slice inputs is left to the global route stage. Placement's
-# wire estimate puts the partitions' clock pins later than the routed wires
-# do, so hold buffers added here on those paths are not needed once routed,
-# and they cost the setup of the partitions' port clock gates, whose clock
-# comes early.
+# The false path on the slice inputs holds for this session only. The global
+# route stage reads the SDC again and pads them on its own wires, against an
+# arrival TOP_SLICE_HOLD_EXTRA_PS earlier than their budget. Placement's wire
+# estimate puts the partitions' clock pins later than the routed wires do, so
+# hold buffers added here on those paths are not needed once routed, and they
+# cost the setup of the partitions' port clock gates, whose clock comes early.
 set_false_path -hold -from [get_ports -filter "direction == input" slice*]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) {*}$::env(TOP_HOLD_OPTIONS)
 detailed_placement

@@ -1,7 +1,4 @@
-# Draws the global route's congestion map: each tile is coloured by the
-# higher of its horizontal and vertical use, from blue (empty) through green
-# and yellow to red (full). The partitions and the keep-out, whose obstructed
-# tracks count as used, are drawn grey.
+# CONGESTION MAP
 set scale 2.0
 set map [open $::env(CONGESTION_CSV)]
 set tiles {}
@@ -51,6 +48,8 @@ foreach tile $tiles {
   set ratio [expr {max($h_cap > 0 ? double($h_use) / $h_cap : 0.0, $v_cap > 0 ? double($v_use) / $v_cap : 0.0)}]
   fill [pixel $x0] [pixel $y0] [pixel $x1] [pixel $y1] [colour $ratio]
 }
+# The partitions and the keep-out are drawn grey, because their obstructed
+# tracks count as used.
 foreach outline $outlines {
   lassign [lmap value $outline {pixel $value}] x0 y0 x1 y1
   fill $x0 $y0 $x1 $y1 {70 70 70}

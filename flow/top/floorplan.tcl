@@ -39,9 +39,6 @@ foreach inst [$block getInsts] {
 puts "scan swap: $swapped flops now SDFH"
 
 # OUTLINE
-# The die follows the partition's own outline: four partitions and three
-# channels across, two rows with the spine between, and a strip of top rows
-# outside each row for the slice port buffers.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(TOP_SITE)]
   if {$found ne "NULL"} { set site $found }
@@ -84,8 +81,8 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # TSV KEEP-OUT
-# The stacking team's field and its ring of via drivers: no cells, no wires
-# on any layer, and no straps.
+# The keep-out covers the stacking team's field and its ring of via drivers,
+# and holds no cells, no wires on any layer and no straps.
 set keepout $::env(TOP_KEEPOUT_UM)
 set spine_bottom [expr {$lower_y + $part_height}]
 set spine_top $upper_y
@@ -107,8 +104,8 @@ foreach layer [$tech getLayers] {
 cut_rows -halo_width_x 0 -halo_width_y $row_height -row_min_width [expr {$channel + 2 * $site_width}]
 
 # The row cutter sees macros only, so rows through the keep-out are split
-# here. Rows stop a micron short of it: a rail any closer is cut by the
-# obstruction's spacing and left without a strap.
+# here. Rows stop a micron short of it, because a rail any closer is cut by
+# the obstruction's spacing and left without a strap.
 set row_halo [um 1.0]
 lassign $keepout_box keep_x0 keep_y0 keep_x1 keep_y1
 set keep_x0 [expr {$keep_x0 - $row_halo}]

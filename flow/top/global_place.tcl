@@ -6,12 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CROSSBAR REGION
-# The crossbar, credit pools and completion tracker belong at the die centre,
-# west of the keep-out, halfway between every partition's spine pins. Timing
-# driven placement puts them there unaided, and the floorplan check holds
-# their registers to it. The optional fence spans the spine less a margin for
-# the spine buses. Its members are the registers of those units, which keep
-# their names through synthesis, and the logic that feeds them.
+# Timing-driven placement puts the crossbar, credit pools and completion
+# tracker at the die centre unaided, so the fence (TOP_CROSSBAR_FENCE) is
+# normally off. When it is on, it holds their registers, found by name, and
+# the logic that feeds them.
 set keepout [lindex [$block getBlockages] 0]
 set keepout_west [[$keepout getBBox] xMin]
 set die [$block getDieArea]

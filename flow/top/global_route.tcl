@@ -20,14 +20,15 @@ repair_timing -setup -skip_buffer_removal
 # The slice inputs are padded against an arrival TOP_SLICE_HOLD_EXTRA_PS
 # earlier than their budget. From these wires to the routed ones the
 # registers that the budget counts from gain more clock latency than the
-# partitions' pins, which took up to 10 ps of their hold, and the shift mode
-# counts them from a reference a few ps earlier still.
+# partitions' pins, which took up to 10 ps of their hold in run 009, and the
+# shift mode counts them from a reference a few ps earlier still.
 set_input_delay {*}[at_mean_arrival clk] -min -$::env(TOP_SLICE_HOLD_EXTRA_PS) \
   [get_ports -filter "direction == input" slice*]
 
 # Hold is padded only where an end misses the margin (TOP_HOLD_OPTIONS).
-# Padding the ends that met it as well tripled the hold buffers here, and the
-# five on each slice*_in_ready output took its setup in flat timing.
+# Padding the ends that already meet it adds far more buffers than the misses
+# need, and those on the slice*_in_ready outputs take their setup in flat
+# timing.
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) {*}$::env(TOP_HOLD_OPTIONS)
 detailed_placement
 check_placement -verbose

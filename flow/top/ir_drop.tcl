@@ -3,11 +3,8 @@ read_def $::env(TOP_BUILD)/5_place.def
 load_timing
 
 # STATIC IR DROP
-# The top's cells take the slow corner's power at the SDC's clocks, and each
-# partition is charged the power given for it. The platform gives M8 and M9
-# no resistance, and they are no thicker than M7 in the kit's stack, so they
-# take M7's resistance a square. The sources are the bumps that sign-off is
-# given, each a node of the given size.
+# The platform gives M8 and M9 no resistance. They are no thicker than M7 in
+# the kit's stack, so they take M7's resistance a square.
 set tech [ord::get_db_tech]
 foreach layer {M8 M9} {
   [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]

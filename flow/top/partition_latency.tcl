@@ -1,6 +1,4 @@
-# The partition alone, from the netlist and wires that come with its views:
-# the mean clock latency from each clock pin to the registers that it clocks,
-# late at the slow corner and early at the fast one, one session a corner.
+# PARTITION CLOCK LATENCY
 set corner $::env(LATENCY_CORNER)
 foreach lib $::env(LATENCY_LIBS) {
   read_liberty $lib

@@ -23,8 +23,8 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.
 # A partition's current enters the top along its centre column, so the bump
 # columns are laid out from the partitions' centres (bump_columns.tcl). Each
 # column is two M9 straps of 4 um, the widest that the deck allows (M9.W.5),
-# 2.3 um apart, so that one pad lands on both. The grid generator drops
-# parallel M9 straps of one net that stand closer (seen at 1.1 and 2.0 um).
+# 2.3 um apart, so that one pad lands on both. The gap is no smaller because
+# the grid generator drops parallel M9 straps of one net that stand closer.
 source $::env(TOP_SCRIPTS)/bump_columns.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -151,8 +151,8 @@ estimate_parasitics -placement
 # strip between the die edge and the partition pin it feeds.
 buffer_ports -inputs -outputs
 
-# buffer_ports leaves out inputs held by case analysis (scan_mode): these get
-# a buffer by hand at the pin. The clocks are left to the tree.
+# buffer_ports leaves out inputs held by case analysis (scan_mode), so these
+# get a buffer by hand at the pin. The clocks are left to the tree.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 foreach term [$block getBTerms] {
   set name [$term getName]

@@ -16,13 +16,16 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 -cor
 report_worst_slack -min
 
 # The flat timing across both levels takes the mean clock arrival over the
-# partitions' registers too, which lies about 10 ps after the top's own. The
+# partitions' registers too, which lies later than the top's own. The
 # scan outputs, which the top's last chain registers drive, are padded against
 # that later reference. The slice outputs are left alone, since their setup
 # has little to spare.
 set_output_delay {*}[at_mean_arrival shift] -min -10 [get_ports scan_out*]
 
-# as in the clock tree stage, the slice inputs wait for the global routes
+# As at the clock tree stage, the false path on the slice inputs holds for
+# this session only. The global route stage pads them in the functional mode
+# against an arrival TOP_SLICE_HOLD_EXTRA_PS earlier than their budget, which
+# leaves room for the shift mode's earlier reference.
 set_false_path -hold -from [get_ports -filter "direction == input" slice*]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) {*}$::env(TOP_HOLD_OPTIONS)
 detailed_placement
