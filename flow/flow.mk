@@ -31,8 +31,8 @@ FLOW_PNR = $(if $(PNR),$(PNR) -threads $(FLOW_THREADS) -no_splash -exit,$(error 
 # pictures and checks use the open OpenROAD, which reads DEF only
 FLOW_OPENROAD ?= openroad
 
-# hash stamp: $(call flow_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the
-# content of FILES or WORDS changes, so stages follow content, not dates
+# $(call flow_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the content of
+# FILES or WORDS changes, so stages follow content, not dates
 define flow_stamp
 	@mkdir -p $(dir $(1))
 	@{ cat $(2) /dev/null; echo '$(3)'; } | sha256sum | cut -c1-64 > $(1).new

@@ -1,7 +1,4 @@
 # HAND-OFF VIEWS
-# Every view that chip integration receives, copied from the levels' final
-# results into build/handoff, with a list of their checksums. A missing view
-# stops the target.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PARTITION := \
   $(BUILD)/xcf_partition/final.gds:xcf_partition.gds \

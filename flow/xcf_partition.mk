@@ -16,8 +16,9 @@ partition_env = cd $(PARTITION_BUILD) && env \
   NETLIST=$(PARTITION_NETLIST) \
   SDC=$(PARTITION_SDC)
 
-# $(call partition_stage,NAME,INPUT,STEPS[,ENV]): one session of the router on
-# the previous stage's database, writing NAME.odb, NAME.def and reports/NAME.*
+# $(call partition_stage,NAME,INPUT,STEPS[,ENV]) runs one session of the router
+# on the previous stage's database, which writes NAME.odb, NAME.def and
+# reports/NAME.*
 partition_stage = @echo "partition $(1): $(3)" && $(partition_env) INPUT=$(2) OUTPUT=$(1) STEPS="$(3)" $(4) \
   $(FLOW_PNR) -log $(PARTITION_BUILD)/logs/$(1).log $(PARTITION_SCRIPTS)/run.tcl > /dev/null 2>&1 \
   || { tail -20 $(PARTITION_BUILD)/logs/$(1).log; exit 1; }
@@ -136,8 +137,7 @@ $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.sha
 $(PARTITION_BUILD)/final.def: $(PARTITION_BUILD)/final.odb ;
 
 # GDS
-# The kit's cells from their GDS, the register files as empty cells, which
-# have no layout; the platform's layer map and technology LEF.
+# The register files have no layout, so they go in as empty cells.
 PARTITION_CELL_GDS  := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PARTITION_GDS_EMPTY := fakeregfile_.*
 PARTITION_PYTHON    ?= $(or $(PYTHON_EXE),python3)
@@ -263,8 +263,8 @@ FLOW_CASES_BUILD := $(BUILD)/flow_cases
 flow_case_sdc  = PARTITION_SDC=$(FLOW_CASES)/$(1).sdc
 flow_case_edit = PARTITION_PLACE_STEPS="$(patsubst flow_checks,../../tests/cases/flow/$(1) flow_checks,$(PARTITION_PLACE_STEPS))"
 
-# $(call flow_case,NAME,OVERRIDE,MESSAGE): one case in a subshell, which fails
-# when the flow passes or stops for another reason
+# $(call flow_case,NAME,OVERRIDE,MESSAGE) runs one case in a subshell, which
+# fails when the flow passes or stops for another reason
 flow_case = ( rm -rf $(FLOW_CASES_BUILD)/$(1) && mkdir -p $(FLOW_CASES_BUILD)/$(1); \
   if $(MAKE) --no-print-directory -C $(ROOT) place-partition BUILD=$(FLOW_CASES_BUILD)/$(1) \
       PARTITION_NETLIST=$(PARTITION_NETLIST) $(2) > $(FLOW_CASES_BUILD)/$(1).log 2>&1; then \

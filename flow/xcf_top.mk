@@ -1,6 +1,4 @@
 # XCF_TOP
-# The top places the eight partitions as hardened blocks from their abstract
-# and slow timing view, and lays out its own cells around them.
 TOP_BUILD            := $(BUILD)/xcf_top
 TOP_SCRIPTS          := $(FLOW_DIR)/top
 TOP_NETLIST          ?= $(TOP_BUILD)/synth/synth.v
@@ -70,8 +68,8 @@ TOP_MAX_LAYER        := M7
 TOP_ROUTE_ADJUSTMENT := 0.25
 
 # FILL
-# each Vt's implant needs its own filler; no decap after routing, which can
-# break spacing to the wires
+# each Vt's implant needs its own filler, and no decap goes in after routing,
+# because it can break spacing to the wires
 TOP_FILLERS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 TOP_SETTINGS := TOP_VT TOP_SITE TOP_DONT_USE TOP_CHANNEL_UM TOP_STRIP_UM TOP_SPINE_UM TOP_KEEPOUT_UM \
@@ -87,8 +85,8 @@ top_env = cd $(TOP_BUILD) && env PLATFORM_DIR=$(ASAP7) TOP_BUILD=$(TOP_BUILD) TO
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) \
   TOP_THREADS=$(FLOW_THREADS) $(foreach var,$(TOP_SETTINGS),$(var)='$($(var))')
 
-# $(call top_stage,NAME,SCRIPT[,ENV]): one session of the router, writing
-# NAME.odb, NAME.def and logs/NAME.log
+# $(call top_stage,NAME,SCRIPT[,ENV]) runs one session of the router, which
+# writes NAME.odb, NAME.def and logs/NAME.log
 top_stage = @mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && \
   $(top_env) $(3) $(FLOW_PNR) -no_init -log $(TOP_BUILD)/logs/$(1).log $(TOP_SCRIPTS)/$(2).tcl > /dev/null \
   || { tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
@@ -103,8 +101,8 @@ TOP_COMMON := $(TOP_SCRIPTS)/load.tcl $(PARTITION_LEF) $(PARTITION_LIB)
 TOP_WORDS  = $(PNR) $(FLOW_THREADS) $(foreach var,$(TOP_SETTINGS),$(var)=$($(var)))
 
 # The partition's views are read as they stand and never remade from here, so
-# they are hashed into the stamps but are no prerequisites: a rule for them
-# would start the partition's own flow.
+# they are hashed into the stamps but are no prerequisites, because a rule for
+# them would start the partition's own flow.
 .PHONY: top-views
 top-views:
 	@for view in $(PARTITION_LEF) $(PARTITION_LIB); do \
@@ -163,11 +161,9 @@ $(TOP_PARTITION_LATENCY): $(TOP_PARTITION_LATENCY).sha
 
 # CLOCK TREE
 # In shift mode the partition's paths from its clk registers to its ring_clk
-# registers and back share about 45 ps of hold at FF between them. Each
-# ring_clk pin lands 12 ps after its clk pin at the tree stage, which the
-# routed layout of run 005 spread to 7.8 to 28.5 ps, with +18.8 ps and
-# +5.8 ps of hold in the two directions (without it, -7.6 ps in one). Only the
-# tree reads it.
+# registers and back share about 45 ps of hold at FF between them (run 005).
+# Each ring_clk pin is placed this much after its clk pin at the tree stage,
+# so that both directions keep some of that hold. Only the tree reads it.
 TOP_RING_PIN_OFFSET_PS := 12
 
 $(TOP_BUILD)/6_clock_tree.sha: flow-force $(TOP_BUILD)/5_place.odb $(TOP_PARTITION_LATENCY)
@@ -236,7 +232,7 @@ clock-report-top: $(TOP_PARTITION_LATENCY)
 
 # HOLD BUFFERS
 # The top's hold buffers by the paths that they pad and the stage that added
-# them, with the clock skew of each class, at the fast corner. A report: it
+# them, with the clock skew of each class, at the fast corner. The report
 # fails only when it cannot read its inputs or misses a buffer.
 HOLD_REPORT_DB    ?= $(TOP_BUILD)/8_route.odb
 HOLD_REPORT_STAGE ?= 8_route
@@ -284,9 +280,9 @@ flat-timing:
 
 # PORT BUDGETS AGAINST THE ROUTED TOP
 # The top's share of every partition port path in the flat design at the slow
-# corner, in func and, for the scan ports, in shift. A report: it fails only
-# on a missing input or a port group that matches no pin or path, and lists a
-# budget that the top exceeds as a miss.
+# corner, in func and, for the scan ports, in shift. The report fails only on
+# a missing input or on a port group that matches no pin or path. A budget
+# that the top exceeds is listed as a miss.
 BUDGET_TOP_NETLIST       ?= $(FLAT_TOP_NETLIST)
 BUDGET_TOP_SPEF          ?= $(FLAT_TOP_SPEF)
 BUDGET_PARTITION_NETLIST ?= $(FLAT_PARTITION_NETLIST)
@@ -324,14 +320,16 @@ $(TOP_CONGESTION_IMAGE): $(TOP_BUILD)/7_global_route.odb $(TOP_SCRIPTS)/congesti
 	CONGESTION_CSV=$(TOP_BUILD)/reports/7_global_route.congestion.csv CONGESTION_PNG=$@ \
 	  tclsh $(TOP_SCRIPTS)/congestion_map.tcl
 
-# IR sources for sign-off: the bump points that land on the M9 straps.
+# BUMPS
+# The bump points that land on the M9 straps are sign-off's IR sources.
 $(TOP_BUILD)/reports/bumps.toml: $(TOP_BUILD)/2_pdn.odb $(TOP_SCRIPTS)/bumps.tcl
 	$(top_env) DEF=$(TOP_BUILD)/2_pdn.def BUMPS=$@ \
 	  $(FLOW_OPENROAD) -no_splash -no_init -exit $(TOP_SCRIPTS)/bumps.tcl
 
-# Static IR drop of the placed top, fed at the bumps. OpenROAD runs it from
-# the DEF: the router's own analysis read a quarter of sign-off's drop on the
-# same grid and bumps, with the partitions' current spread over their pins.
+# STATIC IR DROP
+# OpenROAD runs it from the DEF. The router's own analysis, with the
+# partitions' current spread over their pins, read about a quarter of
+# sign-off's drop on the same grid and bumps in run 010.
 $(TOP_BUILD)/reports/5_place.ir_drop.rpt: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/reports/bumps.toml $(TOP_SCRIPTS)/ir_drop.tcl
 	$(top_env) $(FLOW_OPENROAD) -no_splash -exit -no_init -log $(TOP_BUILD)/logs/5_place.ir_drop.log \
 	  $(TOP_SCRIPTS)/ir_drop.tcl > /dev/null \

@@ -1,10 +1,10 @@
 source $::env(FLOW_SETTINGS)/clock_tree.tcl
 
 # PORT-ENABLED CLOCK GATES
-# A gate whose enable comes from an input port sits near the root, about
-# 120 ps ahead of the registers that the port budget counts from, and its
-# enable setup is 60 ps at RVT. Those gates take the faster Vt of the same
-# drive, which keeps their footprint.
+# A gate whose enable comes from an input port sits near the root, well ahead
+# of the registers that the port budget counts from, and its enable setup is
+# long at RVT. Those gates take the faster Vt of the same drive, which keeps
+# their footprint.
 set swapped {}
 foreach gate [get_cells -hier -filter "ref_name =~ ICG*"] {
   set from_port 0

@@ -1,12 +1,8 @@
 # CONSTRAINTS
-# Behind a built tree the SDC counts its port delays from the registers' mean
-# clock arrival, which it reads once clock_tree_built is set; the clocks are
-# then propagated.
-#
-# The timer only warns on a query that finds no object or on a line of the SDC
-# that it cannot apply, so such a warning stops the stage. Other warnings that
-# come up while the SDC is read (Liberty groups, as the timing graph is built)
-# are left to the log.
+# Once clock_tree_built is set, the SDC counts its port delays from the
+# registers' mean clock arrival. The timer only warns on a query that finds no
+# object or on a line of the SDC that it cannot apply, so such a warning stops
+# the stage.
 utl::teeStringBegin
 read_sdc $::env(SDC)
 set sdc_messages [utl::teeStringEnd]

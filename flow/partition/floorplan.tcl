@@ -39,7 +39,7 @@ foreach x_dbu [[$block findTrackGrid $pin_layer] getGridX] {
   lappend slots $x
 }
 
-# ports in bus order: each name given is a port or a bus
+# ports in bus order, where each name given is a port or a bus
 proc bus_ports {block args} {
   set names {}
   foreach bus $args {
@@ -67,8 +67,8 @@ proc place_pin_group {ports slots first edge_y} {
 }
 
 # SOUTH EDGE
-# spine buses either side of clk at the centre: egress of this slice's lines
-# to the west, the crossbar's beats for this slice to the east
+# spine buses either side of clk at the centre, with this slice's egress
+# lines to the west and the crossbar's beats for this slice to the east
 set xbar_out [bus_ports $block xbar_out_valid xbar_out_dest xbar_out_data xbar_out_credit]
 set xbar_in [bus_ports $block xbar_in_valid xbar_in_source xbar_in_data]
 set spine_tail [bus_ports $block retire_valid retire_source retire_copy retire_drop retire_error \
@@ -135,8 +135,8 @@ proc place_on_track {block name x y orientation} {
   place_macro -macro_name $name -location [list $x_new $y_new] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 
-  # The M5 tracks just inside the pin edge stay free: a via there lands its M4
-  # beside the macro's own supply stripes.
+  # The M5 tracks just inside the pin edge stay free, because a via there
+  # lands its M4 beside the macro's own supply stripes.
   set box [$inst getBBox]
   set depth [expr {round($::floorplan(pin_keepout) * $dbu)}]
   set pin_width [$pin_box dx]
@@ -198,7 +198,7 @@ set top [place_on_track $block $lower $lane_x $column_y R180]
 place_on_track $block $upper $lane_x [expr {$top + $floorplan(stack_gap)}] MY
 
 # NORTH EDGE
-# slice ports: egress over the data macros and ingress west of it
+# slice egress over the data macros and ingress west of it
 set slice_out [bus_ports $block slice_out_valid slice_out_ready slice_out_data slice_out_check \
   slice_out_header slice_out_beat]
 set slice_in [bus_ports $block slice_in_valid slice_in_ready slice_in_data slice_in_check \

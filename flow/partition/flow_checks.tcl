@@ -1,8 +1,5 @@
 # FLOW CHECKS
-# The stage fails on an unconstrained endpoint, an illegal macro, or a supply
-# pin or shape that is not on its net. Every check runs, and the stage then
-# stops on the first finding. Constraints that match nothing stop the stage
-# as the SDC is read (constraints.tcl).
+# Constraints that match nothing already stop the stage as the SDC is read.
 set findings {}
 set block [ord::get_db_block]
 

@@ -27,8 +27,9 @@ cells = db.Layout()
 for path in cell_gds:
     cells.read(path)
 
-# Cells are never drawn from their LEF: each is taken from the kit's GDS, and a
-# macro that has none stays an empty cell, which sign-off reads as a black box.
+# Cells are never drawn from their LEF. Each is taken from the kit's GDS, and
+# a macro that has none stays an empty cell, which sign-off reads as a black
+# box.
 config.macro_resolution_mode = 2
 config.macro_layouts = [cells]
 
@@ -54,7 +55,7 @@ if missing:
 # PINS
 # The DEF's pins land on datatype 251 and their names on datatype 2. The kit's
 # cells carry both shape and name on 251 over drawn metal, so the partition's
-# pins get the same: the shape is drawn on datatype 0 too, so that the top's
+# pins get the same. Each shape is drawn on datatype 0 too, so that the top's
 # wires meet metal at the pin, and each name is repeated on 251.
 pin_shapes = 0
 pin_names = 0

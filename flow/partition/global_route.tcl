@@ -7,7 +7,7 @@ set_global_routing_layer_adjustment $floorplan(signal_layers) $route(adjustment)
 global_route
 
 # REPAIR ON ROUTED WIRES
-# hold estimated on placement read about 20 ps better than after routing
+# Hold estimated on placement reads better than after routing.
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $clock_tree(hold_margin)

@@ -1,10 +1,7 @@
 # STATIC IR DROP
-# Cells take the slow corner's power at the SDC's clocks, every net switching
-# with a chance of one half each cycle: random lines at full rate, without
-# glitches. Propagated activity counted up to 14 transitions a cycle behind the
-# SEC-DED trees, which only glitches could give and which sign-off leaves out.
-# Every macro is charged its full-load power. The supply pins on M6 are the
-# sources.
+# Every net switches with a chance of one half each cycle, as random lines at
+# full rate do. Propagated activity would count glitches behind the SEC-DED
+# trees, which sign-off leaves out.
 source $::env(FLOW_SETTINGS)/floorplan.tcl
 
 set_power_activity -global -activity $floorplan(activity) -duty 0.5

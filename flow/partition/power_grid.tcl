@@ -5,8 +5,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# rails on M1 and M2, straps on M5 and M6; the M6 straps are the partition's
-# supply pins, which the top's M7 straps cross
+# The M6 straps are also the partition's supply pins, which the top's M7
+# straps cross.
 define_pdn_grid -name core -voltage_domains CORE -pins $floorplan(supply_pin_layer)
 add_pdn_stripe -grid core -layer M1 -width $floorplan(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $floorplan(rail_width) -followpins

@@ -13,7 +13,7 @@ file mkdir reports
 set report reports/$::env(OUTPUT).rpt
 set summary reports/$::env(OUTPUT).summary
 
-# setup at the slow corner; hold at the fast one once it is loaded
+# setup at the slow corner, and hold at the fast one once it is loaded
 set corners [lmap corner [sta::corners] {$corner name}]
 set slow [lindex $corners 0]
 set fast [lindex $corners end]

@@ -1,9 +1,7 @@
 # SCAN CHAINS
-# Chains 0 to 2 share the clk flops, cut into three strips from west to east;
-# chain 3 takes every ring_clk flop. Each chain runs through its flops band by
-# band from the north, turning at each band end, and ends in the south band at
-# the end nearer its scan_out pin: the last flop drives that port in every
-# mode, against the spine's output budget.
+# Each chain ends in the south band at the end nearer its scan_out pin,
+# because its last flop drives that port in every mode, against the spine's
+# output budget.
 source $::env(FLOW_SETTINGS)/place.tcl
 
 set block [ord::get_db_block]
@@ -44,7 +42,7 @@ proc serpentine {insts band end_x} {
 }
 
 # A chain must not end on a synchronizer's first stage, whose output may be
-# metastable: such a flop takes its data from a register of the other clock.
+# metastable. Such a flop takes its data from a register of the other clock.
 proc first_stage {inst clock} {
   foreach source [get_fanin -to [get_pins [$inst getName]/D] -flat -startpoints_only] {
     set other [get_property $source clocks]

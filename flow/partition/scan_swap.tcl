@@ -1,6 +1,5 @@
-# Each DFFHQN becomes the SDFH of the same drive and Vt, with its scan enable
-# on scan_en. The masters differ in pins, so the flop is rebuilt under its own
-# name. Scan inputs stay open until the chains are stitched after placement.
+# SCAN SWAP
+# The masters differ in pins, so each flop is rebuilt under its own name.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
@@ -41,5 +40,6 @@ if {[llength $plain] > 0} {
   error "flops without a scan twin: [lrange $plain 0 9]"
 }
 
-# exceptions that named the old flops are dropped with them: read them anew
+# Exceptions that named the old flops are dropped with them, so the SDC is
+# read again.
 read_sdc $::env(SDC)

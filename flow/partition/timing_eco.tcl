@@ -2,9 +2,10 @@ source $::env(FLOW_SETTINGS)/floorplan.tcl
 source $::env(FLOW_SETTINGS)/clock_tree.tcl
 source $::env(FLOW_SETTINGS)/route.tcl
 
-# Detailed routes move the port paths and the deepest logic by 10 to 20 ps
-# against the global routes. The routed database is repaired on its
-# extracted wires, and only the nets whose pins changed are routed again.
+# TIMING ECO
+# Detailed routes move the port paths and the deepest logic against the global
+# routes. The routed database is repaired on its extracted wires, and only the
+# nets whose pins changed are routed again.
 set block [ord::get_db_block]
 proc net_pins {block} {
   set pins {}

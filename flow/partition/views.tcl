@@ -6,8 +6,8 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(INPUT)
 
-# The SDC is read with XCF_VIEWS set, so it has no input drivers: a view would
-# count the clock pin's driver into every arc.
+# The SDC is read with XCF_VIEWS set, so it has no input drivers, because a
+# view would count the clock pin's driver into every arc.
 set ::clock_tree_built 1
 source $::env(PARTITION_SCRIPTS)/constraints.tcl
 

@@ -1,13 +1,13 @@
 # CLOCK TREE
-# LVT buffers keep the insertion short; the tree is bounded in skew, or the
-# builder spends skew on data paths and hold at the macros grows
+# LVT buffers keep the insertion short. The tree is bounded in skew, or the
+# builder spends skew on data paths and hold at the macros grows.
 set clock_tree(buffers)  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_tree(root)     BUFx12_ASAP7_75t_L
 set clock_tree(max_skew) 30   ;# ps
 set clock_tree(port_gate_vt) L   ;# clock gates enabled from a port
 
 # HOLD
-# the fakeregfile inputs want 50 ps of hold at every corner; the margin
-# covers the 4 to 6 ps that flat timing reads worse than the block alone
+# The fakeregfile inputs want 50 ps of hold at every corner. The margin also
+# covers what flat timing reads worse than the block alone.
 set clock_tree(hold_margin) 10   ;# ps
 set clock_tree(hold_buffer) BUFx2_ASAP7_75t_R

@@ -1,6 +1,6 @@
 # OUTLINE
-# 53% of the core holds the synthesized cells after the scan swap, the taps
-# and the macros, at 1.5:1; the derivation is in the floorplan's run record
+# The core is sized so that the synthesized cells of run 003 after the scan
+# swap, the taps and the macros fill 53% of it at 1.5:1.
 set floorplan(core_width)  117.018   ;# 2167 sites of 0.054
 set floorplan(core_height) 78.03     ;# 289 rows of 0.27
 set floorplan(core_margin) 1.08      ;# die edge to core, room for pin escapes
@@ -35,8 +35,9 @@ set floorplan(m5_width)    0.12
 set floorplan(m5_spacing)  0.072
 set floorplan(m5_pitch)    1.08      ;# each M2-M5 via stack is three single cuts, about 50 ohm
 set floorplan(m5_offset)   1.0
-# A full-load macro draws 4.8 mA (3 mW at 0.63 V); at 4.32 um only two strap
-# pairs cross one, and each M5-M6 via carried 1 mA, a drop of 1.8%.
+# A full-load macro draws 4.8 mA (3 mW at 0.63 V). At 4.32 um only two strap
+# pairs would cross one, and the drop at their M5-M6 vias would be far over
+# the partition's limit.
 set floorplan(macro_m5_pitch)  1.08
 set floorplan(macro_m5_offset) 0.4
 set floorplan(macro_power) {fakeregfile_128x64 0.003 fakeregfile_64x64 0.002}   ;# W at full load

@@ -1,6 +1,6 @@
 # GLOBAL PLACEMENT
-# the cells fill about 43% of the room that the macros leave; 0.60 lets each
-# register bank gather at its pins and macro edge without packing the channels
+# 0.60 lets each register bank gather at its pins and macro edge without
+# packing the channels.
 set place(density) 0.60
 
 # SCAN CHAINS

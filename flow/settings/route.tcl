@@ -8,8 +8,8 @@ set route(adjustment) 0.25
 set route(eco_setup_margin) 5   ;# ps
 
 # FILL
-# each Vt's implant needs its own filler; no decap after routing, which can
-# break spacing to the wires
+# Each Vt's implant needs its own filler. No decap goes in after routing,
+# because it can break spacing to the wires.
 set route(fillers) {}
 foreach vt {L R SL} {
   lappend route(fillers) FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt

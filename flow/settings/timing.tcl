@@ -6,13 +6,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # CELLS
-# thin cells crowd the pins; SDFL and the plain flops have no place after the scan swap
+# Thin cells crowd the pins, and SDFL and the plain flops have no place after
+# the scan swap.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFHQNx* ICG*}
 
 # SCAN
 # The functional SDC holds scan_en at 0, which hides the chains' QN to SI hops.
-# The flow leaves it free so that hold repair pads them; sign-off times each
-# mode with its own case analysis. The shift SDC already holds it at 1.
+# The flow leaves it free so that hold repair pads them, while sign-off times
+# each mode with its own case analysis. The shift SDC already holds it at 1.
 if {![info exists ::env(SHIFT_MODE)]} {
   unset_case_analysis [get_ports scan_en]
 }

@@ -12,9 +12,9 @@ block_gds = os.environ["BLOCK_GDS"].split()
 blocks = os.environ["BLOCKS"].split()
 
 # READER SETTINGS
-# The platform's layer map, with the LEF files given by absolute path: the
-# technology file names them relative to the DEF's folder, and a DEF read from
-# elsewhere would lose its vias with only a warning.
+# The LEF files are given by absolute path. The platform's technology file
+# names them relative to the DEF's folder, and a DEF read from elsewhere would
+# lose its vias with only a warning.
 technology = db.Technology()
 technology.load(os.environ["LYT"])
 options = technology.load_layout_options
