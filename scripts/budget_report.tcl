@@ -29,8 +29,8 @@ foreach instance $partitions {
 }
 
 # CONSTRAINTS
-# As in flat timing: the top's SDC, then the partition's exceptions in the
-# scope of each copy.
+# As in flat timing, the top's SDC is read first, then the partition's
+# exceptions in the scope of each copy.
 set ::clock_tree_built 1
 read_sdc $::env(BUDGET_SDC)
 set_propagated_clock [all_clocks]

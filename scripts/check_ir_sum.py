@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Add the static IR drop of the partition and the top on each rail and hold the sum to the limit."""
 
 import argparse
 import json
@@ -16,7 +15,7 @@ class SourceError(Exception):
 
 
 def from_report(path, rails):
-    """Per-rail drops of a sign-off run: from its ir items where they name a rail, else its worst figure on every rail."""
+    """Per-rail drops of a sign-off run, from its ir items where they name a rail, else its worst figure on every rail."""
     with open(path) as handle:
         report = json.load(handle)
     check = report.get("checks", {}).get("ir")
@@ -61,7 +60,7 @@ def from_flow(path, rails):
     return drops, "flow estimate"
 
 
-# A source that lacks a rail fails; so does a drop line that cannot be read.
+# A source that lacks a rail fails, and so does a drop line that cannot be read.
 def read_source(path, rails):
     if not os.path.isfile(path):
         raise SourceError(f"{path}: missing")

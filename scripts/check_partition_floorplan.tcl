@@ -469,8 +469,9 @@ if {$::env(STAGE) eq "placed"} {
 }
 
 # OUTPUT DRIVERS
-# Each output port has one driver, and no other net carries a port's name: a
-# DEF reader takes such a net for the port, which then has two drivers.
+# Each output port has one driver, and no other net carries a port's name,
+# because a DEF reader takes such a net for the port, which then has two
+# drivers.
 if {$::env(STAGE) eq "placed"} {
   set ports 0
   foreach bterm [$block getBTerms] {

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold each level's share of SLVT cells to the specification's limit."""
 
 import argparse
 import glob
@@ -56,7 +55,8 @@ def netlist_masters(path):
     return [cell for cell, _, _ in next(iter(modules.values())).instances]
 
 
-# Taps, fill and decap carry no logic; macros and hardened blocks are listed apart.
+# Taps, fill and decap carry no logic and are not counted. Macros and hardened
+# blocks are listed apart.
 def count(masters):
     counts = {"L": 0, "R": 0, "SL": 0}
     others = {}

@@ -1,6 +1,4 @@
 # PROJECT CHECKS
-# The targets that the sign-off command does not cover. Each fails on a
-# missing input, an unread line, a crash or a time-out.
 
 CHECKS_BUILD := $(BUILD)/checks
 CHECKS_KIT   := $(FLOW_HOME)/platforms/asap7
@@ -32,9 +30,9 @@ checks:
 # SCAN SHIFT SIMULATION
 # The layout netlists run in Verilator on cells that Yosys reads from the
 # typical Liberty, with a clock gate model of the project's own, since the
-# Liberty gives the ICG no function. The kit's Verilog models were not used:
-# Verilator clocked their flops' table primitives on the new data, so a
-# chain shifted through all its flops in one edge.
+# Liberty gives the ICG no function. The kit's Verilog models are not used,
+# because Verilator clocks their flops' table primitives on the new data, so
+# a chain would shift through all its flops in one edge.
 SCAN_BUILD      := $(CHECKS_BUILD)/scan
 SCAN_CELLS      := $(SCAN_BUILD)/liberty_cells.v
 SCAN_TIMEOUT_S  ?= 900
@@ -52,8 +50,8 @@ $(SCAN_CELLS):
 	    > $(SCAN_BUILD)/liberty_cells.log 2>&1 || { tail -5 $(SCAN_BUILD)/liberty_cells.log; exit 1; }
 	@mv $@.new $@
 
-# $(call scan_level,LEVEL,CHAINS,NETLIST,TRACE OPTIONS,MORE SOURCES): trace the
-# chains, build the bench on the netlist and shift every chain
+# $(call scan_level,LEVEL,CHAINS,NETLIST,TRACE OPTIONS,MORE SOURCES) traces the
+# chains, builds the bench on the netlist and shifts every chain
 define scan_level
 	@echo "scan $(1): $(3)"
 	@test -s "$(3)" || { echo "FAIL scan $(1): no stitched netlist '$(3)'"; exit 1; }
@@ -158,7 +156,7 @@ clock-arrival-report:
 
 # BUMP LIST
 # The sign-off configuration carries the bump points as a committed copy of
-# what the top's grid gives; it fails once the grid has moved them.
+# what the top's grid gives. The check fails once the grid has moved them.
 TOP_BUMPS_COMMITTED := $(ROOT)/signoff/xcf_top.bumps.toml
 
 check-top-bumps: $(BUILD)/xcf_top/reports/bumps.toml

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Every step runs even after a failure, and the last line counts them.
 
 set -u
 cd "$(dirname "$0")/.."

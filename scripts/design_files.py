@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Print parts of a design JSON file for make: its sources, the bench's runs, or the first clock's period."""
 
 import json
 import sys

@@ -102,7 +102,7 @@ set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
 
 # Mean clock arrival at the registers of each level, and at the partitions'
-# clock pins: late at the slow corner, early at the fast one.
+# clock pins, late at the slow corner and early at the fast one.
 set edge [dict get {slow max fast min} $corner]
 set arrivals [dict create]
 foreach pin [all_registers -clock_pins] {

@@ -172,7 +172,7 @@ set shift_mean [expr {([dict get $top_mean clk] + [dict get $top_mean ring_clk])
 # clock-to-output arcs make up for, since they include the inside latency.
 set inside_weight 1
 
-# Clock of a partition pin: the ring chain (scan_in[3], scan_out[3]) and the
+# Clock of a partition pin. The ring chain (scan_in[3], scan_out[3]) and the
 # ring's own pins run on ring_clk.
 proc partition_clock {pin_name} {
   if {[regexp {scan_(in|out)\[3\]$} $pin_name] || [regexp {/ring_} $pin_name]} { return ring_clk }

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the ingress-to-write latency table from a latency run's log."""
 
 import re
 import sys

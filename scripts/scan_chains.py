@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a stitched netlist from each scan_out bit back to its scan_in bit."""
 
 import argparse
 import sys

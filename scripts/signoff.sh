@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Every step runs after a failure, and the script fails if any step did.
 
 set -u
 cd "$(dirname "$0")/.."

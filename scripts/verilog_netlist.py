@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Read structural Verilog netlists and cell models, and write the cell modules that a netlist simulation lacks."""
 
 import argparse
 import re
