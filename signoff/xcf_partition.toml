@@ -15,7 +15,7 @@ sdc = ["sdc/xcf_partition.func.sdc"]
 name = "shift"
 sdc = ["sdc/xcf_partition.shift.sdc"]
 
-# Port budgets from the top floorplan, derived in doc/budgets.rst
+# PORT BUDGETS FROM THE TOP FLOORPLAN
 [[timing.port]]
 name = ["slice_*"]
 modes = ["func"]
@@ -60,7 +60,7 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement; the RTL leaves scan_in unread and scan_out low"
+reason = "Scan flops are swapped in and the chains stitched after placement. The RTL leaves scan_in unread and scan_out low."
 
 [[allow]]
 what = "unread_input"

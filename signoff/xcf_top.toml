@@ -39,7 +39,7 @@ lib = { slow = "$partition_views/xcf_partition.slow.lib", typical = "$partition_
 hold = { scan_en = 0, "u_partition_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement; the RTL leaves scan_in unread and scan_out low, and ties each partition's scan_in pins low, which the stitched chains drive; with scan_en low the partitions ignore those pins, so they are held low for the comparison"
+reason = "Scan flops are swapped in and the chains stitched after placement. The RTL leaves scan_in unread and scan_out low, and ties low each partition's scan_in pins, which the stitched chains drive. With scan_en low the partitions ignore those pins, so they are held low for the comparison."
 
 [[crossing]]
 scheme = "reset"
