@@ -26,9 +26,9 @@ proc net_pins {block} {
 # REPAIR ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set before [net_pins $block]
-# Cells on paths that meet keep their size and Vt: the repair would otherwise
-# give their slack away for area and leakage, down to the margin, and the new
-# routes then take more than that.
+# Cells on paths that meet keep their size and Vt, because the repair would
+# otherwise give their slack away for area and leakage, down to the margin,
+# and the new routes then take more than that.
 repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_size_down -skip_vt_swap
 repair_timing -hold -hold_margin $clock_tree(hold_margin)
 detailed_placement
@@ -48,7 +48,7 @@ dict for {name terms} [net_pins $block] {
 puts "timing eco: $changed nets to route again"
 
 # Guides are made only once the repair is done, which is then timed on the
-# extracted wires alone; the router keeps the wires that are left.
+# extracted wires alone. The router keeps the wires that are left.
 set_routing_layers -signal $floorplan(signal_layers) -clock $floorplan(clock_layers)
 set_global_routing_layer_adjustment $floorplan(signal_layers) $route(adjustment)
 global_route

@@ -20,7 +20,7 @@ proc bump_columns {block} {
   return $columns
 }
 
-# Bump rows of a net in database units: rows alternate between the rails
+# Bump rows of a net in database units. Rows alternate between the rails
 # every half pitch, centred on the die with VDD outermost, at least half a pad
 # from the edges.
 proc bump_rows {block net} {

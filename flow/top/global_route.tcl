@@ -89,7 +89,7 @@ for {set i 0} {$i < $columns} {incr i $tile} {
 close $map
 
 # KEEP-OUT GAPS
-# Nets that pass the keep-out through the gaps above and below it: a net
+# Nets that pass the keep-out through the gaps above and below it. A net
 # counts on a layer where one of its guides on that layer crosses the
 # keep-out's centre line within the gap. Tracks are those of the layer
 # across the gap.

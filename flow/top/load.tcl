@@ -89,9 +89,8 @@ proc report_spine_hops {file} {
   close $out
 }
 
-# Insertion delay of the partition's clock pin from its view: the rising
-# entry of max_clock_tree_path or min_clock_tree_path, read at the given
-# input slew.
+# Insertion delay of the partition's clock pin from its view, as the rising
+# entry of max_clock_tree_path or min_clock_tree_path at the given input slew.
 proc view_insertion {file pin kind slew} {
   set channel [open $file]
   set text [read $channel]

@@ -34,7 +34,7 @@ proc clean_flop {inst clock} {
   return 1
 }
 
-# The two ends of each chain: clean flops, nearest the west edge first.
+# The two ends of each chain are clean flops, nearest the west edge first.
 proc take_ends {entries clock count} {
   set ends {}
   set rest {}
