@@ -2,9 +2,10 @@ source $::env(FLOW_SETTINGS)/floorplan.tcl
 source $::env(FLOW_SETTINGS)/clock_tree.tcl
 source $::env(FLOW_SETTINGS)/route.tcl
 
-# Detailed routes move the port paths and the deepest logic by 10 to 20 ps
-# against the global routes. The routed database is repaired on its
-# extracted wires, and only the nets whose pins changed are routed again.
+# TIMING ECO
+# Detailed routes move the port paths and the deepest logic against the global
+# routes. The routed database is repaired on its extracted wires, and only the
+# nets whose pins changed are routed again.
 set block [ord::get_db_block]
 proc net_pins {block} {
   set pins {}
@@ -25,9 +26,9 @@ proc net_pins {block} {
 # REPAIR ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set before [net_pins $block]
-# Cells on paths that meet keep their size and Vt: the repair would otherwise
-# give their slack away for area and leakage, down to the margin, and the new
-# routes then take more than that.
+# Cells on paths that meet keep their size and Vt, because the repair would
+# otherwise give their slack away for area and leakage, down to the margin,
+# and the new routes then take more than that.
 repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_size_down -skip_vt_swap
 repair_timing -hold -hold_margin $clock_tree(hold_margin)
 detailed_placement
@@ -47,7 +48,7 @@ dict for {name terms} [net_pins $block] {
 puts "timing eco: $changed nets to route again"
 
 # Guides are made only once the repair is done, which is then timed on the
-# extracted wires alone; the router keeps the wires that are left.
+# extracted wires alone. The router keeps the wires that are left.
 set_routing_layers -signal $floorplan(signal_layers) -clock $floorplan(clock_layers)
 set_global_routing_layer_adjustment $floorplan(signal_layers) $route(adjustment)
 global_route

@@ -1,6 +1,6 @@
-# Bump columns as {x net} pairs in microns, from the partitions' centres: one
-# column of each rail half a bump pitch either side of a centre, then
-# alternating every half pitch over the partition's width.
+# BUMP COLUMNS
+# Columns come as {x net} pairs in microns, but rows and straps in database
+# units.
 proc bump_columns {block} {
   set dbu [$block getDbUnitsPerMicron]
   set half_pitch [expr {$::env(TOP_BUMP_PITCH_UM) / 2.0}]
@@ -20,7 +20,7 @@ proc bump_columns {block} {
   return $columns
 }
 
-# Bump rows of a net in database units: rows alternate between the rails
+# Bump rows of a net in database units. Rows alternate between the rails
 # every half pitch, centred on the die with VDD outermost, at least half a pad
 # from the edges.
 proc bump_rows {block net} {
