@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout and timing views come from the final databases of both levels, and the SDC files are the committed constraints in sdc/. It stops when a view is missing. The views of release 1.0 are the layouts of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS. ``make handoff`` was added after that run. From a clean checkout of dbab7b9 with an empty build folder it built both levels and collected 15 views in under 4 minutes, each with the same checksum as the views of the layouts of run 011 (the top's GDS 247e907a...).
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.0 are the layouts of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS. ``make handoff`` was added after that run. From a clean checkout of dbab7b9 with an empty build folder it built both levels and collected 15 views in under 4 minutes, each with the same checksum as the views of the layouts of run 011 (the top's GDS 247e907a...).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ Deliverables
      - top
      - ``xcf_top/xcf_top.bumps.toml``
 
-The flat timing excerpt of the released layout is in runs/011_signoff_clean_checkout.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC files take the port budgets at the registers' mean clock arrival through the sign-off command's SDC procedures (``at_mean_arrival``), so they must be read where that command is installed.
+The flat timing excerpt of the released layout is in runs/011_signoff_clean_checkout.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC views are written by the timer from the committed constraints on each level's final layout at the slow corner, with its extracted wires. Every port delay refers to the clock pin of the register closest to the registers' mean clock arrival, and the clocks are propagated, so the views need no other files. Each timing exception's reason stands in the committed constraints in sdc/.
 
 The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The register files have a typical timing model only, so every Liberty arc through a macro at SS and FF is an estimate.
 
