@@ -206,7 +206,7 @@ The scoreboard registers its ready bits and its picked slot. A slot therefore be
 
 The pick's masks only save a wasted pick. What keeps a slot from leaving twice is the release's own check: the candidate is released only if its slot still waits and no clear of its copy arrives in that cycle. A tag write is compared with the next sequences and the waiting tags as they stood at the start of the cycle, and with a clear of the same cycle, so a tag equal to the line released in that cycle is a duplicate and a tag written in its copy's clear cycle is dropped. The partition sends one retire a cycle, lowest slot first, and a dropped or filled line keeps its slot and its credit until its retire is sent. The scoreboard model checks these rules (doc/models.rst, Decisions).
 
-The first synthesis at ``OPEN_COPIES`` = 16 gave 21,087 cells for the partition (3,486 flops, 2,944.5 um² of standard cells) and 28,187 for the top (7,572 flops), against planned estimates of 21,000 and 18,000. The top's excess is mostly the inverter behind nearly every flop, because the kit's scan-capable flops give only an inverted output. Synthesis of the partition at the ends of the accepted range gave 17,531 cells at 8 open copies and 21,940 at 20. These figures are from runs/synthesis.rst (runs S1, S2, S5 and S6), and the partition's sign-off run on the inputs of 3ec507f counted the same 21,087 cells.
+The first synthesis at ``OPEN_COPIES`` = 16 gave 21,087 cells for the partition (3,486 flops, 2,944.5 um² of standard cells) and 28,187 for the top (7,572 flops), against planned estimates of 21,000 and 18,000. The top's excess is mostly the inverter behind nearly every flop, because the kit's scan-capable flops give only an inverted output. Synthesis of the partition at the ends of the accepted range gave 17,531 cells at 8 open copies and 21,940 at 20. These figures are from runs/synthesis.rst (runs S1, S2, S5 and S6). In run 011 the partition's sign-off counted the same 21,087 synthesized cells.
 
 Ordering and deadlock
 ---------------------
@@ -291,7 +291,7 @@ Most flops have a synchronous reset. These have none, and each is safe for the r
 * The core side of each node's handshake (its issue and acknowledge flops, status and data) and the request and acknowledge synchronizers. They stay outside the core reset on purpose (section Resets), and the acknowledge returns low by itself once the request is low.
 * Data registers that are read only under a valid bit that resets: the ring node's output byte, the crossbar's input-queue entries and output data and source, the retire fields registered in the top, and the completion tracker's line total of an open, which is used only in the cycle after the open is taken.
 
-The four-state runs of doc/checks.rst start every register unknown and found every listed control output known after reset, on the RTL of cdd12d6, which is the RTL of 3ec507f. The partition's sign-off gate-level runs of ``workload``, from three random starts and from all ones, passed on the inputs of 3ec507f.
+The four-state runs of doc/checks.rst start every register unknown. In run 011 they found every listed control output known after reset, on the top's RTL and on the partition's RTL and synthesized netlist. Sign-off's gate-level check, which runs the bench on the synthesized and final netlists from three random starts and from all ones, passed at both levels in run 011.
 
 Shifting overwrites every flop, including the handshake state between the two domains. After ``shift`` both resets are therefore required before functional traffic. The scan chains are listed in the integration notes, section Scan.
 
@@ -450,7 +450,7 @@ The partition's share is small because the top's M7 straps land on its M6 stripe
 
 The bump pitch follows from the top's share. Each bump feeds an area of one pitch squared, so at a fixed power density its current grows with the pitch squared, while the sideways resistance it sees changes little. The drop in the top therefore grows roughly with the pitch squared. The design review's estimate for bumps on a 50 um pitch was about 2.2% for the top, above its 1.5%. The pitch for 1.5% is 50 x sqrt(1.5 / 2.2) = 41 um. On a 30 um pitch the estimate falls to 2.2 x (30 / 50)² = 0.8%, which leaves about half of the top's share for the missing bumps and grid around the keep-out and for the M7 straps and vias down to the partitions.
 
-The macros draw 4 x 3 + 2 x 2 = 16 mW in each partition at full load, 128 mW in all, which is about 200 mA at 0.63 V. The logic's power comes from the workload's activity. The partition's sign-off run on the inputs of 3ec507f gave a static drop of 0.42% against its 0.5%. It is an estimate, because the macros' power is only what their views and the figures above state. The top's sign-off drop was 1.30% on VDD and 1.34% on VSS at 8418a53 (run 010), so both levels add to 1.73% and 1.76% against 2% (``make check-ir-sum``).
+The macros draw 4 x 3 + 2 x 2 = 16 mW in each partition at full load, 128 mW in all, which is about 200 mA at 0.63 V. The logic's power comes from the workload's activity. In run 011 the partition's sign-off drop was 0.42% on each rail against its 0.5%, and the top's 1.30% on VDD and 1.34% on VSS against its 1.5%. Both levels add to 1.73% and 1.76% against 2% (``make check-ir-sum``, run 011). The top first read these figures at 8418a53 (run 010). They are estimates, because the macros' power is only what their views and the figures above state.
 
 Memories
 --------
