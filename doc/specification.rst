@@ -398,7 +398,7 @@ The TSV keep-out is 50 x 50 um, the stacking team's 40 um field and the 5 um rin
 
 The crossbar sits near the die center (x = 253.4 um), west of the keep-out. Free timing-driven placement puts it there (run 002), and the floorplan check holds the mean position of its registers within 40 um of the die center. Partition 2's spine pins are centered at x = 318 um, at the keep-out's west edge, so about the east half of its pins lie over the keep-out. The wires of partition 3 and of the east half of partition 2 therefore run west through the gap above the keep-out, and those of partition 7 and of the east half of partition 6 through the gap below it.
 
-Tracks in a 27 um gap on the horizontal layers:
+Tracks in a 27.110 um gap on the horizontal layers, at the pitches of the kit's technology LEF, as the top's global route report counts them (run 003 of the top):
 
 .. list-table::
    :header-rows: 1
@@ -407,19 +407,19 @@ Tracks in a 27 um gap on the horizontal layers:
      - pitch
      - tracks
    * - M2
-     - seven tracks a 0.27 um row
-     - 700
+     - 36 nm
+     - 753
    * - M4
      - 48 nm
-     - 562
+     - 564
    * - M6
      - 64 nm
-     - 421
+     - 423
    * - total
      -
-     - 1,683
+     - 1,740
 
-At half use that leaves about 840 tracks. The gap carries the 370 wires of partition 3 and half of partition 2's, 555 wires, about two thirds of the tracks at half use. At half use those wires need about 18 um of gap, so the 27 um gap keeps a third in hand for repeaters and for the turns toward the crossbar. In the global route of run 004 of the top, 364 nets passed above the keep-out and 387 below it, and no gcell edge was over its full capacity.
+The router lays its M2 tracks seven to a 0.27 um row, around the rails, so M2 holds somewhat fewer tracks than its pitch gives. At half use the gap has about 870 tracks. It carries the 370 wires of partition 3 and half of partition 2's, 555 wires, about two thirds of the tracks at half use. At half use those wires need about 17 um of gap, so the 27 um gap keeps a third in hand for repeaters and for the turns toward the crossbar. In the global route of run 004 of the top, 364 nets passed above the keep-out and 387 below it, against 1,740 tracks each, and no gcell edge was over its full capacity.
 
 Power grid and IR drop
 ----------------------
