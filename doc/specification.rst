@@ -487,6 +487,8 @@ One self-checking top-level testbench, written from this document and the interf
      - reads and writes of every node, back to back and during traffic
    * - ``hashed``
      - random destinations, ``FIGURE hashed_throughput_gbps``
+   * - ``deep``
+     - every slice's 64 line slots filled by all eight sources with lines of all sixteen copies while its fills are held off, repeats of waiting lines, a line waiting for a credit in the input queue, and the register counts at 56 and 64 lines held
    * - ``workload``
      - the rotating workload, ``FIGURE throughput_gbps`` with a goal of 144.0, and the activity for power
 
