@@ -25,37 +25,37 @@ The state of each finding names the run that covers it and its result. The runs 
      - high
      - None in the design. One ingress queue per slice and per-destination round robin are required, and the memory plan has no room for per-destination queues (a look-ahead of eight lines in flops reached 83% in the same model). The port rate holds whenever concurrent lines go to different slices, so the sustained workload rotates destinations. The hashed case is measured and reported.
      - ``workload`` (``FIGURE throughput_gbps``, goal 144.0), ``hashed`` (``FIGURE hashed_throughput_gbps``)
-     - pass: ``workload`` at 144.14 GB/s and ``hashed`` at 88.35 GB/s (61.3% of the port rate), sign-off bench runs at 3ec507f. The README reports both figures.
+     - pass: ``workload`` at 144.14 GB/s and ``hashed`` at 88.35 GB/s (61.3% of the port rate) in the sign-off bench checks of run 011, as first at 3ec507f. The README reports both figures.
    * - R2
      - A three-beat input queue in the top against a registered credit loop of four cycles. Each source sends three beats in four cycles, 108 GB/s even without contention.
      - high
      - Four-beat input queue. The partition counts a returned credit at the next edge.
      - ``copies`` (one source streams 100 lines to an idle slice, and ingress and egress each move 400 beats in 400 cycles), ``workload``
-     - pass: ``copies`` and ``workload``, sign-off bench runs at 3ec507f
+     - pass: ``copies`` and ``workload`` in the sign-off bench checks of run 011 (first at 3ec507f)
    * - R3
      - A core reset alone after beat 1 of a line. The slice, which was not reset, offers beat 2 and it is taken as beat 0, so framing is lost for good at ingress and egress, and the hub waits for copies that were dropped.
      - high
      - Beat index on both slice ports. Ingress discards beats until index 0, egress starts every line at index 0, and a slice drops a partial fill on index 0. The hub treats copies open at a core reset as failed.
      - ``core_reset`` (mid-line at one ingress and one egress with the slice and hub models not reset, every later line checked, an access in the first cycle after the reset)
-     - pass: ``core_reset``, sign-off bench run at 3ec507f. Its five core resets came with slices stopped after beats 0, 1 and 2 of a line, with a slice holding beat 2 of a fill, and with nothing in flight.
+     - pass: ``core_reset`` in the sign-off bench checks of run 011 (first at 3ec507f). Its core resets come with slices stopped after beats 0, 1 and 2 of a line, with a slice holding beat 2 of a fill, and with nothing in flight.
    * - R4
      - A duplicate line 3 of copy 2 stays in the buffer after copy 2 completes. When ID 2 is reused it leaves as the new copy's line 3, the real line 3 never leaves, and the count still completes. Freeing the slot instead would leak its credit.
      - high
      - A line whose sequence is below its copy's next sequence, or equal to a waiting line's, is dropped when written, and a clear drops every waiting line of its copy. Both retire with ``retire_drop``, which returns the credit and counts nothing. Drops are counted in ``DROPPED``.
      - ``protocol`` (duplicate, completion, reuse of the ID, egress data checked, the source's share back to eight), the duplicate message in ``make model``
-     - pass: ``protocol``, sign-off bench run at 3ec507f. Model run ``messages`` passed with its duplicate message (3,901,832 states).
+     - pass: ``protocol`` in the sign-off bench checks of run 011 (first at 3ec507f). Model run ``messages`` passed with its duplicate message (3,901,832 states).
    * - R5
      - A core reset while a ring read's acknowledge is in flight clears the hold register, and the ring returns 0 with good status. A one-cycle ring reset while the acknowledge is high lets the next access complete on the stale acknowledge.
      - medium
      - The core side of each node's handshake lies outside the core reset and reports status 3 when an access meets a core reset. After a ring reset a node waits for the synchronized acknowledge to be low before its first request.
      - ``reset_sweep`` (core reset start swept over every core cycle of a ring read), ``ring_reset`` (one-cycle reset with the acknowledge high, then an access in the first cycle after it)
-     - pass: ``reset_sweep`` (62 core resets, both status 1 and status 3 seen at hops 0 and 5) and ``ring_reset`` (15 ring resets), sign-off bench runs at 3ec507f
+     - pass: ``reset_sweep`` and ``ring_reset`` in the sign-off bench checks of run 011. At 3ec507f ``reset_sweep`` made 62 core resets, with both status 1 and status 3 seen at hops 0 and 5, and ``ring_reset`` 15 ring resets.
    * - R6
      - Three abutted macro columns leave only the front column's pins facing the cells. The rear columns' 540 or so nets must cross the front column on M6 alone, 62% to 96% of its free tracks, with no room for hold buffers.
      - medium
      - Every macro's pin edge faces standard cells across a channel sized for about five hold buffers an input.
      - partition global route with its congestion map, floorplan check in CI (macro orientation and pin-edge channels)
-     - pass: floorplan check of run 004 (every pin edge faces at least 22.0 um), global route of run 004 with all overflowing edges still holding free tracks, and the partition's sign-off routing and DRC checks at 3ec507f
+     - pass: floorplan check of run 004 (every pin edge faces at least 22.0 um), global route of run 004 with all overflowing edges still holding free tracks, and the partition's sign-off routing and DRC checks in run 011
    * - R7
      - Partitions flush with the die edge. Each of the top's 2,552 slice ports (2,584 once the beat index was added) sits on a partition pin, with no room for the port buffer that sign-off's electrical check wants.
      - high
@@ -67,13 +67,13 @@ The state of each finding names the run that covers it and its result. The runs 
      - medium
      - Split ring access. A read or write frame starts the access and a later fetch frame returns its outcome, with the frame format and the gap stated in the interface note.
      - ``ring_access`` (every node's registers, back to back and during traffic)
-     - pass: ``ring_access``, sign-off bench run at 3ec507f
+     - pass: ``ring_access`` in the sign-off bench checks of run 011 (first at 3ec507f)
    * - R9
      - A 10-bit ``hub_open_lines`` cannot open a copy of 1,024 lines or more, while a copy may send up to 512 lines to each of eight slices.
      - medium
      - A 12-bit field that holds the line count minus one (1 to 4,096 lines).
      - ``copies`` (copies of 1 and of 4,096 lines)
-     - pass: ``copies`` (24 copies of one line and one of 4,096), sign-off bench run at 3ec507f
+     - pass: ``copies`` (24 copies of one line and one of 4,096) in the sign-off bench checks of run 011 (first at 3ec507f)
    * - R10
      - The top's M8 and M9 cannot reach the partitions' M6 supply pins without M7, and the IR split of 0.6% and 1.4% was not derived. Scaling the kit's figure to 50 um bumps gave about 2.2% for the top.
      - medium
@@ -83,7 +83,7 @@ The state of each finding names the run that covers it and its result. The runs 
    * - R11
      - The gap above the keep-out carries all of partition 3's spine wires and half of partition 2's, up to 670 wires against about 740 tracks at half use with the first spine height.
      - medium
-     - Spine of 104 um, so each gap is 27 um (about 840 tracks at half use).
+     - Spine of 104 um, so each gap is 27 um (about 870 tracks at half use in the built floorplan, run 003 of the top).
      - top global route with its congestion map around the keep-out
      - pass: global route of run 004 of the top, 364 nets above and 387 below the keep-out against 1,740 tracks each, no gcell edge over its full capacity
    * - R12
@@ -91,25 +91,25 @@ The state of each finding names the run that covers it and its result. The runs 
      - low
      - Top chain ``k`` joins partition ``k``'s three core chains and an eighth of the top's core flops. Chain 8 holds every ring-domain flop.
      - scan shift simulation through every chain
-     - pass: scan check of the top's routed netlist at cdd12d6 (chains 0 to 7 of 4,347 to 4,349 flops, chain 8 of 983, doc/checks.rst)
+     - pass: scan check of the top's routed netlist in run 011 (chains 0 to 7 of 4,347 to 4,349 flops, chain 8 of 983, doc/checks.rst), as first at cdd12d6
    * - R13
      - When the top's own logic leaves reset relative to the partitions is not stated, so a source could send to a crossbar still in reset.
      - low
      - The top's logic and every partition get the same reset pipeline depth.
      - ``core_reset`` and ``ring_reset`` (an access in the first cycle after each reset, on every slice port)
-     - pass: ``core_reset`` (every slice offers two lines and the hub an open on the first edge after each release) and ``ring_reset`` (a read in the first ring cycle after each of its 14 one-cycle ring resets), sign-off bench runs at 3ec507f
+     - pass: ``core_reset`` (every slice offers two lines and the hub an open on the first edge after each release) and ``ring_reset`` (a read in the first ring cycle after each of its 14 one-cycle ring resets) in the sign-off bench checks of run 011 (first at 3ec507f)
    * - R14
      - After a core reset, a slice still holds unsent lines of a copy that failed. The hub reuses the ID, and those leftover lines are taken as lines of the new copy with that ID.
      - high
      - Interface rule. At a core reset every slice discards its unsent lines of open copies before it presents another beat, and the hub opens no copy until every slice has done so.
      - ``core_reset`` (the slice models discard their queued lines at the reset, the freed IDs are opened again at once, and their fills are checked)
-     - pass: ``core_reset``, sign-off bench run at 3ec507f. The bench keeps the rule, so it shows that the rule suffices, not what a slice that breaks it would cause.
+     - pass: ``core_reset`` in the sign-off bench checks of run 011 (first at 3ec507f). The bench keeps the rule, so it shows that the rule suffices, not what a slice that breaks it would cause.
    * - R15
      - A slice reset in the middle of a line leaves a partial line in the crossbar, holding its destination, and nothing can end it.
      - high
      - Interface rule. A slice reset while copies are open must come with a core reset of the forwarder, since the crossbar buses carry no beat index or abort.
-     - ``core_reset`` (a slice stopped after each of beats 0, 1 and 2, then the core reset; after beat 3 the line is whole. Also a slice stopped there by its own reset, with the core reset 6 to 54 cycles later, that starts at beat 0 after the release)
-     - pass: ``core_reset``, sign-off bench run at 3ec507f. The stopped slice then offers its next beat, which must be discarded. The case of a slice in its own reset passed in ``core_reset`` at 589f630 (``make sim`` and the sign-off command's bench check): its first line after each release, sent to the slice that its partial line went to, filled whole and correct, and no partial line filled.
+     - ``core_reset`` (a slice stopped after each of beats 0, 1 and 2, then the core reset. After beat 3 the line is whole. Also a slice stopped there by its own reset, with the core reset 6 to 54 cycles later, that starts at beat 0 after the release)
+     - pass: ``core_reset`` in the sign-off bench checks of run 011 (first at 3ec507f). The stopped slice then offers its next beat, which must be discarded. The case of a slice in its own reset was added at 589f630, where it passed in ``make sim`` and the sign-off command's bench check: its first line after each release, sent to the slice that its partial line went to, filled whole and correct, and no partial line filled.
    * - R16
      - An unaligned copy of 4,096 lines can send 513 lines to one slice and overflow the 9-bit sequence.
      - high
@@ -121,7 +121,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - high
      - Interface rule. A slice accepts every offered fill within a bounded time, even while its ingress is held off indefinitely. The message model includes this dependency, with a switch that removes the independence and must show the deadlock.
      - ``make model``, and ``backpressure`` (fills go on while a slice's ingress is held off, also for a slice that copies to itself and two slices that copy to each other)
-     - pass: model run ``messages`` finds no deadlock, and ``messages_fill_rule_off`` and ``messages_fill_rule_off_mutual`` find the expected deadlocks. ``backpressure`` passed (240 lines filled at slice 3 while its ingress was held), sign-off bench run at 3ec507f. ``backpressure`` at 589f630 also passed with slice 2 copying to itself and slices 5 and 6 to each other: with each source's share of its destination full, each slice held its ingress off for 2,000 cycles, the ten lines each had started filled during the hold, and all three copies completed after it (``make sim`` and the sign-off command's bench check).
+     - pass: model run ``messages`` finds no deadlock, and ``messages_fill_rule_off`` and ``messages_fill_rule_off_mutual`` find the expected deadlocks. ``backpressure`` passed in the sign-off bench checks of run 011, as at 3ec507f (240 lines filled at slice 3 while its ingress was held). From 589f630 it also covers slice 2 copying to itself and slices 5 and 6 copying to each other. At 589f630, with each source's share of its destination full, each slice held its ingress off for 2,000 cycles, the ten lines each had started filled during the hold, and all three copies completed after it (``make sim`` and the sign-off command's bench check).
    * - R18
      - A header parity error has no defined outcome, and the credit's owner is in the damaged word.
      - medium
@@ -133,9 +133,9 @@ The state of each finding names the run that covers it and its result. The runs 
      - medium
      - Interface rule. A slice presents each line once. A repeat that arrives while its copy is open is dropped as stale or duplicate, so it cannot corrupt a waiting line. An open flag in each partition, a hold on opens while lines are in flight, and a stricter rule for reusing an ID would close the hazard in the forwarder, and were not built (doc/models.rst, Considered and not adopted).
      - ``make model`` (``messages_late_repeat``, ``messages_late_original``, ``messages_no_repeat``), and ``protocol`` for repeats that arrive while the copy is open
-     - Model runs ``messages_late_repeat`` and ``messages_late_original`` show the hazard (data, as expected), and ``messages_no_repeat`` passes. ``protocol`` passed with repeats inside the copy, sign-off bench run at 3ec507f. Open: a repeat from another slice that overtakes its original while the copy is open has no bench case. A late repeat breaks the rules and has no case.
+     - Model runs ``messages_late_repeat`` and ``messages_late_original`` show the hazard (data, as expected), and ``messages_no_repeat`` passes. ``protocol`` passed with repeats inside the copy in the sign-off bench checks of run 011 (first at 3ec507f). Open: a repeat from another slice that overtakes its original while the copy is open has no bench case. A late repeat breaks the rules and has no case.
    * - R20
-     - The top's static drop read 2.81% on VDD and 2.92% on VSS in its whole sign-off run at 0bbed50, against 1.5%. A partition's 60.4 mW enters the top along its centre line, and with uniform bump columns the nearest column of one rail stood up to 16 um to the side, so that rail's current crossed over on M8 before it rose to M9. Wider M7, M8 and M9 brought the estimate to 1.66% and 1.60% at the widths that the deck allows.
+     - The top's static drop read 2.81% on VDD and 2.92% on VSS in its whole sign-off run at 0bbed50, against 1.5%. A partition's 60.4 mW enters the top along its centre line, and with uniform bump columns the nearest column of one rail stood up to 16 um to the side, so that rail's current crossed over on M8 before it rose to M9. Wider M7, M8 and M9 brought the flow's estimate to 1.66% and 1.60% at the widths that the deck allows (run 010, the grid of eb0a84c on the placed top of 3cf9d61).
      - high
      - Bump columns placed from the partitions' centres, a column of each rail 7.5 um either side of each centre, each column two 4 um M9 straps joined under every bump. The chiplet's bump plan must provide these columns (integration note, Bump requirement).
      - sign-off ``--only power,ir`` on the layout, ``make check-ir-sum``, ``make check-top-bumps`` in ``make checks``
@@ -145,7 +145,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - medium
      - Hold is padded only at ends that miss the margin, in the tree, shift-hold and global route stages, and the slice inputs are padded 10 ps past their budget at global route, since detailed routing took up to 10 ps of their hold. ``make hold-report-top`` counts the hold buffers by the paths they pad.
      - ``make flat-timing``, sign-off ``--only slack``, ``make hold-report-top``
-     - pass: 5,217 hold buffers and flat setup +12.0 ps at SS, sign-off slack +17.7 ps setup and +2.2 ps hold at 530e67c (run 009). On the merged layout of 7c04694, 6,104 hold buffers and flat timing +11.5 ps setup at SS and +4.8 ps hold at FF. On the merged layout, 1,515 of them pad paths from the partitions' output registers (683 at the slice outputs, 832 on crossbar hops), whose hold in flat timing is a few picoseconds.
+     - pass: 5,217 hold buffers and flat setup +12.0 ps at SS, sign-off slack +17.7 ps setup and +2.2 ps hold at 530e67c (run 009). On the layout of 7c04694 in run 011, 6,104 hold buffers and flat timing +11.5 ps setup at SS and +4.8 ps hold at FF. On the same layout before run 011 (a1f913b), 1,515 of them pad paths from the partitions' output registers (683 at the slice outputs, 832 on crossbar hops), whose hold in flat timing is a few picoseconds.
 
 Lesser points
 -------------
