@@ -63,7 +63,7 @@ Around a core reset the bench follows the port timing of the interface note (Tra
 Runs
 ----
 
-design.json lists twelve runs. At 589f630 they simulate 217,737 core cycles together and took 20.0 and 22.6 s of wall time in two passes on a loaded machine, against 205,615 cycles and 18.4 and 20.0 s for the bench of b7075d4 in the same passes. The slice reset cases added 5,113 cycles to ``core_reset`` and the held copies 7,009 to ``backpressure``. In the sign-off command's bench check at 589f630 every run passed, and the simulator's own wall times of the twelve runs summed to 12.5 s.
+design.json lists twelve runs. On the current bench (0e1d6cf) they simulate 245,826 core cycles together, as at 9959918 (section Top mutant check survivors). At 589f630 they simulated 217,737 cycles and took 20.0 and 22.6 s of wall time in two passes on a loaded machine, against 205,615 cycles and 18.4 and 20.0 s for the bench of b7075d4 in the same passes. The slice reset cases added 5,113 cycles to ``core_reset`` and the held copies 7,009 to ``backpressure``. In the sign-off command's bench check at 589f630 every run passed, and the simulator's own wall times of the twelve runs summed to 12.5 s.
 
 Each run is started from an initial block of its own, which waits for the common power-up and hands back when the run ends. Called from one case statement, every run was inlined into a single function of the simulator's C++, of about 180,000 lines. At b23461a the compiler was still on that function after 25 minutes of the sign-off bench and coverage builds, with the ``-O1`` that sign-off uses. With the runs apart, the largest C++ file fell from 12.7 MB to 2.4 MB, and sign-off's bench check, build and twelve runs, took 188 s in the CI run of d52f48d. ``make sim`` at 0e1d6cf passed all runs with the same 245,826 cycles and the same figures as before (88.35 and 144.14 GB/s).
 
@@ -103,7 +103,7 @@ The ``latency`` case is not a sign-off run. It sends four lines from every sourc
 Header damage in the sign-off runs
 ----------------------------------
 
-The sign-off mutant check synthesizes the register-file model into the mutated partition's flat netlist, so a hook in the model must be plain logic. A forced wire or hierarchical path does not exist there, and the check's reader stops at ``$value$plusargs`` as an unsupported system task (seen in a trial read of the model). ``tb/macros/fakeregfile_64x64.v`` inverts bit 0 of every read word whose bits 47:14 equal 0x3_DEAD_0BAD. In a header macro these bits hold the line address and bit 0 is bit 0 of the copy ID, so the word fails its parity check. No other word reads differently, and the bench fails a run if a random address ever equals the trap address. The hook is in every simulation that uses the model, at RTL, at gate level and in the mutant checks. So far it has run in the RTL runs, the four-state run of the partition's RTL and the partition's mutant check.
+The sign-off mutant check synthesizes the register-file model into the mutated partition's flat netlist, so a hook in the model must be plain logic. A forced wire or hierarchical path does not exist there, and the check's reader stops at ``$value$plusargs`` as an unsupported system task (seen in a trial read of the model). ``tb/macros/fakeregfile_64x64.v`` inverts bit 0 of every read word whose bits 47:14 equal 0x3_DEAD_0BAD. In a header macro these bits hold the line address and bit 0 is bit 0 of the copy ID, so the word fails its parity check. No other word reads differently, and the bench fails a run if a random address ever equals the trap address. The hook is in every simulation that uses the model, at RTL, at gate level and in the mutant checks. In run 011 it ran in both levels' sign-off bench, coverage, gate-level and mutant checks, and in the three four-state runs.
 
 ``smoke`` with ``+damage_header`` ends with this case. Copy 14 sends six lines from slice 3 to slice 0, and its sequence 2 carries the trap address. Copy 15 sends four clean lines from slice 6 to slice 0 beside it. Copy 13 then sends three lines from slice 5 to slice 0 with its sequence 1 damaged, so that a second copy's failed count is seen. From the specification (section Errors) the bench expects:
 
@@ -156,7 +156,7 @@ At the end every undamaged line must have filled exactly once and no damaged lin
 Results
 -------
 
-Results from ``make sim`` at 589f630 (the same runs passed again in both levels' sign-off bench checks of run 011 at 7c04694):
+Every run of design.json passed in both levels' sign-off bench checks of run 011 (``make signoff`` at 7c04694), with these figures. The header parity bench is not a sign-off run, and its figure is from ``make sim`` at 589f630.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +194,9 @@ Results from ``make sim`` at 589f630 (the same runs passed again in both levels'
    * - ``hashed``
      - pass
      - 88.35 GB/s (61.3% of the port rate)
+   * - ``deep``
+     - pass
+     -
    * - ``workload``
      - pass
      - 144.14 GB/s (100.0% of the port rate), 8,265 cycles
@@ -201,7 +204,7 @@ Results from ``make sim`` at 589f630 (the same runs passed again in both levels'
      - pass
      - 4,211 cycles, 0.33 s (not a sign-off run)
 
-Before the ``deep`` run was added, the sign-off command's coverage check of the top (at 3ec507f) ran the eleven runs of that commit, which all passed, and reached 99.7% of the RTL's lines (620 of 622) and 98.5% of its branches (260 of 264). What was not reached lies in the top's registers, the reset control and the ring node's frame handling, and is listed in the check's uncovered.txt. The partition's whole sign-off run at 4435f13 passed the bench and coverage checks with the eleven runs, and its mutant check caught 15 of 30 mutants over all modules (50%) and 14 of 20 in control logic.
+In run 011 the coverage check passed at both levels with the twelve runs. The last coverage figures in a run record are those of the partition's run 008 at 8346143, on the same RTL with the bench before 9959918, which reached 100% of the lines and 99.4% of the branches. Before the ``deep`` run was added, the sign-off command's coverage check of the top (at 3ec507f) ran the eleven runs of that commit, which all passed, and reached 99.7% of the RTL's lines (620 of 622) and 98.5% of its branches (260 of 264). What was not reached lies in the top's registers, the reset control and the ring node's frame handling, and is listed in the check's uncovered.txt. The partition's whole sign-off run at 4435f13 (run 006) passed the bench and coverage checks with the eleven runs, and its mutant check caught 15 of 30 mutants over all modules (50%) and 14 of 20 in control logic.
 
 ``make latency`` measured 6 cycles from ingress to the data macro write for every one of the 64 pairs (doc/latency.rst).
 
@@ -276,7 +279,7 @@ Not covered
 Mutants
 -------
 
-Sign-off's last mutant check of the partition, when its bench ran ``workload`` alone, caught 11 of 30 mutants in the draw over all modules and 14 of 20 in control logic. We re-ran its survivors against the current bench with the sign-off's own mutated netlist, one run at a time and stopping at the first failure. With every run in the list the draw over all modules has 25 of 30 caught (the ``deep`` run catches ten of them) and the control draw 16 of 20.
+The partition's mutant check at 3ec507f, when its bench ran ``workload`` alone, caught 11 of 30 mutants in the draw over all modules and 14 of 20 in control logic. We re-ran its survivors against the bench with ``deep`` added, with the sign-off's own mutated netlist, one run at a time and stopping at the first failure. With every run in the list the draw over all modules has 25 of 30 caught (the ``deep`` run catches ten of them) and the control draw 16 of 20.
 
 The partition's mutant check at 26871ae (``--only mutants``, 1,494 s) caught 27 of 30 in the draw over all modules (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). ``smoke`` with ``+damage_header`` caught the error flag of the picked retire in the scoreboard and the error bit of the egress line register, which no run had reached. One tag clock gate mutant was set aside by rule and redrawn. The check failed then only on the pending row of the partition's mutants, which it asked to remove, and the row was removed.
 
