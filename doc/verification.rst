@@ -84,7 +84,7 @@ Each run is started from an initial block of its own, which waits for the common
    * - ``protocol``
      - The model's steps: bad copy IDs at ingress (16, 23 and 31), bad opens and an open of an open copy, a duplicate while the original waits, a stale line, completion and reuse of the ID with the new line 3 checked, the share of a source back to eight after the duplicate (eight lines pass a blocked egress and a ninth holds back the line behind it), duplicates from a second source, beats with the wrong index, a line filled before its open, a missing sequence with ``WAITING`` and a growing ``STALL_CYCLES``, and two sources sharing one copy. Every register of every node against the model. Last, every slice sends 4,096 lines of copy 31 with every beat index 0, which adds four protocol errors a line, and ``PROTOCOL_ERRORS`` must read past 16,384 (bit 14) at every node.
    * - ``core_reset``
-     - Core resets alone during random traffic, with the slice and hub models not reset: a slice stopped after beat 0, 1 and 2 of a line, which offers the next beat after the reset and must see it discarded; a slice stopped after beat 0, 1 and 2 by its own reset, which withdraws the line, with the core reset 6, 24 and 54 cycles later; a slice holding beat 2 of a fill; and a reset with nothing in flight. A slice that was in its own reset starts at the release with beat 0 of a new line to the slice that its partial line went to. That line must fill whole and correct, and the partial line must never fill. After each reset every slice offers a line and the hub an open from the first cycle, every later line is checked, and the registers must have been cleared.
+     - Core resets alone during random traffic, with the slice and hub models not reset. A slice is stopped after beat 0, 1 and 2 of a line, and offers the next beat after the reset, which must be discarded. A slice is stopped after beat 0, 1 and 2 by its own reset, which withdraws the line, with the core reset 6, 24 and 54 cycles later. One reset meets a slice holding beat 2 of a fill, and one comes with nothing in flight. A slice that was in its own reset starts at the release with beat 0 of a new line to the slice that its partial line went to. That line must fill whole and correct, and the partial line must never fill. After each reset every slice offers a line and the hub an open from the first cycle, every later line is checked, and the registers must have been cleared.
    * - ``reset_sweep``
      - A core reset of four cycles started on each core cycle from 6 before to 27 after a read frame has passed partition 4's node (hop 5), and from 6 before to 21 after at the top's node (hop 0). Each fetch must end with the register's value and status 1, or with status 3 and data 0, and both outcomes must occur. Then a core reset of 500 cycles is held while a read of ``ID`` goes to every node, and each fetch after the release must return status 3 with data 0.
    * - ``ring_reset``
@@ -135,10 +135,10 @@ Every case sends its lines to slice 4:
      - checks
    * - copy bit
      - bit 0 (copy ID) of copy 3, sequence 2 of 6, from slice 1, while copy 2, which the damaged word names, runs from slice 5
-     - sequence 2 never fills, and 3 to 5 fill in order after 1; one retire with ``retire_error`` for source 1 and copy 3; copy 3 done with ``hub_done_error``, copy 2 done without it
+     - sequence 2 never fills, and 3 to 5 fill in order after 1. One retire comes with ``retire_error`` for source 1 and copy 3. Copy 3 is done with ``hub_done_error`` and copy 2 without it.
    * - source bit
      - bit 49 of copy 6, sequence 1, so the word names source 4 instead of 6
-     - as above for source 6; then, with fills held off, source 6 places exactly eight lines of a new copy (``WAITING`` reads 8) and the ninth does not fill
+     - as above for source 6. Then, with fills held off, source 6 places exactly eight lines of a new copy (``WAITING`` reads 8) and the ninth does not fill.
    * - parity bit
      - bit 63 of copy 9, sequence 2, the copy's last line
      - the error retire completes the copy, with ``hub_done_error``
@@ -247,7 +247,7 @@ Design review findings
    * - R14
      - ``core_reset`` (slice queues of failed copies discarded, IDs reused at once with their data checked)
    * - R15
-     - ``core_reset`` (a slice stopped after beats 0, 1 and 2, and a slice stopped there by its own reset that starts afresh at beat 0 after the core reset; after beat 3 the line is whole)
+     - ``core_reset`` (a slice stopped after beats 0, 1 and 2, and a slice stopped there by its own reset that starts afresh at beat 0 after the core reset). After beat 3 the line is whole.
    * - R16
      - ``copies`` (512 lines to one slice from an unaligned address)
    * - R17
@@ -275,6 +275,7 @@ Not covered
 * Unknown values: the runs are two-state. Gate-level runs from random and all-ones starts are made by sign-off.
 * Other values of ``OPEN_COPIES`` than 16, other clock periods, and ring frames that break the format.
 * Latency under contention. The latency table is measured without it.
+* The bench's power-up ring reset lasts 6 ring cycles, shorter than the interface's minimum of 16, so no run applies that minimum itself.
 
 Mutants
 -------
