@@ -8,7 +8,7 @@ Transfers
 
 Every valid/ready port moves one word on an edge at which both ``valid`` and ``ready`` are high. A sender that raises ``valid`` keeps it high, with its data unchanged, until that edge. A receiver may raise or drop ``ready`` at any time. The forwarder never makes its ``valid`` wait for ``ready``.
 
-No port accepts a transfer while the logic behind it is in reset. The reset pins are synchronized inside the forwarder and reach every partition and the top's own logic in the same cycle. Take edge 0 as the first ``clk`` edge at which ``rst_n`` is sampled low. Transfers on edges 0 to 3 are taken normally, and whatever they carried is then lost with the reset. From edge 3 on, ``slice<k>_in_ready``, ``hub_open_ready``, ``slice<k>_out_valid`` and ``hub_done_valid`` are low, and the logic clears on edge 4. Take edge 0 as the first edge at which ``rst_n`` is sampled high again. The handshakes stay low through edge 3 and can rise on edge 4, so a transfer offered in the first cycle after the release is taken on edge 5 at the earliest. ``ring_rst_n`` acts on ``ring_clk`` with the same depth.
+No port accepts a transfer while the logic behind it is in reset. The reset pins are synchronized inside the forwarder and reach every partition and the top's own logic in the same cycle. Take edge 0 as the first ``clk`` edge at which ``rst_n`` is sampled low. Transfers on edges 0 to 3 are taken normally, and whatever they carried is then lost with the reset. ``slice<k>_in_ready``, ``hub_open_ready``, ``slice<k>_out_valid`` and ``hub_done_valid`` fall on edge 3, so they are sampled low from edge 4 on, and the logic clears on edge 4. Take edge 0 as the first edge at which ``rst_n`` is sampled high again. The handshakes can rise on edge 4 at the earliest, so they are sampled low through edge 4, and a transfer offered in the first cycle after the release is taken on edge 5 at the earliest. ``ring_rst_n`` acts on ``ring_clk`` with the same depth.
 
 Top ports
 ---------
@@ -32,7 +32,7 @@ Port names of slice ``k`` (0 to 7) carry the prefix ``slice<k>_``, for example `
      - in
      - 1
      - async
-     - core reset, active low; synchronized inside
+     - core reset, active low, synchronized inside
    * - ``ring_clk``
      - in
      - 1
@@ -42,7 +42,7 @@ Port names of slice ``k`` (0 to 7) carry the prefix ``slice<k>_``, for example `
      - in
      - 1
      - async
-     - ring reset, active low; synchronized inside
+     - ring reset, active low, synchronized inside
    * - ``slice<k>_in_valid``
      - in
      - 1
@@ -162,7 +162,7 @@ Port names of slice ``k`` (0 to 7) carry the prefix ``slice<k>_``, for example `
      - in
      - 1
      -
-     - scan shift enable; also the test enable of every clock gate
+     - scan shift enable, and the test enable of every clock gate
    * - ``scan_mode``
      - in
      - 1
@@ -172,7 +172,7 @@ Port names of slice ``k`` (0 to 7) carry the prefix ``slice<k>_``, for example `
      - in, out
      - 9, 9
      -
-     - scan chains 0 to 8; chain 8 holds the ring-domain flops
+     - scan chains 0 to 8, of which chain 8 holds the ring-domain flops
 
 Line header
 -----------
@@ -210,11 +210,11 @@ The syndrome is the received check XOR the check recomputed from the received da
    * - zero
      - none
    * - equal to ``H[i]``
-     - data bit ``i`` inverted; counted in ``CORRECTED``
+     - data bit ``i`` inverted and counted in ``CORRECTED``
    * - weight one
-     - that check bit inverted; counted in ``CORRECTED``
+     - that check bit inverted and counted in ``CORRECTED``
    * - any other
-     - beat passed on unchanged; counted in ``UNCORRECTABLE``
+     - beat passed on unchanged and counted in ``UNCORRECTABLE``
 
 Counts are per code word, so one beat can add two.
 
@@ -240,18 +240,18 @@ A line is dropped, never filled, and retired without being counted when:
    * - case
      - outcome
    * - sequence below the copy's next sequence at this slice (stale)
-     - dropped when its last beat is written; ``DROPPED``
+     - dropped when its last beat is written, counted in ``DROPPED``
    * - same copy and sequence as a line already waiting at this slice (duplicate)
-     - the later line is dropped; ``DROPPED``
+     - the later line is dropped and counted in ``DROPPED``
    * - its copy is cleared while it waits, or in the cycle its last beat is written
-     - dropped; ``DROPPED``
+     - dropped and counted in ``DROPPED``
 
 A line whose header word fails its parity check when read for egress is not filled. It is retired as counted and marks its copy as failed, so the copy completes and ``hub_done_error`` is set. It is counted in ``PARITY_ERRORS``. The copy, sequence and source of each waiting line are held in flops, so a damaged header word cannot misdirect its credit.
 
 Copy opens and completion
 -------------------------
 
-``hub_open`` opens copy ``c`` for ``hub_open_lines``+1 lines over all slices. When that many lines of ``c`` have been filled (or not filled through a parity error), the forwarder clears ``c`` in every partition and then offers ``hub_done`` with ``c``. The next sequence of ``c`` at every slice returns to 0 with the clear, so ``c`` can be opened again as soon as its ``hub_done`` is taken.
+``hub_open`` opens copy ``c`` for ``hub_open_lines``+1 lines over all slices. When that many lines of ``c`` have been filled (or not filled through a parity error), the forwarder clears ``c`` in every partition and then offers ``hub_done`` with ``c``. The next sequence of ``c`` at every slice returns to 0 with the clear, so ``c`` can be opened again as soon as its ``hub_done`` is taken. The line count of ``c`` starts again from zero when the hub takes its ``hub_done``.
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +259,11 @@ Copy opens and completion
    * - case
      - outcome
    * - open of a copy ID of ``OPEN_COPIES`` or more
-     - taken and ignored; ``OPEN_ERRORS``
+     - taken, ignored and counted in ``OPEN_ERRORS``
    * - open of a copy that is open
-     - taken and ignored; ``OPEN_ERRORS``; the open copy is unchanged
+     - taken, ignored and counted in ``OPEN_ERRORS``. The open copy is unchanged.
    * - lines of a copy filled before its open
-     - counted; completion follows at the open if the count has reached the total
+     - counted, and completion follows at the open if the count has reached the total
    * - line total of zero
      - cannot be expressed: ``hub_open_lines`` = 0 means one line
    * - several copies complete in one cycle
@@ -305,7 +305,7 @@ A frame is seven bytes with ``valid`` high, and frames are separated by at least
      - field
    * - 0
      - 7:4
-     - hop count; 15 means already handled
+     - hop count, where 15 means already handled
    * - 0
      - 3:2
      - zero
@@ -334,19 +334,19 @@ Reads are split. A read frame starts the access, and a later fetch frame returns
    * - 0
      - no node took the frame
    * - 1
-     - read or write started; or, in a fetch, done with the data (0 for a write)
+     - read or write started, or, in a fetch, the access done with its data (0 for a write)
    * - 2
-     - busy: a read or write frame met an access that has not finished, and was not taken; or a fetch came before the access finished
+     - busy. A read or write frame met an access that has not finished and was not taken, or a fetch came before the access finished.
    * - 3
-     - in a fetch: the access met a core reset and was not done; data 0
+     - in a fetch, the access met a core reset and was not done, with data 0
    * - 4
-     - in a fetch: unmapped address; a write did nothing, a read returns 0
+     - in a fetch, an unmapped address. A write did nothing and a read returns 0.
    * - 5
      - in a fetch: no access to report
 
 A fetch that returns status 1, 3 or 4 consumes the outcome, so a second fetch returns 5.
 
-Every ring access ends with the right outcome or with status 3, never with a wrong value and status 1. The core side of each node's handshake is not cleared by a core reset. An access that meets a core reset before it is done reports status 3; one that was done before the reset reports its outcome.
+Every ring access ends with the right outcome or with status 3, never with a wrong value and status 1. The core side of each node's handshake is not cleared by a core reset. An access that meets a core reset before it is done reports status 3. One that was done before the reset reports its outcome.
 
 After a ring reset, a node starts no access until its previous handshake has ended, and a read or write frame in that time gets status 2. A node that leaves ring reset in the middle of a frame drops the rest of that frame (``valid`` low on its output) and starts with the next one. A ring reset leaves traffic and configuration untouched.
 
@@ -403,7 +403,7 @@ Partition node (hops 1 to 8):
    * - 0x09
      - ``STALL_CYCLES``
      - RO
-     - cycles since the last line release while any line waits; 0 when none waits
+     - cycles since the last line release while any line waits, 0 when none waits
    * - 0x0A
      - ``WAITING``
      - RO
@@ -520,7 +520,7 @@ Partition ports
    * - ``retire_error``
      - out
      - 1
-     - the line was not filled because of a header parity error; counted
+     - the line was not filled because of a header parity error, and is counted
    * - ``clear_valid``
      - in
      - 1
@@ -608,13 +608,13 @@ Same-cycle events
    * - events
      - outcome
    * - two sources with a line for one destination
-     - round robin per destination; the loser waits, and its later lines wait behind it
+     - round robin per destination. The loser waits, and its later lines wait behind it.
    * - write and read of one buffer slot
      - cannot occur: a slot is read only after its last beat is written
    * - check-bit writes of one slot
      - one lane a beat under mask, on different cycles
    * - retire and clear of one copy
-     - the retire is counted if not a drop; the clear drops the copy's waiting lines
+     - the retire is counted if it is not a drop, and the clear drops the copy's waiting lines
    * - a line's last beat written in the cycle its copy is cleared
      - the line is dropped
    * - ring access during a core reset
