@@ -254,16 +254,16 @@ With the ordering rule, the fill rule and the slices' rule on repeats, the messa
 Decisions
 ---------
 
-The specification is silent or short on the points below, and the models rest on them. The specification and the interface note should take them over.
+The models rest on the points below, on which the first specification was silent or short. The specification and the interface note now state each of them.
 
-1. **Repeated lines.** A line may be presented a second time, by any slice, as long as both presentations reach the destination's tag write while the copy is open. One of the two is then filled and the other dropped as stale or as a duplicate. The interface note's rule speaks of the repeat that is still in flight, but a repeat from another slice can be granted first, be filled and complete the copy, and leave the original in flight (``messages_late_original``). The rule must name every presentation of the line. In the model it is an assumption about the slices, as described above.
-2. **The count of a copy.** The top counts every counted retire whether or not its copy is open, and starts the count again from zero when the hub takes ``hub_done``, as the RTL does. A counted line retired after that and before the next open is counted for that open, as the interface note states. A counted retire between the clear and the taking of ``hub_done`` is lost with the restart. Under the rules neither occurs. The interface note should say when the count starts again.
+1. **Repeated lines.** A line may be presented a second time, by any slice, as long as both presentations reach the destination's tag write while the copy is open. One of the two is then filled and the other dropped as stale or as a duplicate. A repeat from another slice can be granted first, be filled and complete the copy, and leave the original in flight (``messages_late_original``). The interface note's rule that a slice presents each line once therefore covers every presentation, and the specification gives the late original as a case that breaks it (section Ordering and deadlock). In the model it is an assumption about the slices, as described above.
+2. **The count of a copy.** The top counts every counted retire whether or not its copy is open, and starts the count again from zero when the hub takes ``hub_done``, as the RTL does. A counted line retired after that and before the next open is counted for that open, as the interface note states. A counted retire between the clear and the taking of ``hub_done`` is lost with the restart. Under the rules neither occurs. The interface note states when the count starts again (section Copy opens and completion).
 3. **Clear ahead of hub_done.** The clear takes effect in every partition in one cycle and before ``hub_done`` is offered. The message model makes the completion, the clear and the offer one step.
-4. **The release checks its candidate.** A candidate is released only if its slot still waits and no clear of its copy arrives in the release cycle. This check is what keeps a released or dropped slot from leaving again (``scoreboard_release_unchecked``, ``scoreboard_clear_release``). The pick's masks only save a wasted pick, since the model passes without them (``scoreboard_pick_unmasked``). The specification's sentence that the released slot is left out of the next cycle's pick should be kept as a note on throughput, with the check stated as the rule.
+4. **The release checks its candidate.** A candidate is released only if its slot still waits and no clear of its copy arrives in the release cycle. This check is what keeps a released or dropped slot from leaving again (``scoreboard_release_unchecked``, ``scoreboard_clear_release``). The pick's masks only save a wasted pick, since the model passes without them (``scoreboard_pick_unmasked``). The specification keeps its sentence that the released slot is left out of the next cycle's pick as a note on throughput, and states the check as the rule (section Units).
 5. **Drops use the registered tables.** A tag write is compared with the next sequence and the waiting tags as they stood at the start of the cycle, before that cycle's release, and with a clear of the same cycle. A tag equal to the line released in the same cycle is therefore a duplicate. A clear in the cycle of a tag write of its copy drops that line, as the interface note states (``scoreboard_write_kept``).
 6. **Retire port.** A partition sends one retire a cycle. A filled line, and a line dropped at its tag write or by a clear, keeps its slot and its credit until the port takes it, lowest slot first. In the model a line waited at most three cycles with a tag write every other cycle (``scoreboard_retire_wait_2`` shows that three is reached). At the design's rate of one line in four cycles, a backlog of drops always drains.
-7. **Next sequence of 10 bits.** The specification already states it. ``scoreboard_next_narrow`` shows the failure that it prevents.
-8. **The fill rule covers a slice that copies to itself.** Without the fill rule one slice whose lines go to itself deadlocks alone (``messages_fill_rule_off``). The specification's argument (section Ordering and deadlock) describes two slices, which deadlock in the same way (``messages_fill_rule_off_mutual``).
+7. **Next sequence of 10 bits.** The specification states it. ``scoreboard_next_narrow`` shows the failure that it prevents.
+8. **The fill rule covers a slice that copies to itself.** Without the fill rule one slice whose lines go to itself deadlocks alone (``messages_fill_rule_off``). The specification's argument (section Ordering and deadlock) covers one slice alone and two slices, which deadlock in the same way (``messages_fill_rule_off_mutual``).
 9. **Lines beyond a copy's total.** They break the hub's rules, and the message model never gives them: its only extra line is the repeat, and a counted retire beyond the total stops the run. The interface note gives their outcome (the copy is never reported). With the rules kept, no line of a copy is waiting when the copy is cleared, since every sequence given out has been filled by then and no waiting line is below its copy's next sequence. The clear's drops, and its rules for the same cycle as a tag write or a release, matter only for lines that break the rules. The scoreboard model reaches those cases because its inputs are free.
 
 Considered and not adopted
