@@ -13,10 +13,10 @@ Every check fails when an input is missing, when a line it reads cannot be parse
      - inputs by default
    * - ``make scan-sim``
      - every scan chain of both levels shifts a known pattern end to end
-     - build/xcf_partition/views/xcf_partition.v; build/xcf_top/final.v with the partition netlist in build/xcf_top/inputs
+     - build/xcf_partition/views/xcf_partition.v, and build/xcf_top/final.v with the partition netlist in build/xcf_top/inputs
    * - ``make fourstate``
      - no control output is unknown once both resets have acted
-     - the RTL of design.json; build/xcf_partition/synth/synth.v
+     - the RTL of design.json and build/xcf_partition/synth/synth.v
    * - ``make check-slvt``
      - SLVT cells are at most 32% of each level's cells
      - the newest stage DEF of each level
@@ -64,7 +64,7 @@ IR drop of both levels
 
 The drops of the two levels add, because the top feeds the partition's supply pins and the partition's grid drops further inside. ``scripts/check_ir_sum.py`` takes the worst partition figure and the top's figure on each rail and holds their sum to 2.0%. It reads a sign-off report.json (the ir check's items where they name a rail, else its ``ir_drop_pct`` on every rail), the partition flow's stage summary, or the top flow's drop report, and says which it read. A source without the ir check or without a rail fails. The flow's figures are estimates: the partition's takes every net switching at half the clock rate and the macros at full load, and the top's charges each partition the 60.4 mW of its sign-off run.
 
-* Seen to fail: with no drop report of the top in the build the check fails (``5_place.ir_drop.rpt: missing``). With the limit set to 1.0%, the placed estimates of cdd12d6 (partition 0.42%, top 0.69% on VSS) failed on VSS at 1.11%.
+* Seen to fail: with no drop report of the top in the build the check fails (``5_place.ir_drop.rpt: missing``). With the limit set to 1.0%, in the build of cdd12d6, the flow's estimates on VSS of run 004 (partition 0.42%) and run 004 of the top (0.69%) failed at 1.11%.
 
 Clock arrival at the partition's port registers
 -----------------------------------------------
@@ -76,7 +76,7 @@ Clock arrival at the partition's port registers
 Bump list
 ---------
 
-Sign-off takes the top's bump points from signoff/xcf_top.bumps.toml, a committed copy of what flow/top/bumps.tcl finds on the grid (``make bumps-top``). ``make check-top-bumps`` compares the two and fails when they differ. It failed so on 2026-12-23, when the bars under the bumps had been added to the grid and two VDD points beside the keep-out had left it, while the committed list was still that of 413337e (``FAIL bump list: ... differs from build/xcf_top/reports/bumps.toml, regenerate it with make bumps-top``). It passed once the list was generated again (8418a53).
+Sign-off takes the top's bump points from signoff/xcf_top.bumps.toml, a committed copy of what flow/top/bumps.tcl finds on the grid (``make bumps-top``). ``make check-top-bumps`` compares the two and fails when they differ. It failed so on the grid of 8418a53 (run 010) before its list was generated again. The bars under the bumps had been added to the grid and two VDD points beside the keep-out had left it, while the committed list was still that of the grid of 413337e, on which run 010 ran its DRC check (``FAIL bump list: ... differs from build/xcf_top/reports/bumps.toml, regenerate it with make bumps-top``). It passed once the list was generated again, and it passed in run 011.
 
 Flow checks of the partition
 ----------------------------
@@ -186,9 +186,9 @@ Latest results
    * - flat timing, shift
      - pass: hold +18.2 ps at SS and +4.8 ps at FF
    * - scan, partition
-     - pass: chains 0 to 2 of 1,126 flops and chain 3 of 108, none inverting; 3,426 and 4,444 bits compared
+     - pass: chains 0 to 2 of 1,126 flops and chain 3 of 108, none inverting, with 3,426 and 4,444 bits compared
    * - scan, top
-     - pass: chains 0 to 7 of 4,347 to 4,349 flops, chain 8 of 983; only chain 3 does not invert
+     - pass: chains 0 to 7 of 4,347 to 4,349 flops and chain 8 of 983, of which only chain 3 does not invert
    * - four-state, top RTL
      - pass: 534 core and 113 ring checks, two copies completed
    * - four-state, partition RTL and netlist
@@ -196,7 +196,7 @@ Latest results
    * - SLVT
      - pass: partition 1,393 of 25,863 cells (5.4%), top 1,870 of 54,622 (3.4%), 5.0% across the hierarchy
    * - IR sum
-     - pass: 0.42% + 1.30% = 1.73% on VDD and 0.42% + 1.34% = 1.76% on VSS, both levels from sign-off
+     - pass: 1.73% on VDD and 1.76% on VSS, both levels from sign-off. The check adds the unrounded drops. The partition's read 0.423% on VDD and 0.418% on VSS in run 008, whose layout run 011 rebuilt unchanged, and the top's 1.30% and 1.34% are rounded, so the sums of the rounded figures can differ in the last digit.
    * - bump list
      - pass: the committed list equals the grid's (131 bumps a rail)
    * - clock arrival
