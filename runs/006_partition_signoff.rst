@@ -3,7 +3,7 @@
 
 The partition's whole sign-off run (``signoff run signoff/xcf_partition.toml``) was made at commit 4435f13 on the layout of run 004 with the port buffers, shift-hold and timing ECO stages (final database of 07:41). It differs from the run at 3ec507f in one way: the partition's design description now lists every bench run of the top, where it listed ``workload`` alone.
 
-Every check but mutants passed::
+Every check but mutants and record passed::
 
    PASS  slack        36 of 36 items passed
    PASS  drc          3 of 3 items passed
@@ -11,6 +11,8 @@ Every check but mutants passed::
    PASS  gatesim      22 of 22 items passed
    OPEN  mutants      1 of 2 items passed
            fail all: 50 % (at least 85), 15 of 30 caught
+
+Mutants stood open under their row in signoff/pending. The record check failed because runs/signoff.csv held no row for the hashed throughput that this run gave (88.35 GB/s), so the run ended SIGNOFF FAIL. That row was then added from this run's report.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 008 Partition signed off
 ========================
 
-The partition's whole sign-off run (``signoff run signoff/xcf_partition.toml --record``) at commit 8346143 ended with SIGNOFF PASS. The layout is that of run 007, identical to run 006; only the testbench and the register-file model changed.
+The partition's whole sign-off run (``signoff run signoff/xcf_partition.toml --record``) at commit 8346143 ended with SIGNOFF PASS. The layout is that of run 007, identical to run 006. Only the testbench and the register-file model changed.
 
 Cause
 -----
@@ -37,7 +37,7 @@ Results
      - 17 of 20
      - 19 of 20
    * - verdict
-     - FAIL (mutants, record)
+     - FAIL (record, with mutants open)
      - OPEN (mutants)
      - PASS
 
