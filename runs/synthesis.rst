@@ -1,7 +1,7 @@
 First synthesis of both levels
 ==============================
 
-Both levels were synthesized from the RTL at commit 1925a83, with the functional SDC of each level at the slow corner (SS, 0.63 V, 100 C). The top was built with ``xcf_partition`` as a black box. The synthesis settings are those in tools/, and each run took under 15 s on 4 threads.
+Both levels were synthesized from the RTL at commit 1925a83, with the functional SDC of each level at the slow corner (SS, 0.63 V, 100 C). The top was built with ``xcf_partition`` as a black box. The synthesis settings are those in tools/, and each run took under 15 s on 4 threads. The partition's RTL at 1925a83 is that of its first commit (c3b5fc3). Run 003 placed a partition netlist synthesized from the working tree just before that commit, which gave the same counts as S1 (21,087 cells, 3,486 flops, 2,944.5 um2).
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ Inverters are counted apart from logic. ASAP7's flops that have a scan twin (DFF
      - 2,944.5 um2
      - 4,195.8 um2
    * - macros
-     - 6 (1,559.4 um2)
+     - 6 (1,559.4 um2 of Liberty area, 1,591.7 um2 by their LEF outlines as in run 003)
      - 8 partitions
    * - LVT, RVT, SLVT cells
      - 2,264, 17,634, 1,189
@@ -73,7 +73,7 @@ Inverters are counted apart from logic. ASAP7's flops that have a scan twin (DFF
      - met, 4 ps spare
      - met, 2 ps spare
 
-The partition is 0.4% over the estimate of 21,000 cells at ``OPEN_COPIES`` = 16. The top is 57% over its estimate of 18,000. Its flops match the plan (the crossbar's input queues alone hold 8 x 4 x 156 = 4,992 bits, and its output registers 1,280 more), so the excess is mostly the 7,244 inverters behind the flops. Without them the top would have about 20,900 cells. Both levels stay under the specification's planned sizes (42,000 and 36,000 cells).
+The partition is 0.4% over the estimate of 21,000 cells at ``OPEN_COPIES`` = 16. The top is 57% over its estimate of 18,000. Its flops match the plan (the crossbar's input queues alone hold 8 x 4 x 159 = 5,088 bits, a 156-bit beat and its 3-bit destination an entry, and its output registers 1,280 more), so the excess is mostly the 7,244 inverters behind the flops. Without them the top would have about 20,900 cells. Both levels stay under the cell counts in the sign-off limits (42,000 and 36,000), which are twice the planned 21,000 and 18,000.
 
 The synthesis builds each path only as fast as the clock needs and trades the rest for area, so every level ends a few picoseconds inside the estimate. These figures say that the RTL fits the clock, and not how much slack the layout will have.
 
@@ -181,7 +181,7 @@ The early sign-off run (constraints, exceptions and taps, with ideal clocks) was
      - FAIL: the partition has a slow timing view only, and the run stops at the typical corner for want of the other two
    * - top
      - the same, with the views pointed at an empty folder (``-D partition_views=...``)
-     - PARTIAL: lock, sdc, constrained, exceptions pass; paths into the partitions not judged
+     - PARTIAL: lock, sdc, constrained and exceptions pass, and paths into the partitions are not judged
    * - top (drafts)
      - the same, with the slow view standing in for all three corners
      - FAIL on one item: sign-off wants 10% of derate on a block with a typical view only. Every other item passed, with the partitions' arcs (23,274 endpoints).
