@@ -20,12 +20,12 @@ The pick logic ran from one side of the data macros to the other. Only M6 crosse
 
 An inclusive placement region that held the scoreboard west of the ingress pins was tried first. The placer treated it as a separate area and squeezed the other 1,140 um2 of cells east of it at 49%, and its routing estimate rose to 9 to 12 times the target in the worst 1% of bins. It was dropped.
 
-The floorplan now stands the data pair as far east as the channel that lane 1 shares with the side column allows (22 um), at x = 70.92 and 79.34 um, and the ``slice_out`` pins follow the pair's back line. The west of the core, 69.8 um wide, takes the scoreboard and the ingress logic; the scoreboard's registers lie 1,594 west, 85 east and 49 beside the pair.
+The floorplan now stands the data pair as far east as the channel that lane 1 shares with the side column allows (22 um), at x = 70.92 and 79.34 um, and the ``slice_out`` pins follow the pair's back line. The west of the core, 69.8 um wide, takes the scoreboard and the ingress logic. The scoreboard's registers lie 1,594 west, 85 east and 49 beside the pair.
 
 .. list-table::
    :header-rows: 1
 
-   * - after global route (slow corner, propagated clocks)
+   * - first global route of each floorplan (slow corner, propagated clocks)
      - pair on the lane line
      - pair east
    * - worst setup slack, other than ``scan_out[3]``
@@ -41,7 +41,7 @@ The floorplan now stands the data pair as far east as the channel that lane 1 sh
      - 333,181 um
      - 296,921 um
 
-``scan_out[3]`` then still failed by 570 to 610 ps at every stage, since the SDC timed chain 3's ports against clk while its flops run on ring_clk. With the SDC timing them on ring_clk, as the last table below shows, nothing fails.
+These are the earlier routes that decided the floorplan. The final route of the east floorplan, with the SDC as below, is the one in the table under Figures, and its global route differs from the earlier one (+9.1 ps, 286 gcell edges over the adjusted capacity, 1.5% of the die above what detailed routing can fill). ``scan_out[3]`` still failed by 570 to 610 ps at every stage of the earlier routes, since the SDC timed chain 3's ports against clk while its flops run on ring_clk. With the SDC timing them on ring_clk, as the last table below shows, nothing fails.
 
 Detailed routing
 ----------------
@@ -85,7 +85,7 @@ Figures
      - 57.0%
      - 6.0%
 
-TNS is 0 at every stage. The clk tree has 3,390 sinks, 201 to 235 ps of insertion and 34 ps of skew; ring_clk's 108 sinks see 78 ps. Hold repair added 1,176 buffers behind the tree and 473 on the global routes, most of them at the port registers, whose budgets count from the registers' mean clock arrival. Global routing leaves 286 gcell edges over the adjusted capacity, all with free tracks, and 1.5% of the die above what detailed routing can fill; doc/images/xcf_partition_congestion.png is its map. The worst routed paths are the header macro's write data (+8.7 ps) and the scoreboard's ``ready`` compare (+11.5 ps).
+TNS is 0 at every stage. The clk tree has 3,390 sinks, 201 to 235 ps of insertion and 34 ps of skew. The 108 sinks of ring_clk see 78 ps. Hold repair added 1,176 buffers behind the tree and 473 on the global routes, most of them at the port registers, whose budgets count from the registers' mean clock arrival. Global routing leaves 286 gcell edges over the adjusted capacity, all with free tracks, and 1.5% of the die above what detailed routing can fill. Its map is doc/images/xcf_partition_congestion.png. The worst routed paths are the header macro's write data (+8.7 ps) and the scoreboard's ``ready`` compare (+11.5 ps).
 
 Static IR drop
 --------------
