@@ -15,7 +15,7 @@ Sign-off's electrical check (``--only slack,electrical``) found one port without
    FAIL  electrical   12 of 13 items passed
            fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_rst_n
 
-The port buffer stage had given the pin its buffer, which the repair after the clock tree then removed for setup. Since the reset bypass, the pin feeds a kit AO22 as well as the synchronizer, and the removal left both on the pin's own net. The repairs after the tree and on the global routes now keep every buffer (``repair_timing -skip_buffer_removal``); the repairs before the tree are as they were. Keeping buffers at the placement repair as well was tried first and added 4,885 buffers (60,133 cells), so it was dropped.
+The port buffer stage had given the pin its buffer, which the repair after the clock tree then removed for setup. Since the reset bypass, the pin feeds a kit AO22 as well as the synchronizer, and the removal left both on the pin's own net. The repairs after the tree and on the global routes now keep every buffer (``repair_timing -skip_buffer_removal``). The repairs before the tree are as they were. Keeping buffers at the placement repair as well was tried first and added 4,885 buffers (60,133 cells), so it was dropped.
 
 Shift-mode hold at scan_out[8]
 ------------------------------
@@ -77,7 +77,7 @@ Sign-off checks of the rebuilt top before its whole run (``--only crossings,powe
    * - ir
      - 0.371% VDD, 0.409% VSS (at most 1.5%), fed at 151 and 140 bumps
    * - drc
-     - 0 violations on 286 of the die's 1,428 windows; 588,633 markers in 15 rules that stock blocks break too
+     - 0 violations on 286 of the die's 1,428 windows, and 588,633 markers in 15 rules that stock blocks break too
    * - levels
      - failed: the partition's own run was still running
 
@@ -137,8 +137,8 @@ Whole runs and the final grid
      - every check passes but mutants (22 of 30), IR (2.81% and 2.92%) and levels, which read the partition's run as OPEN and the register-file model as changed since it (SIGNOFF FAIL)
    * - whole, at 3cf9d61
      - M9 12 um, M8 2.0 um every 6 um, M7 every 2.7 um over the partitions
-     - mutants 22 of 30; DRC failed 38 markers of M9.W.5 ("Max. width of M9") on the 12 um straps, which the deck flags where 4 um straps passed; every other check up to the grid passed; its IR check had not ended when this record was written
-   * - mutants, design and bench only, at 0edbf60
+     - mutants 22 of 30. DRC failed with 38 markers of M9.W.5 ("Max. width of M9") on the 12 um straps, which the deck flags where 4 um straps passed. Every other check up to the grid passed, and its IR check had not ended when this record was written.
+   * - mutants, design and bench only, at 9959918
      - any
      - 26 of 30 and 20 of 20, with the new checks in deep, smoke, protocol, ring_reset and reset_sweep
 
