@@ -57,7 +57,7 @@ The first grid had core M5 straps every 2.16 um. The run's static drop, with cel
      - 0.42%
      - 31 mW
 
-Pins moved from every third to every second M5 track to keep the spine about as narrow. The figures are the flow's own analysis, fed at the M6 pins; sign-off's, with the workload's activity, was not run.
+Pins moved from every third to every second M5 track to keep the spine about as narrow. The figures are the flow's own analysis, fed at the M6 pins. Sign-off's analysis, with the workload's activity, was not run.
 
 Placement
 ---------

@@ -19,7 +19,7 @@ Floorplan
    * - die (core the same)
      - 506.736 x 272.700 um, 138,187 um2
    * - partitions
-     - x = 0, 129.216, 258.384, 387.552 um; upper row R0 at y = 188.460 um, lower row MX at y = 4.050 um
+     - x = 0, 129.216, 258.384, 387.552 um, with the upper row R0 at y = 188.460 um and the lower row MX at y = 4.050 um
    * - channels
      - 10.038, 9.990, 9.990 um in each row
    * - strips
@@ -27,7 +27,7 @@ Floorplan
    * - spine
      - 104.220 um (84.240 to 188.460 um)
    * - keep-out
-     - (319.580, 111.350) to (369.580, 161.350) um, centre at 68.0% of the width; gaps of 27.110 um above and below
+     - (319.580, 111.350) to (369.580, 161.350) um, centre at 68.0% of the width, with gaps of 27.110 um above and below
    * - bumps
      - 151 VDD from (13.368, 8.850) um and 140 VSS from (28.368, 23.850) um, 30 um apart on each rail
 

@@ -91,4 +91,4 @@ Not checked
 - The sign-off slack, electrical and clock checks have not been run on this layout, and neither have DRC, LVS nor IR drop.
 - The flow's worst hold is now 6.4 ps (``ring_in_data[2]`` into the top's ring node), under the 10 ps margin that repair aims for.
 - The shift-mode window inside the partitions is 5.8 ps at worst, and the gap between the two pins is set from the tree stage's estimate only.
-- Hold from the slice inputs in shift mode is not repaired by the flow after the tree stage; the flat run covers it (+6.6 ps across the boundary at FF).
+- Hold from the slice inputs in shift mode is not repaired by the flow after the tree stage. The flat run covers it (+6.6 ps across the boundary at FF).
