@@ -115,7 +115,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - high
      - Hub rule. A copy sends at most 512 lines to any slice, and the hub splits a copy that would send more, whatever its alignment.
      - ``copies`` (exactly 512 lines to one slice from an unaligned start)
-     - pass: ``copies`` (512 lines to slice 6 from line address 0x1_0000_01F3, and 512 to each slice in the copy of 4,096), sign-off bench run at 3ec507f
+     - pass: ``copies`` (512 lines to slice 6 from line address 0x1_0000_01F3, and 512 to each slice in the copy of 4,096) in the sign-off bench checks of run 011 (first at 3ec507f)
    * - R17
      - The ordering rules do not prevent deadlock if a slice's fills wait behind its own copy reads. Two slices whose fills each wait for their own ingress, and whose ingress waits for credits held at the other's egress, stop for good.
      - high
