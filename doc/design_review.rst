@@ -6,7 +6,7 @@ The plan was reviewed before any design work, from the requirements and the plan
 The state of each finding names the run that covers it and its result. The runs are these:
 
 * Bench runs are ``+test=NAME`` of the one top-level testbench (doc/verification.rst). The eleven runs of design.json at the time passed in the sign-off command's coverage check of ``xcf_top`` on the inputs of commit 3ec507f, with ``BENCH PASS`` in every run's log, and the states below that cite 3ec507f come from that check. All twelve runs of the frozen RTL (``deep`` added) passed again in both levels' sign-off bench checks of run 011 at 7c04694, whose coverage check reached 100% of the RTL's lines and 99.6% of its branches.
-* The partition's whole sign-off run on its routed layout, at commit 8346143 with all twelve bench runs, ended SIGNOFF PASS: 27 of 30 mutants caught over all modules and 19 of 20 in control logic. The earlier run at 3ec507f had caught 11 of 30.
+* The partition's whole sign-off run on its routed layout, at commit 8346143 with all twelve bench runs, ended SIGNOFF PASS: 27 of 30 mutants caught over all modules and 19 of 20 in control logic. The earlier run at 3ec507f had caught 11 of 30. Run 011 gave the same figures as 8346143 (run 008).
 * ``make model`` runs the Murphi models (doc/models.rst, section Results).
 * Runs 003 to 011 are the run records in runs/, and the project checks are in doc/checks.rst. Run 011 is ``make signoff`` from a clean checkout of 7c04694, which ended SIGNOFF PASS at both levels, with flat timing and every project check passing.
 
@@ -127,7 +127,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - medium
      - Copy, sequence and source of each waiting line are kept in flops beside its tag. On a parity error the fill is suppressed, the sequence advances, the credit returns, the line is counted, ``retire_error`` is raised, and the hub sees the copy's completion with ``hub_done_error`` set.
      - The header parity bench, ``make sim-parity`` (doc/verification.rst), which forces one bit of the header macro's read word on one line at a time, and the reasoning over the slot's four states in the specification (Errors)
-     - pass: ``make sim-parity`` at 3771ee7 and 589f630, with a copy bit, a source bit and the parity bit damaged. The fill was suppressed, later sequences filled in order, the credit came back to the right source, ``retire_error``, ``PARITY_ERRORS``, ``FAILED_COPIES`` and ``hub_done_error`` showed each error, and later lines were unaffected. Without the force the bench fails. That bench is not part of sign-off, whose bench may not reach inside the design. The ``smoke`` run of the sign-off bench damages one header word of copy 14 through the register-file model's read error hook (doc/verification.rst), and checks the same outcome at the ports. It passed in the partition's whole sign-off run at 8346143, whose mutant check then caught the error flag of a picked retire and the reset of the egress line error. The models leave header parity out.
+     - pass: ``make sim-parity`` at 3771ee7 and 589f630, with a copy bit, a source bit and the parity bit damaged. The fill was suppressed, later sequences filled in order, the credit came back to the right source, ``retire_error``, ``PARITY_ERRORS``, ``FAILED_COPIES`` and ``hub_done_error`` showed each error, and later lines were unaffected. Without the force the bench fails. That bench is not part of sign-off, whose bench may not reach inside the design. The ``smoke`` run of the sign-off bench damages one header word of copy 14 through the register-file model's read error hook (doc/verification.rst), and checks the same outcome at the ports. It passed in the partition's whole sign-off run at 8346143 (run 008), whose mutant check then caught the error flag of a picked retire and the reset of the egress line error, and it passed again in run 011. The models leave header parity out.
    * - R19
      - A late repeat of a line. A slice presents a line again after its copy has completed, and the ID has been reused. The repeat cannot be told from a line of the new copy, so it can be filled again or counted for that copy. A repeat from another slice can also overtake its original, which then arrives late.
      - medium
