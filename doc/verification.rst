@@ -63,7 +63,7 @@ Around a core reset the bench follows the port timing of the interface note (Tra
 Runs
 ----
 
-design.json lists twelve runs. At 589f630 they simulate 217,737 core cycles together and took 20.0 and 22.6 s of wall time in two passes on a loaded machine, against 205,615 cycles and 18.4 and 20.0 s for the bench of b7075d4 in the same passes. The slice reset cases added 5,113 cycles to ``core_reset`` and the held copies 7,009 to ``backpressure``. In the sign-off command's bench check at 589f630 every run passed, and the simulator's own wall times of the twelve runs summed to 12.5 s.
+design.json lists twelve runs. On the current bench (0e1d6cf) they simulate 245,826 core cycles together, as at 9959918 (section Top mutant check survivors). At 589f630 they simulated 217,737 cycles and took 20.0 and 22.6 s of wall time in two passes on a loaded machine, against 205,615 cycles and 18.4 and 20.0 s for the bench of b7075d4 in the same passes. The slice reset cases added 5,113 cycles to ``core_reset`` and the held copies 7,009 to ``backpressure``. In the sign-off command's bench check at 589f630 every run passed, and the simulator's own wall times of the twelve runs summed to 12.5 s.
 
 Each run is started from an initial block of its own, which waits for the common power-up and hands back when the run ends. Called from one case statement, every run was inlined into a single function of the simulator's C++, of about 180,000 lines. At b23461a the compiler was still on that function after 25 minutes of the sign-off bench and coverage builds, with the ``-O1`` that sign-off uses. With the runs apart, the largest C++ file fell from 12.7 MB to 2.4 MB, and sign-off's bench check, build and twelve runs, took 188 s in the CI run of d52f48d. ``make sim`` at 0e1d6cf passed all runs with the same 245,826 cycles and the same figures as before (88.35 and 144.14 GB/s).
 
@@ -84,7 +84,7 @@ Each run is started from an initial block of its own, which waits for the common
    * - ``protocol``
      - The model's steps: bad copy IDs at ingress (16, 23 and 31), bad opens and an open of an open copy, a duplicate while the original waits, a stale line, completion and reuse of the ID with the new line 3 checked, the share of a source back to eight after the duplicate (eight lines pass a blocked egress and a ninth holds back the line behind it), duplicates from a second source, beats with the wrong index, a line filled before its open, a missing sequence with ``WAITING`` and a growing ``STALL_CYCLES``, and two sources sharing one copy. Every register of every node against the model. Last, every slice sends 4,096 lines of copy 31 with every beat index 0, which adds four protocol errors a line, and ``PROTOCOL_ERRORS`` must read past 16,384 (bit 14) at every node.
    * - ``core_reset``
-     - Core resets alone during random traffic, with the slice and hub models not reset: a slice stopped after beat 0, 1 and 2 of a line, which offers the next beat after the reset and must see it discarded; a slice stopped after beat 0, 1 and 2 by its own reset, which withdraws the line, with the core reset 6, 24 and 54 cycles later; a slice holding beat 2 of a fill; and a reset with nothing in flight. A slice that was in its own reset starts at the release with beat 0 of a new line to the slice that its partial line went to. That line must fill whole and correct, and the partial line must never fill. After each reset every slice offers a line and the hub an open from the first cycle, every later line is checked, and the registers must have been cleared.
+     - Core resets alone during random traffic, with the slice and hub models not reset. A slice is stopped after beat 0, 1 and 2 of a line, and offers the next beat after the reset, which must be discarded. A slice is stopped after beat 0, 1 and 2 by its own reset, which withdraws the line, with the core reset 6, 24 and 54 cycles later. One reset meets a slice holding beat 2 of a fill, and one comes with nothing in flight. A slice that was in its own reset starts at the release with beat 0 of a new line to the slice that its partial line went to. That line must fill whole and correct, and the partial line must never fill. After each reset every slice offers a line and the hub an open from the first cycle, every later line is checked, and the registers must have been cleared.
    * - ``reset_sweep``
      - A core reset of four cycles started on each core cycle from 6 before to 27 after a read frame has passed partition 4's node (hop 5), and from 6 before to 21 after at the top's node (hop 0). Each fetch must end with the register's value and status 1, or with status 3 and data 0, and both outcomes must occur. Then a core reset of 500 cycles is held while a read of ``ID`` goes to every node, and each fetch after the release must return status 3 with data 0.
    * - ``ring_reset``
@@ -103,7 +103,7 @@ The ``latency`` case is not a sign-off run. It sends four lines from every sourc
 Header damage in the sign-off runs
 ----------------------------------
 
-The sign-off mutant check synthesizes the register-file model into the mutated partition's flat netlist, so a hook in the model must be plain logic. A forced wire or hierarchical path does not exist there, and the check's reader stops at ``$value$plusargs`` as an unsupported system task (seen in a trial read of the model). ``tb/macros/fakeregfile_64x64.v`` inverts bit 0 of every read word whose bits 47:14 equal 0x3_DEAD_0BAD. In a header macro these bits hold the line address and bit 0 is bit 0 of the copy ID, so the word fails its parity check. No other word reads differently, and the bench fails a run if a random address ever equals the trap address. The hook is in every simulation that uses the model, at RTL, at gate level and in the mutant checks. So far it has run in the RTL runs, the four-state run of the partition's RTL and the partition's mutant check.
+The sign-off mutant check synthesizes the register-file model into the mutated partition's flat netlist, so a hook in the model must be plain logic. A forced wire or hierarchical path does not exist there, and the check's reader stops at ``$value$plusargs`` as an unsupported system task (seen in a trial read of the model). ``tb/macros/fakeregfile_64x64.v`` inverts bit 0 of every read word whose bits 47:14 equal 0x3_DEAD_0BAD. In a header macro these bits hold the line address and bit 0 is bit 0 of the copy ID, so the word fails its parity check. No other word reads differently, and the bench fails a run if a random address ever equals the trap address. The hook is in every simulation that uses the model, at RTL, at gate level and in the mutant checks. In run 011 it ran in both levels' sign-off bench, coverage, gate-level and mutant checks, and in the three four-state runs.
 
 ``smoke`` with ``+damage_header`` ends with this case. Copy 14 sends six lines from slice 3 to slice 0, and its sequence 2 carries the trap address. Copy 15 sends four clean lines from slice 6 to slice 0 beside it. Copy 13 then sends three lines from slice 5 to slice 0 with its sequence 1 damaged, so that a second copy's failed count is seen. From the specification (section Errors) the bench expects:
 
@@ -135,10 +135,10 @@ Every case sends its lines to slice 4:
      - checks
    * - copy bit
      - bit 0 (copy ID) of copy 3, sequence 2 of 6, from slice 1, while copy 2, which the damaged word names, runs from slice 5
-     - sequence 2 never fills, and 3 to 5 fill in order after 1; one retire with ``retire_error`` for source 1 and copy 3; copy 3 done with ``hub_done_error``, copy 2 done without it
+     - sequence 2 never fills, and 3 to 5 fill in order after 1. One retire comes with ``retire_error`` for source 1 and copy 3. Copy 3 is done with ``hub_done_error`` and copy 2 without it.
    * - source bit
      - bit 49 of copy 6, sequence 1, so the word names source 4 instead of 6
-     - as above for source 6; then, with fills held off, source 6 places exactly eight lines of a new copy (``WAITING`` reads 8) and the ninth does not fill
+     - as above for source 6. Then, with fills held off, source 6 places exactly eight lines of a new copy (``WAITING`` reads 8) and the ninth does not fill.
    * - parity bit
      - bit 63 of copy 9, sequence 2, the copy's last line
      - the error retire completes the copy, with ``hub_done_error``
@@ -156,7 +156,7 @@ At the end every undamaged line must have filled exactly once and no damaged lin
 Results
 -------
 
-Results from ``make sim`` at 589f630 (the same runs passed again in both levels' sign-off bench checks of run 011 at 7c04694):
+Every run of design.json passed in both levels' sign-off bench checks of run 011 (``make signoff`` at 7c04694), with these figures. The header parity bench is not a sign-off run, and its figure is from ``make sim`` at 589f630.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +194,9 @@ Results from ``make sim`` at 589f630 (the same runs passed again in both levels'
    * - ``hashed``
      - pass
      - 88.35 GB/s (61.3% of the port rate)
+   * - ``deep``
+     - pass
+     -
    * - ``workload``
      - pass
      - 144.14 GB/s (100.0% of the port rate), 8,265 cycles
@@ -201,7 +204,7 @@ Results from ``make sim`` at 589f630 (the same runs passed again in both levels'
      - pass
      - 4,211 cycles, 0.33 s (not a sign-off run)
 
-Before the ``deep`` run was added, the sign-off command's coverage check of the top (at 3ec507f) ran the eleven runs of that commit, which all passed, and reached 99.7% of the RTL's lines (620 of 622) and 98.5% of its branches (260 of 264). What was not reached lies in the top's registers, the reset control and the ring node's frame handling, and is listed in the check's uncovered.txt. The partition's whole sign-off run at 4435f13 passed the bench and coverage checks with the eleven runs, and its mutant check caught 15 of 30 mutants over all modules (50%) and 14 of 20 in control logic.
+In run 011 the coverage check passed at both levels with the twelve runs. The last coverage figures in a run record are those of the partition's run 008 at 8346143, on the same RTL with the bench before 9959918, which reached 100% of the lines and 99.4% of the branches. Before the ``deep`` run was added, the sign-off command's coverage check of the top (at 3ec507f) ran the eleven runs of that commit, which all passed, and reached 99.7% of the RTL's lines (620 of 622) and 98.5% of its branches (260 of 264). What was not reached lies in the top's registers, the reset control and the ring node's frame handling, and is listed in the check's uncovered.txt. The partition's whole sign-off run at 4435f13 (run 006) passed the bench and coverage checks with the eleven runs, and its mutant check caught 15 of 30 mutants over all modules (50%) and 14 of 20 in control logic.
 
 ``make latency`` measured 6 cycles from ingress to the data macro write for every one of the 64 pairs (doc/latency.rst).
 
@@ -244,7 +247,7 @@ Design review findings
    * - R14
      - ``core_reset`` (slice queues of failed copies discarded, IDs reused at once with their data checked)
    * - R15
-     - ``core_reset`` (a slice stopped after beats 0, 1 and 2, and a slice stopped there by its own reset that starts afresh at beat 0 after the core reset; after beat 3 the line is whole)
+     - ``core_reset`` (a slice stopped after beats 0, 1 and 2, and a slice stopped there by its own reset that starts afresh at beat 0 after the core reset). After beat 3 the line is whole.
    * - R16
      - ``copies`` (512 lines to one slice from an unaligned address)
    * - R17
@@ -272,11 +275,12 @@ Not covered
 * Unknown values: the runs are two-state. Gate-level runs from random and all-ones starts are made by sign-off.
 * Other values of ``OPEN_COPIES`` than 16, other clock periods, and ring frames that break the format.
 * Latency under contention. The latency table is measured without it.
+* The bench's power-up ring reset lasts 6 ring cycles, shorter than the interface's minimum of 16, so no run applies that minimum itself.
 
 Mutants
 -------
 
-Sign-off's last mutant check of the partition, when its bench ran ``workload`` alone, caught 11 of 30 mutants in the draw over all modules and 14 of 20 in control logic. We re-ran its survivors against the current bench with the sign-off's own mutated netlist, one run at a time and stopping at the first failure. With every run in the list the draw over all modules has 25 of 30 caught (the ``deep`` run catches ten of them) and the control draw 16 of 20.
+The partition's mutant check at 3ec507f, when its bench ran ``workload`` alone, caught 11 of 30 mutants in the draw over all modules and 14 of 20 in control logic. We re-ran its survivors against the bench with ``deep`` added, with the sign-off's own mutated netlist, one run at a time and stopping at the first failure. With every run in the list the draw over all modules has 25 of 30 caught (the ``deep`` run catches ten of them) and the control draw 16 of 20.
 
 The partition's mutant check at 26871ae (``--only mutants``, 1,494 s) caught 27 of 30 in the draw over all modules (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%). ``smoke`` with ``+damage_header`` caught the error flag of the picked retire in the scoreboard and the error bit of the egress line register, which no run had reached. One tag clock gate mutant was set aside by rule and redrawn. The check failed then only on the pending row of the partition's mutants, which it asked to remove, and the row was removed.
 
