@@ -19,7 +19,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 005_top_flat_timing,2026-12-22,xcf_top,route,7.6,0,10.5,,0,137639.6,61.0,57281,1088010,before; flow setup +7.6 ps; flat func SS setup -39.4 ps (8 endpoints) and shift FF hold -7.6 ps (98 endpoints)
 005_top_flat_timing,2026-12-22,xcf_top,global_route,7.1,0,10.8,57,,137639.6,60.9,54054,b573551,setup slack +7.1 ps; slice-input hold repaired here only
 005_top_flat_timing,2026-12-22,xcf_top,route,9.1,0,6.4,,0,137639.6,60.9,54054,b573551,extracted; setup +9.1 ps; flat passes: func SS +12.0 setup; func FF +7.6 hold; shift FF +5.8 hold
-006_partition_signoff,2026-12-22,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,4435f13,whole sign-off run: every check passes but mutants (15 of 30 and 14 of 20)
+006_partition_signoff,2026-12-22,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,4435f13,whole sign-off run: SIGNOFF FAIL on the record check with mutants open (15 of 30 and 14 of 20)
 007_top_rebuild,2026-12-22,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,b7075d4,rebuilt from an empty build folder and identical to run 006; OPEN on mutants (25 of 30)
 007_top_rebuild,2026-12-22,xcf_top,route,21.2,0,6.8,,0,137639.6,60.9,55253,b7075d4,first rebuild on the frozen RTL; ring_rst_n lost its port buffer; flat shift FF hold -3.6 ps at scan_out[8]
 007_top_rebuild,2026-12-22,xcf_top,route,13.4,0,7.1,,0,137639.6,61.0,57358,de81cd4,port buffers kept after the tree; flat func SS setup +6.0 ps; FF hold +9.4 ps; shift FF hold +4.1 ps
