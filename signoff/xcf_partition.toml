@@ -29,14 +29,10 @@ input_ns = [0.0, 0.620]
 output_ns = [0.0, 0.620]
 
 [[timing.port]]
-name = ["ring_in_*", "ring_rst_n", "scan_in[3]"]
+name = ["ring_*", "scan_in[3]", "scan_out[3]"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["ring_out_*", "scan_out[3]"]
-modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["*"]
