@@ -79,7 +79,7 @@ Top's share of each path
 Budgets
 -------
 
-Each spine hop needs 360 to 390 ps of the 888 ps cycle, uncertainty included, so about 500 ps are spare. We give the top 620 ps (70% of the cycle), which is more than twice its estimate. The partition keeps 888 - 620 - 30 = 238 ps, more than twice what a pin register and its port buffer take. The top's larger share covers the unknowns of its floorplan: repeaters that repair places off the best spacing, detours at the crossbar and the keep-out, and the first placement's clock tree. The ring gets half of its 4.0 ns cycle on each side, as at the top's own ring ports. Partition 7's ring outputs are the exception. They drive the top's ``ring_out`` port with no register between, so their share holds the port's own 2000 ps as well as the 526 um back to the west edge (416 ps). The ring outputs therefore get 3000 ps, and the partition keeps 970 ps, nine times what a pin register and its port buffer take. The slice ports follow the specification's 355 ps with the top's strip added, rounded up to 390 ps.
+Each spine hop needs 360 to 390 ps of the 888 ps cycle, uncertainty included, so about 500 ps are spare. We give the top 620 ps (70% of the cycle), which is more than twice its estimate. The partition keeps 888 - 620 - 30 = 238 ps, more than twice what a pin register and its port buffer take. The top's larger share covers the unknowns of its floorplan: repeaters that repair places off the best spacing, detours at the crossbar and the keep-out, and the first placement's clock tree. The ring gets half of its 4.0 ns cycle on each side, as at the top's own ring ports. The slice ports follow the specification's 355 ps with the top's strip added, rounded up to 390 ps.
 
 .. list-table::
    :header-rows: 1
@@ -99,16 +99,11 @@ Each spine hop needs 360 to 390 ps of the 888 ps cycle, uncertainty included, so
      - 620, 0 ps
      - 620, 0 ps
      - 238 ps
-   * - ``ring_in_*``, ``ring_rst_n``, ``scan_in[3]``
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``scan_in[3]``, ``scan_out[3]``
      - ``ring_clk``
      - 2000, 0 ps
-     -
+     - 2000, 0 ps
      - 1970 ps
-   * - ``ring_out_*``, ``scan_out[3]``
-     - ``ring_clk``
-     -
-     - 3000, 0 ps
-     - 970 ps
    * - every port in ``shift``
      - shift clock
      - 3000, 0 ps

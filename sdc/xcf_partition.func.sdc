@@ -56,10 +56,7 @@ set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[3]}]
 set ring_outputs [get_ports {ring_out_* scan_out[3]}]
 set_input_delay {*}$ring_clock -max 2000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
-# Partition 7's ring outputs drive the top's ring_out port with no register
-# between, so their budget holds that port's 2000 ps and the wire back to the
-# west edge.
-set_output_delay {*}$ring_clock -max 3000 $ring_outputs
+set_output_delay {*}$ring_clock -max 2000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # RING NODE CROSSINGS
