@@ -14,7 +14,7 @@ Deliverables
    * - view
      - level
      - file under build/handoff/
-   * - GDS
+   * - GDS (register files as empty cells)
      - partition, and the top merged with its eight partitions
      - ``xcf_partition/xcf_partition.gds``, ``xcf_top/xcf_top.gds``
    * - LEF abstract (supply pins on M6, obstructions up to M6)
@@ -35,6 +35,8 @@ Deliverables
    * - bump points that the top's IR drop was run with
      - top
      - ``xcf_top/xcf_top.bumps.toml``
+
+The register files appear in both GDS files as empty cells with their LEF names (``fakeregfile_128x64``, ``fakeregfile_64x64``), because the kit's register-file models have no layout. Integration merges the memories' own layouts into those cells.
 
 The flat timing excerpt of the released layout is in runs/011_signoff_clean_checkout.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC views are written by the timer from the committed constraints on each level's final layout at the slow corner, with its extracted wires. Every port delay refers to the clock pin of the register closest to the registers' mean clock arrival, and the clocks are propagated, so the views need no other files. Each timing exception's reason stands in the committed constraints in sdc/.
 

@@ -102,4 +102,4 @@ Not checked
 
 * The DRC deck ran on 286 of the top's 1,428 windows and 36 of the partition's 108, as sign-off draws them. No other draw was run.
 * The top's hold is thin: +3.4 ps in sign-off and +4.8 ps in flat timing, both at FF. The flow pads hold only where its 10 ps margin is missed (run 009).
-* The commits after 7c04694 add ``make handoff`` (now part of ``make signoff``), ``make budget-report`` and the latency table's commit, and change documents, records and the hold report's labels. They change no flow stage, so the layouts are the same: ``make handoff`` from a clean checkout of dbab7b9 built both levels and gave 15 views with the same checksums as those of this run's layouts (the top's GDS 247e907a...). ``make signoff`` was not run again from them.
+* The commits after 7c04694 add ``make handoff`` (now part of ``make signoff``), ``make budget-report`` and the latency table's commit, and change documents, records and the hold report's labels. They change no flow stage's commands on a build in which every view exists (one of them makes the top stop on a missing fast view of the partition, where it had used the slow one), so the layouts are the same: ``make handoff`` from a clean checkout of dbab7b9 built both levels and gave 15 views with the same checksums as those of this run's layouts (the top's GDS 247e907a...). ``make signoff`` was not run again from them.

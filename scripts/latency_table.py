@@ -52,7 +52,7 @@ def main(argv):
     text.append("register takes them (valid and ready high) and on the edge at which the destination")
     text.append("partition writes them into its data macros. In each of eight rotations every source sends")
     text.append("four lines to a different slice, so no two sources contend for a destination. The limit is")
-    text.append(f"{LIMIT} cycles and the plan expects {PLANNED}.")
+    text.append(f"{LIMIT} cycles and the specification's pipeline gives {PLANNED}.")
     text.append("")
     span = f"{worst} cycles" if best == worst else f"between {best} and {worst} cycles"
     text.append(f"We measured {beats // 2} beats, each as its two 64-bit macro words, on the RTL and testbench of commit"

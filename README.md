@@ -15,8 +15,8 @@ This is release 1.0. Its figures come from one `make signoff` from a clean check
 | ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency` on the RTL and bench of 0e1d6cf, doc/latency.rst |
 | sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 011 |
 | hashed destinations | reported | 88.35 GB/s | bench `hashed`, both sign-off runs of run 011 |
-| partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, 1.49:1 (119.178 x 80.190 um) | runs/003_partition_floorplan.rst |
-| channels between partitions | <= 12 um | held by the floorplan check | `make check-top-floorplan` |
+| partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, core 1.50:1 (117.018 x 78.030 um in a 119.178 x 80.190 um die) | runs/003_partition_floorplan.rst |
+| channels between partitions | <= 12 um | 9.990 to 10.038 um | `make check-top-floorplan` on the layouts of run 011 |
 | layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 011 |
 | SLVT share | <= 32% of cells | partition 5.4%, top 3.4%, 5.0% across the hierarchy | `make check-slvt`, run 011 |
 | static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 1.30% VDD and 1.34% VSS; both added 1.73% and 1.76% | run 011 (sign-off and `make check-ir-sum`) |
