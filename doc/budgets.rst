@@ -206,7 +206,7 @@ Three budgets are missed by the routed top. Flat timing still passes on every on
 
 * Slice inputs. The top pads the hold of its slice inputs with three buffers behind the port buffer (88.9 ps for a rising edge on the worst pin), and its own input delay of 355 ps counts from the top's mean clock arrival, which is 20.3 ps later than that of partition 6. The derivation above assumed a port buffer and a short strip wire.
 * Slice outputs. The top adds a hold buffer (37.1 ps) ahead of its port buffer (38.8 ps) on ``slice0_in_ready``, against 30 ps assumed for the strip.
-* Ring outputs of partition 7. Its ``ring_out_*`` drive the top's ``ring_out_*`` ports, which carry 2000 ps of output delay in the top's own SDC. With that delay and 855.5 ps of repeaters and port buffer across the spine, the top takes 2802 ps, so this hop cannot fit a 2000 ps budget at any wire length. The hops between partitions keep their budget, and the worst of them is 854.2 ps (partition 3 to partition 4).
+* Ring outputs of partition 7. Its ``ring_out_*`` drive the top's ``ring_out_*`` ports, which carry 2000 ps of output delay in the top's own SDC. With that delay and 855.5 ps of repeaters and port buffer across the spine, the top takes 2802 ps, so this hop cannot fit a 2000 ps budget at any wire length. The hops between partitions keep their budget, and the worst of them is 854.2 ps (partition 3 to partition 4). A budget of 3000 ps for the ring outputs would hold the port's delay, but it changed the partition's synthesis and layout, and flat shift hold then missed by 43.4 ps in the ring nodes (run 013). The budget stays at 2000 ps, and the miss stands.
 
 Note that an input's share is measured up to the partition's first cell, so the pin's stub wire inside the partition is counted as the top's. An output's share starts at the partition's driver, whose delay into the top's load stays with the partition. The common clock path credit goes to the top for outputs and to nobody for inputs. A ring input's share also contains the sending partition's clock to output, since an input delay counts from the receiving partition's clock. The scan ports have no timed path in ``func``, where ``scan_en`` is held at 0, so they are compared in ``shift`` alone. Hold is not compared, because every minimum budget is 0.
 
