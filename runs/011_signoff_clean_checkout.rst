@@ -95,7 +95,7 @@ The worst hold of both modes at FF (+4.8 ps) is a scan hop between two of the cr
 Release runs
 ------------
 
-On the same build, ``signoff run signoff/xcf_partition.toml --release -j 6`` ended ``SIGNOFF PASS xcf_partition: 29 passed`` in 23.5 minutes, with its record check comparing 18 figures with runs/signoff.csv. The top's release run (``-j 12``) was started after it.
+On the same build, ``signoff run signoff/xcf_partition.toml --release -j 6`` ended ``SIGNOFF PASS xcf_partition: 29 passed`` in 23.5 minutes, with its record check comparing 18 figures with runs/signoff.csv. The top's release run (``-j 12``) was started after it and was stopped before it ended, when the build machine was shut down with its build folder. Run 012 repeats both release runs.
 
 Not checked
 -----------
