@@ -38,3 +38,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 011_signoff_clean_checkout,2026-12-23,xcf_top,signoff,31.0,0,3.4,,0,137639.6,60.8,54622,7c04694,make signoff from a clean checkout: SIGNOFF PASS; IR 1.30% and 1.34%; mutants 26 of 30 and 20 of 20; flat timing and every project check pass
 013_ring_output_budget,2026-12-23,xcf_partition,route,16.2,0,6.2,,,9130.9,57.7,25898,9488fc9,ring outputs at 3000 ps: synthesized to 21078 cells against 21087; flow met; not signed off
 013_ring_output_budget,2026-12-23,xcf_top,route,14.9,0,2.2,,0,137639.6,60.7,52771,9488fc9,on the partition of this run: flat func SS setup +0.4 ps; flat shift hold -43.4 ps at SS and -41.9 ps at FF (73 ring node endpoints); budget returned to 2000 ps
+012_release_runs,2026-12-23,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,4029900,signoff run --release on a clean rebuild whose 15 views equal run 011's: SIGNOFF PASS (29 passed)
+012_release_runs,2026-12-23,xcf_top,signoff,31.0,0,3.4,,0,137639.6,60.8,54622,4029900,signoff run --release on the same rebuild: SIGNOFF PASS (30 passed); IR 1.30% and 1.34%; mutants 26 of 30 and 20 of 20
+014_handoff_clean_checkout,2026-12-23,xcf_top,route,31.0,0,4.8,,0,137639.6,60.8,54621,99b1efe,layouts and views from a clean checkout equal run 011's; SDC views written by the timer; flat timing and every project check pass (IR sum from run 012's reports); no sign-off run
