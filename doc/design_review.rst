@@ -5,7 +5,7 @@ The plan was reviewed before any design work, from the requirements and the plan
 
 The state of each finding names the run that covers it and its result. The runs are these:
 
-* Bench runs are ``+test=NAME`` of the one top-level testbench (doc/verification.rst). The eleven runs of design.json at the time passed in the sign-off command's coverage check of ``xcf_top`` on the inputs of commit 3ec507f, with ``BENCH PASS`` in every run's log, and the states below that cite 3ec507f come from that check. All twelve runs of the frozen RTL (``deep`` added) passed again in both levels' sign-off bench checks of run 011 at 7c04694, whose coverage check reached 100% of the RTL's lines and 99.6% of its branches.
+* Bench runs are ``+test=NAME`` of the one top-level testbench (doc/verification.rst). The eleven runs of design.json at the time passed in the sign-off command's coverage check of ``xcf_top`` on the inputs of commit 3ec507f, with ``BENCH PASS`` in every run's log, and the states below that cite 3ec507f come from that check. All twelve runs of the frozen RTL (``deep`` added) passed again in both levels' sign-off bench checks of run 011 at 7c04694 and of the release runs (run 012), where the top's coverage check reached 100% of the RTL's lines and 99.6% of its branches.
 * The partition's whole sign-off run on its routed layout, at commit 8346143 with all twelve bench runs, ended SIGNOFF PASS: 27 of 30 mutants caught over all modules and 19 of 20 in control logic. The earlier run at 3ec507f had caught 11 of 30. Run 011 gave the same figures as 8346143 (run 008).
 * ``make model`` runs the Murphi models (doc/models.rst, section Results).
 * Runs 003 to 011 are the run records in runs/, and the project checks are in doc/checks.rst. Run 011 is ``make signoff`` from a clean checkout of 7c04694, which ended SIGNOFF PASS at both levels, with flat timing and every project check passing.

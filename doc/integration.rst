@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.0 are the layouts of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS. ``make handoff`` was added after that run. From a clean checkout of dbab7b9 with an empty build folder it built both levels and collected 15 views in under 4 minutes, each with the same checksum as the views of the layouts of run 011 (the top's GDS 247e907a...).
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.0 are the layouts of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS. ``make handoff`` was added after that run. From a clean checkout of 99b1efe with an empty build folder it built both levels and collected 15 views in 9 min 21 s (run 014). The other 11 views have the checksums of run 011's layouts (the top's GDS 247e907a...), and the four SDC views are those that the timer writes.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ Under each bump column the top draws two M9 straps of 4 um, 2.3 um apart, and at
 Status
 ------
 
-Release 1.0 is the layout of run 011 (``make signoff`` from a clean checkout of 7c04694), in which both levels ended SIGNOFF PASS and flat timing and every project check passed. The later commits add the hand-off and budget report targets and change documents, records and reports, and no flow stage.
+Release 1.0 is the layout of run 011 (``make signoff`` from a clean checkout of 7c04694), in which both levels ended SIGNOFF PASS and flat timing and every project check passed. Under the release bars of the sign-off command, both levels ended SIGNOFF PASS on a rebuild of the same layouts (run 012). The later commits add the hand-off and budget report targets, write the SDC views with the timer, and change documents, records and reports. From a clean checkout of 99b1efe the layouts came out with the checksums of run 011 (run 014).
 
 .. list-table::
    :header-rows: 1
@@ -187,4 +187,5 @@ Known limits:
 * A repeat of a line from another slice that overtakes its original while the copy is open has no bench case (review finding R19).
 * The routed top takes more than the partition's budget at the slice ports and at partition 7's ring outputs (doc/budgets.rst), although flat timing meets those paths.
 * Hold is thin at the top (+3.4 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.
+* In shift mode each partition's ring node paths between its ``clk`` and ``ring_clk`` registers are timed on one clock, and their hold rests on the top placing each ``ring_clk`` pin 12 ps after its ``clk`` pin. The offset was chosen on the released partition. A partition rebuilt with other constraints missed flat shift hold there by 43.4 ps (run 013), so any change to the partition needs the offset measured again.
 * The DRC deck runs on a sample of windows (286 of the top's 1,428). The bump plan of section Bump requirement is a requirement on the chiplet.

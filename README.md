@@ -4,7 +4,7 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-This is release 1.0. Its figures come from one `make signoff` from a clean checkout of commit 7c04694 (runs/011_signoff_clean_checkout.rst), which ended SIGNOFF PASS at both levels.
+This is release 1.0. Its figures come from one `make signoff` from a clean checkout of commit 7c04694 (runs/011_signoff_clean_checkout.rst), which ended SIGNOFF PASS at both levels. `signoff run --release` of both levels on a rebuild of the same layouts at 4029900 also ended SIGNOFF PASS (runs/012_release_runs.rst).
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ This is release 1.0. Its figures come from one `make signoff` from a clean check
 | sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 011 |
 | hashed destinations | reported | 88.35 GB/s | bench `hashed`, both sign-off runs of run 011 |
 | partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, core 1.50:1 (117.018 x 78.030 um in a 119.178 x 80.190 um die) | runs/003_partition_floorplan.rst |
-| channels between partitions | <= 12 um | 9.990 to 10.038 um | `make check-top-floorplan` on the layouts of run 011 |
+| channels between partitions | <= 12 um | 9.990 to 10.038 um | `make check-top-floorplan` on run 012's rebuild of run 011's layouts |
 | layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 011 |
 | SLVT share | <= 32% of cells | partition 5.4%, top 3.4%, 5.0% across the hierarchy | `make check-slvt`, run 011 |
 | static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 1.30% VDD and 1.34% VSS; both added 1.73% and 1.76% | run 011 (sign-off and `make check-ir-sum`) |
@@ -32,16 +32,15 @@ Figures from the flow's own reports use the partition's Liberty views at the top
 
 Closed:
 
-- Both levels are signed off. `make signoff` at 7c04694 ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, and flat timing across both levels and every project check passed. `signoff run --release` of the partition on that build also ended SIGNOFF PASS.
+- Both levels are signed off. `make signoff` at 7c04694 ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, and flat timing across both levels and every project check passed (run 011). `signoff run --release` ended SIGNOFF PASS at both levels on a rebuild whose views have the checksums of run 011's (run 012).
 - The top's static drop, which had read 2.81% and 2.92% against its 1.5%, meets the limit with bump columns placed from the partitions' centres (runs/010_top_ir_bump_plan.rst). The chiplet's bump plan must provide those columns (doc/integration.rst, section Bump requirement).
 - The top's hold buffers fell from 10,327 to 6,104 on the released layout, and the flat setup miss at the slice-ready outputs is gone (runs/009_top_hold_classes.rst).
-- `make handoff` collects every hand-off view of both levels (doc/integration.rst, section Deliverables).
+- `make handoff` collects every hand-off view of both levels (doc/integration.rst, section Deliverables). Its SDC views are plain SDC written by the timer from the final layouts. From a clean checkout of 99b1efe it rebuilt the layouts of run 011, and flat timing and the project checks passed on them, the IR sum with run 012's sign-off reports (run 014).
 
 Open:
 
-- The routed top takes more than the partition's budget at the slice ports and at partition 7's ring outputs (doc/budgets.rst), although flat timing meets those paths. signoff/pending lists them. The budget report is not one of the checks that decide sign-off.
-- `signoff run --release` of the top had not finished at the time of this commit.
-- The known limits of doc/integration.rst (section Status): hashed destinations at 88.35 GB/s, the register-file model's read-error hook, the surviving mutants, thin hold at the top (+3.4 ps) and the sampled DRC windows.
+- The routed top takes more than the partition's budget at the slice ports and at partition 7's ring outputs (doc/budgets.rst), although flat timing meets those paths. signoff/pending lists them. The budget report is not one of the checks that decide sign-off. A 3000 ps budget for the ring outputs changed the partition's synthesis and broke flat shift hold, so it was withdrawn (runs/013_ring_output_budget.rst).
+- The known limits of doc/integration.rst (section Status): hashed destinations at 88.35 GB/s, the register-file model's read-error hook, the surviving mutants, thin hold at the top (+3.4 ps), the shift-mode hold of the ring nodes, which depends on the top's fixed ring clock pin offset, and the sampled DRC windows.
 
 ## RTL freeze
 
@@ -71,7 +70,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make handoff` | every hand-off view of both levels under build/handoff, with checksums |
 | `make hold-report-top` | the top's hold buffers by the paths they pad, with each class's clock skew |
 | `make checks` | scan shift through every chain, four-state runs, SLVT share, summed IR drop, port-register clock arrival, bump list |
-| `make signoff` | all of the above from a clean checkout, then `signoff run` on each level |
+| `make signoff` | all of the above from a clean checkout, then `signoff run` on each level (`SIGNOFF_RELEASE=1` adds the release bars) |
 
 build/ holds every result and is never committed.
 
