@@ -59,7 +59,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, about 11 minutes on an idle machine (the test command of .ci/run): the top's bench, coverage and mutants, both levels through placement with the partition's flow checks and their bad inputs, equivalence of the placed partition, both floorplan checks and early sign-off of both levels; doc/checks.rst |
+| `make ci` | the landing checks, about 17 minutes on an idle machine (the test command of .ci/run, 17 min 12 s at bf47675): the top's bench, coverage and mutants, both levels through placement with the partition's flow checks and their bad inputs, equivalence of the placed partition, both floorplan checks and early sign-off of both levels; doc/checks.rst |
 | `make sim` | every bench run on the RTL |
 | `make latency` | the latency table of all 64 pairs |
 | `make model` | the Murphi protocol models (about 16 minutes, outside CI) |
