@@ -167,7 +167,7 @@ We timed ``env -i HOME=/tmp/empty-home PATH=$PATH bash .ci/run`` at d52f48d from
      - lock 1 s, reference_model 1 s, parity_bench 31 s, synth_partition 5 s, place_partition 7 s, flow_cases 31 s, floorplan_partition 8 s, equivalence_partition 5 s, early_partition 71 s, placed_views 13 s, synth_top 5 s, place_top 22 s, floorplan_top 10 s, early_top 118 s
      - 328 s
 
-At 024c3db the same command passed all 15 steps in 20 min 22 s, but with the top's release sign-off run (12 cores) going beside it on the 15-core machine. At bf47675, with nothing else running, it passed all 15 in 17 min 12 s. The function lane took 1,026 s there (bench 374 s, coverage 382 s and mutants 1,023 s, side by side) and the layout lane 789 s. The bench and mutant steps take about half as long again as at d52f48d, and we did not find out why.
+At 024c3db the same command passed all 15 steps in 20 min 22 s, but with the top's release sign-off run (12 cores) going beside it on the 15-core machine. At bf47675, with nothing else running, it passed all 15 in 17 min 12 s. The function lane took 1,026 s there (bench 374 s, coverage 382 s and mutants 1,023 s, side by side) and the layout lane 789 s. The bench and mutant steps take about half as long again as at d52f48d, although no bench, RTL or model file changed between the two commits. The earlier run was on the machine of an earlier session, and the cause was not looked into.
 
 The early runs passed with these figures: the partition 15,840 timed endpoints and 19 constrained items on 23,901 placed cells, the top 39,748 timed endpoints on 45,655 placed cells. The placed partition's netlist was proved equal to the RTL in 5 s, and a copy of the same netlist from the CI run of bdfaa4f, with one AND2 changed to an OR2, was found not equivalent (exit 1) in 79 s.
 
