@@ -279,25 +279,28 @@ flat-timing:
 	done; done; exit $$status
 
 # PORT BUDGETS AGAINST THE ROUTED TOP
-# The top's share of every partition port path in the flat design at the slow
-# corner, in func and, for the scan ports, in shift. The report fails only on
-# a missing input or on a port group that matches no pin or path. A budget
-# that the top exceeds is listed as a miss.
+# The top's share of every partition port path in the flat design, against
+# the partition's maximum and minimum budgets, at both corners, in func and,
+# for the scan ports and the ring clock's offset, in shift. A missed budget
+# fails the report, as does a missing input or a port group that matches no
+# pin or path.
 BUDGET_TOP_NETLIST       ?= $(FLAT_TOP_NETLIST)
 BUDGET_TOP_SPEF          ?= $(FLAT_TOP_SPEF)
 BUDGET_PARTITION_NETLIST ?= $(FLAT_PARTITION_NETLIST)
-BUDGET_PARTITION_SPEF    ?= $(subst CORNER,slow,$(FLAT_PARTITION_SPEF))
+BUDGET_PARTITION_SPEF    ?= $(FLAT_PARTITION_SPEF)
 BUDGET_SCRIPT            ?= $(ROOT)/scripts/budget_report.tcl
 BUDGET_REPORTS           ?= $(BUILD)/budgets
+BUDGET_SDC_DIR           ?= $(ROOT)/sdc
 
-budget_run = env BUDGET_MODE=$(1) BUDGET_REPORT=$(BUDGET_REPORTS)/budgets.$(1).slow.rpt \
-  BUDGET_SDC=$(ROOT)/sdc/xcf_top.$(1).sdc BUDGET_PARTITION_SDC=$(ROOT)/sdc/xcf_partition.$(1).sdc \
-  BUDGET_LIBS="$(FLOW_SLOW_LIBS)" BUDGET_TOP_NETLIST=$(BUDGET_TOP_NETLIST) BUDGET_TOP_SPEF=$(BUDGET_TOP_SPEF) \
-  BUDGET_PARTITION_NETLIST=$(BUDGET_PARTITION_NETLIST) BUDGET_PARTITION_SPEF=$(BUDGET_PARTITION_SPEF) \
-  $(FLOW_PNR) -no_init -log $(BUDGET_REPORTS)/budgets.$(1).slow.log $(BUDGET_SCRIPT) > /dev/null 2>&1; \
-  status=$$?; if test -s $(BUDGET_REPORTS)/budgets.$(1).slow.rpt; then sed -n '/^group/,$$p' $(BUDGET_REPORTS)/budgets.$(1).slow.rpt; \
-  else grep '^FAIL' $(BUDGET_REPORTS)/budgets.$(1).slow.log; fi; \
-  test $$status -eq 0 || echo "FAIL  budget report $(1): exit $$status, log $(BUDGET_REPORTS)/budgets.$(1).slow.log"; \
+budget_run = env BUDGET_MODE=$(1) BUDGET_CORNER=$(2) BUDGET_REPORT=$(BUDGET_REPORTS)/budgets.$(1).$(2).rpt \
+  BUDGET_SDC=$(BUDGET_SDC_DIR)/xcf_top.$(1).sdc BUDGET_PARTITION_SDC=$(BUDGET_SDC_DIR)/xcf_partition.$(1).sdc \
+  BUDGET_SLOW_LIBS="$(FLOW_SLOW_LIBS)" BUDGET_FAST_LIBS="$(FLOW_FAST_LIBS)" \
+  BUDGET_TOP_NETLIST=$(BUDGET_TOP_NETLIST) BUDGET_TOP_SPEF=$(BUDGET_TOP_SPEF) \
+  BUDGET_PARTITION_NETLIST=$(BUDGET_PARTITION_NETLIST) BUDGET_PARTITION_SPEF=$(subst CORNER,$(2),$(BUDGET_PARTITION_SPEF)) \
+  $(FLOW_PNR) -no_init -log $(BUDGET_REPORTS)/budgets.$(1).$(2).log $(BUDGET_SCRIPT) > /dev/null 2>&1; \
+  status=$$?; if test -s $(BUDGET_REPORTS)/budgets.$(1).$(2).rpt; then sed -n '/^group/,$$p' $(BUDGET_REPORTS)/budgets.$(1).$(2).rpt; \
+  else grep '^FAIL' $(BUDGET_REPORTS)/budgets.$(1).$(2).log || echo "FAIL  budget report $(1) $(2): no report"; fi; \
+  test $$status -eq 0 || echo "FAIL  budget report $(1) $(2): exit $$status, log $(BUDGET_REPORTS)/budgets.$(1).$(2).log"; \
   test $$status -eq 0
 
 .PHONY: budget-report
@@ -305,7 +308,7 @@ budget-report:
 	@mkdir -p $(BUDGET_REPORTS)
 	@rm -f $(BUDGET_REPORTS)/budgets.*.rpt
 	@status=0; \
-	for mode in func shift; do ($(call budget_run,$$mode)) || status=1; done; \
+	for mode in func shift; do for corner in slow fast; do ($(call budget_run,$$mode,$$corner)) || status=1; done; done; \
 	exit $$status
 
 # PICTURE AND CHECK
