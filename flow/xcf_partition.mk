@@ -91,16 +91,19 @@ $(PARTITION_BUILD)/5_1_global_route.odb: $(PARTITION_BUILD)/5_1_global_route.sha
 	$(call partition_stage,5_1_global_route,4_cts.odb,$(PARTITION_GLOBAL_ROUTE_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1)
 
 # SHIFT-MODE HOLD
-# one session on the shift SDC alone, on the global routes
+# One session on the shift SDC alone, on the global routes. Its repair pads
+# only the ends that miss the margin, since the ring node's paths padded past
+# it would break their functional bound at the slow corner.
 PARTITION_SHIFT_SDC   := $(ROOT)/sdc/xcf_partition.shift.sdc
 PARTITION_SHIFT_STEPS := shift_hold report
+PARTITION_SHIFT_HOLD_OPTIONS := $(PNR_HOLD_OPTIONS)
 
 $(PARTITION_BUILD)/5_2_shift_hold.sha: flow-force $(PARTITION_BUILD)/5_1_global_route.odb
 	$(call flow_stamp,$@,$(PARTITION_BUILD)/5_1_global_route.sha $(PARTITION_SHIFT_SDC) $(FLOW_SETTINGS)/clock_tree.tcl \
-	  $(call partition_step_files,$(PARTITION_SHIFT_STEPS)),$(PNR) $(FLOW_THREADS) $(FLOW_FAST_LIBS))
+	  $(call partition_step_files,$(PARTITION_SHIFT_STEPS)),$(PNR) $(FLOW_THREADS) $(FLOW_FAST_LIBS) $(PARTITION_SHIFT_HOLD_OPTIONS))
 
 $(PARTITION_BUILD)/5_2_shift_hold.odb: $(PARTITION_BUILD)/5_2_shift_hold.sha
-	$(call partition_stage,5_2_shift_hold,5_1_global_route.odb,$(PARTITION_SHIFT_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1 SDC=$(PARTITION_SHIFT_SDC) SHIFT_MODE=1)
+	$(call partition_stage,5_2_shift_hold,5_1_global_route.odb,$(PARTITION_SHIFT_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1 SDC=$(PARTITION_SHIFT_SDC) SHIFT_MODE=1 HOLD_OPTIONS="$(PARTITION_SHIFT_HOLD_OPTIONS)")
 
 # DETAILED ROUTE
 PARTITION_ROUTE_STEPS := detailed_route report
