@@ -15,8 +15,16 @@ make --no-print-directory handoff || status=1
 # bars, under which nothing may stay open.
 jobs=${SIGNOFF_JOBS:-12}
 release=${SIGNOFF_RELEASE:+--release}
+
+# The record check compares the run's figures with runs/signoff.csv. Only
+# SIGNOFF_RECORD=1 rewrites that file instead, after a change that moves them.
+record=
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=--record
+fi
+
 for level in xcf_partition xcf_top; do
-    signoff run signoff/$level.toml -j "$jobs" $release --record > build/signoff.$level.log 2>&1 || status=1
+    signoff run signoff/$level.toml -j "$jobs" $release $record > build/signoff.$level.log 2>&1 || status=1
     cat build/signoff.$level.log
     grep -q '^SIGNOFF PASS' build/signoff.$level.log || status=1
 done

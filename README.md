@@ -70,7 +70,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make handoff` | every hand-off view of both levels under build/handoff, with checksums |
 | `make hold-report-top` | the top's hold buffers by the paths they pad, with each class's clock skew |
 | `make checks` | scan shift through every chain, four-state runs, SLVT share, summed IR drop, port-register clock arrival, bump list |
-| `make signoff` | all of the above from a clean checkout, then `signoff run` on each level (`SIGNOFF_RELEASE=1` adds the release bars) |
+| `make signoff` | all of the above from a clean checkout, then `signoff run` on each level, whose record check compares the main figures with runs/signoff.csv (`SIGNOFF_RELEASE=1` adds the release bars, and `SIGNOFF_RECORD=1` rewrites runs/signoff.csv instead of comparing, for a change that moves the figures) |
 
 build/ holds every result and is never committed.
 
