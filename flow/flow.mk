@@ -31,6 +31,10 @@ FLOW_PNR = $(if $(PNR),$(PNR) -threads $(FLOW_THREADS) -no_splash -exit,$(error 
 # pictures and checks use the open OpenROAD, which reads DEF only
 FLOW_OPENROAD ?= openroad
 
+# ImageMagick writes the time into tIME and date:* text chunks. They are left
+# out, so that an unchanged layout gives a byte-identical picture.
+FLOW_PNG_OPTIONS := -define png:exclude-chunks=date,time
+
 # $(call flow_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the content of
 # FILES or WORDS changes, so stages follow content, not dates
 define flow_stamp
@@ -45,3 +49,13 @@ flow-force:
 include $(FLOW_DIR)/xcf_partition.mk
 -include $(FLOW_DIR)/xcf_top.mk
 -include $(FLOW_DIR)/handoff.mk
+
+# PICTURES FOR THE DOCUMENTS
+# The picture targets draw under build/, so that no build touches the
+# checkout. This copies them over the committed ones.
+FLOW_DOC_IMAGES := $(ROOT)/doc/images
+
+.PHONY: pictures
+pictures: picture-partition picture-top
+	cp -f $(PARTITION_IMAGE) $(PARTITION_LAYOUT_IMAGE) $(PARTITION_CONGESTION_IMAGE) \
+	  $(TOP_IMAGE) $(TOP_CONGESTION_IMAGE) $(FLOW_DOC_IMAGES)/

@@ -3,8 +3,9 @@ PARTITION_BUILD   := $(BUILD)/xcf_partition
 PARTITION_SCRIPTS := $(FLOW_DIR)/partition
 PARTITION_NETLIST ?= $(PARTITION_BUILD)/synth/synth.v
 PARTITION_SDC     ?= $(ROOT)/sdc/xcf_partition.func.sdc
-PARTITION_IMAGE   := $(ROOT)/doc/images/xcf_partition_place.png
-PARTITION_LAYOUT_IMAGE := $(ROOT)/doc/images/xcf_partition_layout.png
+PARTITION_PICTURES     := $(PARTITION_BUILD)/pictures
+PARTITION_IMAGE        := $(PARTITION_PICTURES)/xcf_partition_place.png
+PARTITION_LAYOUT_IMAGE := $(PARTITION_PICTURES)/xcf_partition_layout.png
 
 partition_env = cd $(PARTITION_BUILD) && env \
   PLATFORM_DIR=$(ASAP7) \
@@ -208,7 +209,7 @@ placed-views-partition: $(foreach corner,slow typical fast,$(PARTITION_PLACED_VI
 
 # PICTURES AND CHECK
 # the congestion map is drawn by the top's map script from the same CSV form
-PARTITION_CONGESTION_IMAGE := $(ROOT)/doc/images/xcf_partition_congestion.png
+PARTITION_CONGESTION_IMAGE := $(PARTITION_PICTURES)/xcf_partition_congestion.png
 
 $(PARTITION_CONGESTION_IMAGE): $(PARTITION_BUILD)/5_1_global_route.odb
 	@mkdir -p $(dir $@)
@@ -220,7 +221,7 @@ $(PARTITION_IMAGE): $(PARTITION_BUILD)/3_place.odb $(PARTITION_SCRIPTS)/picture.
 	$(partition_env) DEF=$(PARTITION_BUILD)/3_place.def IMAGE=$(PARTITION_BUILD)/reports/3_place.png \
 	  HIDDEN="M1 M2 M3 M4 M5 V1 V2 V3 V4 V5" QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_OPENROAD) -no_splash -exit $(PARTITION_SCRIPTS)/picture.tcl
-	convert $(PARTITION_BUILD)/reports/3_place.png -colors 32 PNG8:$@
+	convert $(PARTITION_BUILD)/reports/3_place.png -colors 32 $(FLOW_PNG_OPTIONS) PNG8:$@
 
 # the routed picture shows the signal wires over the cells, without the supply nets
 $(PARTITION_LAYOUT_IMAGE): $(PARTITION_BUILD)/final.odb $(PARTITION_SCRIPTS)/picture.tcl
@@ -228,7 +229,7 @@ $(PARTITION_LAYOUT_IMAGE): $(PARTITION_BUILD)/final.odb $(PARTITION_SCRIPTS)/pic
 	$(partition_env) DEF=$(PARTITION_BUILD)/final.def IMAGE=$(PARTITION_BUILD)/reports/final.png \
 	  HIDDEN="M1 V1" HIDE_SUPPLY=1 QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_OPENROAD) -no_splash -exit $(PARTITION_SCRIPTS)/picture.tcl
-	convert $(PARTITION_BUILD)/reports/final.png -colors 64 PNG8:$@
+	convert $(PARTITION_BUILD)/reports/final.png -colors 64 $(FLOW_PNG_OPTIONS) PNG8:$@
 
 .PHONY: place-partition floorplan-partition cts-partition global-route-partition route-partition final-partition views-partition picture-partition check-partition-floorplan check-partition-final
 floorplan-partition: $(PARTITION_BUILD)/2_floorplan.odb

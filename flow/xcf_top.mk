@@ -6,8 +6,9 @@ TOP_SDC              ?= $(ROOT)/sdc/xcf_top.func.sdc
 PARTITION_LEF        ?= $(BUILD)/xcf_partition/views/xcf_partition.lef
 PARTITION_LIB        ?= $(BUILD)/xcf_partition/views/xcf_partition.slow.lib
 PARTITION_FAST_LIB   ?= $(BUILD)/xcf_partition/views/xcf_partition.fast.lib
-TOP_IMAGE            := $(ROOT)/doc/images/xcf_top_routed.png
-TOP_CONGESTION_IMAGE := $(ROOT)/doc/images/xcf_top_congestion.png
+TOP_PICTURES         := $(TOP_BUILD)/pictures
+TOP_IMAGE            := $(TOP_PICTURES)/xcf_top_routed.png
+TOP_CONGESTION_IMAGE := $(TOP_PICTURES)/xcf_top_congestion.png
 
 # LIBRARIES
 TOP_VT       := LVT RVT SLVT
@@ -313,7 +314,7 @@ $(TOP_IMAGE): $(TOP_BUILD)/final.def $(TOP_SCRIPTS)/picture.tcl
 	@mkdir -p $(dir $@)
 	$(top_env) DEF=$(TOP_BUILD)/final.def IMAGE=$(TOP_BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_OPENROAD) -no_splash -no_init -exit $(TOP_SCRIPTS)/picture.tcl
-	convert $(TOP_BUILD)/reports/final.png -colors 32 PNG8:$@
+	convert $(TOP_BUILD)/reports/final.png -colors 32 $(FLOW_PNG_OPTIONS) PNG8:$@
 
 $(TOP_CONGESTION_IMAGE): $(TOP_BUILD)/7_global_route.odb $(TOP_SCRIPTS)/congestion_map.tcl
 	@mkdir -p $(dir $@)
