@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.0 are the layouts of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS. ``make handoff`` was added after that run. From a clean checkout of 99b1efe with an empty build folder it built both levels and collected 15 views in 9 min 21 s (run 014). The other 11 views have the checksums of run 011's layouts (the top's GDS 247e907a...), and the four SDC views are those that the timer writes.
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.0 are the layouts of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS. ``make handoff`` was added after that run. From a clean checkout of 99b1efe with an empty build folder it built both levels and collected 15 views in 9 min 21 s (run 014). The other 11 views have the checksums of run 011's layouts (the top's GDS 247e907a...), and the four SDC views are those that the timer writes. Since run 015 each SDC view is written for one corner, so ``make handoff`` collects 23 views.
 
 .. list-table::
    :header-rows: 1
@@ -29,16 +29,16 @@ Deliverables
    * - SPEF
      - partition, top
      - ``xcf_partition/xcf_partition.spef``, ``xcf_top/xcf_top.spef``
-   * - SDC by mode
+   * - SDC by mode and corner (SS, TT, FF)
      - partition, top
-     - ``xcf_partition/xcf_partition.{func,shift}.sdc``, ``xcf_top/xcf_top.{func,shift}.sdc``
+     - ``xcf_partition/xcf_partition.{func,shift}.{ss,tt,ff}.sdc``, ``xcf_top/xcf_top.{func,shift}.{ss,tt,ff}.sdc``
    * - bump points that the top's IR drop was run with
      - top
      - ``xcf_top/xcf_top.bumps.toml``
 
 The register files appear in both GDS files as empty cells with their LEF names (``fakeregfile_128x64``, ``fakeregfile_64x64``), because the kit's register-file models have no layout. Integration merges the memories' own layouts into those cells.
 
-The flat timing excerpt of the released layout is in runs/011_signoff_clean_checkout.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC views are written by the timer from the committed constraints on each level's final layout at the slow corner, with its extracted wires. Every port delay refers to the clock pin of the register closest to the registers' mean clock arrival, and the clocks are propagated, so the views need no other files. Each timing exception's reason stands in the committed constraints in sdc/.
+The flat timing excerpt of the released layout is in runs/011_signoff_clean_checkout.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC views are written by the timer from the committed constraints on each level's final layout, in one session for each mode and corner with that corner's Liberty alone and the level's extracted wires (the partition's SPEF of the same corner, and the top's one SPEF at every corner). Every port delay refers to the clock pin of the register closest to the registers' mean clock arrival at that corner, and the clocks are propagated, so the views need no other files. That register is a different one at each corner. At FF the slow view's pin lies up to 1.5 ps from the mean in the partition and 5.1 ps in the top's shift mode (run 015), so each view must be used at its own corner. Each timing exception's reason stands in the committed constraints in sdc/.
 
 The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The register files have a typical timing model only, so every Liberty arc through a macro at SS and FF is an estimate.
 
@@ -159,7 +159,7 @@ Under each bump column the top draws two M9 straps of 4 um, 2.3 um apart, and at
 Status
 ------
 
-Release 1.0 is the layout of run 011 (``make signoff`` from a clean checkout of 7c04694), in which both levels ended SIGNOFF PASS and flat timing and every project check passed. Under the release bars of the sign-off command, both levels ended SIGNOFF PASS on a rebuild of the same layouts (run 012). The later commits add the hand-off and budget report targets, write the SDC views with the timer, and change documents, records and reports. From a clean checkout of 99b1efe the layouts came out with the checksums of run 011 (run 014).
+Release 1.0 is the layout of run 011 (``make signoff`` from a clean checkout of 7c04694), in which both levels ended SIGNOFF PASS and flat timing and every project check passed. Under the release bars of the sign-off command, both levels ended SIGNOFF PASS on a rebuild of the same layouts (run 012). The later commits add the hand-off and budget report targets, write the SDC views with the timer for each corner, and change documents, records and reports. From a clean checkout of 99b1efe the layouts came out with the checksums of run 011 (run 014).
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,8 @@ read_spef $::env(HANDOFF_SPEF)
 # CONSTRAINTS
 # With the tree built, the committed SDC refers each port delay to the clock
 # pin of the register closest to the mean arrival, and the clocks are
-# propagated.
+# propagated. Only one corner's libraries are loaded, so the pin is the one
+# closest to that corner's mean.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

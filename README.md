@@ -35,7 +35,7 @@ Closed:
 - Both levels are signed off. `make signoff` at 7c04694 ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, and flat timing across both levels and every project check passed (run 011). `signoff run --release` ended SIGNOFF PASS at both levels on a rebuild whose views have the checksums of run 011's (run 012).
 - The top's static drop, which had read 2.81% and 2.92% against its 1.5%, meets the limit with bump columns placed from the partitions' centres (runs/010_top_ir_bump_plan.rst). The chiplet's bump plan must provide those columns (doc/integration.rst, section Bump requirement).
 - The top's hold buffers fell from 10,327 to 6,104 on the released layout, and the flat setup miss at the slice-ready outputs is gone (runs/009_top_hold_classes.rst).
-- `make handoff` collects every hand-off view of both levels (doc/integration.rst, section Deliverables). Its SDC views are plain SDC written by the timer from the final layouts. From a clean checkout of 99b1efe it rebuilt the layouts of run 011, and flat timing and the project checks passed on them, the IR sum with run 012's sign-off reports (run 014).
+- `make handoff` collects every hand-off view of both levels (doc/integration.rst, section Deliverables). Its SDC views are plain SDC written by the timer from the final layouts, one for each mode and corner. From a clean checkout of 99b1efe it rebuilt the layouts of run 011, and flat timing and the project checks passed on them, the IR sum with run 012's sign-off reports (run 014).
 
 Open:
 
