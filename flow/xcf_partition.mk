@@ -182,6 +182,29 @@ $(PARTITION_VIEWS)/xcf_partition.typical.lib: $(PARTITION_VIEWS)/xcf_partition.l
 $(PARTITION_VIEWS)/xcf_partition.fast.lib: $(PARTITION_VIEWS)/xcf_partition.lef
 	$(call partition_view,fast)
 
+# HOLD BUFFERS
+# The partition's hold buffers by the paths that they pad and the stage that
+# added them, with the clock skew of each class, at the fast corner in func and
+# shift. PARTITION_HOLD_BUILD may name another build folder, which is only
+# read. The report fails only when it cannot read its inputs or misses a
+# buffer.
+PARTITION_HOLD_BUILD     ?= $(PARTITION_BUILD)
+PARTITION_HOLD_DB        ?= $(PARTITION_HOLD_BUILD)/final.odb
+PARTITION_HOLD_SPEF      ?= $(PARTITION_HOLD_BUILD)/views/xcf_partition.fast.spef
+PARTITION_HOLD_DEFS      ?= $(foreach stage,4_cts 5_1_global_route 5_2_shift_hold 5_route 5_3_timing_eco final,$(stage) $(PARTITION_HOLD_BUILD)/$(stage).def)
+PARTITION_HOLD_FUNC_SDC  ?= $(PARTITION_SDC)
+PARTITION_HOLD_SHIFT_SDC ?= $(PARTITION_SHIFT_SDC)
+PARTITION_HOLD_REPORT    ?= $(PARTITION_BUILD)/reports/hold_buffers.rpt
+
+.PHONY: hold-report-partition
+hold-report-partition:
+	@mkdir -p $(dir $(PARTITION_HOLD_REPORT))
+	@cd $(dir $(PARTITION_HOLD_REPORT)) && env HOLD_DB=$(PARTITION_HOLD_DB) HOLD_SPEF=$(PARTITION_HOLD_SPEF) \
+	  HOLD_STAGE_DEFS="$(PARTITION_HOLD_DEFS)" HOLD_FUNC_SDC=$(PARTITION_HOLD_FUNC_SDC) \
+	  HOLD_SHIFT_SDC=$(PARTITION_HOLD_SHIFT_SDC) HOLD_FAST_LIBS="$(FLOW_FAST_LIBS)" HOLD_REPORT=$(PARTITION_HOLD_REPORT) \
+	  $(FLOW_PNR) -no_init -log $(basename $(PARTITION_HOLD_REPORT)).log $(ROOT)/scripts/partition_hold_report.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^\[WARNING\|^read \|^generated-by\|^wrote '; test $${PIPESTATUS[0]} -eq 0
+
 # EARLY VIEWS
 # The same views from the placed database, with wires estimated from the
 # placement, so that CI can time the top's constraints against the partition
