@@ -212,6 +212,92 @@ Note that an input's share is measured up to the partition's first cell, so the 
 
 The report is no sign-off check. It lists a missed budget as ``MISS`` and exits 0, and it fails only when it cannot measure. With ``FLAT_TOP_SPEF`` naming a file that does not exist, both sessions stopped with ``FAIL  no file '.../final.spef' (BUDGET_TOP_SPEF)`` and make exited 2. With a copy of the script whose ``xbar_in`` group asked for ``xbar_inbound_*`` (``BUDGET_SCRIPT``), the func session reported ``FAIL  xbar_in: the patterns {xbar_inbound_*} match no input pin of xcf_partition`` and make exited 2.
 
+Hold buffers of the partition by class
+--------------------------------------
+
+The minimum budgets decide how many hold buffers the partition carries at its pins, so we counted them by the paths that they pad. ``make hold-report-partition`` reads a partition build's ``final.odb`` with the wires of its fast view (``views/xcf_partition.fast.spef``) at the fast corner, and times the functional and the shift SDC in one session, one scene each. Every cell named ``hold*`` belongs to a chain of hold buffers. A chain whose loads are all scan inputs is a scan shift hop. Any other chain is classed by the worst hold path through its first buffer in either mode, by its start port or by the clocks of its two registers. The stage of a buffer is the first stage DEF that holds its name. The skew is the capture clock's arrival minus the launch clock's, each halfway between early and late in the path's own mode, and a port counts from the reference pin of its port delay. The report writes ``build/xcf_partition/reports/hold_buffers.rpt`` unless told otherwise.
+
+We ran it on two builds, each read in place:
+
+* Before is the release 1.0 layout of run 012 (4029900), with the SDC of that commit, whose minimum port delays are all 0 and whose shift mode has one clock on both clock pins.
+* After is the rebuild of run 015. Its constraints are not those of this commit. The spine and ring inputs have a minimum input delay of 20 ps, the ring outputs a maximum output delay of 3000 ps, and the shift SDC has a clock for each pin (``shift``, ``shift_ring``), with 50 ps of source latency on ``shift_ring`` and 80 ps of hold uncertainty between the two clocks, which covers the ring clock's offset between the levels.
+
+.. code-block:: text
+
+   make hold-report-partition PARTITION_HOLD_BUILD=BEFORE/xcf_partition PARTITION_HOLD_REPORT=before.rpt
+   make hold-report-partition PARTITION_HOLD_BUILD=AFTER/xcf_partition PARTITION_HOLD_REPORT=after.rpt \
+     PARTITION_HOLD_FUNC_SDC=AFTER_SDC/xcf_partition.func.sdc PARTITION_HOLD_SHIFT_SDC=AFTER_SDC/xcf_partition.shift.sdc
+
+``BEFORE`` and ``AFTER`` stand for the two build folders, and ``AFTER_SDC`` for the folder that holds the constraints of run 015. Each run took about 4 s. Counts are split by the stage that added them (clock tree, global route, shift hold). No buffer was added by detailed routing, the timing ECO or the final stage. Skew is the mean over a class's chains, and slack the worst hold at FF through a chain of the class, in func and in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - buffers, run 012 (4029900)
+     - buffers, run 015
+     - skew, run 012 / 015
+     - worst hold func / shift, run 012
+     - worst hold func / shift, run 015
+   * - slice inputs
+     - 1 (0, 1, 0)
+     - 2 (1, 1, 0)
+     - +6.3 / +4.3 ps
+     - +35.3 / +33.6 ps
+     - +28.4 / +28.4 ps
+   * - spine inputs (``xbar_in_*``, credit, clear, ``rst_n``)
+     - 312 (64, 248, 0)
+     - 176 (0, 3, 173)
+     - +5.9 / -0.5 ps
+     - +17.4 / +15.7 ps
+     - +26.6 / +6.6 ps
+   * - ring inputs
+     - 23 (18, 5, 0)
+     - 19 (0, 0, 19)
+     - +2.5 / -0.1 ps
+     - +18.5 / +69.8 ps
+     - +31.4 / +11.4 ps
+   * - port outputs
+     - 35 (0, 0, 35)
+     - 0
+     - +53.0 ps / -
+     - +107.1 / +42.7 ps
+     - -
+   * - ring node, between ``clk`` and ``ring_clk``
+     - 122 (0, 0, 122)
+     - 457 (0, 0, 457)
+     - +50.3 / +12.2 ps
+     - +64.5 / +32.1 ps
+     - +45.4 / +7.8 ps
+   * - scan shift hops
+     - 443 (180, 191, 72)
+     - 460 (165, 214, 81)
+     - +3.3 / +1.0 ps
+     - +14.9 / +14.9 ps
+     - +15.2 / +15.2 ps
+   * - other internal paths
+     - 755 (368, 271, 116)
+     - 656 (529, 36, 91)
+     - +3.1 / +6.5 ps
+     - +18.0 / +18.0 ps
+     - +17.4 / +17.4 ps
+   * - total
+     - 1,691 (630, 716, 345)
+     - 1,770 (695, 254, 821)
+     -
+     -
+     -
+
+No chain was left without a hold path in either mode. The main changes are the following:
+
+* Spine inputs. The 20 ps of minimum input delay removed the functional padding at the clock tree and global route stages (312 buffers down to 3). The shift SDC still gives the core ports a minimum of 0, so the shift hold stage padded the spine inputs with 173 buffers, and their worst hold in shift is +6.6 ps.
+* Ring node. In run 012 every chain padded a path from the ring side into the core (44 chains), where the core's registers are clocked about 50 ps after the ring's in shift. In run 015 the 80 ps of hold uncertainty between the two shift clocks pads both directions, 88 chains into the core and 36 out of it, and the class grew from 122 to 457 buffers. Their skew runs from -31.1 to +30.5 ps and does not contain the uncertainty.
+* Port outputs. In run 012 the shift mode timed the ring outputs against the shift clock's mean arrival, which the longer ``clk`` tree sets 53 ps after the ring registers. With a clock of its own on ``ring_clk`` that padding is gone.
+
+The report stops with ``FAIL`` and make exits 2 on a missing input and when its classes do not add up to the database's hold buffers. Both were seen on the build of run 015: with ``PARTITION_HOLD_DEFS="4_cts /tmp/none.def"`` it reported ``FAIL  no DEF /tmp/none.def of stage 4_cts``, and with the clock tree and global route DEFs alone it reported ``FAIL  classes hold 949 buffers, the database 1770, 821 in no stage DEF (first hold5276)``.
+
+The counts were not compared with sign-off's hold check, and the flat design was not timed on the layout of run 015. A chain that pads paths of two classes is counted once, under its worst path. Note that the flow's functional repair runs with ``scan_en`` free, while this report holds it at 0 in func as the SDC does.
+
 What is not covered
 -------------------
 
