@@ -194,8 +194,20 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.sha
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/8_route.odb ;
 
 # EXTRACTION AND FINAL TIMING
-$(TOP_BUILD)/final.spef: $(TOP_BUILD)/8_route.odb $(TOP_SCRIPTS)/final_report.tcl
+# OpenROAD extracts the routed DEF, so that the flow's last timing, flat
+# timing and the hand-off read the same wires as sign-off. The router then
+# times them in each mode with both corners loaded.
+TOP_FINAL_SUMMARY := $(TOP_BUILD)/reports/9_final.summary
+
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def $(TOP_SCRIPTS)/extract.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	$(top_env) $(FLOW_OPENROAD) -no_splash -no_init -exit -log $(TOP_BUILD)/logs/9_extract.log \
+	  $(TOP_SCRIPTS)/extract.tcl > /dev/null || { tail -n 30 $(TOP_BUILD)/logs/9_extract.log; exit 1; }
+
+$(TOP_FINAL_SUMMARY): $(TOP_BUILD)/final.spef $(TOP_SCRIPTS)/final_report.tcl $(TOP_SCRIPTS)/final_shift.tcl \
+  $(TOP_SDC) $(TOP_SHIFT_SDC)
 	$(call top_stage,9_final,final_report,$(TOP_BOTH_CORNERS))
+	$(call top_stage,9_final_shift,final_shift,$(TOP_BOTH_CORNERS) TOP_SDC=$(TOP_SHIFT_SDC))
 
 # GDS
 # The kit's cells and the partitions' own GDS, which is read as it stands
@@ -345,7 +357,7 @@ place-top: $(TOP_BUILD)/5_place.odb
 clock-tree-top: $(TOP_BUILD)/6_clock_tree.odb
 global-route-top: $(TOP_BUILD)/7_global_route.odb
 route-top: $(TOP_BUILD)/final.def
-final-top: $(TOP_BUILD)/final.spef
+final-top: $(TOP_FINAL_SUMMARY)
 gds-top: $(TOP_BUILD)/final.gds
 picture-top: $(TOP_IMAGE) $(TOP_CONGESTION_IMAGE)
 bumps-top: $(TOP_BUILD)/reports/bumps.toml

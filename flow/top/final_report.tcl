@@ -1,14 +1,16 @@
 source $::env(TOP_SCRIPTS)/load.tcl
 read_db $::env(TOP_BUILD)/8_route.odb
+
+# EXTRACTED WIRES
+# OpenROAD's extraction of the routed DEF (extract.tcl), as sign-off extracts
+# it. The router's own extraction read the partitions' clock pins 2 to 10 ps
+# earlier at SS. The wires are read ahead of the SDC, so that the port delays
+# count from the register nearest the mean clock arrival on these wires, not
+# on wires without load.
+read_spef $::env(TOP_BUILD)/final.spef
 set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
-
-# EXTRACTION
-# The kit has one set of extraction rules, so both corners read the same wires.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(TOP_BUILD)/final.spef
-read_spef $::env(TOP_BUILD)/final.spef
 report_parasitic_annotation
 
 # TIMING
@@ -17,12 +19,14 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_
   -digits 1 -corner slow > $reports/9_final.max.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -digits 1 \
   -corner fast > $reports/9_final.min.rpt
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -digits 1 \
+  -corner slow > $reports/9_final.min.slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_final.limits.rpt
 report_spine_hops $reports/9_final.hops.rpt
 
 # FIGURES
-# Setup at the slow corner, hold at the fast one, routing markers from the
-# router's report, and the top's own cells.
+# Setup at the slow corner and hold at the fast one, then the other corner of
+# each, routing markers from the router's report, and the top's own cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
@@ -49,6 +53,8 @@ close $drc
 set summary [open $reports/9_final.summary w]
 puts $summary [format "setup_slack_ps %.1f" [worst_slack -max -corner slow]]
 puts $summary [format "hold_slack_ps %.1f" [worst_slack -min -corner fast]]
+puts $summary [format "setup_slack_fast_ps %.1f" [worst_slack -max -corner fast]]
+puts $summary [format "hold_slack_slow_ps %.1f" [worst_slack -min -corner slow]]
 puts $summary [format "tns_ps %.1f" [total_negative_slack -max]]
 puts $summary "router_markers $markers"
 puts $summary [format "cells %d" $cells]
