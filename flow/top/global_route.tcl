@@ -15,6 +15,12 @@ global_route -allow_congestion
 # Setup and hold are repaired once more on the global routes' wires, and the
 # design is routed again.
 estimate_parasitics -global_routing
+
+# The SDC is read again on these wires, so that the port delays count from
+# the register nearest the mean clock arrival on them, as in the shift hold
+# stage.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 repair_timing -setup -skip_buffer_removal
 
 # The slice inputs are padded against an arrival TOP_SLICE_HOLD_EXTRA_PS

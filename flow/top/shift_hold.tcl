@@ -10,6 +10,12 @@ set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The SDC is read again on the estimated wires. Read on the database alone,
+# its port delays count from a register picked on wires without load, which
+# on the extracted wires of run 012 lay 3 to 11 ps after the mean arrival.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 set reports $::env(TOP_BUILD)/reports
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 -corner fast \
   > $reports/6_shift_hold.before.rpt
