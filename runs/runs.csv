@@ -41,3 +41,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 012_release_runs,2026-12-23,xcf_partition,signoff,11.4,0,10.2,,0,9130.9,57.5,25863,4029900,signoff run --release on a clean rebuild whose 15 views equal run 011's: SIGNOFF PASS (29 passed)
 012_release_runs,2026-12-23,xcf_top,signoff,31.0,0,3.4,,0,137639.6,60.8,54622,4029900,signoff run --release on the same rebuild: SIGNOFF PASS (30 passed); IR 1.30% and 1.34%; mutants 26 of 30 and 20 of 20
 014_handoff_clean_checkout,2026-12-23,xcf_top,route,31.0,0,4.8,,0,137639.6,60.8,54621,99b1efe,layouts and views from a clean checkout equal run 011's; SDC views written by the timer; flat timing and every project check pass (IR sum from run 012's reports); no sign-off run
+015_timer_correlation,2026-12-23,xcf_top,route,23.0,0,4.8,,0,137639.6,60.8,54621,2512a87,run 012's layout timed again by the final report on OpenROAD's extraction: SS hold +5.1 against sign-off's +5.5 (was -0.6); slack check PASS at +31.0 and +3.4
+015_timer_correlation,2026-12-23,xcf_top,route,15.2,0,3.4,,0,137639.6,60.7,52176,2a756a5,rebuilt from the shift hold stage with the SDC read again on estimated wires: 2445 fewer cells; slack check PASS at +16.1 and +3.5
