@@ -12,6 +12,8 @@ module xcf_fourstate_partition_tb;
     reg rst_n = 1'b0;
     reg ring_rst_n = 1'b0;
 
+    localparam integer RING_RESET_CYCLES = 16;    // interface minimum for ring_rst_n, in ring cycles
+
     always #0.444 clk = ~clk;
     always #2.0 ring_clk = ~ring_clk;
 
@@ -105,6 +107,23 @@ module xcf_fourstate_partition_tb;
 
     always @(posedge clk) core_edges <= core_edges + 1;
     always @(posedge ring_clk) ring_edges <= ring_edges + 1;
+
+    // RING RESET LENGTH
+    integer ring_reset_edges = 0;    // ring edges with ring_rst_n sampled low
+    integer short_ring_resets = 0;
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            ring_reset_edges <= ring_reset_edges + 1;
+        end else begin
+            if (ring_reset_edges != 0 && ring_reset_edges < RING_RESET_CYCLES) begin
+                short_ring_resets = short_ring_resets + 1;
+                $display("[%0.3f ns] ring reset of %0d ring cycles, shorter than the minimum of %0d",
+                         $realtime, ring_reset_edges, RING_RESET_CYCLES);
+            end
+            ring_reset_edges <= 0;
+        end
+    end
 
     task automatic unknown(input string name);
         unknowns = unknowns + 1;
@@ -262,7 +281,7 @@ module xcf_fourstate_partition_tb;
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
 
-        repeat (20) @(posedge ring_clk);
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         @(negedge clk);
         rst_n = 1'b1;
         @(negedge ring_clk);
@@ -297,7 +316,7 @@ module xcf_fourstate_partition_tb;
         repeat (20) @(posedge clk);
         @(negedge ring_clk);
         ring_rst_n = 1'b0;
-        repeat (16) @(posedge ring_clk);
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
         wait_retires(6, 600);
@@ -309,6 +328,9 @@ module xcf_fourstate_partition_tb;
         if (unknowns != 0) begin
             $display("FOURSTATE FAIL %0d unknown control values", unknowns);
             $error("unknown control outputs");
+        end else if (short_ring_resets != 0) begin
+            $display("FOURSTATE FAIL %0d ring resets shorter than %0d ring cycles", short_ring_resets, RING_RESET_CYCLES);
+            $error("short ring reset");
         end else begin
             $display("FOURSTATE PASS");
         end

@@ -16,6 +16,8 @@ module xcf_parity_tb;
     localparam int REG_OPEN_MASK     = 'h05;
     localparam int REG_FAILED_COPIES = 'h06;
 
+    localparam int RING_RESET_CYCLES = 16;    // interface minimum for ring_rst_n, in ring cycles
+
     // RUN CONTROL
     real    period_ns      = 0.888;
     real    ring_period_ns = 4.0;
@@ -49,6 +51,21 @@ module xcf_parity_tb;
     end
 
     always @(posedge clk) cycle <= cycle + 1;
+
+    // RING RESET LENGTH
+    int ring_reset_edges = 0;    // ring edges with ring_rst_n sampled low
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            ring_reset_edges <= ring_reset_edges + 1;
+        end
+        else begin
+            assert (ring_reset_edges == 0 || ring_reset_edges >= RING_RESET_CYCLES)
+            else fail($sformatf("ring reset of %0d ring cycles, shorter than the minimum of %0d",
+                                ring_reset_edges, RING_RESET_CYCLES));
+            ring_reset_edges <= 0;
+        end
+    end
 
     // DEVICE UNDER TEST
     logic         in_valid  [SLICES] = '{default: 1'b0};
@@ -496,6 +513,7 @@ module xcf_parity_tb;
         repeat (40) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
+        wait (ring_reset_edges >= RING_RESET_CYCLES);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
         repeat (20) @(posedge clk);

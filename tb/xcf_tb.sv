@@ -57,6 +57,8 @@ module xcf_tb;
     localparam logic [31:0] PARTITION_ID = 32'h5843_0001;
     localparam logic [31:0] TOP_ID       = 32'h5843_0100;
 
+    localparam int RING_RESET_CYCLES = 16;    // interface minimum for ring_rst_n, in ring cycles
+
     // RUN CONTROL
     real    period_ns      = 0.888;
     real    ring_period_ns = 4.0;
@@ -67,6 +69,7 @@ module xcf_tb;
     int     errors         = 0;
     longint watchdog_ns    = 400000;
     bit     damage_header  = 1'b0;    // +damage_header adds the header parity case to smoke
+    int     ring_reset_cycles = RING_RESET_CYCLES;
 
     function automatic void fail(input string message);
         errors++;
@@ -90,6 +93,8 @@ module xcf_tb;
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
         damage_header = $test$plusargs("damage_header");
+        // A shorter ring reset breaks the interface, so the run must then fail.
+        void'($value$plusargs("ring_reset_cycles=%d", ring_reset_cycles));
         fork
             forever #(period_ns / 2.0) clk = ~clk;
             begin
@@ -1217,6 +1222,21 @@ module xcf_tb;
         end
     end
 
+    // RING RESET LENGTH
+    int ring_reset_edges = 0;    // ring edges with ring_rst_n sampled low
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            ring_reset_edges <= ring_reset_edges + 1;
+        end
+        else begin
+            assert (ring_reset_edges == 0 || ring_reset_edges >= RING_RESET_CYCLES)
+            else fail($sformatf("ring reset of %0d ring cycles, shorter than the minimum of %0d",
+                                ring_reset_edges, RING_RESET_CYCLES));
+            ring_reset_edges <= 0;
+        end
+    end
+
     function automatic bit ring_reset_near();
         return !ring_rst_n || ring_reset_ns == -2 ||
                (ring_reset_ns >= 0 && $realtime - real'(ring_reset_ns) < 60.0 * ring_period_ns);
@@ -1583,7 +1603,7 @@ module xcf_tb;
     // both resets from time zero, as at power-up
     task automatic power_up();
         core_reset_request = 24;
-        ring_reset_request = 6;
+        ring_reset_request = ring_reset_cycles;
         repeat (16) @(posedge clk);
         // from here the power-up reset has acted on every output
         judge_outputs = 1'b1;
@@ -1600,9 +1620,9 @@ module xcf_tb;
     endtask
 
     // with a hop, a read of that node's address starts in the first ring cycle after the release
-    task automatic ring_reset(input int cycles, input int hop = -1, input int address = 0, output int id);
+    task automatic ring_reset(input int hop = -1, input int address = 0, output int id);
         id = -1;
-        ring_reset_request = cycles;
+        ring_reset_request = ring_reset_cycles;
         foreach (ring_flight[i])
             frame_lossy[ring_flight[i]] = 1'b1;
         while (ring_reset_request > 0)
@@ -2378,7 +2398,7 @@ module xcf_tb;
         wait_cycles(20);
     endtask
 
-    // a ring reset alone during traffic, and one-cycle ring resets around an acknowledge
+    // a ring reset alone during traffic, and ring resets from each cycle around an acknowledge
     task automatic test_ring_reset();
         logic [31:0] value;
         int id;
@@ -2392,7 +2412,7 @@ module xcf_tb;
         wait_cycles(300);
         ring_send(3, OP_READ, REG_LINES_IN, 32'h0, id);
         repeat (9) @(posedge ring_clk);
-        ring_reset(6, -1, 0, next_id);
+        ring_reset(-1, 0, next_id);
         ring_wait(id);
         repeat (40) @(posedge ring_clk);
         for (int hop = 0; hop < NODES; hop++) begin
@@ -2404,7 +2424,7 @@ module xcf_tb;
         settle();
         check_registers();
 
-        // one-cycle ring reset at each ring cycle after a read reaches its node, then an access at once
+        // ring reset from each ring cycle after a read reaches its node, then an access at once
         for (int offset = 0; offset < 14; offset++) begin
             hop = offset % 3 == 0 ? 0 : 7;
             pattern = expected_register(hop, REG_SCRATCH);
@@ -2412,7 +2432,7 @@ module xcf_tb;
             while (frame_end_ns[id] < 0)
                 @(posedge ring_clk);
             repeat (2 * hop + offset) @(posedge ring_clk);
-            ring_reset(1, hop, REG_SCRATCH, next_id);
+            ring_reset(hop, REG_SCRATCH, next_id);
             ring_wait(id);
             ring_wait(next_id);
             repeat (12) @(posedge ring_clk);
@@ -2447,7 +2467,7 @@ module xcf_tb;
         for (int hop = 0; hop < NODES; hop++)
             ring_wait(ids[hop]);
         repeat (12) @(posedge ring_clk);
-        ring_reset(3, -1, 0, next_id);
+        ring_reset(-1, 0, next_id);
         repeat (4) @(posedge ring_clk);
         for (int hop = 0; hop < NODES; hop++) begin
             if (frame_status[ids[hop]] != STATUS_OK)
