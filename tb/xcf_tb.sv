@@ -2810,7 +2810,69 @@ module xcf_tb;
         settle();
         for (int d = 0; d < SLICES; d++)
             sink_ready_pct[d] = 100;
+        upper_slot_heads();
         check_registers(ALL_REGISTERS);
+    endtask
+
+    // The first lines of copies 8 to 15 wait in slots 41 to 48 of every slice while copies 0 to 7,
+    // whose IDs differ only in bit 3, are one sequence further. A slot that drops a bit of its copy
+    // ID when it looks up the next sequence then holds its line or releases it early. Copies 0 to 7
+    // stay open until copies 8 to 15 are done, since their clear would let such a line go.
+    task automatic upper_slot_heads();
+        int ids [$];
+        int id;
+        longint start;
+        phase("first lines of copies 8 to 15 in slots 41 to 48, copies 0 to 7 one sequence further");
+        for (int c = 0; c < COPIES; c++) begin
+            wait_copy_free(c);
+            open_copy(c, c == 0 ? 57 : (c < 8 ? 49 : 8));
+        end
+
+        // copies 0 to 7 fill their first line at every slice
+        for (int d = 0; d < slice_total; d++)
+            for (int c = 0; c < 8; c++)
+                send_line(issue_line(c, d, c, random_address(), 0));
+        while (pending_fills > 0)
+            @(posedge clk);
+        wait_cycles(40);
+
+        // 41 lines of copies 0 to 7 take slots 0 to 40, from sources 0 to 5
+        for (int d = 0; d < SLICES; d++)
+            sink_block[d] = 1'b1;
+        for (int d = 0; d < slice_total; d++)
+            for (int k = 0; k < 41; k++) begin
+                id = issue_line(k / 8, d, k % 8, random_address(), 0);
+                send_line(id);
+                ids.push_back(id);
+            end
+        wait_lines_sent(ids);
+        wait_cycles(150);
+
+        // then sequence 0 of copies 8 to 15 from source 6
+        ids.delete();
+        for (int d = 0; d < slice_total; d++)
+            for (int c = 8; c < COPIES; c++) begin
+                id = issue_line(6, d, c, random_address(), 0);
+                send_line(id);
+                ids.push_back(id);
+            end
+        wait_lines_sent(ids);
+        wait_cycles(150);
+        check_line_counters();
+        for (int d = 0; d < SLICES; d++)
+            sink_block[d] = 1'b0;
+
+        // copies 8 to 15 must be done while copies 0 to 7 wait for their last line
+        start = cycle;
+        for (int c = 8; c < COPIES; c++)
+            while (copy_busy[c] && cycle - start < 2000)
+                @(posedge clk);
+        for (int c = 8; c < COPIES; c++)
+            if (copy_busy[c])
+                fail($sformatf("copy %0d not done 2000 cycles after the fills were let go", c));
+        for (int c = 0; c < 8; c++)
+            send_line(issue_line(7, 0, c, random_address(), 0));
+        settle();
     endtask
 
     // one source a slice in each of eight rotations, for the latency table
