@@ -2814,24 +2814,28 @@ module xcf_tb;
         check_registers(ALL_REGISTERS);
     endtask
 
-    // The first lines of copies 8 to 15 wait in slots 41 to 48 of every slice while copies 0 to 7,
-    // whose IDs differ only in bit 3, are one sequence further. A slot that drops a bit of its copy
-    // ID when it looks up the next sequence then holds its line or releases it early. Copies 0 to 7
-    // stay open until copies 8 to 15 are done, since their clear would let such a line go.
+    // The second lines of copies 8 to 15 wait in slots 41 to 48 of every slice while copies 0 to 7,
+    // whose IDs differ only in bit 3, are one sequence further. Slot 41 of slice d holds copy 15 - d.
+    // A slot that drops a bit of its copy ID when it looks up the next sequence then holds its line
+    // or releases it early. Copies 0 to 7 stay open until copies 8 to 15 are done, since their
+    // clear would let such a line go.
     task automatic upper_slot_heads();
         int ids [$];
         int id;
         longint start;
-        phase("first lines of copies 8 to 15 in slots 41 to 48, copies 0 to 7 one sequence further");
+        phase("second lines of copies 8 to 15 in slots 41 to 48, copies 0 to 7 one sequence further");
         for (int c = 0; c < COPIES; c++) begin
             wait_copy_free(c);
-            open_copy(c, c == 0 ? 57 : (c < 8 ? 49 : 8));
+            open_copy(c, c == 0 ? 65 : (c < 8 ? 57 : 16));
         end
 
-        // copies 0 to 7 fill their first line at every slice
+        // copies 0 to 7 fill two lines at every slice, copies 8 to 15 one
         for (int d = 0; d < slice_total; d++)
-            for (int c = 0; c < 8; c++)
-                send_line(issue_line(c, d, c, random_address(), 0));
+            for (int c = 0; c < COPIES; c++) begin
+                send_line(issue_line(c % 8, d, c, random_address(), 0));
+                if (c < 8)
+                    send_line(issue_line(c, d, c, random_address(), 0));
+            end
         while (pending_fills > 0)
             @(posedge clk);
         wait_cycles(40);
@@ -2848,11 +2852,11 @@ module xcf_tb;
         wait_lines_sent(ids);
         wait_cycles(150);
 
-        // then sequence 0 of copies 8 to 15 from source 6
+        // then sequence 1 of copies 8 to 15 from source 6, copy 15 - d first
         ids.delete();
         for (int d = 0; d < slice_total; d++)
-            for (int c = 8; c < COPIES; c++) begin
-                id = issue_line(6, d, c, random_address(), 0);
+            for (int j = 0; j < 8; j++) begin
+                id = issue_line(6, d, 8 + (15 - d + j) % 8, random_address(), 0);
                 send_line(id);
                 ids.push_back(id);
             end
