@@ -48,7 +48,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - A core reset while a ring read's acknowledge is in flight clears the hold register, and the ring returns 0 with good status. A one-cycle ring reset while the acknowledge is high lets the next access complete on the stale acknowledge.
      - medium
      - The core side of each node's handshake lies outside the core reset and reports status 3 when an access meets a core reset. After a ring reset a node waits for the synchronized acknowledge to be low before its first request.
-     - ``reset_sweep`` (core reset start swept over every core cycle of a ring read), ``ring_reset`` (one-cycle reset with the acknowledge high, then an access in the first cycle after it)
+     - ``reset_sweep`` (core reset start swept over every core cycle of a ring read), ``ring_reset`` (ring resets of 16 cycles started around the acknowledge, then an access in the first cycle after each). The one-cycle reset of the failing case is below the interface's minimum and has not been run since 4a52581.
      - pass: ``reset_sweep`` and ``ring_reset`` in the sign-off bench checks of run 011. At 3ec507f ``reset_sweep`` made 62 core resets, with both status 1 and status 3 seen at hops 0 and 5, and ``ring_reset`` 15 ring resets.
    * - R6
      - Three abutted macro columns leave only the front column's pins facing the cells. The rear columns' 540 or so nets must cross the front column on M6 alone, 62% to 96% of its free tracks, with no room for hold buffers.

@@ -480,7 +480,7 @@ One self-checking top-level testbench, written from this document and the interf
    * - ``core_reset``
      - core reset in mid-traffic and in mid-line at ingress and egress, leftover lines of an open copy discarded, a slice stopped after beat 0, 1 or 2, an access in the first cycle after the reset
    * - ``ring_reset``
-     - ring reset in mid-traffic, a one-cycle ring reset with the acknowledge high, an access in the first cycle after it
+     - ring reset in mid-traffic, ring resets of 16 cycles started around the acknowledge, an access in the first cycle after each
    * - ``reset_sweep``
      - core reset start swept over every core cycle of a ring read
    * - ``ring_access``

@@ -63,7 +63,7 @@ Around a core reset the bench follows the port timing of the interface note (Tra
 Runs
 ----
 
-design.json lists twelve runs. On the current bench (0e1d6cf) they simulate 245,826 core cycles together, as at 9959918 (section Top mutant check survivors). At 589f630 they simulated 217,737 cycles and took 20.0 and 22.6 s of wall time in two passes on a loaded machine, against 205,615 cycles and 18.4 and 20.0 s for the bench of b7075d4 in the same passes. The slice reset cases added 5,113 cycles to ``core_reset`` and the held copies 7,009 to ``backpressure``. In the sign-off command's bench check at 589f630 every run passed, and the simulator's own wall times of the twelve runs summed to 12.5 s.
+design.json lists twelve runs. On the bench of 6a43759 they simulate 254,061 core cycles together, against 245,826 at 4a7c56f (section Ring reset length gives each run). At 589f630 they simulated 217,737 cycles and took 20.0 and 22.6 s of wall time in two passes on a loaded machine, against 205,615 cycles and 18.4 and 20.0 s for the bench of b7075d4 in the same passes. The slice reset cases added 5,113 cycles to ``core_reset`` and the held copies 7,009 to ``backpressure``. In the sign-off command's bench check at 589f630 every run passed, and the simulator's own wall times of the twelve runs summed to 12.5 s.
 
 Each run is started from an initial block of its own, which waits for the common power-up and hands back when the run ends. Called from one case statement, every run was inlined into a single function of the simulator's C++, of about 180,000 lines. At b23461a the compiler was still on that function after 25 minutes of the sign-off bench and coverage builds, with the ``-O1`` that sign-off uses. With the runs apart, the largest C++ file fell from 12.7 MB to 2.4 MB, and sign-off's bench check, build and twelve runs, took 188 s in the CI run of d52f48d. ``make sim`` at 0e1d6cf passed all runs with the same 245,826 cycles and the same figures as before (88.35 and 144.14 GB/s).
 
@@ -88,17 +88,100 @@ Each run is started from an initial block of its own, which waits for the common
    * - ``reset_sweep``
      - A core reset of four cycles started on each core cycle from 6 before to 27 after a read frame has passed partition 4's node (hop 5), and from 6 before to 21 after at the top's node (hop 0). Each fetch must end with the register's value and status 1, or with status 3 and data 0, and both outcomes must occur. Then a core reset of 500 cycles is held while a read of ``ID`` goes to every node, and each fetch after the release must return status 3 with data 0.
    * - ``ring_reset``
-     - A ring reset alone during traffic, with a frame in flight: no line lost, ``SCRATCH`` of every node unchanged, and every counter right after the traffic. Then a one-cycle ring reset on each of 14 ring cycles after a read reaches its node, with a read in the first ring cycle after the reset. The fetch that follows returns the right value, status 3 or status 5, never a wrong value with status 1, and the node serves a whole access after it. Last, a read at every node is left to finish, a ring reset of three cycles follows with no frame in flight, and the fetch at every node must return status 5.
+     - A ring reset alone during traffic, with a frame in flight: no line lost, ``SCRATCH`` of every node unchanged, and every counter right after the traffic. Then a ring reset started on each of 14 ring cycles after a read reaches its node, with a read in the first ring cycle after the reset. The fetch that follows returns the right value, status 3 or status 5, never a wrong value with status 1, and the node serves a whole access after it. Last, a read at every node is left to finish, a ring reset follows with no frame in flight, and the fetch at every node must return status 5. Every ring reset lasts 16 ring cycles.
    * - ``ring_access``
      - ``ID`` and ``SCRATCH`` of all nine nodes, written and read back to back, unmapped reads and writes (status 4), fetches with nothing to report (status 5), frames with operation none, hop counts 9 and 14 that no node takes and hop count 15, at every node a read or write sent right behind a read (status 2, nothing changed), ``SCRATCH`` read twice after a write of ``ID`` with other data, ``LINES_IN`` and ``LINES_OUT`` read during traffic within the bench's bounds, and every register of every node afterwards.
    * - ``deep``
-     - Three rounds in which every slice's fills are held off while all eight sources fill its 64 line slots with lines of all sixteen copies, four sequences of each copy to each slice a round, in a random order of slots. One source is held back until the others have sent, so the round's lowest sequences land in the top eight slots, and each source also repeats one of its own waiting lines, which must be dropped. ``LINES_IN`` to ``WAITING`` of every partition (all but ``STALL_CYCLES``) are read at 56 and at 64 lines held and compared with the bench's counts, and ``STALL_CYCLES`` must be above zero. In the last round every source queues one more line, which waits for a credit in the crossbar's input queue, before the fills are let go. Once let go, fills are taken with ready high half the time, so beats wait in the egress while the data macros hold them. Every line must fill in order and every copy complete.
+     - Three rounds in which every slice's fills are held off while all eight sources fill its 64 line slots with lines of all sixteen copies, four sequences of each copy to each slice a round, in a random order of slots. One source is held back until the others have sent, so the round's lowest sequences land in the top eight slots, and each source also repeats one of its own waiting lines, which must be dropped. ``LINES_IN`` to ``WAITING`` of every partition (all but ``STALL_CYCLES``) are read at 56 and at 64 lines held and compared with the bench's counts, and ``STALL_CYCLES`` must be above zero. In the last round every source queues one more line, which waits for a credit in the crossbar's input queue, before the fills are let go. Once let go, fills are taken with ready high half the time, so beats wait in the egress while the data macros hold them. Every line must fill in order and every copy complete. Last, with every slice's fills held off, 41 lines of copies 0 to 7 take slots 0 to 40, and then sequence 1 of copies 8 to 15 takes slots 41 to 48, copy 15 - d first at slice d. Copies 0 to 7, whose IDs differ from them only in bit 3, then stand at sequence 2. Copies 8 to 15 must complete within 2,000 cycles of the fills being let go, before the last lines of copies 0 to 7 are sent.
    * - ``hashed``
      - 1,000 lines from each source to random destinations. Prints ``FIGURE hashed_throughput_gbps``, which is expected near 0.6 of the port rate and never fails for being low.
    * - ``workload``
      - The sustained workload: in phase p, source s sends 16-line blocks to slice (s + p) mod 8, 2,048 lines from each source in copies of 256 (32 to each slice), each ID reopened as soon as its copy completes. Prints ``FIGURE throughput_gbps`` from the fill bytes between 10% and 90% of the run's beats, over those cycles at the bench's period, and ``FIGURE cycles``. It fails below 99.9% of the port rate.
 
 The ``latency`` case is not a sign-off run. It sends four lines from every source to a different slice in each of eight rotations, for ``make latency``.
+
+Ring reset length
+-----------------
+
+The interface note (Resets) holds ``ring_rst_n`` low for at least 16 ring cycles. Each bench takes the length of its ring resets from one parameter, ``RING_RESET_CYCLES`` (16), and counts the ``ring_clk`` edges at which ``ring_rst_n`` is sampled low. When ``ring_rst_n`` rises after fewer, the sign-off bench and the header parity bench fail the run, and the four-state benches end with FOURSTATE FAIL. Up to 4a7c56f the sign-off bench held its power-up ring reset for 6 ring cycles, and ``ring_reset`` applied ring resets of 6, 1 and 3 cycles. The header parity bench released the ring reset with the core reset, after about 9 ring cycles. The four-state benches already held theirs for 16 to 20 cycles.
+
+The sign-off bench takes ``+ring_reset_cycles=N`` to shorten every ring reset, and a run must then fail. At 4a52581, from the repository's root:
+
+.. code-block:: text
+
+   $ build/tb/obj/xcf_tb +test=ring_reset +seed=6 +ring_reset_cycles=6 +period_ns=0.888
+   [31.480 ns, cycle 35] ERROR ring reset of 7 ring cycles, shorter than the minimum of 16
+   [1079.480 ns, cycle 1216] ERROR ring reset of 6 ring cycles, shorter than the minimum of 16
+   ...
+   BENCH FAIL: 17 errors
+
+The power-up reset counts one edge more than asked, since ``ring_rst_n`` is low from time zero. The same run without the plusarg passed with 16 ring resets. The other benches were seen to fail on scratch copies that were not committed. The header parity bench with its ring release after 6 counted edges failed with ``ERROR ring reset of 9 ring cycles, shorter than the minimum of 16`` (the core release set the length) and ``BENCH FAIL: 1 errors``. The top's four-state run with its mid-run ring reset cut to 6 cycles ended with ``FOURSTATE FAIL 1 ring resets shorter than 16 ring cycles``. Unchanged, the three four-state runs passed at 4a52581, the partition's netlist run on the synthesized netlist of the frozen RTL.
+
+Core cycles of each run in ``make sim``. The sign-off bench checks of 4a52581 gave the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 4a7c56f
+     - 4a52581 (16-cycle ring resets)
+     - 6a43759 (and the slot case of ``deep``)
+   * - ``smoke``
+     - 8,183
+     - 8,201
+     - 8,201
+   * - ``random``
+     - 4,899
+     - 4,930
+     - 4,930
+   * - ``copies``
+     - 9,277
+     - 9,228
+     - 9,228
+   * - ``backpressure``
+     - 15,741
+     - 15,912
+     - 15,912
+   * - ``protocol``
+     - 31,273
+     - 31,318
+     - 31,318
+   * - ``core_reset``
+     - 23,092
+     - 22,800
+     - 22,800
+   * - ``reset_sweep``
+     - 24,912
+     - 24,921
+     - 24,921
+   * - ``ring_reset``
+     - 27,444
+     - 28,484
+     - 28,484
+   * - ``ring_access``
+     - 31,957
+     - 31,971
+     - 31,971
+   * - ``hashed``
+     - 10,674
+     - 10,588
+     - 10,588
+   * - ``deep``
+     - 46,124
+     - 46,124
+     - 53,444
+   * - ``workload``
+     - 12,250
+     - 12,264
+     - 12,264
+   * - total
+     - 245,826
+     - 246,741
+     - 254,061
+
+The longer power-up moves every run's random traffic, so most runs changed by a few dozen cycles. ``hashed`` now reports 89.22 GB/s (88.35 before), and ``workload`` still 144.14 GB/s over 8,265 cycles. The header parity bench runs 4,243 cycles (4,211 before).
+
+Every run and the header parity bench passed in ``make sim`` at 4a7c56f, 4a52581 and 6a43759. The machine was loaded by mutant checks, and the twelve runs took 39.1, 49.9 and 31.6 s of wall time in these passes. In the sign-off command's checks of 4a52581 every run passed at both levels, and the simulator's wall times of the twelve runs summed to 22.8 s (top) and 31.5 s (partition), with two or three checks running at once.
 
 Header damage in the sign-off runs
 ----------------------------------
@@ -233,7 +316,7 @@ Design review findings
    * - R4
      - ``protocol`` (duplicate, completion, reuse of the ID, egress data, the share back to eight)
    * - R5
-     - ``reset_sweep`` (core reset across a ring access) and ``ring_reset`` (one-cycle ring resets around the acknowledge, then an access at once)
+     - ``reset_sweep`` (core reset across a ring access) and ``ring_reset`` (ring resets of 16 cycles started around the acknowledge, then an access at once). The finding's one-cycle ring reset is below the interface's minimum and is no longer run (section Not covered).
    * - R6, R7, R10, R11
      - not the bench: floorplan, routing and power checks
    * - R8
@@ -263,7 +346,7 @@ The bench makes these choices where the interface leaves room, and a design that
 * A slice stopped in the middle of a line by a core reset offers its next beat once the handshakes are down, holds it until it is taken after the release, and then stops. A beat already offered stays offered. A line that has not started is withdrawn.
 * A slice in its own reset drops ``valid`` right after a beat has been taken, so no offered beat is withdrawn, offers nothing until the core reset is released, and then starts with beat 0 of a new line.
 * Slices and the hub offer nothing new while ``rst_n`` is low, and the hub's queued opens of failed copies are dropped.
-* Core resets in the runs last 4 to 7 cycles. The power-up resets last 24 core cycles and 6 ring cycles.
+* Core resets in the runs last 4 to 7 cycles. The power-up resets last 24 core cycles and 16 ring cycles, and every later ring reset lasts 16 ring cycles.
 * ``WAITING`` is compared only while nothing moves, when it equals the lines written and not filled.
 
 Not covered
@@ -275,7 +358,7 @@ Not covered
 * Unknown values: the runs are two-state. Gate-level runs from random and all-ones starts are made by sign-off.
 * Other values of ``OPEN_COPIES`` than 16, other clock periods, and ring frames that break the format.
 * Latency under contention. The latency table is measured without it.
-* The bench's power-up ring reset lasts 6 ring cycles, shorter than the interface's minimum of 16, so no run applies that minimum itself.
+* Ring resets shorter than the interface's minimum of 16 ring cycles. Up to 4a7c56f ``ring_reset`` applied one-cycle ring resets around the acknowledge, the failing case of design review finding R5. After 16 ring cycles the core side has long dropped its acknowledge, which takes about three ring cycles from the reset, so we expect that no run now reaches a node that holds off a new access after a ring reset until its previous handshake ends. This was not measured.
 
 Mutants
 -------
@@ -290,7 +373,7 @@ Survivors that no short test reaches:
 
 * A tag clock gate's enable without its reset term (slots 31 and 33 of the partition, slot 54 at the top). The tag flops then keep their old values through a core reset, but every read of them is qualified by a waiting bit that the reset clears.
 * The release pointer's bit 5 stuck at 1. It moves the round-robin start among lines of different copies, whose release order is free.
-* One bit of one slot's copy compare in the scoreboard's next-sequence logic (slot 41, bit 3 stuck at 0), not yet analysed.
+* One bit of one slot's copy compare in the scoreboard's next-sequence logic (slot 41, bit 3 stuck at 0). Caught since 6a43759 (section Partition mutant check survivors).
 * The ring node's data window extended to position 7, which only a frame without the idle byte after it reaches.
 
 The ``SCRATCH`` reads after a write of ``ID`` catch a write strobe stuck on for ``SCRATCH`` (26 of 30 in the draw over all modules, by the same re-run). The ring node's busy term without its request still survives the frames sent right behind a running access, which come back with status 2 from the mutant too. A frame that meets the access after its acknowledge has fallen in the core but before the ring side has seen it is still to be tried.
@@ -348,7 +431,33 @@ The top's mutant check of 9959918 (``--only design,bench,mutants``, 2,603 s for 
 
 That check failed then only on the pending row of the top's mutants, which was then removed.
 
+With every ring reset at 16 cycles, the top's check of 4a52581 (``--only design,bench,coverage,mutants``, 1,054 s for the mutants) caught 26 of 30 in the draw over all modules and 20 of 20 in control logic, with the same four survivors, so the longer ring resets cost no catch. Its coverage check reached 622 of 622 lines and 261 of 262 branches. The branch missed is the ring node's position held at 7, which only eight valid bytes in a row reach.
+
 At 9959918 the twelve runs simulate 245,826 core cycles, 25,495 more than the 220,331 of the bench before. ``protocol`` went from 11,016 to 31,273 cycles, ``smoke`` from 6,363 to 8,183, ``reset_sweep`` from 23,282 to 24,912, ``ring_reset`` from 26,534 to 27,444 and ``deep`` from 45,246 to 46,124. In the sign-off command's bench check of 9959918 (``--only design,bench,mutants``) every run passed, and the simulator's wall times of the twelve runs summed to 10.4 s, against 9.8 s for the bench before in an earlier check.
+
+Partition mutant check survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the partition's mutant check on the bench of 4a7c56f (``signoff run signoff/xcf_partition.toml --only mutants``, 1,068 s). It caught 27 of 30 in the draw over all modules (90%, one set aside by rule and redrawn) and 19 of 20 in control logic (95%), as in run 011. It listed four survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - port-visible difference and check
+   * - 17 (all): slot 41's compare of its copy ID with 7, in the lookup of its copy's next sequence, with bit 3 of the ID stuck at 0 (rtl/xcf_scoreboard.v:151)
+     - A line of copy 15 in slot 41 then takes the OR of the next sequences of copies 15 and 7. It is held for ever or released early whenever copy 7 is at another sequence. In ``deep`` every copy moved in step, so the two always agreed. ``deep`` now ends with the slot case of section Runs (6a43759).
+   * - 7 (all): the ring node's busy term without its request (rtl/xcf_ring_node.v:84)
+     - none at the stated clocks. Busy then comes from the synchronized acknowledge alone, which differs only between the rise of the request and the acknowledge's arrival on the ring side. The core raises the acknowledge within four core cycles of the request (3.55 ns), before the next ring edge, and the synchronizer passes it on two ring edges later. The next frame's address byte, where busy is read, comes three ring edges after the request at the earliest (the idle byte and the header), so it always finds the acknowledge high. With a core clock of 1.0 ns or more the difference could show.
+   * - 16 (all): release pointer bit 5 stuck at 1 (rtl/xcf_scoreboard.v:260)
+     - none. The round-robin search then starts in the upper half of the slots, which changes only which copy's waiting line is released first. Within a copy only the line at the next sequence can be released, and the interface note (Egress and ordering) leaves the order of different copies free. When nothing is eligible after the pointer the lowest eligible slot is taken, so no line is held for ever.
+   * - 100 (control): slot 31's tag clock gate enable without its reset term (rtl/xcf_scoreboard.v:131)
+     - none. The slot's copy, sequence and source keep their old values through a core reset, but every use of them is qualified by the slot's waiting, candidate or retire bits, which the reset clears. The equivalence run below was left undecided.
+
+Survivor 17 was built by hand into partition 0 of a scratch copy of the repository, which was not committed: a copy of the scoreboard with exactly that compare changed, used by a copy of the partition that only ``u_partition_0`` instantiates. ``deep`` then failed at cycle 48,198 with ``ERROR copy 15 not done 2000 cycles after the fills were let go`` and ``BENCH FAIL: 1 errors``. Unchanged, ``deep`` passed in 53,444 cycles. The case of 527be7f had put copy 8 in slot 41. It caught a broader hand-made fault, the bit stuck in all sixteen compares of slot 41, but not the mutant itself, which the partition's mutant check of 527be7f (1,180 s) still listed.
+
+For survivor 100 we asked the equivalence checker whether the mutated RTL is equal at the partition's ports to the synthesized netlist of the frozen RTL, which CI proves equal to that RTL. Both clocks were free and both resets were applied for 4 cycles (mode reset). The run gave up after 681 s without a verdict: it found no relation between the registers, and no trace in which the designs differ. This is no proof, so the survivor stays listed. The same job with the RTL of survivor 17 found the designs unequal in 91 s and pointed at slot 41's ready flop, so the job can fail. The job and the checker's lines are kept with the tools (tools/README.rst). Survivors 7 and 16 were not given to the checker: with free clocks survivor 7 is not equal, and survivor 16 changes an order that the ports show.
 
 Known misses
 ------------
