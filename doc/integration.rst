@@ -183,7 +183,8 @@ Known limits:
 
 * With hashed destinations a source's head line holds back the lines behind it, and the ``hashed`` run reaches 88.35 GB/s (61.3% of the port rate). The 144.0 GB/s target holds on the rotating workload.
 * The register-file simulation model has a read-error hook: a word whose bits 47 to 14 equal 34'h3_DEAD_0BAD reads back with bit 0 inverted, in every simulation. The real macro has no such behaviour, and a design must not store that pattern in a header word if it simulates with this model.
-* Mutants that survive sign-off's checks: four of 30 at the top and three of 30 at the partition, discussed in the verification note (section Mutants). One, a bit of slot 41's copy compare in the scoreboard, is not analysed, and none is proven unreachable.
+* Mutants that survive sign-off's checks: four of 30 at the top and three of 30 at the partition, discussed in the verification note (section Mutants). The bit of slot 41's copy compare in the scoreboard is caught by ``deep`` since 6a43759. The others have no port-visible difference that we could find, and none is proven unreachable.
+* Sign-off's rtl check of the partition leaves 149 of its 11,670 compare points, all in the ingress SEC-DED decoder's registers and the header macro's write data, to 20,000 random cycles, while the project's own equivalence check proves the same layout netlist equal to the RTL at every output and macro pin (verification note, section Equivalence).
 * A repeat of a line from another slice that overtakes its original while the copy is open has no bench case (review finding R19).
 * The routed top takes more than the partition's budget at the slice ports and at partition 7's ring outputs (doc/budgets.rst), although flat timing meets those paths.
 * Hold is thin at the top (+3.4 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.

@@ -360,6 +360,31 @@ Not covered
 * Latency under contention. The latency table is measured without it.
 * Ring resets shorter than the interface's minimum of 16 ring cycles. Up to 4a7c56f ``ring_reset`` applied one-cycle ring resets around the acknowledge, the failing case of design review finding R5. After 16 ring cycles the core side has long dropped its acknowledge, which takes about three ring cycles from the reset, so we expect that no run now reaches a node that holds off a new access after a ring reset until its previous handshake ends. This was not measured.
 
+Equivalence
+-----------
+
+Sign-off's rtl check compares the partition's final netlist with the RTL point by point. We ran it at fc6b4c5 on the partition's layout of the frozen RTL (``signoff run signoff/xcf_partition.toml --only rtl``, 158 s). It passed with the note ``not a full proof: 149 of 11670 compare points rest on 20000 random cycles``. The proof settled 340 of 340 outputs, 3,338 of 3,486 register next states and 871 of 872 macro inputs, and 64 random runs of 20,000 cycles found no difference at the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - compare points left to random cycles
+     - count
+   * - ingress beat after correction (``u_ingress.decode_beat``, data and check bits)
+     - 144
+   * - ingress corrected-word flags (``u_ingress.corrected_words``)
+     - 2
+   * - ingress uncorrectable-word flags (``u_ingress.uncorrectable_words``)
+     - 2
+   * - header macro write data, bit 63 (``u_line_buffer.u_header.u_macro/wdata_in[63]``)
+     - 1
+
+All of them lie behind the SEC-DED decoder's XOR trees.
+
+The project's own check proves the same netlist at the ports. ``make eqcheck-partition-layout`` compares the netlist written from that layout with the RTL, with ``scan_en`` held at 0, the macros compared at their pins and registers free to correspond in any way. It passed in 8.8 s with 4 threads, so every partition output and every macro pin, the header macro's write data among them, is proved equal to the RTL. It does not compare the decoder's registers one by one, and it lets the RTL start in whichever state matches the netlist. ``make eqcheck-partition`` passed on the synthesized netlist in 5.9 s. A copy of the layout netlist with the AO33 cell in front of ``decode_beat[5]`` replaced by an OA33 was found not equivalent in 73 s, so the check fails on a changed decoder. The checker's lines are kept with the tools (tools/README.rst).
+
+The sign-off verdict rests on sign-off's own check, so its note stands. The project's proof shows that the points it left open cannot change what the partition's ports and macros see with ``scan_en`` at 0.
+
 Mutants
 -------
 
@@ -457,7 +482,7 @@ We ran the partition's mutant check on the bench of 4a7c56f (``signoff run signo
 
 Survivor 17 was built by hand into partition 0 of a scratch copy of the repository, which was not committed: a copy of the scoreboard with exactly that compare changed, used by a copy of the partition that only ``u_partition_0`` instantiates. ``deep`` then failed at cycle 48,198 with ``ERROR copy 15 not done 2000 cycles after the fills were let go`` and ``BENCH FAIL: 1 errors``. Unchanged, ``deep`` passed in 53,444 cycles. The case of 527be7f had put copy 8 in slot 41. It caught a broader hand-made fault, the bit stuck in all sixteen compares of slot 41, but not the mutant itself, which the partition's mutant check of 527be7f (1,180 s) still listed.
 
-For survivor 100 we asked the equivalence checker whether the mutated RTL is equal at the partition's ports to the synthesized netlist of the frozen RTL, which CI proves equal to that RTL. Both clocks were free and both resets were applied for 4 cycles (mode reset). The run gave up after 681 s without a verdict: it found no relation between the registers, and no trace in which the designs differ. This is no proof, so the survivor stays listed. The same job with the RTL of survivor 17 found the designs unequal in 91 s and pointed at slot 41's ready flop, so the job can fail. The job and the checker's lines are kept with the tools (tools/README.rst). Survivors 7 and 16 were not given to the checker: with free clocks survivor 7 is not equal, and survivor 16 changes an order that the ports show.
+For survivor 100 we asked the equivalence checker whether the mutated RTL is equal at the partition's ports to the synthesized netlist of the frozen RTL, which CI proves equal to that RTL. Both clocks were free, and both designs started from both resets held for 4 cycles. The run gave up after 681 s without a verdict: it found no relation between the registers, and no trace in which the designs differ. This is no proof, so the survivor stays listed. The same job with the RTL of survivor 17 found the designs unequal in 91 s and pointed at slot 41's ready flop, so the job can fail. The job and the checker's lines are kept with the tools (tools/README.rst). Survivors 7 and 16 were not given to the checker: with free clocks survivor 7 is not equal, and survivor 16 changes an order that the ports show.
 
 Known misses
 ------------
