@@ -117,7 +117,7 @@ The sign-off bench takes ``+ring_reset_cycles=N`` to shorten every ring reset, a
 
 The power-up reset counts one edge more than asked, since ``ring_rst_n`` is low from time zero. The same run without the plusarg passed with 16 ring resets. The other benches were seen to fail on scratch copies that were not committed. The header parity bench with its ring release after 6 counted edges failed with ``ERROR ring reset of 9 ring cycles, shorter than the minimum of 16`` (the core release set the length) and ``BENCH FAIL: 1 errors``. The top's four-state run with its mid-run ring reset cut to 6 cycles ended with ``FOURSTATE FAIL 1 ring resets shorter than 16 ring cycles``. Unchanged, the three four-state runs passed at 4a52581, the partition's netlist run on the synthesized netlist of the frozen RTL.
 
-Core cycles of each run in ``make sim``. The sign-off bench checks of 4a52581 gave the same counts.
+Core cycles of each run in ``make sim``. The sign-off bench checks of 4a52581 and 6a43759 gave the same counts.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ Core cycles of each run in ``make sim``. The sign-off bench checks of 4a52581 ga
 
 The longer power-up moves every run's random traffic, so most runs changed by a few dozen cycles. ``hashed`` now reports 89.22 GB/s (88.35 before), and ``workload`` still 144.14 GB/s over 8,265 cycles. The header parity bench runs 4,243 cycles (4,211 before).
 
-Every run and the header parity bench passed in ``make sim`` at 4a7c56f, 4a52581 and 6a43759. The machine was loaded by mutant checks, and the twelve runs took 39.1, 49.9 and 31.6 s of wall time in these passes. In the sign-off command's checks of 4a52581 every run passed at both levels, and the simulator's wall times of the twelve runs summed to 22.8 s (top) and 31.5 s (partition), with two or three checks running at once.
+Every run and the header parity bench passed in ``make sim`` at 4a7c56f, 4a52581 and 6a43759. The machine was loaded by mutant checks, and the twelve runs took 39.1, 49.9 and 31.6 s of wall time in these passes. In the sign-off command's checks of 4a52581 every run passed at both levels, and the simulator's wall times of the twelve runs summed to 22.8 s (top) and 31.5 s (partition), with two or three checks running at once. At 6a43759 they summed to 22.3 s and 19.3 s.
 
 Header damage in the sign-off runs
 ----------------------------------
@@ -483,6 +483,32 @@ We ran the partition's mutant check on the bench of 4a7c56f (``signoff run signo
 Survivor 17 was built by hand into partition 0 of a scratch copy of the repository, which was not committed: a copy of the scoreboard with exactly that compare changed, used by a copy of the partition that only ``u_partition_0`` instantiates. ``deep`` then failed at cycle 48,198 with ``ERROR copy 15 not done 2000 cycles after the fills were let go`` and ``BENCH FAIL: 1 errors``. Unchanged, ``deep`` passed in 53,444 cycles. The case of 527be7f had put copy 8 in slot 41. It caught a broader hand-made fault, the bit stuck in all sixteen compares of slot 41, but not the mutant itself, which the partition's mutant check of 527be7f (1,180 s) still listed.
 
 For survivor 100 we asked the equivalence checker whether the mutated RTL is equal at the partition's ports to the synthesized netlist of the frozen RTL, which CI proves equal to that RTL. Both clocks were free, and both designs started from both resets held for 4 cycles. The run gave up after 681 s without a verdict: it found no relation between the registers, and no trace in which the designs differ. This is no proof, so the survivor stays listed. The same job with the RTL of survivor 17 found the designs unequal in 91 s and pointed at slot 41's ready flop, so the job can fail. The job and the checker's lines are kept with the tools (tools/README.rst). Survivors 7 and 16 were not given to the checker: with free clocks survivor 7 is not equal, and survivor 16 changes an order that the ports show.
+
+The checks of 6a43759 (``--only design,bench,coverage,mutants`` at each level, both at once) passed every run at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all modules
+     - mutants, control
+     - mutant check
+     - lines
+     - branches
+   * - partition
+     - 28 of 30 (93.3%), one set aside
+     - 19 of 20 (95%)
+     - 1,176 s
+     - 430 of 430
+     - 179 of 180
+   * - top
+     - 26 of 30 (86.7%)
+     - 20 of 20 (100%)
+     - 998 s
+     - 622 of 622
+     - 261 of 262
+
+In the partition's check ``deep`` caught survivor 17, and 7, 16 and 100 survived. The top's survivors are the four of section Top mutant check survivors. At both levels the branch missed is the ring node's position held at 7.
 
 Known misses
 ------------
