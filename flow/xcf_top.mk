@@ -61,7 +61,6 @@ TOP_BRANCH_TOLERANCE_PS := 10
 TOP_HOLD_MARGIN_PS      := 10
 # the router's options that limit hold repair to the ends that miss the margin
 TOP_HOLD_OPTIONS        := $(PNR_HOLD_OPTIONS)
-TOP_SLICE_HOLD_EXTRA_PS := 10
 
 # ROUTING
 TOP_MIN_LAYER        := M2
@@ -79,7 +78,7 @@ TOP_SETTINGS := TOP_VT TOP_SITE TOP_DONT_USE TOP_CHANNEL_UM TOP_STRIP_UM TOP_SPI
   TOP_PARTITION_POWER_W TOP_OCV_PCT TOP_PLACE_DENSITY \
   TOP_REGION_MARGIN_UM TOP_CROSSBAR_CELLS TOP_CROSSBAR_FENCE \
   TOP_CTS_BUFFERS TOP_CTS_ROOT TOP_CTS_MAX_SKEW TOP_BRANCH_BUFFER TOP_BRANCH_REPEATER_UM \
-  TOP_PIN_DRIVER TOP_CLOCK_DELAY_CELL TOP_BRANCH_TOLERANCE_PS TOP_HOLD_MARGIN_PS TOP_HOLD_OPTIONS TOP_SLICE_HOLD_EXTRA_PS \
+  TOP_PIN_DRIVER TOP_CLOCK_DELAY_CELL TOP_BRANCH_TOLERANCE_PS TOP_HOLD_MARGIN_PS TOP_HOLD_OPTIONS \
   TOP_MIN_LAYER TOP_MAX_LAYER TOP_ROUTE_ADJUSTMENT TOP_FILLERS
 
 top_env = cd $(TOP_BUILD) && env PLATFORM_DIR=$(ASAP7) TOP_BUILD=$(TOP_BUILD) TOP_SCRIPTS=$(TOP_SCRIPTS) \
@@ -161,11 +160,12 @@ $(TOP_PARTITION_LATENCY): $(TOP_PARTITION_LATENCY).sha
 	cat $(TOP_BUILD)/partition_latency.slow $(TOP_BUILD)/partition_latency.fast > $@
 
 # CLOCK TREE
-# In shift mode the partition's paths from its clk registers to its ring_clk
-# registers and back share about 45 ps of hold at FF between them (run 005).
-# Each ring_clk pin is placed this much after its clk pin at the tree stage,
-# so that both directions keep some of that hold. Only the tree reads it.
-TOP_RING_PIN_OFFSET_PS := 12
+# The partition's shift SDC closes its ring node's hold for a ring_clk pin
+# that arrives from 25 ps before to 140 ps after its clk pin. Each ring_clk
+# pin is placed this much after its clk pin at the fast corner, which puts
+# the early and late offsets at both corners inside that range, as make
+# budget-report checks. Only the tree reads it.
+TOP_RING_PIN_OFFSET_PS := 20
 
 $(TOP_BUILD)/6_clock_tree.sha: flow-force $(TOP_BUILD)/5_place.odb $(TOP_PARTITION_LATENCY)
 	$(call flow_stamp,$@,$(TOP_BUILD)/5_place.sha $(PARTITION_FAST_LIB) $(TOP_PARTITION_LATENCY) $(TOP_SCRIPTS)/clock_tree.tcl,$(TOP_WORDS) TOP_RING_PIN_OFFSET_PS=$(TOP_RING_PIN_OFFSET_PS))

@@ -287,8 +287,8 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 -cor
   > $::env(TOP_BUILD)/reports/6_clock_tree.hold_before.rpt
 
 # The false path on the slice inputs holds for this session only. The global
-# route stage reads the SDC again and pads them on its own wires, against an
-# arrival TOP_SLICE_HOLD_EXTRA_PS earlier than their budget. Placement's wire
+# route stage reads the SDC again and pads them on its own wires, where little
+# is left, since the partitions pad their slice ports' hold. Placement's wire
 # estimate puts the partitions' clock pins later than the routed wires do, so
 # hold buffers added here on those paths are not needed once routed, and they
 # cost the setup of the partitions' port clock gates, whose clock comes early.

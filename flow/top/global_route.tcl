@@ -23,14 +23,6 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -skip_buffer_removal
 
-# The slice inputs are padded against an arrival TOP_SLICE_HOLD_EXTRA_PS
-# earlier than their budget. From these wires to the routed ones the
-# registers that the budget counts from gain more clock latency than the
-# partitions' pins, which took up to 10 ps of their hold in run 009, and the
-# shift mode counts them from a reference a few ps earlier still.
-set_input_delay {*}[at_mean_arrival clk] -min -$::env(TOP_SLICE_HOLD_EXTRA_PS) \
-  [get_ports -filter "direction == input" slice*]
-
 # Hold is padded only where an end misses the margin (TOP_HOLD_OPTIONS).
 # Padding the ends that already meet it adds far more buffers than the misses
 # need, and those on the slice*_in_ready outputs take their setup in flat

@@ -29,9 +29,9 @@ report_worst_slack -min
 set_output_delay {*}[at_mean_arrival shift] -min -10 [get_ports scan_out*]
 
 # As at the clock tree stage, the false path on the slice inputs holds for
-# this session only. The global route stage pads them in the functional mode
-# against an arrival TOP_SLICE_HOLD_EXTRA_PS earlier than their budget, which
-# leaves room for the shift mode's earlier reference.
+# this session only. The global route stage pads them in the functional mode,
+# and the partitions' own padding of their slice ports covers the shift mode's
+# earlier reference.
 set_false_path -hold -from [get_ports -filter "direction == input" slice*]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) {*}$::env(TOP_HOLD_OPTIONS)
 detailed_placement
