@@ -49,7 +49,7 @@ set_output_delay {*}$core_clock -min -70 $slice_outputs
 set spine_inputs [get_ports {xbar_out_credit xbar_in_* clear_* rst_n scan_in[0] scan_in[1] scan_in[2]}]
 set spine_outputs [get_ports {xbar_out_valid xbar_out_dest* xbar_out_data* retire_* scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core_clock -max 620 $spine_inputs
-set_input_delay {*}$core_clock -min 20 $spine_inputs
+set_input_delay {*}$core_clock -min 10 $spine_inputs
 set_output_delay {*}$core_clock -max 620 $spine_outputs
 set_output_delay {*}$core_clock -min -10 $spine_outputs
 

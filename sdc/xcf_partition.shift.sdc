@@ -9,16 +9,16 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # RING CLOCK OFFSET
-# The top's trees bring ring_clk to each partition between 45 ps before and
-# 125 ps after clk, counting the derates on both trees (doc/budgets.rst). The
+# The top's trees bring ring_clk to each partition between 25 ps before and
+# 140 ps after clk, counting the derates on both trees (doc/budgets.rst). The
 # ring node's handshake paths between the two domains are closed for hold over
 # that whole range, so that a new top tree cannot break them. The range is
 # its center as source latency and its half width added to the hold
 # uncertainty between the two clocks, which leaves each domain's own paths
 # untouched.
-set_clock_latency -source 40 [get_clocks shift_ring]
-set_clock_uncertainty -hold 95 -from [get_clocks shift] -to [get_clocks shift_ring]
-set_clock_uncertainty -hold 95 -from [get_clocks shift_ring] -to [get_clocks shift]
+set_clock_latency -source 57.5 [get_clocks shift_ring]
+set_clock_uncertainty -hold 92.5 -from [get_clocks shift] -to [get_clocks shift_ring]
+set_clock_uncertainty -hold 92.5 -from [get_clocks shift_ring] -to [get_clocks shift]
 
 # DERATES
 set_timing_derate -early 0.95

@@ -25,7 +25,7 @@ output_ns = [-0.070, 0.440]
 [[timing.port]]
 name = ["xbar_*", "retire_*", "clear_*", "rst_n", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
 modes = ["func"]
-input_ns = [0.020, 0.620]
+input_ns = [0.010, 0.620]
 output_ns = [-0.010, 0.620]
 
 [[timing.port]]
