@@ -126,17 +126,28 @@ $(PARTITION_BUILD)/5_3_timing_eco.sha: flow-force $(PARTITION_BUILD)/5_route.odb
 $(PARTITION_BUILD)/5_3_timing_eco.odb: $(PARTITION_BUILD)/5_3_timing_eco.sha
 	$(call partition_stage,5_3_timing_eco,5_route.odb,$(PARTITION_ECO_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1)
 
+# SHIFT-MODE HOLD ECO ON THE ROUTED DATABASE
+# The shift stage pads on global routes, and detailed routing took up to 11 ps
+# of that padding from the ring node's paths. The same ECO on the shift SDC
+# repairs hold alone.
+$(PARTITION_BUILD)/5_4_shift_eco.sha: flow-force $(PARTITION_BUILD)/5_3_timing_eco.odb
+	$(call flow_stamp,$@,$(PARTITION_BUILD)/5_3_timing_eco.sha $(PARTITION_SHIFT_SDC) $(FLOW_SETTINGS)/route.tcl $(FLOW_SETTINGS)/clock_tree.tcl \
+	  $(call partition_step_files,$(PARTITION_ECO_STEPS)),$(PNR) $(FLOW_THREADS) $(FLOW_FAST_LIBS) $(PARTITION_SHIFT_HOLD_OPTIONS))
+
+$(PARTITION_BUILD)/5_4_shift_eco.odb: $(PARTITION_BUILD)/5_4_shift_eco.sha
+	$(call partition_stage,5_4_shift_eco,5_3_timing_eco.odb,$(PARTITION_ECO_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1 SDC=$(PARTITION_SHIFT_SDC) SHIFT_MODE=1 HOLD_OPTIONS="$(PARTITION_SHIFT_HOLD_OPTIONS)")
+
 # FINAL
 # Fill, then the database and DEF, which are saved before the report extracts
 # the wires.
 PARTITION_FINAL_STEPS := fill report
 
-$(PARTITION_BUILD)/final.sha: flow-force $(PARTITION_BUILD)/5_3_timing_eco.odb
-	$(call flow_stamp,$@,$(PARTITION_BUILD)/5_3_timing_eco.sha $(FLOW_SETTINGS)/route.tcl \
+$(PARTITION_BUILD)/final.sha: flow-force $(PARTITION_BUILD)/5_4_shift_eco.odb
+	$(call flow_stamp,$@,$(PARTITION_BUILD)/5_4_shift_eco.sha $(FLOW_SETTINGS)/route.tcl \
 	  $(call partition_step_files,$(PARTITION_FINAL_STEPS)),$(PNR) $(FLOW_THREADS) $(FLOW_FAST_LIBS))
 
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.sha
-	$(call partition_stage,final,5_3_timing_eco.odb,$(PARTITION_FINAL_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1)
+	$(call partition_stage,final,5_4_shift_eco.odb,$(PARTITION_FINAL_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1)
 
 $(PARTITION_BUILD)/final.def: $(PARTITION_BUILD)/final.odb ;
 
@@ -195,7 +206,7 @@ $(PARTITION_VIEWS)/xcf_partition.fast.lib: $(PARTITION_VIEWS)/xcf_partition.lef
 PARTITION_HOLD_BUILD     ?= $(PARTITION_BUILD)
 PARTITION_HOLD_DB        ?= $(PARTITION_HOLD_BUILD)/final.odb
 PARTITION_HOLD_SPEF      ?= $(PARTITION_HOLD_BUILD)/views/xcf_partition.fast.spef
-PARTITION_HOLD_DEFS      ?= $(foreach stage,4_cts 5_1_global_route 5_2_shift_hold 5_route 5_3_timing_eco final,$(stage) $(PARTITION_HOLD_BUILD)/$(stage).def)
+PARTITION_HOLD_DEFS      ?= $(foreach stage,4_cts 5_1_global_route 5_2_shift_hold 5_route 5_3_timing_eco 5_4_shift_eco final,$(stage) $(PARTITION_HOLD_BUILD)/$(stage).def)
 PARTITION_HOLD_FUNC_SDC  ?= $(PARTITION_SDC)
 PARTITION_HOLD_SHIFT_SDC ?= $(PARTITION_SHIFT_SDC)
 PARTITION_HOLD_REPORT    ?= $(PARTITION_BUILD)/reports/hold_buffers.rpt

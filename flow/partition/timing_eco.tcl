@@ -26,17 +26,23 @@ proc net_pins {block} {
 # REPAIR ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set before [net_pins $block]
-# Cells on paths that meet keep their size and Vt, because the repair would
-# otherwise give their slack away for area and leakage, down to the margin,
-# and the new routes then take more than that.
-# The hold buffers stand untouched. Those of the shift stage pad the ring
-# node's paths between its two clocks, which the functional SDC leaves without
-# a hold check, so the setup repair would take them out as dead delay.
-set hold_buffers [get_cells hold*]
-set_dont_touch $hold_buffers
-repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_size_down -skip_vt_swap
-unset_dont_touch $hold_buffers
-repair_timing -hold -hold_margin $clock_tree(hold_margin)
+# In the shift session only hold is repaired, on the shift SDC.
+if {![info exists ::env(SHIFT_MODE)]} {
+  # Cells on paths that meet keep their size and Vt, because the repair would
+  # otherwise give their slack away for area and leakage, down to the margin,
+  # and the new routes then take more than that.
+  #
+  # The hold buffers stand untouched. Those of the shift stage pad the ring
+  # node's paths between its two clocks, which the functional SDC leaves
+  # without a hold check, so the setup repair would take them out as dead
+  # delay.
+  set hold_buffers [get_cells hold*]
+  set_dont_touch $hold_buffers
+  repair_timing -setup -setup_margin $route(eco_setup_margin) -skip_size_down -skip_vt_swap
+  unset_dont_touch $hold_buffers
+}
+set hold_options [expr {[info exists ::env(HOLD_OPTIONS)] ? $::env(HOLD_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $clock_tree(hold_margin) {*}$hold_options
 detailed_placement
 check_placement -verbose
 global_connect
