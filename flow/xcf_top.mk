@@ -165,7 +165,7 @@ $(TOP_PARTITION_LATENCY): $(TOP_PARTITION_LATENCY).sha
 # pin is placed this much after its clk pin at the fast corner, which puts
 # the early and late offsets at both corners inside that range, as make
 # budget-report checks. Only the tree reads it.
-TOP_RING_PIN_OFFSET_PS := 20
+TOP_RING_PIN_OFFSET_PS := 30
 
 $(TOP_BUILD)/6_clock_tree.sha: flow-force $(TOP_BUILD)/5_place.odb $(TOP_PARTITION_LATENCY)
 	$(call flow_stamp,$@,$(TOP_BUILD)/5_place.sha $(PARTITION_FAST_LIB) $(TOP_PARTITION_LATENCY) $(TOP_SCRIPTS)/clock_tree.tcl,$(TOP_WORDS) TOP_RING_PIN_OFFSET_PS=$(TOP_RING_PIN_OFFSET_PS))
