@@ -66,20 +66,23 @@ Top's share of each path
      - clock to QN, inverter, port buffer
      - 100 ps
    * - slice in: chip's driver, top port, strip
-     - 355 ps of the specification, the chip's driver into the port net (20), strip wire (5)
-     - 380 ps
+     - 355 ps of the specification, the chip's driver into the port net (20), strip wire (5), reference offset (20), skew (30)
+     - 430 ps
      - port buffer (from the driving cell), register
      - 60 ps
    * - slice out: partition register to top port
-     - top port buffer into 4 fF (28), strip wire (2), 355 ps of the specification
-     - 385 ps
+     - top port buffer into 4 fF (28), strip wire (2), 355 ps of the specification, reference offset (20), skew (30)
+     - 435 ps
      - clock to QN, inverter, port buffer
      - 100 ps
+
+The slice ports count from the top's own registers, whose mean the top's tree puts 20 ps after the partitions' at SS (run 012), and they cross the same skew between the levels as the spine. The first derivation left both out.
+
 
 Budgets
 -------
 
-Each spine hop needs 360 to 390 ps of the 888 ps cycle, uncertainty included, so about 500 ps are spare. We give the top 620 ps (70% of the cycle), which is more than twice its estimate. The partition keeps 888 - 620 - 30 = 238 ps, more than twice what a pin register and its port buffer take. The top's larger share covers the unknowns of its floorplan: repeaters that repair places off the best spacing, detours at the crossbar and the keep-out, and the first placement's clock tree. The ring gets half of its 4.0 ns cycle on each side, as at the top's own ring ports. The slice ports follow the specification's 355 ps with the top's strip added, rounded up to 390 ps.
+Each spine hop needs 360 to 390 ps of the 888 ps cycle, uncertainty included, so about 500 ps are spare. We give the top 620 ps (70% of the cycle), which is more than twice its estimate. The partition keeps 888 - 620 - 30 = 238 ps, more than twice what a pin register and its port buffer take. The top's larger share covers the unknowns of its floorplan: repeaters that repair places off the best spacing, detours at the crossbar and the keep-out, and the first placement's clock tree. The slice ports get the top's 430 and 435 ps rounded up to 440 ps. A ring hop must fit the 4.0 ns ring period: the sender's clock to output and the receiver's input share stay with the partitions, and the wire with the top. Partition 7's ring outputs drive the top's ``ring_out_*`` ports, whose own output delay is 2.0 ns, and the 526 um return adds about 0.8 ns, so the ring outputs get 3000 ps and the ring inputs 2000 ps. A hop between partitions then adds up to at most 970 ps (sender) + 855 ps (wire, run 012) + 1970 ps (receiver) = 3795 ps, within the ring period.
 
 .. list-table::
    :header-rows: 1
@@ -91,216 +94,250 @@ Each spine hop needs 360 to 390 ps of the 888 ps cycle, uncertainty included, so
      - partition keeps
    * - ``slice_in_*``, ``slice_out_*``
      - ``clk``
-     - 390, 0 ps
-     - 390, 0 ps
-     - 468 ps
-   * - ``xbar_out_*``, ``xbar_in_*``, ``retire_*``, ``clear_*``, ``rst_n``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - 440, -50 ps
+     - 440, -70 ps
+     - 418 ps
+   * - ``xbar_in_*``, ``xbar_out_credit``, ``clear_*``, ``rst_n``, ``scan_in[2:0]``
      - ``clk``
-     - 620, 0 ps
-     - 620, 0 ps
+     - 620, 10 ps
+     - 
      - 238 ps
-   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``scan_in[3]``, ``scan_out[3]``
+   * - ``xbar_out_*``, ``retire_*``, ``scan_out[2:0]``
+     - ``clk``
+     - 
+     - 620, -10 ps
+     - 238 ps
+   * - ``ring_in_*``, ``ring_rst_n``, ``scan_in[3]``
      - ``ring_clk``
-     - 2000, 0 ps
-     - 2000, 0 ps
+     - 2000, 20 ps
+     - 
      - 1970 ps
+   * - ``ring_out_*``, ``scan_out[3]``
+     - ``ring_clk``
+     - 
+     - 3000, 0 ps
+     - 970 ps
    * - every port in ``shift``
-     - shift clock
+     - ``shift`` or ``shift_ring``
      - 3000, 0 ps
      - 3000, 0 ps
      - 6970 ps
 
-Every input is driven by BUFx2_ASAP7_75t_L, which stands for the top's port buffer or repeater, and every output drives 4 fF, as at the top. The minimum delays are 0, so hold at the partition's pin registers is checked as if the top added no delay of its own. The actual minimum is at least a clock-to-output at FF, so this costs at most a few hold buffers at the pins.
+Every input is driven by BUFx2_ASAP7_75t_L, which stands for the top's port buffer or repeater, and every output drives 4 fF, as at the top. ``scan_en`` and ``scan_mode`` carry no budget in ``func``, where case analysis holds them at 0.
 
-``scan_en`` and ``scan_mode`` carry no budget in ``func``, where case analysis holds them at 0.
+Minimum budgets
+---------------
+
+A minimum budget is the least that the top adds to a port path, from the same reference as the maximum. The partition closes its port hold against it, and the top pads only where it gives less. We derived them at FF, where the delays are shortest, and checked the SS figures too, because the levels' reference offset changes sign between the corners (the top's registers are 12.8 ps ahead of the partitions' at FF and 20.3 ps behind at SS, run 012).
+
+* Spine inputs (10 ps). A top register's clock to output and the hop's wire, less the reference offset. The shortest is ``rst_n`` from the top's reset pipeline, which gives 14.4 ps at FF (run 017, b11f), so the budget is 10 ps.
+* Ring inputs (20 ps). The sending partition's clock to output and at least 100 um of wire, both on ``ring_clk``.
+* Spine outputs (-10 ps). The wire to the crossbar less the reference offset at SS, where the top's capturing registers are later than the partition's.
+* Ring outputs (0 ps). The wire to the next node, on one clock.
+* Slice ports (-50 ps in, -70 ps out). The top's port buffer and strip give about +12 ps at FF. Against that, the top's timing of a partition pin counts the derates of its whole clock tree (a port path has no reconvergence credit, about 25 ps at FF), the fast view's hold arcs read about 12 ps above the partition's own timing, and the top keeps a 10 ps margin. A slice input's minimum share as the top sees it is then about -50 ps, and a slice output's about -70 ps, since the top's registers also count the output's hold from a later reference. These budgets make the partition pad its slice ports' hold itself. It pads the branch to each port register, where the top could only pad the whole port net, which also feeds the ingress's skid clock gate, whose clock comes about 170 ps early (run 017).
+
+Ring clock offset
+-----------------
+
+In ``shift`` both of the partition's clock pins carry the top's shift clock, from two ports with no common path. The ring node's paths between its ``clk`` and ``ring_clk`` registers are then timed for hold across both trees. The partition's shift SDC has a clock for each pin (``shift``, ``shift_ring``) and closes those paths for a ``ring_clk`` pin that arrives from 25 ps before to 140 ps after the ``clk`` pin: 57.5 ps of source latency on ``shift_ring`` and 92.5 ps of hold uncertainty between the two clocks, which is the range's half width on top of the common 10 ps. The range is what the top's trees gave over four rebuilds (ring early less clock late down to -25.8 ps, ring late less clock early up to 137.9 ps, both corners), and its width is mostly the derates on two trees of about 400 ps at SS. The top places each ring pin ``TOP_RING_PIN_OFFSET_PS`` (30 ps) after its clock pin at FF, and ``make budget-report`` checks the offsets of every partition against the range.
 
 Budgets against the routed top
 ------------------------------
 
-We compared every budget with what the routed top takes of the same paths. ``make budget-report`` times the flat design at SS as flat timing does, with both levels' netlists and extracted wires, the top's SDC and the partition's exceptions. It writes ``build/budgets/budgets.func.slow.rpt`` and, for the scan ports, ``budgets.shift.slow.rpt``. The budget of each port group is read from the partition's SDC, and every port of the group must be in the SDC's list that carries it.
+``make budget-report`` times the flat design as flat timing does, with both levels' netlists and extracted wires, the top's SDC and the partition's exceptions, in ``func`` and ``shift`` at SS and FF. It writes ``build/budgets/budgets.MODE.CORNER.rpt``. Each group's budgets are read from the partition's SDC, and every port of the group must be in the SDC's list that carries it. For each partition pin the top's share is measured as the budget defines it, from the mean clock arrival at that partition's registers behind the same clock pin:
 
-For each partition pin the top's share is measured as the budget defines it, from the mean clock arrival at that partition's registers in the flat design:
+* An input's maximum share is the late arrival at the partition's first cell behind the pin less the mean late clock arrival, and its minimum share the early arrival less the mean early clock arrival.
+* An output's maximum share is the period, less the setup uncertainty and the required time at the partition's driver of the pin, plus the mean early clock arrival. Its minimum share is the output delay that would put the partition's hold check where the top's is: the mean late clock arrival plus the hold uncertainty less the hold required time at the driver.
 
-* An input's share is the late arrival at the partition's first cell behind the pin, less the mean late clock arrival at the partition's registers, since an input delay is added to the late arrival of its reference pin.
-* An output's share is the period, less the setup uncertainty and the required time at the partition's driver of the pin, plus the mean early clock arrival at the partition's registers. It covers the wire, the top's cells, the capturing register's setup and the clock skew between the levels.
+An input's share runs up to the partition's first cell, so the pin's stub wire inside the partition counts as the top's. A ring input's share contains the sending partition's clock to output. The scan ports are compared in ``shift`` alone. In ``shift`` the report also gives each partition's ring clock offset against the range of the partition's shift SDC. A miss of any budget or of the range fails the report (exit 1), and a group that it cannot measure stops it (exit 2).
 
-The worst pin of every group over all eight copies is listed below, from this run on the build folder ``BUILD`` of run 011 (commit 7c04694):
-
-.. code-block:: text
-
-   make budget-report FLAT_TOP_NETLIST=BUILD/xcf_top/final.v FLAT_TOP_SPEF=BUILD/xcf_top/final.spef \
-     FLAT_PARTITION_NETLIST=xcf_partition.v FLAT_PARTITION_SPEF=BUILD/xcf_partition/views/xcf_partition.CORNER.spef
-
-The run read a partition netlist written from that build's ``final.odb`` with ``write_verilog``, as the views stage does, in place of its ``views/xcf_partition.v``. The two were not compared. Each session took about 8 s.
+The worst pin of each group over all eight copies on the rebuild b11j of run 017 (commit 333cb79), in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - port group
-     - budget (ps)
-     - top's share (ps)
-     - margin (ps)
-     - worst partition and pin
+     - max budget
+     - top's share SS / FF
+     - min budget
+     - top's share SS / FF
    * - slice in (``slice_in_*``, ``slice_out_ready``)
-     - 390
-     - 509.0
-     - -119.0 (miss)
-     - ``u_partition_6/slice_in_data[115]``
+     - 440
+     - 410.5 / 375.9
+     - -50
+     - 7.0 / 2.5
    * - slice out (``slice_out_*``, ``slice_in_ready``)
-     - 390
-     - 429.9
-     - -39.9 (miss)
-     - ``u_partition_0/slice_in_ready``
+     - 440
+     - 393.8 / 369.6
+     - -70
+     - 38.3 / 36.2
    * - ``xbar_in_*``
      - 620
-     - 549.9
-     - 70.1
-     - ``u_partition_3/xbar_in_data[69]``
+     - 540.4 / 243.6
+     - 10
+     - 140.3 / 55.7
    * - ``xbar_out_*``
      - 620
-     - 555.0
-     - 65.0
-     - ``u_partition_4/xbar_out_valid``
+     - 508.1 / 268.5
+     - -10
+     - -5.3 / 21.5
    * - ``retire_*``
      - 620
-     - 558.0
-     - 62.0
-     - ``u_partition_7/retire_copy[3]``
-   * - credit and clear (``xbar_out_credit``, ``clear_*``)
+     - 471.0 / 226.8
+     - -10
+     - 91.5 / 64.1
+   * - credit and clear
      - 620
-     - 552.6
-     - 67.4
-     - ``u_partition_3/clear_copy[3]``
+     - 602.2 / 282.2
+     - 10
+     - 126.6 / 46.4
    * - ``rst_n``
      - 620
-     - 277.7
-     - 342.3
-     - ``u_partition_3/rst_n``
+     - 243.4 / 104.8
+     - 10
+     - 83.4 / 31.2
    * - ``ring_in_*``
      - 2000
-     - 1006.3
-     - 993.7
-     - ``u_partition_4/ring_in_data[6]``
+     - 843.5 / 399.2
+     - 20
+     - 120.8 / 53.0
    * - ``ring_out_*``
-     - 2000
-     - 2802.4
-     - -802.4 (miss)
-     - ``u_partition_7/ring_out_data[5]``
+     - 3000
+     - 2675.3 / 2321.7
+     - 0
+     - 213.7 / 106.9
    * - ``ring_rst_n``
      - 2000
-     - 158.6
-     - 1841.4
-     - ``u_partition_3/ring_rst_n``
-   * - ``scan_in[*]``, shift
+     - 168.2 / 75.7
+     - 20
+     - 103.6 / 41.2
+   * - ``scan_in[2:0]``, shift
      - 3000
-     - 675.4
-     - 2324.6
-     - ``u_partition_0/scan_in[3]``
-   * - ``scan_out[*]``, shift
+     - 293.6 / 130.3
+     - 0
+     - 107.9 / 39.4
+   * - ``scan_out[2:0]``, shift
      - 3000
-     - 696.6
-     - 2303.4
-     - ``u_partition_4/scan_out[3]``
+     - 186.7 / 97.5
+     - 0
+     - 53.0 / 47.6
+   * - ``scan_in[3]``, shift
+     - 3000
+     - 725.6 / 333.9
+     - 0
+     - 190.6 / 93.5
+   * - ``scan_out[3]``, shift
+     - 3000
+     - 577.6 / 271.2
+     - 0
+     - 207.3 / 104.6
 
-Three budgets are missed by the routed top. Flat timing still passes on every one of these paths (slack 114.5, 51.3 and 818.0 ps), because the partition uses far less than it keeps. The misses are the following:
+The least margins are ``xbar_out``'s minimum at SS (4.7 ps) and the credit and clear inputs' maximum at SS (17.8 ps). The ring clock offsets ran from -11.6 to 137.9 ps against the range of -25 to 140 ps. On run 012's layouts, with the budgets of release 1.0, the slice inputs took 509.0 ps and the slice outputs 429.9 ps against 390 ps, and partition 7's ring outputs 2802.4 ps against 2000 ps (runs/017_port_budgets_and_ring_offset.rst).
 
-* Slice inputs. The top pads the hold of its slice inputs with three buffers behind the port buffer (88.9 ps for a rising edge on the worst pin), and its own input delay of 355 ps counts from the top's mean clock arrival, which is 20.3 ps later than that of partition 6. The derivation above assumed a port buffer and a short strip wire.
-* Slice outputs. The top adds a hold buffer (37.1 ps) ahead of its port buffer (38.8 ps) on ``slice0_in_ready``, against 30 ps assumed for the strip.
-* Ring outputs of partition 7. Its ``ring_out_*`` drive the top's ``ring_out_*`` ports, which carry 2000 ps of output delay in the top's own SDC. With that delay and 855.5 ps of repeaters and port buffer across the spine, the top takes 2802 ps, so this hop cannot fit a 2000 ps budget at any wire length. The hops between partitions keep their budget, and the worst of them is 854.2 ps (partition 3 to partition 4). A budget of 3000 ps for the ring outputs would hold the port's delay, but it changed the partition's synthesis and layout, and flat shift hold then missed by 43.4 ps in the ring nodes (run 013). The budget stays at 2000 ps, and the miss stands.
+Hold buffers by class
+---------------------
 
-Note that an input's share is measured up to the partition's first cell, so the pin's stub wire inside the partition is counted as the top's. An output's share starts at the partition's driver, whose delay into the top's load stays with the partition. The common clock path credit goes to the top for outputs and to nobody for inputs. A ring input's share also contains the sending partition's clock to output, since an input delay counts from the receiving partition's clock. The scan ports have no timed path in ``func``, where ``scan_en`` is held at 0, so they are compared in ``shift`` alone. Hold is not compared, because every minimum budget is 0.
-
-The report is no sign-off check. It lists a missed budget as ``MISS`` and exits 0, and it fails only when it cannot measure. With ``FLAT_TOP_SPEF`` naming a file that does not exist, both sessions stopped with ``FAIL  no file '.../final.spef' (BUDGET_TOP_SPEF)`` and make exited 2. With a copy of the script whose ``xbar_in`` group asked for ``xbar_inbound_*`` (``BUDGET_SCRIPT``), the func session reported ``FAIL  xbar_in: the patterns {xbar_inbound_*} match no input pin of xcf_partition`` and make exited 2.
-
-Hold buffers of the partition by class
---------------------------------------
-
-The minimum budgets decide how many hold buffers the partition carries at its pins, so we counted them by the paths that they pad. ``make hold-report-partition`` reads a partition build's ``final.odb`` with the wires of its fast view (``views/xcf_partition.fast.spef``) at the fast corner, and times the functional and the shift SDC in one session, one scene each. Every cell named ``hold*`` belongs to a chain of hold buffers. A chain whose loads are all scan inputs is a scan shift hop. Any other chain is classed by the worst hold path through its first buffer in either mode, by its start port or by the clocks of its two registers. The stage of a buffer is the first stage DEF that holds its name. The skew is the capture clock's arrival minus the launch clock's, each halfway between early and late in the path's own mode, and a port counts from the reference pin of its port delay. The report writes ``build/xcf_partition/reports/hold_buffers.rpt`` unless told otherwise.
-
-We ran it on two builds, each read in place:
-
-* Before is the release 1.0 layout of run 012 (4029900), with the SDC of that commit, whose minimum port delays are all 0 and whose shift mode has one clock on both clock pins.
-* After is the rebuild of run 015. Its constraints are not those of this commit. The spine and ring inputs have a minimum input delay of 20 ps, the ring outputs a maximum output delay of 3000 ps, and the shift SDC has a clock for each pin (``shift``, ``shift_ring``), with 50 ps of source latency on ``shift_ring`` and 80 ps of hold uncertainty between the two clocks, which covers the ring clock's offset between the levels.
-
-.. code-block:: text
-
-   make hold-report-partition PARTITION_HOLD_BUILD=BEFORE/xcf_partition PARTITION_HOLD_REPORT=before.rpt
-   make hold-report-partition PARTITION_HOLD_BUILD=AFTER/xcf_partition PARTITION_HOLD_REPORT=after.rpt \
-     PARTITION_HOLD_FUNC_SDC=AFTER_SDC/xcf_partition.func.sdc PARTITION_HOLD_SHIFT_SDC=AFTER_SDC/xcf_partition.shift.sdc
-
-``BEFORE`` and ``AFTER`` stand for the two build folders, and ``AFTER_SDC`` for the folder that holds the constraints of run 015. Each run took about 4 s. Counts are split by the stage that added them (clock tree, global route, shift hold). No buffer was added by detailed routing, the timing ECO or the final stage. Skew is the mean over a class's chains, and slack the worst hold at FF through a chain of the class, in func and in shift.
+The top's hold buffers from ``make hold-report-top`` (fast corner, extracted wires), before and after, in ps. Skew is the capture clock's arrival less the launch clock's, flat, as the mean over a class's chains.
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - buffers, run 012 (4029900)
-     - buffers, run 015
-     - skew, run 012 / 015
-     - worst hold func / shift, run 012
-     - worst hold func / shift, run 015
-   * - slice inputs
-     - 1 (0, 1, 0)
-     - 2 (1, 1, 0)
-     - +6.3 / +4.3 ps
-     - +35.3 / +33.6 ps
-     - +28.4 / +28.4 ps
-   * - spine inputs (``xbar_in_*``, credit, clear, ``rst_n``)
-     - 312 (64, 248, 0)
-     - 176 (0, 3, 173)
-     - +5.9 / -0.5 ps
-     - +17.4 / +15.7 ps
-     - +26.6 / +6.6 ps
-   * - ring inputs
-     - 23 (18, 5, 0)
-     - 19 (0, 0, 19)
-     - +2.5 / -0.1 ps
-     - +18.5 / +69.8 ps
-     - +31.4 / +11.4 ps
-   * - port outputs
-     - 35 (0, 0, 35)
-     - 0
-     - +53.0 ps / -
-     - +107.1 / +42.7 ps
-     - -
-   * - ring node, between ``clk`` and ``ring_clk``
-     - 122 (0, 0, 122)
-     - 457 (0, 0, 457)
-     - +50.3 / +12.2 ps
-     - +64.5 / +32.1 ps
-     - +45.4 / +7.8 ps
+     - run 012 (4029900)
+     - b11j (333cb79)
+     - skew run 012 / b11j
    * - scan shift hops
-     - 443 (180, 191, 72)
-     - 460 (165, 214, 81)
-     - +3.3 / +1.0 ps
-     - +14.9 / +14.9 ps
-     - +15.2 / +15.2 ps
-   * - other internal paths
-     - 755 (368, 271, 116)
-     - 656 (529, 36, 91)
-     - +3.1 / +6.5 ps
-     - +18.0 / +18.0 ps
-     - +17.4 / +17.4 ps
+     - 895
+     - 632
+     - +1.0 / +1.3
+   * - slice inputs
+     - 3,422
+     - 0
+     - +2.5 / -
+   * - slice outputs
+     - 683
+     - 0
+     - -1.5 / -
+   * - crossbar hops from the partitions
+     - 832
+     - 266
+     - +1.4 / +4.9
+   * - ring
+     - 26
+     - 28
+     - -1.4 / +1.4
+   * - other
+     - 225
+     - 114
+     - -0.5 / -0.4
+   * - timed in the shift mode only
+     - 21
+     - 17
+     - -
    * - total
-     - 1,691 (630, 716, 345)
-     - 1,770 (695, 254, 821)
-     -
-     -
+     - 6,104
+     - 1,057
      -
 
-No chain was left without a hold path in either mode. The main changes are the following:
+The partition's hold buffers from ``make hold-report-partition``, which reads a build's ``final.odb`` with the wires of its fast view and times the functional and the shift SDC in one session. A chain whose loads are all scan inputs is a scan shift hop, and any other chain is classed by the worst hold path through its first buffer in either mode. Skew is the mean over a class's chains, each clock halfway between early and late, and a port counts from the reference pin of its port delay. The worst hold is at FF through a chain of the class, in func and shift.
 
-* Spine inputs. The 20 ps of minimum input delay removed the functional padding at the clock tree and global route stages (312 buffers down to 3). The shift SDC still gives the core ports a minimum of 0, so the shift hold stage padded the spine inputs with 173 buffers, and their worst hold in shift is +6.6 ps.
-* Ring node. In run 012 every chain padded a path from the ring side into the core (44 chains), where the core's registers are clocked about 50 ps after the ring's in shift. In run 015 the 80 ps of hold uncertainty between the two shift clocks pads both directions, 88 chains into the core and 36 out of it, and the class grew from 122 to 457 buffers. Their skew runs from -31.1 to +30.5 ps and does not contain the uncertainty.
-* Port outputs. In run 012 the shift mode timed the ring outputs against the shift clock's mean arrival, which the longer ``clk`` tree sets 53 ps after the ring registers. With a clock of its own on ``ring_clk`` that padding is gone.
+.. list-table::
+   :header-rows: 1
 
-The report stops with ``FAIL`` and make exits 2 on a missing input and when its classes do not add up to the database's hold buffers. Both were seen on the build of run 015: with ``PARTITION_HOLD_DEFS="4_cts /tmp/none.def"`` it reported ``FAIL  no DEF /tmp/none.def of stage 4_cts``, and with the clock tree and global route DEFs alone it reported ``FAIL  classes hold 949 buffers, the database 1770, 821 in no stage DEF (first hold5276)``.
+   * - class
+     - run 012 (4029900)
+     - b11j (333cb79)
+     - skew run 012 / b11j
+     - worst hold func / shift, b11j
+   * - slice inputs
+     - 1
+     - 451
+     - +6.3 / -6.2
+     - +16.8 / +53.8
+   * - spine inputs
+     - 312
+     - 148
+     - +5.9 / -5.9
+     - +18.7 / +8.7
+   * - ring inputs
+     - 23
+     - 20
+     - +2.5 / -0.2
+     - +35.3 / +15.3
+   * - port outputs
+     - 35
+     - 843
+     - +53.0 / +3.6
+     - +22.9 / +32.9
+   * - ring node, between ``clk`` and ``ring_clk``
+     - 122
+     - 410
+     - +50.3 / +0.4
+     - +61.5 / +14.6
+   * - scan shift hops
+     - 443
+     - 307
+     - +3.3 / +2.1
+     - +11.4 / +11.3
+   * - other internal paths
+     - 755
+     - 537
+     - +3.1 / +7.7
+     - +18.7 / +18.7
+   * - total
+     - 1,691
+     - 2,716
+     -
+     -
 
-The counts were not compared with sign-off's hold check, and the flat design was not timed on the layout of run 015. A chain that pads paths of two classes is counted once, under its worst path. Note that the flow's functional repair runs with ``scan_en`` free, while this report holds it at 0 in func as the SDC does.
+The run 012 column is that of the report on that build with its own SDC and with the stage DEFs it has (``PARTITION_HOLD_DEFS`` without ``5_4_shift_eco``). Across both levels the hold buffers fell from 6,104 + 8 x 1,691 = 19,632 to 1,057 + 8 x 2,716 = 22,785. The count rose, because each of the eight copies now pads its slice ports, where the top padded only the inputs that its own timing missed. What was padded at the top against the views' pessimism is now padded where the partition's own timing needs it, on branches that leave the port clock gates' enables alone. The ring node's class grew because its shift hold now covers the whole range of ring clock offset.
+
+Both reports stop with ``FAIL`` and make exits 2 on a missing input, and when the classes do not add up to the database's hold buffers. The partition's report was seen failing both ways: with ``PARTITION_HOLD_DEFS="4_cts /tmp/none.def"`` it reported ``FAIL  no DEF /tmp/none.def of stage 4_cts``, and with the clock tree and global route DEFs alone ``FAIL  classes hold 949 buffers, the database 1770, 821 in no stage DEF (first hold5276)``.
 
 What is not covered
 -------------------
 
-* The derivation's figures are estimates from the floorplan. The section on the routed top above measures what the top takes, and flat timing with extracted parasitics is the check of both levels together.
-* The 30 ps of skew between levels assumes that the top's tree reaches the partitions' clock pins early by their insertion delay. Hold on the ``xbar_in`` hop depends on it, and only flat timing shows it.
+* The derivation's figures are estimates from the floorplan. The report above measures what the top takes, and flat timing with extracted parasitics is the check of both levels together.
+* The slice ports' minimum budgets carry the top's timing pessimism into the partition. A top timed with less pessimism would leave the partition padding more than it needs.
+* The ring clock offset's late edge was 2.1 ps inside the range on b11j, and the top's ring balance moves in coarse steps. A top rebuild must be checked with ``make budget-report``.
 * The register files have a typical view only, so paths through them are estimates. No partition port is timed through a macro, because every port has a pin register.

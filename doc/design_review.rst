@@ -1,7 +1,7 @@
 Pontevedra-XCF design review
 ============================
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs. The fixes are part of the specification and the interface note.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs, and R22 to R31 are weaknesses that the records of release 1.0 listed or that a clean-checkout sign-off of it showed. The fixes are part of the specification and the interface note.
 
 The state of each finding names the run that covers it and its result. The runs are these:
 
@@ -146,6 +146,66 @@ The state of each finding names the run that covers it and its result. The runs 
      - Hold is padded only at ends that miss the margin, in the tree, shift-hold and global route stages, and the slice inputs are padded 10 ps past their budget at global route, since detailed routing took up to 10 ps of their hold. ``make hold-report-top`` counts the hold buffers by the paths they pad.
      - ``make flat-timing``, sign-off ``--only slack``, ``make hold-report-top``
      - pass: 5,217 hold buffers and flat setup +12.0 ps at SS, sign-off slack +17.7 ps setup and +2.2 ps hold at 530e67c (run 009). On the layout of 7c04694 in run 011, 6,104 hold buffers and flat timing +11.5 ps setup at SS and +4.8 ps hold at FF. On the same layout before run 011 (a1f913b), 1,515 of them pad paths from the partitions' output registers (683 at the slice outputs, 832 on crossbar hops), whose hold in flat timing is a few picoseconds.
+   * - R22
+     - Slice port budgets. On run 012's layouts the top took 509.0 ps of the slice inputs against 390 (three hold buffers, 88.9 ps at SS, behind the port buffer) and 429.9 ps of the slice outputs, and every minimum budget was 0. The top's timing of a partition pin reads about 25 ps more pessimistic at FF than flat timing (reference offset, the fast view's hold arcs, derates without reconvergence credit), and it can only pad the port net, which also feeds the skid clock gate's enable. A rebuild with the slice budgets of release 1.0 missed flat setup by 17.5 ps there (run 017, b11).
+     - high
+     - Slice budgets of 440 ps with the levels' reference offset and skew added, and minimum budgets for every port group (slice -50 and -70 ps, so that the partition pads its slice ports' hold on the port registers' branches). The top no longer pads slice inputs against an earlier arrival. ``make budget-report`` compares maximum and minimum budgets at SS and FF and fails on a miss, in ``make checks``.
+     - ``make budget-report``, ``make hold-report-top``, ``make hold-report-partition``, ``make flat-timing``
+     - pass on b11j (333cb79, run 017): every group within both budgets at both corners, least margin 4.7 ps (``xbar_out`` minimum at SS). The top's hold buffers fell from 6,104 to 1,057, none on slice ports. The release run is run 018.
+   * - R23
+     - Ring budget and ring node shift hold. Partition 7's ring outputs took 2802.4 ps against 2000, since they drive the top's port with its own 2.0 ns. A 3000 ps budget changed synthesis and flat shift hold missed by 43.4 ps in the ring nodes (run 013), because that hold rested on the top's fixed 12 ps ring clock pin offset.
+     - high
+     - The partition's shift SDC has a clock for each clock pin and closes the ring node's hold for a ring pin from 25 ps before to 140 ps after its core clock pin. The top places its ring pins 30 ps after, and the budget report checks every partition's offset at both corners. Ring outputs 3000 ps, ring inputs 2000 ps. A shift-mode hold ECO on the partition's routed database and hold buffers kept out of its setup repair hold that padding through routing.
+     - ``make budget-report`` (ring offset), ``make flat-timing`` in shift
+     - pass on b11j (run 017): offsets -11.6 to 137.9 ps, ring outputs 2675.3 ps against 3000, flat shift hold +5.7 ps at FF, after three flow faults that rebuilds showed (run 017). The late edge is 2.1 ps inside the range.
+   * - R24
+     - Timer correlation. A top-alone session of the flow read hold at SS of -0.56 ps at ``u_partition_2/xbar_out_data[151]``, where sign-off read +5.5 ps on the same layout.
+     - medium
+     - The flow's final timing reads wires that OpenROAD extracts from the routed DEF, as sign-off does, and the shift-hold and global route stages read the SDC again on their estimated wires, so that the port delays' reference register is picked on wires.
+     - run 016, sign-off ``--only slack``
+     - pass: +5.1 ps against sign-off's +5.5 ps on the same layout, and within +1 to -10 ps at every endpoint but output ports, which the router's timer reads 31 to 53 ps worse (run 016).
+   * - R25
+     - The bench's power-up ring reset lasted 6 ring cycles against the interface's minimum of 16.
+     - low
+     - Every ring reset of the four benches lasts 16 ring cycles, and a counter fails a run on a shorter one. ``ring_reset`` no longer runs one-cycle resets, which were R5's case.
+     - every bench run, ``+ring_reset_cycles=6`` (seen failing)
+     - pass in the sign-off bench checks at 6a43759 (doc/verification.rst, section Ring reset length). R5's short-reset case is no longer run.
+   * - R26
+     - Mutant survivors: top 4 of 30, partition 3 of 30 and 1 of 20 in control. Slot 41's copy compare survivor had not been analysed.
+     - medium
+     - A ``deep`` case with slot 41 holding a copy whose ID differs only in bit 3 catches slot 41's survivor. The partition's other survivors and the top's four stay listed with their reasons, and an equivalence run of one mutated partition against the netlist ended without an answer after 682 s.
+     - sign-off mutant checks at 6a43759
+     - partition 28 of 30 and 19 of 20, top 26 of 30 and 20 of 20 (doc/verification.rst, section Partition mutant check survivors). Open: three partition survivors and four top survivors.
+   * - R27
+     - Sign-off's rtl check of the partition rests 149 of 11,670 compare points on 20,000 random cycles.
+     - low
+     - The project's own equivalence check proves the partition's outputs and macro pins equal to the RTL, those points' cones among them, but not register by register.
+     - ``make eqcheck-partition-layout``
+     - pass in 8.8 s (doc/verification.rst, section Equivalence). Sign-off's note stands.
+   * - R28
+     - ``make signoff`` passed ``--record``, so its record check never compared the figures with runs/signoff.csv.
+     - medium
+     - The record check compares by default, and ``SIGNOFF_RECORD=1`` writes the file after a change that moves the figures.
+     - ``make signoff``
+     - pass: run 018 records the figures of release 1.1 with ``SIGNOFF_RECORD=1``, since the layouts changed.
+   * - R29
+     - The DRC deck runs on a sample of windows (286 of the top's 1,428).
+     - low
+     - Further ``--seed`` draws on the released GDS, each recorded with its windows.
+     - sign-off ``--only drc --seed N``
+     - run 019 gives the share of windows checked across the draws.
+   * - R30
+     - The hand-off SDC views took their port delays' reference pins at the slow corner only.
+     - low
+     - An SDC view for each level, mode and corner, written with that corner's Liberty alone.
+     - ``make handoff``
+     - pass: the reference pin differs at each corner, up to 5.1 ps from the mean at FF for the slow one (run 015).
+   * - R31
+     - ``make signoff`` rewrote the committed layout pictures with other bytes, which left a clean checkout modified.
+     - low
+     - Pictures are drawn under build/ without time chunks and copied to doc/images by ``make pictures`` alone.
+     - ``make pictures``
+     - pass: two renders are byte-identical, and the layout targets left ``git status`` clean.
 
 Lesser points
 -------------
