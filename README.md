@@ -66,10 +66,11 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make final-partition views-partition` | the partition to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
 | `make gds-top final-top` | the top to GDS with the partitions merged |
 | `make flat-timing` | flat timing across both levels, both modes, slow and fast corners |
-| `make budget-report` | the top's share of every partition port group at SS against the partition's budget |
+| `make budget-report` | the top's share of every partition port group against the partition's maximum and minimum budgets at SS and FF, and each partition's ring clock offset against its shift range; fails on a miss |
 | `make handoff` | every hand-off view of both levels under build/handoff, with checksums |
 | `make hold-report-top` | the top's hold buffers by the paths they pad, with each class's clock skew |
-| `make checks` | scan shift through every chain, four-state runs, SLVT share, summed IR drop, port-register clock arrival, bump list |
+| `make hold-report-partition` | the partition's hold buffers by class in func and shift |
+| `make checks` | scan shift through every chain, four-state runs, SLVT share, summed IR drop, port-register clock arrival, bump list, partition port budgets |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` on each level, whose record check compares the main figures with runs/signoff.csv (`SIGNOFF_RELEASE=1` adds the release bars, and `SIGNOFF_RECORD=1` rewrites runs/signoff.csv instead of comparing, for a change that moves the figures) |
 | `make pictures` | the layout and congestion pictures of both levels, drawn under build/ by `picture-partition` and `picture-top`, copied over doc/images |
 
