@@ -187,7 +187,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - medium
      - The record check compares by default, and ``SIGNOFF_RECORD=1`` writes the file after a change that moves the figures.
      - ``make signoff``
-     - pass: run 018 records the figures of release 1.1 with ``SIGNOFF_RECORD=1``, since the layouts changed.
+     - pass: the figures of release 1.1 were recorded in runs of their own (``--only`` with ``--record``, run 018), since the layouts changed, and the release run compared with them. The sign-off command refuses ``--record`` with ``--release``, and ``make signoff`` now stops at once on that pair.
    * - R29
      - The DRC deck runs on a sample of windows (286 of the top's 1,428).
      - low
