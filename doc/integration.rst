@@ -186,7 +186,7 @@ Known limits:
 * Mutants that survive sign-off's checks: four of 30 at the top and three of 30 at the partition, discussed in the verification note (section Mutants). The bit of slot 41's copy compare in the scoreboard is caught by ``deep`` since 6a43759. The others have no port-visible difference that we could find, and none is proven unreachable.
 * Sign-off's rtl check of the partition leaves 149 of its 11,670 compare points, all in the ingress SEC-DED decoder's registers and the header macro's write data, to 20,000 random cycles, while the project's own equivalence check proves the same layout netlist equal to the RTL at every output and macro pin (verification note, section Equivalence).
 * A repeat of a line from another slice that overtakes its original while the copy is open has no bench case (review finding R19).
-* The routed top takes more than the partition's budget at the slice ports and at partition 7's ring outputs (doc/budgets.rst), although flat timing meets those paths.
+* The slice ports' minimum budgets (-50 and -70 ps) carry the top's timing pessimism at the partition's pins into the partition, which pads its slice ports' hold itself (doc/budgets.rst, section Minimum budgets). A top timed with less pessimism would leave the partition padding more than it needs.
 * Hold is thin at the top (+3.4 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.
-* In shift mode each partition's ring node paths between its ``clk`` and ``ring_clk`` registers are timed on one clock, and their hold rests on the top placing each ``ring_clk`` pin 12 ps after its ``clk`` pin. The offset was chosen on the released partition. A partition rebuilt with other constraints missed flat shift hold there by 43.4 ps (run 013), so any change to the partition needs the offset measured again.
+* In shift mode the partition closes its ring node's hold for a ``ring_clk`` pin from 25 ps before to 140 ps after its ``clk`` pin (doc/budgets.rst, section Ring clock offset). The top places each ring pin 30 ps after its clock pin, and the offsets of the released layout run from -11.6 to 137.9 ps, 2.1 ps inside the range at its late edge. The top's ring balance moves in coarse steps, so a rebuild of either level must be checked with ``make budget-report``.
 * The DRC deck runs on a sample of windows (286 of the top's 1,428). The bump plan of section Bump requirement is a requirement on the chiplet.
