@@ -8,7 +8,8 @@ LAYERS = (25, 21, 30, 20)
 
 
 # A window is known by the centre of its clipped metal, rounded to 2 um,
-# since the runs keep no window index.
+# since the runs keep no window index. The same window gives the same
+# centre in every draw.
 def centre(path):
     layout = db.Layout()
     layout.read(path)
@@ -21,7 +22,11 @@ def centre(path):
         if not region.is_empty():
             box = region.bbox()
             return (round(box.center().x * layout.dbu / 2.0), round(box.center().y * layout.dbu / 2.0))
-    raise SystemExit(f"FAIL  no metal in {path}")
+    # a window over an empty area holds a few cells at most
+    box = top.bbox()
+    if box.empty():
+        raise SystemExit(f"FAIL  no shapes in {path}")
+    return (round(box.center().x * layout.dbu / 2.0), round(box.center().y * layout.dbu / 2.0))
 
 
 def main(folders):
