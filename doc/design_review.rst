@@ -151,7 +151,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - high
      - Slice budgets of 440 ps with the levels' reference offset and skew added, and minimum budgets for every port group (slice -50 and -70 ps, so that the partition pads its slice ports' hold on the port registers' branches). The top no longer pads slice inputs against an earlier arrival. ``make budget-report`` compares maximum and minimum budgets at SS and FF and fails on a miss, in ``make checks``.
      - ``make budget-report``, ``make hold-report-top``, ``make hold-report-partition``, ``make flat-timing``
-     - pass on b11j (333cb79, run 017): every group within both budgets at both corners, least margin 4.7 ps (``xbar_out`` minimum at SS). The top's hold buffers fell from 6,104 to 1,057, none on slice ports. The release run is run 018.
+     - pass on b11j (333cb79, run 017): every group within both budgets at both corners, least margin 4.7 ps (``xbar_out`` minimum at SS). The top's hold buffers fell from 6,104 to 1,057, none on slice ports. The same layouts from a clean checkout passed the report in ``make signoff`` (run 018).
    * - R23
      - Ring budget and ring node shift hold. Partition 7's ring outputs took 2802.4 ps against 2000, since they drive the top's port with its own 2.0 ns. A 3000 ps budget changed synthesis and flat shift hold missed by 43.4 ps in the ring nodes (run 013), because that hold rested on the top's fixed 12 ps ring clock pin offset.
      - high
@@ -193,7 +193,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - low
      - Further ``--seed`` draws on the released GDS, each recorded with its windows.
      - sign-off ``--only drc --seed N``
-     - run 019 gives the share of windows checked across the draws.
+     - pass in every draw on release 1.1's GDS: the partition's four draws covered 70 of its 108 windows and the top's two draws 413 of its 1,428 (run 018). That is the command's sampling, and no draw checks the whole die.
    * - R30
      - The hand-off SDC views took their port delays' reference pins at the slow corner only.
      - low

@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.0 are the layouts of run 011 (``make signoff`` at 7c04694), in which both levels ended SIGNOFF PASS. ``make handoff`` was added after that run. From a clean checkout of 99b1efe with an empty build folder it built both levels and collected 15 views in 9 min 21 s (run 014). The other 11 views have the checksums of run 011's layouts (the top's GDS 247e907a...), and the four SDC views are those that the timer writes. Since run 015 each SDC view is written for one corner, so ``make handoff`` collects 23 views.
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.1 come from ``make signoff`` at 504d19c (run 018), whose ``make handoff`` collected 23 views, an SDC view for each level, mode and corner among them (run 015). The GDS checksums are d2047b9b... for the partition and 64371f2d... for the top, equal to those of run 017's last rebuild. Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ Deliverables
 
 The register files appear in both GDS files as empty cells with their LEF names (``fakeregfile_128x64``, ``fakeregfile_64x64``), because the kit's register-file models have no layout. Integration merges the memories' own layouts into those cells.
 
-The flat timing excerpt of the released layout is in runs/011_signoff_clean_checkout.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC views are written by the timer from the committed constraints on each level's final layout, in one session for each mode and corner with that corner's Liberty alone and the level's extracted wires (the partition's SPEF of the same corner, and the top's one SPEF at every corner). Every port delay refers to the clock pin of the register closest to the registers' mean clock arrival at that corner, and the clocks are propagated, so the views need no other files. That register is a different one at each corner. At FF the slow view's pin lies up to 1.5 ps from the mean in the partition and 5.1 ps in the top's shift mode (run 015), so each view must be used at its own corner. Each timing exception's reason stands in the committed constraints in sdc/.
+The flat timing excerpt of the released layout is in runs/018_release_1_1.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC views are written by the timer from the committed constraints on each level's final layout, in one session for each mode and corner with that corner's Liberty alone and the level's extracted wires (the partition's SPEF of the same corner, and the top's one SPEF at every corner). Every port delay refers to the clock pin of the register closest to the registers' mean clock arrival at that corner, and the clocks are propagated, so the views need no other files. That register is a different one at each corner. At FF the slow view's pin lies up to 1.5 ps from the mean in the partition and 5.1 ps in the top's shift mode (run 015), so each view must be used at its own corner. Each timing exception's reason stands in the committed constraints in sdc/.
 
 The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The register files have a typical timing model only, so every Liberty arc through a macro at SS and FF is an estimate.
 
@@ -159,34 +159,34 @@ Under each bump column the top draws two M9 straps of 4 um, 2.3 um apart, and at
 Status
 ------
 
-Release 1.0 is the layout of run 011 (``make signoff`` from a clean checkout of 7c04694), in which both levels ended SIGNOFF PASS and flat timing and every project check passed. Under the release bars of the sign-off command, both levels ended SIGNOFF PASS on a rebuild of the same layouts (run 012). The later commits add the hand-off and budget report targets, write the SDC views with the timer for each corner, and change documents, records and reports. From a clean checkout of 99b1efe the layouts came out with the checksums of run 011 (run 014).
+Release 1.1 is the layout of run 017's last rebuild (333cb79), built again by ``make signoff`` from a clean checkout of 504d19c, in which both levels ended SIGNOFF PASS and flat timing and every project check passed (run 018). That run recorded the sign-off figures, since the layouts had moved them, so it ran without the release bars, and no release run was made for release 1.1. Release 1.0 is the layout of run 011, signed off under the release bars in run 012.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - setup at SS, top against the views / flat
-     - +31.0 ps / +11.5 ps
-   * - hold, top against the views / flat
-     - +3.4 ps (shift, FF) / +4.8 ps (FF)
+   * - setup at SS, partition / top against the views / flat
+     - +20.2 ps / +25.2 ps / +4.9 ps
+   * - hold, partition / top against the views / flat
+     - +4.8 ps (shift, FF) / +4.3 ps / +5.7 ps (FF)
    * - static IR drop, top / partition / added
-     - 1.30% and 1.34% / 0.42% / 1.73% and 1.76%
+     - 1.31% VDD and 1.34% VSS / 0.42% / 1.73% and 1.76%
    * - power on the workload run at TT
-     - 509.6 mW, 60.4 mW of it in each partition
-   * - top's clock arrival at its registers / at the partitions' clock pins, SS, flat
-     - 583.4 ps mean / 368.9 to 404.8 ps
+     - 508.9 mW, 60.6 mW of it in each partition
+   * - ring clock offset of the partitions' pins, both corners
+     - -11.6 to 137.9 ps, against the partition's range of -25 to 140 ps
    * - scan chain lengths
      - top chains 0 to 7: 4,347 to 4,349 flops, chain 8: 983; partition chains 0 to 2: 1,126, chain 3: 108
 
 Known limits:
 
-* With hashed destinations a source's head line holds back the lines behind it, and the ``hashed`` run reaches 88.35 GB/s (61.3% of the port rate). The 144.0 GB/s target holds on the rotating workload.
+* With hashed destinations a source's head line holds back the lines behind it, and the ``hashed`` run reaches 89.22 GB/s (61.9% of the port rate, run 018). The 144.0 GB/s target holds on the rotating workload.
 * The register-file simulation model has a read-error hook: a word whose bits 47 to 14 equal 34'h3_DEAD_0BAD reads back with bit 0 inverted, in every simulation. The real macro has no such behaviour, and a design must not store that pattern in a header word if it simulates with this model.
 * Mutants that survive sign-off's checks: four of 30 at the top and three of 30 at the partition, discussed in the verification note (section Mutants). The bit of slot 41's copy compare in the scoreboard is caught by ``deep`` since 6a43759. The others have no port-visible difference that we could find, and none is proven unreachable.
 * Sign-off's rtl check of the partition leaves 149 of its 11,670 compare points, all in the ingress SEC-DED decoder's registers and the header macro's write data, to 20,000 random cycles, while the project's own equivalence check proves the same layout netlist equal to the RTL at every output and macro pin (verification note, section Equivalence).
 * A repeat of a line from another slice that overtakes its original while the copy is open has no bench case (review finding R19).
 * The slice ports' minimum budgets (-50 and -70 ps) carry the top's timing pessimism at the partition's pins into the partition, which pads its slice ports' hold itself (doc/budgets.rst, section Minimum budgets). A top timed with less pessimism would leave the partition padding more than it needs.
-* Hold is thin at the top (+3.4 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.
+* Hold is thin at the top (+4.3 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.
 * In shift mode the partition closes its ring node's hold for a ``ring_clk`` pin from 25 ps before to 140 ps after its ``clk`` pin (doc/budgets.rst, section Ring clock offset). The top places each ring pin 30 ps after its clock pin, and the offsets of the released layout run from -11.6 to 137.9 ps, 2.1 ps inside the range at its late edge. The top's ring balance moves in coarse steps, so a rebuild of either level must be checked with ``make budget-report``.
-* The DRC deck runs on a sample of windows (286 of the top's 1,428). The bump plan of section Bump requirement is a requirement on the chiplet.
+* The DRC deck runs on a sample of windows. Over four draws it covered 70 of the partition's 108 windows and 413 of the top's 1,428 (run 018). The bump plan of section Bump requirement is a requirement on the chiplet.

@@ -46,3 +46,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 016_timer_correlation,2026-12-23,xcf_top,route,15.2,0,3.4,,0,137639.6,60.7,52176,2a756a5,rebuilt from the shift hold stage with the SDC read again on estimated wires: 2445 fewer cells; slack check PASS at +16.1 and +3.5
 017_port_budgets_and_ring_offset,2026-12-23,xcf_partition,route,4.9,0,8.9,,0,9130.9,58.7,26773,333cb79,rebuild b11j with minimum budgets and the ring clock range in shift; flat +4.9 setup and +5.7 hold; budget report met at both corners
 017_port_budgets_and_ring_offset,2026-12-23,xcf_top,route,25.2,0,4.6,,0,137639.6,60.4,47937,333cb79,rebuild b11j; 1057 hold buffers (6104 in run 012); ring clock offsets -11.6 to 137.9 ps against -25 to 140
+018_release_1_1,2026-12-23,xcf_top,signoff,25.2,0,4.3,,0,137639.6,60.4,47938,504d19c,make signoff with SIGNOFF_RECORD=1 from a clean checkout: SIGNOFF PASS at both levels (partition +20.2 / +4.8), flat and project checks pass; no release-bar run

@@ -4,43 +4,55 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-This is release 1.0. Its figures come from one `make signoff` from a clean checkout of commit 7c04694 (runs/011_signoff_clean_checkout.rst), which ended SIGNOFF PASS at both levels. `signoff run --release` of both levels on a rebuild of the same layouts at 4029900 also ended SIGNOFF PASS (runs/012_release_runs.rst).
+This is release 1.1. Its figures come from one `make signoff` from a clean checkout of commit 504d19c with an empty build folder (runs/018_release_1_1.rst), which ended SIGNOFF PASS at both levels and recorded the sign-off figures, since the layouts had changed. The release run under the sign-off command's release bars was not made for release 1.1 (section Status of release 1.1).
+
+## Releases
+
+| release | run | commit of the run | verdict |
+|---|---|---|---|
+| 1.0 | runs/011_signoff_clean_checkout.rst, runs/012_release_runs.rst | 7c04694 (`make signoff`), 4029900 (`signoff run --release` on a rebuild with the same checksums) | SIGNOFF PASS at both levels, under the release bars too |
+| 1.1 | runs/018_release_1_1.rst | 504d19c (`SIGNOFF_RECORD=1 make signoff`) | SIGNOFF PASS at both levels; release bars not run |
+
+Release 1.0 stays at 4a7c56f, with its own constraints, flow and runs/signoff.csv. Its build was not repeated for release 1.1.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +11.4 ps; top +31.0 ps against the partition's views; flat across both levels +11.5 ps | run 011 (`make signoff` at 7c04694) |
-| hold (10 ps uncertainty) | slack >= 0 | partition +10.2 ps; top +3.4 ps (shift, FF) against the views; flat +4.8 ps at FF in both modes | run 011 |
-| ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency` on the RTL and bench of 0e1d6cf, doc/latency.rst |
-| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 011 |
-| hashed destinations | reported | 88.35 GB/s | bench `hashed`, both sign-off runs of run 011 |
+| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +20.2 ps; top +25.2 ps against the partition's views; flat across both levels +4.9 ps | run 018 (`make signoff` at 504d19c) |
+| hold (10 ps uncertainty) | slack >= 0 | partition +4.8 ps (shift, FF); top +4.3 ps against the views; flat +5.7 ps at FF in both modes | run 018 |
+| ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency` at 6a43759, doc/latency.rst |
+| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 018 |
+| hashed destinations | reported | 89.22 GB/s | bench `hashed`, both sign-off runs of run 018 |
 | partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, core 1.50:1 (117.018 x 78.030 um in a 119.178 x 80.190 um die) | runs/003_partition_floorplan.rst |
-| channels between partitions | <= 12 um | 9.990 to 10.038 um | `make check-top-floorplan` on run 012's rebuild of run 011's layouts |
-| layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 011 |
-| SLVT share | <= 32% of cells | partition 5.4%, top 3.4%, 5.0% across the hierarchy | `make check-slvt`, run 011 |
-| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 1.30% VDD and 1.34% VSS; both added 1.73% and 1.76% | run 011 (sign-off and `make check-ir-sum`) |
-| power, workload run at TT | reported | partition 60.4 mW; top 509.6 mW with eight partitions | run 011 |
-| cells, partition | about 21,000 | 21,087 at OPEN_COPIES = 16 synthesized, 25,863 routed | runs/synthesis.rst, run 011 |
-| cells, top | about 18,000 | 28,952 synthesized (7,673 of them inverters behind QN-only flops), 54,622 routed with 6,104 hold buffers | run 011, `make hold-report-top` |
-| bench mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 86.7% and 100% | run 011 |
-| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 011 |
+| channels between partitions | <= 12 um | 9.990 to 10.038 um | `make check-top-floorplan` on run 012's rebuild of run 011's layouts; the top floorplan is unchanged since |
+| layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 018 |
+| SLVT share | <= 32% of cells | partition 5.3%, top 2.3% | `make check-slvt`, run 018 |
+| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 1.31% VDD and 1.34% VSS; both added 1.73% and 1.76% | run 018 (sign-off and `make check-ir-sum`) |
+| power, workload run at TT | reported | partition 60.6 mW; top 508.9 mW with eight partitions | run 018 |
+| cells, partition | about 21,000 | 20,985 at OPEN_COPIES = 16 synthesized, 26,773 routed with 2,716 hold buffers | run 018, `make hold-report-partition` on run 017's b11j |
+| cells, top | about 18,000 | 28,952 synthesized (7,673 of them inverters behind QN-only flops), 47,938 routed with 1,057 hold buffers | run 018, `make hold-report-top` on run 017's b11j |
+| partition port budgets, maximum and minimum, SS and FF | every group within both | met; least margin 4.7 ps (`xbar_out` minimum at SS); ring clock offsets -11.6 to 137.9 ps against -25 to 140 | `make budget-report`, runs 017 and 018 |
+| bench mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 86.7% and 100% | run 018 |
+| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 018 |
 
 Figures from the flow's own reports use the partition's Liberty views at the top; only flat timing reads both levels' netlists and extracted wires.
 
-## Status of release 1.0
+## Status of release 1.1
 
 Closed:
 
-- Both levels are signed off. `make signoff` at 7c04694 ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, and flat timing across both levels and every project check passed (run 011). `signoff run --release` ended SIGNOFF PASS at both levels on a rebuild whose views have the checksums of run 011's (run 012).
-- The top's static drop, which had read 2.81% and 2.92% against its 1.5%, meets the limit with bump columns placed from the partitions' centres (runs/010_top_ir_bump_plan.rst). The chiplet's bump plan must provide those columns (doc/integration.rst, section Bump requirement).
-- The top's hold buffers fell from 10,327 to 6,104 on the released layout, and the flat setup miss at the slice-ready outputs is gone (runs/009_top_hold_classes.rst).
-- `make handoff` collects every hand-off view of both levels (doc/integration.rst, section Deliverables). Its SDC views are plain SDC written by the timer from the final layouts, one for each mode and corner. From a clean checkout of 99b1efe it rebuilt the layouts of run 011, and flat timing and the project checks passed on them, the IR sum with run 012's sign-off reports (run 014).
+- Both levels are signed off. `make signoff` from a clean checkout of 504d19c ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, and flat timing across both levels and every project check passed (run 018). It recorded the sign-off figures, which the new layouts had moved.
+- Every partition port group keeps its maximum and minimum budget at SS and FF on the routed top, and every partition's ring clock offset lies inside the range that its shift constraints close. `make budget-report` fails on a miss and is one of the project checks (doc/budgets.rst, runs/017_port_budgets_and_ring_offset.rst).
+- The partition pads its slice ports' hold on the port registers' branches, and the top pads none of them. The top's hold buffers fell from 6,104 to 1,057 (run 017).
+- The flow's final timing of the top reads OpenROAD's extraction, as sign-off does, and agrees with sign-off within +1 and -10 ps at every endpoint but output ports (runs/016_timer_correlation.rst).
+- Every ring reset of the benches lasts the interface's 16 ring cycles, and slot 41's mutant survivor is caught (doc/verification.rst).
+- `make signoff` compares with runs/signoff.csv unless `SIGNOFF_RECORD=1`, draws its pictures under build/ (`make pictures` copies them), and `make handoff` writes an SDC view for each level, mode and corner (runs/015_handoff_sdc_corners.rst).
 
 Open:
 
-- The routed top takes more than the partition's budget at the slice ports and at partition 7's ring outputs (doc/budgets.rst), although flat timing meets those paths. signoff/pending lists them. The budget report is not one of the checks that decide sign-off. A 3000 ps budget for the ring outputs changed the partition's synthesis and broke flat shift hold, so it was withdrawn (runs/013_ring_output_budget.rst).
-- The known limits of doc/integration.rst (section Status): hashed destinations at 88.35 GB/s, the register-file model's read-error hook, the surviving mutants, thin hold at the top (+3.4 ps), the shift-mode hold of the ring nodes, which depends on the top's fixed ring clock pin offset, and the sampled DRC windows.
+- No run under the sign-off command's release bars was made for release 1.1. The command refuses to record in a release run, the figures had to be recorded first, and a release run of the top takes about 3.5 hours (run 012).
+- The known limits of doc/integration.rst (section Status): hashed destinations at 89.22 GB/s, the register-file model's read-error hook, the surviving mutants, thin hold at the top, the ring clock offset 2.1 ps inside its range, the slice ports' minimum budgets, and the sampled DRC windows.
 
 ## RTL freeze
 
