@@ -23,7 +23,12 @@ proc net_pins {block} {
   return $pins
 }
 
-# REPAIR ON EXTRACTED WIRES
+# REPAIR
+# The extraction is not read back, so the repair times the routed database on
+# wires that the timer estimates from the placement, and the report after the
+# new routes judges it on extracted wires. Read back, the extraction left the
+# repair only sizing cells and the partition 30 ps short, and an explicit
+# placement estimate ended 4 ps worse than this (run 020).
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set before [net_pins $block]
 # In the shift session only hold is repaired, on the shift SDC.

@@ -20,9 +20,12 @@ file mkdir $views
 # gives the top's constraint check, estimate them from the placement and have
 # no SPEF.
 set routed [grt::have_detailed_routes]
+# The timer sees an extraction only once its SPEF is read back. Without that,
+# every arc of the view was timed with no wires at all.
 if {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $views/xcf_partition.$corner.spef.new
+  read_spef $views/xcf_partition.$corner.spef.new
 } else {
   estimate_parasitics -placement
 }
