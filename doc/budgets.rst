@@ -134,7 +134,7 @@ A minimum budget is the least that the top adds to a port path, from the same re
 * Ring inputs (20 ps). The sending partition's clock to output and at least 100 um of wire, both on ``ring_clk``.
 * Spine outputs (-10 ps). The wire to the crossbar less the reference offset at SS, where the top's capturing registers are later than the partition's.
 * Ring outputs (0 ps). The wire to the next node, on one clock.
-* Slice ports (-50 ps in, -70 ps out). The top's port buffer and strip give about +12 ps at FF. Against that, the top's timing of a partition pin counts the derates of its whole clock tree (a port path has no reconvergence credit, about 25 ps at FF), the fast view's hold arcs read about 12 ps above the partition's own timing, and the top keeps a 10 ps margin. A slice input's minimum share as the top sees it is then about -50 ps, and a slice output's about -70 ps, since the top's registers also count the output's hold from a later reference. These budgets make the partition pad its slice ports' hold itself. It pads the branch to each port register, where the top could only pad the whole port net, which also feeds the ingress's skid clock gate, whose clock comes about 170 ps early (run 017).
+* Slice ports (-50 ps in, -70 ps out). The top's port buffer and strip give about +12 ps at FF. Against that, the top's timing of a partition pin counts the derates of its whole clock tree (a port path has no reconvergence credit, about 25 ps at FF), the fast view's hold arcs read about 12 ps above the partition's own timing, and the top keeps a 10 ps margin. A slice input's minimum share as the top sees it is then about -50 ps, and a slice output's about -70 ps, since the top's registers also count the output's hold from a later reference. These budgets make the partition pad its slice ports' hold itself. It pads the branch to each port register, where the top could only pad the whole port net, which also feeds the ingress's skid clock gate, whose clock comes about 170 ps early (run 017). The views' excess came from a fault of the views, which were timed with no wires (run 020). On extracted wires a slice input's hold arc equals the partition's own timing, so the slice budgets leave about 12 ps more than the top needs, and the partition pads that much more than it must.
 
 Ring clock offset
 -----------------

@@ -1,7 +1,7 @@
 Pontevedra-XCF design review
 ============================
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs, and R22 to R31 are weaknesses that the records of release 1.0 listed or that a clean-checkout sign-off of it showed. The fixes are part of the specification and the interface note.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs, R22 to R31 are weaknesses that the records of release 1.0 listed or that a clean-checkout sign-off of it showed, and R32 was found while explaining one of them after release 1.1. The fixes are part of the specification and the interface note.
 
 The state of each finding names the run that covers it and its result. The runs are these:
 
@@ -151,7 +151,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - high
      - Slice budgets of 440 ps with the levels' reference offset and skew added, and minimum budgets for every port group (slice -50 and -70 ps, so that the partition pads its slice ports' hold on the port registers' branches). The top no longer pads slice inputs against an earlier arrival. ``make budget-report`` compares maximum and minimum budgets at SS and FF and fails on a miss, in ``make checks``.
      - ``make budget-report``, ``make hold-report-top``, ``make hold-report-partition``, ``make flat-timing``
-     - pass on b11j (333cb79, run 017): every group within both budgets at both corners, least margin 4.7 ps (``xbar_out`` minimum at SS). The top's hold buffers fell from 6,104 to 1,057, none on slice ports. The same layouts from a clean checkout passed the report in ``make signoff`` (run 018).
+     - pass on b11j (333cb79, run 017): every group within both budgets at both corners, least margin 4.7 ps (``xbar_out`` minimum at SS). The top's hold buffers fell from 6,104 to 1,057, none on slice ports. The same layouts from a clean checkout passed the report in ``make signoff`` (runs 018 and 019).
    * - R23
      - Ring budget and ring node shift hold. Partition 7's ring outputs took 2802.4 ps against 2000, since they drive the top's port with its own 2.0 ns. A 3000 ps budget changed synthesis and flat shift hold missed by 43.4 ps in the ring nodes (run 013), because that hold rested on the top's fixed 12 ps ring clock pin offset.
      - high
@@ -187,7 +187,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - medium
      - The record check compares by default, and ``SIGNOFF_RECORD=1`` writes the file after a change that moves the figures.
      - ``make signoff``
-     - pass: the figures of release 1.1 were recorded in runs of their own (``--only`` with ``--record``, run 018), since the layouts changed, and the release run compared with them. The sign-off command refuses ``--record`` with ``--release``, and ``make signoff`` now stops at once on that pair.
+     - pass: ``SIGNOFF_RECORD=1 make signoff`` recorded release 1.1's figures in a run of its own, since the layouts changed (run 018), and ``SIGNOFF_RELEASE=1 make signoff`` on the same GDS compared all 18 items of each level with them (run 019). The sign-off command refuses ``--record`` with ``--release``, and ``make signoff`` now stops at once on that pair.
    * - R29
      - The DRC deck runs on a sample of windows (286 of the top's 1,428).
      - low
@@ -206,6 +206,12 @@ The state of each finding names the run that covers it and its result. The runs 
      - Pictures are drawn under build/ without time chunks and copied to doc/images by ``make pictures`` alone.
      - ``make pictures``
      - pass: two renders are byte-identical, and the layout targets left ``git status`` clean.
+   * - R32
+     - The partition's timing views were timed with no wires, since their sessions wrote the extraction's SPEF and never read it back. At FF ``slice_in_data[0]``'s hold arc read 32.4 ps where the partition's own timing gives -1.7 ps, and at SS the slice outputs' clock to output read up to 154 ps early.
+     - high
+     - Each view session reads its SPEF back before it writes the view, and the top is rebuilt against the new views.
+     - ``make views-partition``, top sign-off ``--only timing``, ``make flat-timing``, ``make budget-report``
+     - pass on commit 4d335bf's rebuild: a view arc equals the partition's own timing, the top's timing against the views passes at +24.7 / +5.2 ps, flat timing at +4.9 / +7.7 ps (run 020). Releases 1.0 and 1.1 were signed off with the faulty views. No whole sign-off of the rebuilt top was run.
 
 Lesser points
 -------------
@@ -217,4 +223,4 @@ These points were raised without a worked case and were settled in the specifica
 * A missing sequence stalls its sources until a core reset. The ring reports the time since the last release as ``STALL_CYCLES``, which ``protocol`` checks.
 * The outcomes for a line total of zero (which cannot be expressed), lines retired before their open (counted) and an open with a bad copy ID (taken, ignored and counted) are in the interface note, section Copy opens and completion.
 * The scoreboard's pick loop carries no timing exception and is timed in the flow. Its ``ready`` compare was among the latest paths of run 004, at +11.5 ps after routing.
-* Hold on the hop from the crossbar into the partitions depends on the top's clock tree allowing for the partitions' insertion delay. The top's clock tree hangs the partitions' clock pins on branches balanced against the insertion delay of the partition's timing view (flow/xcf_top.mk, section Clock tree).
+* Hold on the hop from the crossbar into the partitions depends on the top's clock tree allowing for the partitions' insertion delay. The top's clock tree hangs the partitions' clock pins on branches balanced against the partition's mean insertion delay, measured on its netlist and extracted wires (flow/xcf_top.mk, section Clock tree).

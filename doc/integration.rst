@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.1 come from ``make signoff`` at 504d19c (run 018), whose ``make handoff`` collected 23 views, an SDC view for each level, mode and corner among them (run 015). The GDS checksums are d2047b9b... for the partition and 64371f2d... for the top, equal to those of run 017's last rebuild. Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.1 come from ``SIGNOFF_RELEASE=1 make signoff`` at 476e20d (run 019), whose ``make handoff`` collected 23 views, an SDC view for each level, mode and corner among them (run 015). The GDS checksums are d2047b9b... for the partition and 64371f2d... for the top, equal to those of runs 017 and 018. The partition's Liberty views among them are faulty (section Status). Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ Deliverables
 
 The register files appear in both GDS files as empty cells with their LEF names (``fakeregfile_128x64``, ``fakeregfile_64x64``), because the kit's register-file models have no layout. Integration merges the memories' own layouts into those cells.
 
-The flat timing excerpt of the released layout is in runs/018_release_1_1.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC views are written by the timer from the committed constraints on each level's final layout, in one session for each mode and corner with that corner's Liberty alone and the level's extracted wires (the partition's SPEF of the same corner, and the top's one SPEF at every corner). Every port delay refers to the clock pin of the register closest to the registers' mean clock arrival at that corner, and the clocks are propagated, so the views need no other files. That register is a different one at each corner. At FF the slow view's pin lies up to 1.5 ps from the mean in the partition and 5.1 ps in the top's shift mode (run 015), so each view must be used at its own corner. Each timing exception's reason stands in the committed constraints in sdc/.
+The flat timing excerpt of the released layout is in runs/019_release_1_1_release_bars.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC views are written by the timer from the committed constraints on each level's final layout, in one session for each mode and corner with that corner's Liberty alone and the level's extracted wires (the partition's SPEF of the same corner, and the top's one SPEF at every corner). Every port delay refers to the clock pin of the register closest to the registers' mean clock arrival at that corner, and the clocks are propagated, so the views need no other files. That register is a different one at each corner. At FF the slow view's pin lies up to 1.5 ps from the mean in the partition and 5.1 ps in the top's shift mode (run 015), so each view must be used at its own corner. Each timing exception's reason stands in the committed constraints in sdc/.
 
 The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The register files have a typical timing model only, so every Liberty arc through a macro at SS and FF is an estimate.
 
@@ -159,7 +159,9 @@ Under each bump column the top draws two M9 straps of 4 um, 2.3 um apart, and at
 Status
 ------
 
-Release 1.1 is the layout of run 017's last rebuild (333cb79), built again by ``make signoff`` from a clean checkout of 504d19c, in which both levels ended SIGNOFF PASS and flat timing and every project check passed (run 018). That run recorded the sign-off figures, since the layouts had moved them, so it ran without the release bars, and no release run was made for release 1.1. Release 1.0 is the layout of run 011, signed off under the release bars in run 012.
+Release 1.1 is the layout of run 017's last rebuild (333cb79). ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of 476e20d built it again with the same GDS and ended SIGNOFF PASS at both levels under the release bars, with the figures compared against those that run 018 recorded, and flat timing and every project check passed (run 019). Release 1.0 is the layout of run 011, signed off under the release bars in run 012.
+
+The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (run 020). Their arcs are wrong by up to 154 ps at SS, and the top's own timing against them too, so integration must not use them. ``make views-partition`` at the current commit writes views of the same partition layout on its extracted wires, which match the partition's own timing. The flat timing of both levels never read the views, and it passed on release 1.1. The current commit's flow also rebuilds the top against the new views, and that top has not had a whole sign-off (README, section After release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +188,7 @@ Known limits:
 * Mutants that survive sign-off's checks: four of 30 at the top and three of 30 at the partition, discussed in the verification note (section Mutants). The bit of slot 41's copy compare in the scoreboard is caught by ``deep`` since 6a43759. The others have no port-visible difference that we could find, and none is proven unreachable.
 * Sign-off's rtl check of the partition leaves 149 of its 11,670 compare points, all in the ingress SEC-DED decoder's registers and the header macro's write data, to 20,000 random cycles, while the project's own equivalence check proves the same layout netlist equal to the RTL at every output and macro pin (verification note, section Equivalence).
 * A repeat of a line from another slice that overtakes its original while the copy is open has no bench case (review finding R19).
-* The slice ports' minimum budgets (-50 and -70 ps) carry the top's timing pessimism at the partition's pins into the partition, which pads its slice ports' hold itself (doc/budgets.rst, section Minimum budgets). A top timed with less pessimism would leave the partition padding more than it needs.
+* The slice ports' minimum budgets (-50 and -70 ps) carry the top's timing pessimism at the partition's pins into the partition, which pads its slice ports' hold itself (doc/budgets.rst, section Minimum budgets). About 12 ps of that pessimism came from the faulty views, so the partition pads more than it needs.
 * Hold is thin at the top (+4.3 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.
 * In shift mode the partition closes its ring node's hold for a ``ring_clk`` pin from 25 ps before to 140 ps after its ``clk`` pin (doc/budgets.rst, section Ring clock offset). The top places each ring pin 30 ps after its clock pin, and the offsets of the released layout run from -11.6 to 137.9 ps, 2.1 ps inside the range at its late edge. The top's ring balance moves in coarse steps, so a rebuild of either level must be checked with ``make budget-report``.
 * The DRC deck runs on a sample of windows. Over four draws it covered 70 of the partition's 108 windows and 413 of the top's 1,428 (run 018). The bump plan of section Bump requirement is a requirement on the chiplet.

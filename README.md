@@ -4,14 +4,14 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-This is release 1.1. Its figures come from one `make signoff` from a clean checkout of commit 504d19c with an empty build folder (runs/018_release_1_1.rst), which ended SIGNOFF PASS at both levels and recorded the sign-off figures, since the layouts had changed. The release run under the sign-off command's release bars was not made for release 1.1 (section Status of release 1.1).
+This is release 1.1, signed off at both levels. `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit 476e20d with an empty build folder ended SIGNOFF PASS at `xcf_partition` and `xcf_top` under the sign-off command's release bars, with the figures compared against runs/signoff.csv, and flat timing and every project check passed (runs/019_release_1_1_release_bars.rst). After the release, run 020 found that the partition's timing views had been timed with no wires. This commit's flow writes them on extracted wires and so builds another top layout, which has not had a whole sign-off yet (section After release 1.1).
 
 ## Releases
 
 | release | run | commit of the run | verdict |
 |---|---|---|---|
 | 1.0 | runs/011_signoff_clean_checkout.rst, runs/012_release_runs.rst | 7c04694 (`make signoff`), 4029900 (`signoff run --release` on a rebuild with the same checksums) | SIGNOFF PASS at both levels, under the release bars too |
-| 1.1 | runs/018_release_1_1.rst | 504d19c (`SIGNOFF_RECORD=1 make signoff`) | SIGNOFF PASS at both levels; release bars not run |
+| 1.1 | runs/018_release_1_1.rst, runs/019_release_1_1_release_bars.rst | 504d19c (`SIGNOFF_RECORD=1 make signoff`), 476e20d (`SIGNOFF_RELEASE=1 make signoff`, same GDS) | SIGNOFF PASS at both levels, under the release bars too; the partition's Liberty views were timed with no wires (run 020) |
 
 Release 1.0 stays at 4a7c56f, with its own constraints, flow and runs/signoff.csv. Its build was not repeated for release 1.1.
 
@@ -19,30 +19,30 @@ Release 1.0 stays at 4a7c56f, with its own constraints, flow and runs/signoff.cs
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +20.2 ps; top +25.2 ps against the partition's views; flat across both levels +4.9 ps | run 018 (`make signoff` at 504d19c) |
-| hold (10 ps uncertainty) | slack >= 0 | partition +4.8 ps (shift, FF); top +4.3 ps against the views; flat +5.7 ps at FF in both modes | run 018 |
+| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +20.2 ps; top +25.2 ps against the partition's views; flat across both levels +4.9 ps | run 019 (`SIGNOFF_RELEASE=1 make signoff` at 476e20d) |
+| hold (10 ps uncertainty) | slack >= 0 | partition +4.8 ps (shift, FF); top +4.3 ps against the views; flat +5.7 ps at FF in both modes | run 019 |
 | ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency` at 6a43759, doc/latency.rst |
-| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 018 |
-| hashed destinations | reported | 89.22 GB/s | bench `hashed`, both sign-off runs of run 018 |
+| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 019 |
+| hashed destinations | reported | 89.22 GB/s | bench `hashed`, both sign-off runs of run 019 |
 | partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, core 1.50:1 (117.018 x 78.030 um in a 119.178 x 80.190 um die) | runs/003_partition_floorplan.rst |
 | channels between partitions | <= 12 um | 9.990 to 10.038 um | `make check-top-floorplan` on run 012's rebuild of run 011's layouts; the top floorplan is unchanged since |
-| layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 018 |
-| SLVT share | <= 32% of cells | partition 5.3%, top 2.3% | `make check-slvt`, run 018 |
-| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 1.31% VDD and 1.34% VSS; both added 1.73% and 1.76% | run 018 (sign-off and `make check-ir-sum`) |
-| power, workload run at TT | reported | partition 60.6 mW; top 508.9 mW with eight partitions | run 018 |
-| cells, partition | about 21,000 | 20,985 at OPEN_COPIES = 16 synthesized, 26,773 routed with 2,716 hold buffers | run 018, `make hold-report-partition` on run 017's b11j |
-| cells, top | about 18,000 | 28,952 synthesized (7,673 of them inverters behind QN-only flops), 47,938 routed with 1,057 hold buffers | run 018, `make hold-report-top` on run 017's b11j |
-| partition port budgets, maximum and minimum, SS and FF | every group within both | met; least margin 4.7 ps (`xbar_out` minimum at SS); ring clock offsets -11.6 to 137.9 ps against -25 to 140 | `make budget-report`, runs 017 and 018 |
-| bench mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 86.7% and 100% | run 018 |
-| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 018 |
+| layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 019 |
+| SLVT share | <= 32% of cells | partition 5.3%, top 2.3% | `make check-slvt`, run 019 |
+| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 1.31% VDD and 1.34% VSS; both added 1.73% and 1.76% | run 019 (sign-off and `make check-ir-sum`) |
+| power, workload run at TT | reported | partition 60.6 mW; top 508.9 mW with eight partitions | run 019 |
+| cells, partition | about 21,000 | 20,985 at OPEN_COPIES = 16 synthesized, 26,773 routed with 2,716 hold buffers | run 019, `make hold-report-partition` on run 017's b11j |
+| cells, top | about 18,000 | 28,952 synthesized (7,673 of them inverters behind QN-only flops), 47,938 routed with 1,057 hold buffers | run 019, `make hold-report-top` on run 017's b11j |
+| partition port budgets, maximum and minimum, SS and FF | every group within both | met; least margin 4.7 ps (`xbar_out` minimum at SS); ring clock offsets -11.6 to 137.9 ps against -25 to 140 | `make budget-report`, runs 017 to 019 |
+| bench mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 86.7% and 100% | run 019 |
+| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 019 |
 
-Figures from the flow's own reports use the partition's Liberty views at the top; only flat timing reads both levels' netlists and extracted wires.
+Figures from the flow's own reports and the top's sign-off timing use the partition's Liberty views at the top, which in release 1.1 were timed with no wires (run 020). Only flat timing reads both levels' netlists and extracted wires.
 
 ## Status of release 1.1
 
 Closed:
 
-- Both levels are signed off. `make signoff` from a clean checkout of 504d19c ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, and flat timing across both levels and every project check passed (run 018). It recorded the sign-off figures, which the new layouts had moved.
+- Both levels are signed off under the release bars. `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of 476e20d ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, its record check compared every figure with runs/signoff.csv, and flat timing across both levels and every project check passed (run 019). The figures had been recorded by `SIGNOFF_RECORD=1 make signoff` at 504d19c on the same GDS (run 018).
 - Every partition port group keeps its maximum and minimum budget at SS and FF on the routed top, and every partition's ring clock offset lies inside the range that its shift constraints close. `make budget-report` fails on a miss and is one of the project checks (doc/budgets.rst, runs/017_port_budgets_and_ring_offset.rst).
 - The partition pads its slice ports' hold on the port registers' branches, and the top pads none of them. The top's hold buffers fell from 6,104 to 1,057 (run 017).
 - The flow's final timing of the top reads OpenROAD's extraction, as sign-off does, and agrees with sign-off within +1 and -10 ps at every endpoint but output ports (runs/016_timer_correlation.rst).
@@ -51,8 +51,21 @@ Closed:
 
 Open:
 
-- No run under the sign-off command's release bars was made for release 1.1. The command refuses to record in a release run, the figures had to be recorded first, and a release run of the top takes about 3.5 hours (run 012).
-- The known limits of doc/integration.rst (section Status): hashed destinations at 89.22 GB/s, the register-file model's read-error hook, the surviving mutants, thin hold at the top, the ring clock offset 2.1 ps inside its range, the slice ports' minimum budgets, and the sampled DRC windows.
+- The partition's Liberty views of release 1.1 were timed with no wires, so its hand-off Liberty and the top's own timing against it are wrong (section After release 1.1). The layouts stand on flat timing, which passed.
+- The known limits of doc/integration.rst (section Status): hashed destinations at 89.22 GB/s, the register-file model's read-error hook, the surviving mutants, thin hold at the top, the ring clock offset inside its range, the slice ports' minimum budgets, and the sampled DRC windows.
+
+## After release 1.1
+
+The partition's view sessions wrote their extraction's SPEF but never read it back, so every arc of the partition's timing views was timed with no wires. At SS the views gave the slice outputs' clock to output up to 154 ps early and the slice inputs' hold arcs up to 85 ps high, which was the views' unexplained hold excess at the slice pins (runs/020_views_on_extracted_wires.rst). This commit's flow reads the SPEF back. The partition's layout is unchanged (GDS d2047b9b... again), and the top, which the flow times against the views, is rebuilt:
+
+| figure, top | release 1.1 (run 019) | this commit (run 020) |
+|---|---|---|
+| sign-off timing against the views: setup at SS / hold at FF | +25.2 / +4.3 ps | +24.7 / +5.2 ps (`--only timing`) |
+| flat timing: setup at SS / hold at FF | +4.9 / +5.7 ps | +4.9 / +7.7 ps |
+| budget report: least margin | 4.7 ps | 19.7 ps |
+| cells / hold buffers | 47,938 / 1,057 | 47,466 / 662 |
+
+On the rebuilt top the sign-off command's timing, logic and layout groups passed, each in a run of its own (`--only`, SIGNOFF PARTIAL), with the bench and coverage checks. Its whole sign-off, the mutants and DRC on its GDS were not run, so this commit's top is not signed off. The next release is made from this flow.
 
 ## RTL freeze
 
