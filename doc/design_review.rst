@@ -193,7 +193,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - low
      - Further ``--seed`` draws on the released GDS, each recorded with its windows.
      - sign-off ``--only drc --seed N``
-     - pass in every draw on release 1.1's GDS: the partition's four draws covered 70 of its 108 windows and the top's two draws 413 of its 1,428 (run 018). That is the command's sampling, and no draw checks the whole die.
+     - pass in every draw on release 1.1's GDS: the partition's four draws covered 70 of its 108 windows (run 018) and the top's four draws 589 of its 1,428 (run 019). That is the command's sampling, and no draw checks the whole die.
    * - R30
      - The hand-off SDC views took their port delays' reference pins at the slow corner only.
      - low
@@ -210,8 +210,8 @@ The state of each finding names the run that covers it and its result. The runs 
      - The partition's timing views were timed with no wires, since their sessions wrote the extraction's SPEF and never read it back. At FF ``slice_in_data[0]``'s hold arc read 32.4 ps where the partition's own timing gives -1.7 ps, and at SS the slice outputs' clock to output read up to 154 ps early.
      - high
      - Each view session reads its SPEF back before it writes the view, and the top is rebuilt against the new views.
-     - ``make views-partition``, top sign-off ``--only timing``, ``make flat-timing``, ``make budget-report``
-     - pass on commit 4d335bf's rebuild: a view arc equals the partition's own timing, the top's timing against the views passes at +24.7 / +5.2 ps, flat timing at +4.9 / +7.7 ps (run 020). Releases 1.0 and 1.1 were signed off with the faulty views. No whole sign-off of the rebuilt top was run.
+     - ``make views-partition``, top sign-off ``--only timing``, ``make flat-timing``, ``make budget-report``, ``make signoff``
+     - pass on commit 4d335bf's rebuild: a view arc equals the partition's own timing, the top's timing against the views passes at +24.7 / +5.2 ps, flat timing at +4.9 / +7.7 ps (run 020). ``SIGNOFF_RECORD=1 make signoff`` of 2b23ee3 then ended SIGNOFF PASS at both levels (run 021). Releases 1.0 and 1.1 were signed off with the faulty views.
 
 Lesser points
 -------------

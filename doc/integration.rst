@@ -161,7 +161,7 @@ Status
 
 Release 1.1 is the layout of run 017's last rebuild (333cb79). ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of 476e20d built it again with the same GDS and ended SIGNOFF PASS at both levels under the release bars, with the figures compared against those that run 018 recorded, and flat timing and every project check passed (run 019). Release 1.0 is the layout of run 011, signed off under the release bars in run 012.
 
-The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (run 020). Their arcs are wrong by up to 154 ps at SS, and the top's own timing against them too, so integration must not use them. ``make views-partition`` at the current commit writes views of the same partition layout on its extracted wires, which match the partition's own timing. The flat timing of both levels never read the views, and it passed on release 1.1. The current commit's flow also rebuilds the top against the new views, and that top has not had a whole sign-off (README, section After release 1.1).
+The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (run 020). Their arcs are wrong by up to 154 ps at SS, and the top's own timing against them too, so integration must not use them. ``make views-partition`` at the current commit writes views of the same partition layout on its extracted wires, which match the partition's own timing. The flat timing of both levels never read the views, and it passed on release 1.1. The current commit's flow also rebuilds the top against the new views. That top ended SIGNOFF PASS at both levels in ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout of 2b23ee3, with flat timing at +4.9 ps setup and +7.7 ps hold, but has had no run under the release bars (run 021).
 
 .. list-table::
    :header-rows: 1
@@ -191,4 +191,4 @@ Known limits:
 * The slice ports' minimum budgets (-50 and -70 ps) carry the top's timing pessimism at the partition's pins into the partition, which pads its slice ports' hold itself (doc/budgets.rst, section Minimum budgets). About 12 ps of that pessimism came from the faulty views, so the partition pads more than it needs.
 * Hold is thin at the top (+4.3 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.
 * In shift mode the partition closes its ring node's hold for a ``ring_clk`` pin from 25 ps before to 140 ps after its ``clk`` pin (doc/budgets.rst, section Ring clock offset). The top places each ring pin 30 ps after its clock pin, and the offsets of the released layout run from -11.6 to 137.9 ps, 2.1 ps inside the range at its late edge. The top's ring balance moves in coarse steps, so a rebuild of either level must be checked with ``make budget-report``.
-* The DRC deck runs on a sample of windows. Over four draws it covered 70 of the partition's 108 windows and 413 of the top's 1,428 (run 018). The bump plan of section Bump requirement is a requirement on the chiplet.
+* The DRC deck runs on a sample of windows. Over four draws at each level it covered 70 of the partition's 108 windows (run 018) and 589 of the top's 1,428 (run 019). The bump plan of section Bump requirement is a requirement on the chiplet.

@@ -58,3 +58,23 @@ What was not checked
 
 * The lock check was not applicable, since a checkout outside the project's tree has no locked limits beside it. ``signoff lock`` on the working copy gave ``LOCK PASS`` (0 of 2 locked files missing or changed).
 * The top's timing checks read the partition's timing views, which run 020 found to be timed with no wires. Flat timing, which reads both levels' netlists and extracted wires, passed. The signed-off layouts stand, but release 1.1's hand-off Liberty views of the partition are faulty, and the views written by the flow of run 020 replace them.
+
+DRC windows
+-----------
+
+Run 018 left the top's seeds 2 and 3 undrawn. We ran ``signoff run signoff/xcf_top.toml --only drc --seed N -j 3`` on release 1.1's top GDS for seeds 1, 2 and 3, each in a folder of its own, and counted the distinct windows of the four draws with ``scripts/drc_windows.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws of the top
+     - distinct windows
+     - share of 1,428
+   * - run 019's default draw and seed 1
+     - 413 (as in run 018)
+     - 29%
+   * - the default draw and seeds 1, 2 and 3
+     - 589
+     - 41%
+
+Every draw passed with no judged marker, in 64 to 70 minutes each beside other runs. The partition's four draws of run 018 covered 70 of its 108 windows. No draw checks the whole die.

@@ -18,16 +18,16 @@ xcf_partition,wire_length_um,231439
 xcf_top,bench_cycles,8265
 xcf_top,bench_hashed_throughput_gbps,89.22
 xcf_top,bench_throughput_gbps,144.14
-xcf_top,cell_area_um2,6534.2
+xcf_top,cell_area_um2,6372.9
 xcf_top,core_area_um2,137640
 xcf_top,die_area_um2,138187
 xcf_top,excepted_endpoints,214
 xcf_top,exceptions,16
-xcf_top,hold_slack_ns,0.004261
+xcf_top,hold_slack_ns,0.005192
 xcf_top,max_delays_ns,0.888
 xcf_top,period_ns,0.888
-xcf_top,power_mw,508.934
-xcf_top,setup_slack_ns,0.025183
+xcf_top,power_mw,508.579
+xcf_top,setup_slack_ns,0.024677
 xcf_top,synth_cells,28952
 xcf_top,timed_endpoints,39748
-xcf_top,wire_length_um,734767
+xcf_top,wire_length_um,722235

@@ -4,7 +4,7 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-This is release 1.1, signed off at both levels. `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit 476e20d with an empty build folder ended SIGNOFF PASS at `xcf_partition` and `xcf_top` under the sign-off command's release bars, with the figures compared against runs/signoff.csv, and flat timing and every project check passed (runs/019_release_1_1_release_bars.rst). After the release, run 020 found that the partition's timing views had been timed with no wires. This commit's flow writes them on extracted wires and so builds another top layout, which has not had a whole sign-off yet (section After release 1.1).
+This is release 1.1, signed off at both levels. `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit 476e20d with an empty build folder ended SIGNOFF PASS at `xcf_partition` and `xcf_top` under the sign-off command's release bars, with the figures compared against runs/signoff.csv, and flat timing and every project check passed (runs/019_release_1_1_release_bars.rst). After the release, run 020 found that the partition's timing views had been timed with no wires. This commit's flow writes them on extracted wires and so builds another top layout. `SIGNOFF_RECORD=1 make signoff` from a clean checkout of 2b23ee3 signed that layout off at both levels and recorded its figures (runs/021_signoff_views_on_wires.rst), and its run under the release bars is the next release's (section After release 1.1).
 
 ## Releases
 
@@ -58,14 +58,16 @@ Open:
 
 The partition's view sessions wrote their extraction's SPEF but never read it back, so every arc of the partition's timing views was timed with no wires. At SS the views gave the slice outputs' clock to output up to 154 ps early and the slice inputs' hold arcs up to 85 ps high, which was the views' unexplained hold excess at the slice pins (runs/020_views_on_extracted_wires.rst). This commit's flow reads the SPEF back. The partition's layout is unchanged (GDS d2047b9b... again), and the top, which the flow times against the views, is rebuilt:
 
-| figure, top | release 1.1 (run 019) | this commit (run 020) |
+| figure, top | release 1.1 (run 019) | this commit (run 021) |
 |---|---|---|
-| sign-off timing against the views: setup at SS / hold at FF | +25.2 / +4.3 ps | +24.7 / +5.2 ps (`--only timing`) |
+| sign-off verdict | SIGNOFF PASS under the release bars | SIGNOFF PASS, figures recorded, no release bars |
+| sign-off timing against the views: setup at SS / hold | +25.2 / +4.3 ps | +24.7 / +5.2 ps |
 | flat timing: setup at SS / hold at FF | +4.9 / +5.7 ps | +4.9 / +7.7 ps |
-| budget report: least margin | 4.7 ps | 19.7 ps |
-| cells / hold buffers | 47,938 / 1,057 | 47,466 / 662 |
+| budget report: least margin | 4.7 ps | 19.7 ps (run 020) |
+| static IR drop, VDD / VSS; power at TT | 1.31% / 1.34%; 508.9 mW | 1.31% / 1.34%; 508.6 mW |
+| routed cells / hold buffers | 47,938 / 1,057 | 47,467 / 662 (run 020) |
 
-On the rebuilt top the sign-off command's timing, logic and layout groups passed, each in a run of its own (`--only`, SIGNOFF PARTIAL), with the bench and coverage checks. Its whole sign-off, the mutants and DRC on its GDS were not run, so this commit's top is not signed off. The next release is made from this flow.
+The partition's figures are those of release 1.1. `SIGNOFF_RELEASE=1 make signoff` on this commit was not run, and the README's results table above stays release 1.1's until it is. The layout pictures are of run 021's build.
 
 ## RTL freeze
 
