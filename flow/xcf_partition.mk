@@ -76,7 +76,7 @@ PARTITION_CTS_STEPS := clock_tree report
 
 $(PARTITION_BUILD)/4_cts.sha: flow-force $(PARTITION_BUILD)/3_place.odb
 	$(call flow_stamp,$@,$(PARTITION_BUILD)/3_place.sha $(FLOW_SETTINGS)/clock_tree.tcl \
-	  $(call partition_step_files,$(PARTITION_CTS_STEPS)),$(PNR) $(FLOW_THREADS) $(FLOW_FAST_LIBS))
+	  $(call partition_step_files,$(PARTITION_CTS_STEPS)) $(FLOW_DIR)/scan_order.tcl,$(PNR) $(FLOW_THREADS) $(FLOW_FAST_LIBS))
 
 $(PARTITION_BUILD)/4_cts.odb: $(PARTITION_BUILD)/4_cts.sha
 	$(call partition_stage,4_cts,3_place.odb,$(PARTITION_CTS_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)")

@@ -30,6 +30,7 @@ clock_tree_synthesis \
   -root_buf $clock_tree(root) \
   -max_skew $clock_tree(max_skew)
 detailed_placement
+source [file dirname $::env(PARTITION_SCRIPTS)]/scan_order.tcl
 set ::clock_tree_built 1
 source $::env(PARTITION_SCRIPTS)/constraints.tcl
 

@@ -180,7 +180,10 @@ detailed_placement
 # So each ring_clk pin is placed TOP_RING_PIN_OFFSET_PS after its
 # partition's clk pin at the fast corner, and the top's ring registers are
 # then brought to the partitions' ones, which leaves every ring register
-# somewhat ahead of the clk registers.
+# somewhat ahead of the clk registers. The branch is delayed until the
+# partition with the latest ring pin meets the offset, and the others are
+# trimmed up to it. Balanced on the mean instead, the far columns' pins came
+# 15 ps late and their offset left the range at SS.
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -219,7 +222,8 @@ foreach clock $clocks {
     set tree_lead 0.0
     set branch_tolerance $tolerance
     if {$clock eq "ring_clk"} {
-      set branch_lead [expr {[mean [pin_arrivals clk min]] + $ring_offset - [mean [pin_arrivals ring_clk min]]}]
+      set gaps [lmap ring [pin_arrivals ring_clk min] clk [pin_arrivals clk min] {expr {$ring - $clk}}]
+      set branch_lead [expr {$ring_offset - [tcl::mathfunc::max {*}$gaps]}]
       set tree_lead [expr {(($late_branch - $late_tree) + ($early_branch - $early_tree)) / 2.0}]
       set branch_tolerance [expr {$tolerance / 2.0}]
     }
@@ -270,6 +274,7 @@ puts "balance: $added delay buffers"
 detailed_placement
 set_dont_touch [get_cells $branch_cells]
 set_dont_touch [get_nets [lmap name $branch_cells {string cat $name _out}]]
+source [file dirname $::env(TOP_SCRIPTS)]/scan_order.tcl
 
 # TIMING REPAIR BEHIND THE TREE
 # The SDC is read again with the tree built, so that port delays count from

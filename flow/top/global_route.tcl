@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 # stage.
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -skip_buffer_removal
 
 # Hold is padded only where an end misses the margin (TOP_HOLD_OPTIONS).
 # Padding the ends that already meet it adds far more buffers than the misses
