@@ -95,7 +95,7 @@ Each spine hop needs 360 to 390 ps of the 888 ps cycle, uncertainty included, so
    * - ``slice_in_*``, ``slice_out_*``
      - ``clk``
      - 440, -50 ps
-     - 440, -70 ps
+     - 440, 20 ps
      - 418 ps
    * - ``xbar_in_*``, ``xbar_out_credit``, ``clear_*``, ``rst_n``, ``scan_in[2:0]``
      - ``clk``
@@ -105,11 +105,16 @@ Each spine hop needs 360 to 390 ps of the 888 ps cycle, uncertainty included, so
    * - ``xbar_out_*``, ``retire_*``, ``scan_out[2:0]``
      - ``clk``
      - 
-     - 620, -10 ps
+     - 620, -5 ps
      - 238 ps
-   * - ``ring_in_*``, ``ring_rst_n``, ``scan_in[3]``
+   * - ``ring_in_*``, ``scan_in[3]``
      - ``ring_clk``
      - 2000, 20 ps
+     - 
+     - 1970 ps
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 2000, 0 ps
      - 
      - 1970 ps
    * - ``ring_out_*``, ``scan_out[3]``
@@ -132,9 +137,13 @@ A minimum budget is the least that the top adds to a port path, from the same re
 
 * Spine inputs (10 ps). A top register's clock to output and the hop's wire, less the reference offset. The shortest is ``rst_n`` from the top's reset pipeline, which gives 14.4 ps at FF (run 017, b11f), so the budget is 10 ps.
 * Ring inputs (20 ps). The sending partition's clock to output and at least 100 um of wire, both on ``ring_clk``.
-* Spine outputs (-10 ps). The wire to the crossbar less the reference offset at SS, where the top's capturing registers are later than the partition's.
+* Ring reset (0 ps). ``ring_rst_n`` comes from the top's ring reset pipeline next to the spine edge, like ``rst_n``. The top gave it 9.3 to 27.9 ps at FF over four rebuilds of the top (run 024), so it leaves the ring inputs' group and takes 0 ps.
+* Spine outputs (-5 ps). The wire to the crossbar less the reference offset at SS, where the top's capturing registers are later than the partition's. The top gave 4.5 to 7.9 ps at SS and 23.1 to 29.3 ps at FF over three rebuilds (run 024, flat), and its own timing against the views had 29.8 ps of hold slack on these hops with the earlier budget of -10 ps (run 021). At -10 ps the partition padded about 160 of these outputs for hold that the top does not need, and at 0 ps the least margin was 4.5 ps.
 * Ring outputs (0 ps). The wire to the next node, on one clock.
-* Slice ports (-50 ps in, -70 ps out). The top's port buffer and strip give about +12 ps at FF. Against that, the top's timing of a partition pin counts the derates of its whole clock tree (a port path has no reconvergence credit, about 25 ps at FF), the fast view's hold arcs read about 12 ps above the partition's own timing, and the top keeps a 10 ps margin. A slice input's minimum share as the top sees it is then about -50 ps, and a slice output's about -70 ps, since the top's registers also count the output's hold from a later reference. These budgets make the partition pad its slice ports' hold itself. It pads the branch to each port register, where the top could only pad the whole port net, which also feeds the ingress's skid clock gate, whose clock comes about 170 ps early (run 017). The views' excess came from a fault of the views, which were timed with no wires (run 020). On extracted wires a slice input's hold arc equals the partition's own timing, so the slice budgets leave about 12 ps more than the top needs, and the partition pads that much more than it must.
+* Slice inputs (-50 ps). The top's port buffer and strip give about +12 ps at FF. Against that, the top's timing of a partition pin counts the derates of its whole clock tree (a port path has no reconvergence credit, about 25 ps at FF) and keeps a 10 ps margin. On run 021's layout, with views on extracted wires, the top's timing against the views held the slice inputs with 16.9 ps of hold slack at FF and their flat share was -1.7 ps, so the budget stays. It makes the partition pad its slice inputs' hold itself, on the branch to each port register, where the top could only pad the whole port net, which also feeds the ingress's skid clock gate, whose clock comes about 170 ps early (run 017).
+* Slice outputs (20 ps). Release 1.1 set -70 ps from views that were timed with no wires (run 020). On run 021's layout, with views on extracted wires, the top's timing against the views held every slice output with 105.1 ps of hold slack at FF and 204.6 ps at SS, and the flat share was 30.7 ps at FF and 41.9 ps at SS. The budget of 20 ps keeps about 10 ps below the flat share and takes the partition's 843 output hold buffers to none.
+
+The budgets were derived with the partition's own margins unchanged. ``make budget-report`` holds the routed top to each of them at both corners.
 
 Ring clock offset
 -----------------

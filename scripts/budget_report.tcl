@@ -94,7 +94,7 @@ set groups [dict get {
     {rst_n        input  {rst_n}                               spine_inputs       clk        clk}
     {ring_in      input  {ring_in_*}                           ring_inputs        ring_clk   ring_clk}
     {ring_out     output {ring_out_*}                          ring_outputs       ring_clk   ring_clk}
-    {ring_rst_n   input  {ring_rst_n}                          ring_inputs        ring_clk   ring_clk}
+    {ring_rst_n   input  {ring_rst_n}                          ring_resets        ring_clk   ring_clk}
   }
   shift {
     {scan_in      input  {scan_in[0] scan_in[1] scan_in[2]}    data_inputs        shift      shift}

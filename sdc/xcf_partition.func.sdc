@@ -34,15 +34,15 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # SLICE PORTS (clk, outer edge)
-# The minimum delays are negative, so that the partition pads the hold of its
-# slice ports itself, on the branch to each port register, and the top leaves
-# the shared port net unpadded (doc/budgets.rst).
+# The inputs' minimum delay is negative, so that the partition pads their hold
+# itself, on the branch to each port register, and the top leaves the shared
+# port net unpadded (doc/budgets.rst).
 set slice_inputs [get_ports -filter "direction == input" slice_*]
 set slice_outputs [get_ports -filter "direction == output" slice_*]
 set_input_delay {*}$core_clock -max 440 $slice_inputs
 set_input_delay {*}$core_clock -min -50 $slice_inputs
 set_output_delay {*}$core_clock -max 440 $slice_outputs
-set_output_delay {*}$core_clock -min -70 $slice_outputs
+set_output_delay {*}$core_clock -min 20 $slice_outputs
 
 # SPINE PORTS (clk, inner edge)
 # Scan chains 0 to 2 are on clk.
@@ -51,15 +51,21 @@ set spine_outputs [get_ports {xbar_out_valid xbar_out_dest* xbar_out_data* retir
 set_input_delay {*}$core_clock -max 620 $spine_inputs
 set_input_delay {*}$core_clock -min 10 $spine_inputs
 set_output_delay {*}$core_clock -max 620 $spine_outputs
-set_output_delay {*}$core_clock -min -10 $spine_outputs
+set_output_delay {*}$core_clock -min -5 $spine_outputs
 
 # RING PORTS (ring_clk)
 # Scan chain 3 holds the ring's flops. Partition 7's outputs drive the top's
 # ring_out port, whose own 2.0 ns output delay sits in this output budget.
-set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[3]}]
+set ring_inputs [get_ports {ring_in_* scan_in[3]}]
 set ring_outputs [get_ports {ring_out_* scan_out[3]}]
 set_input_delay {*}$ring_clock -max 2000 $ring_inputs
 set_input_delay {*}$ring_clock -min 20 $ring_inputs
+
+# RING RESET (ring_clk)
+# Driven from the top's reset pipeline next to the spine edge, like rst_n.
+set ring_resets [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -max 2000 $ring_resets
+set_input_delay {*}$ring_clock -min 0 $ring_resets
 set_output_delay {*}$ring_clock -max 3000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 

@@ -20,19 +20,24 @@ sdc = ["sdc/xcf_partition.shift.sdc"]
 name = ["slice_*"]
 modes = ["func"]
 input_ns = [-0.050, 0.440]
-output_ns = [-0.070, 0.440]
+output_ns = [0.020, 0.440]
 
 [[timing.port]]
 name = ["xbar_*", "retire_*", "clear_*", "rst_n", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
 modes = ["func"]
 input_ns = [0.010, 0.620]
-output_ns = [-0.010, 0.620]
+output_ns = [-0.005, 0.620]
 
 [[timing.port]]
-name = ["ring_*", "scan_in[3]", "scan_out[3]"]
+name = ["ring_in_*", "ring_out_*", "scan_in[3]", "scan_out[3]"]
 modes = ["func"]
 input_ns = [0.020, 2.0]
 output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["*"]
