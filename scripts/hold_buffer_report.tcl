@@ -283,6 +283,7 @@ set differences [dict create]
 set view_differences [dict create]
 set slacks [dict create]
 set examples [dict create]
+set members {}
 foreach class $classes {
   dict set chains $class 0
   dict set differences $class {}
@@ -303,6 +304,7 @@ dict for {name inst} $holds {
   set queue [list $inst]
   while {[llength $queue]} {
     set queue [lassign $queue cell]
+    lappend members [$cell getName] $class
     set stage [expr {[dict exists $origin [$cell getName]] ? [dict get $origin [$cell getName]] : $last_stage}]
     dict set count $class $stage [expr {[dict get $count $class $stage] + 1}]
     foreach iterm [[[output_of $cell] getNet] getITerms] {
@@ -360,6 +362,15 @@ puts $out ""
 puts $out "top cells: $cells, hold buffers: $total"
 close $out
 puts [exec cat $::env(HOLD_REPORT)]
+
+# Every hold buffer with its class, for the cell kinds report.
+set out [open [file rootname $::env(HOLD_REPORT)].list w]
+foreach class $classes {
+  foreach {name member_class} $members {
+    if {$member_class eq $class} { puts $out "$name\t[dict get $titles $class]" }
+  }
+}
+close $out
 if {$total != [dict size $holds]} {
   puts "FAIL  classes hold $total buffers, the database [dict size $holds]"
   exit 1

@@ -314,6 +314,7 @@ set skews [dict create]
 set worst_slacks [dict create]
 set examples [dict create]
 set unplaced {}
+set members {}
 foreach class $classes {
   dict set chains $class 0
   dict set skews $class {}
@@ -336,6 +337,7 @@ dict for {name inst} $holds {
   set queue [list $inst]
   while {[llength $queue]} {
     set queue [lassign $queue cell]
+    lappend members [$cell getName] $class
     if {[dict exists $origin [$cell getName]]} {
       set stage [dict get $origin [$cell getName]]
       dict set count $class $stage [expr {[dict get $count $class $stage] + 1}]
@@ -403,6 +405,15 @@ puts $out ""
 puts $out "hold buffers in the database: [dict size $holds]"
 close $out
 puts [exec cat $::env(HOLD_REPORT)]
+
+# Every hold buffer with its class, for the cell kinds report.
+set out [open [file rootname $::env(HOLD_REPORT)].list w]
+foreach class $classes {
+  foreach {name member_class} $members {
+    if {$member_class eq $class} { puts $out "$name\t[dict get $titles $class]" }
+  }
+}
+close $out
 
 # A buffer that no stage DEF holds is left out of every class, so a missing
 # stage fails here too.
