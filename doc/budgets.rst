@@ -343,6 +343,234 @@ The run 012 column is that of the report on that build with its own SDC and with
 
 Both reports stop with ``FAIL`` and make exits 2 on a missing input, and when the classes do not add up to the database's hold buffers. The partition's report was seen failing both ways: with ``PARTITION_HOLD_DEFS="4_cts /tmp/none.def"`` it reported ``FAIL  no DEF /tmp/none.def of stage 4_cts``, and with the clock tree and global route DEFs alone ``FAIL  classes hold 949 buffers, the database 1770, 821 in no stage DEF (first hold5276)``.
 
+Cells and power by kind
+-----------------------
+
+``make cell-kind-report``, one of the project checks, counts each level's routed cells by kind, with their area by the LEF outlines, and by the stage that added them. It reads the final DEF and every stage DEF in OpenROAD and writes ``build/checks/cell_kinds/LEVEL.rpt``. Routed cells are counted as in the run table and in sign-off, so fill, taps and macros (the partitions, at the top) are left out. The hold buffers take their classes from the level's hold report, which writes each buffer with its class beside its report (``hold_buffers.list``). The target runs that report first when its list is missing or older than the database.
+
+A cell's kind is the first of these rules that it matches:
+
+* Clock tree buffers and inverters are found by connectivity: every buffer or inverter reached from ``clk`` and ``ring_clk`` through buffers, inverters and the clock pins of clock gates. On run 021's build these are exactly the tree builder's ``clkbuf_*`` cells in the partition (415), and at the top its 475 ``clkbuf_*`` cells with the 80 branch buffers that the top's clock tree script places by hand (``clk_branch_*``, ``ring_clk_branch_*``).
+* Clock gates are ICG masters, flops are DFF and SDF masters (every flop is an SDFH after the scan swap), and latches are DHL and DLL masters. There are no latches.
+* Hold buffers are named ``hold<N>`` by the router's hold repair.
+* Port buffers are the ``input<N>`` and ``output<N>`` cells of ``buffer_ports``, and the top's ``input_<port>`` buffers for the inputs under case analysis.
+* Timing repair buffers are the buffers and inverters named ``rebuffer<N>``, ``split<N>`` or ``clone<N>``. Setup repair names them so, and so does timing-driven global placement, which keeps the buffers of its own design repair. Design repair buffers are named ``load_slew<N>``, ``max_length<N>``, ``max_cap<N>``, ``wire<N>`` or ``fanout<N>``.
+* An inverter behind a flop takes its input from a flop's QN, directly or through buffers that repair put on the QN net.
+* Logic rebuilt by setup repair is named ``remap<N>``.
+* Tie cells are TIEHI and TIELO masters. The partition's 330 tie cells at the register files' pins come from design repair at placement and are named after the macro.
+* Other buffers and inverters are the synthesized ones left, nearly all inverters behind logic gates, and other logic is the rest of the synthesized gates.
+
+A cell's stage is the first stage DEF whose components hold its name. The floorplan DEF holds the synthesized netlist after the scan swap, which keeps every flop's name.
+
+Cells of release 1.1.1 (run 021's build of 2b23ee3, the layout of e131bb4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - partition, cells
+     - partition, um2
+     - top, cells
+     - top, um2
+   * - clock tree buffers and inverters
+     - 415
+     - 63.6
+     - 555
+     - 110.0
+   * - clock gates
+     - 76
+     - 19.9
+     - 40
+     - 10.5
+   * - flops
+     - 3,486
+     - 1,280.2
+     - 7,884
+     - 2,873.8
+   * - hold buffers, slice inputs
+     - 451
+     - 39.3
+     - 0
+     - 0
+   * - hold buffers, spine inputs
+     - 148
+     - 10.8
+     -
+     -
+   * - hold buffers, ring inputs (partition) or ring (top)
+     - 20
+     - 1.5
+     - 25
+     - 2.1
+   * - hold buffers, port outputs
+     - 843
+     - 71.6
+     -
+     -
+   * - hold buffers, ring node between ``clk`` and ``ring_clk``
+     - 410
+     - 36.3
+     -
+     -
+   * - hold buffers, scan shift hops
+     - 307
+     - 23.3
+     - 490
+     - 36.1
+   * - hold buffers, other paths
+     - 537
+     - 45.0
+     - 119
+     - 10.6
+   * - hold buffers, timed in the shift mode only
+     -
+     -
+     - 28
+     - 2.2
+   * - port buffers
+     - 689
+     - 56.6
+     - 2,622
+     - 191.4
+   * - timing repair buffers
+     - 1,822
+     - 156.2
+     - 14,477
+     - 1,127.1
+   * - design repair buffers
+     - 1
+     - 0.1
+     - 136
+     - 11.2
+   * - inverters behind flops
+     - 1,632
+     - 76.4
+     - 6,659
+     - 294.9
+   * - logic rebuilt by setup repair
+     - 245
+     - 23.7
+     - 294
+     - 29.6
+   * - other buffers and inverters
+     - 1,376
+     - 63.4
+     - 988
+     - 45.4
+   * - tie cells
+     - 332
+     - 14.5
+     - 1
+     - 0.0
+   * - other logic
+     - 13,983
+     - 1,739.2
+     - 13,149
+     - 1,627.9
+   * - routed cells
+     - 26,773
+     - 3,721.6
+     - 47,467
+     - 6,372.9
+   * - not counted: tap cells
+     - 1,451
+     - 42.3
+     - 5,073
+     - 147.9
+   * - not counted: macros
+     - 6
+     - 1,591.7
+     - 8
+     - 76,455.1
+
+Each level's hold report has classes of its own, and a dash marks a class that the level's report does not have. The top's classes that hold no buffer (slice outputs, crossbar hops) are left out. The routed cells and their areas equal run 021's sign-off figures (26,773 and 3,721.6 um2, 47,467 and 6,372.9 um2). Of the top's 7,669 synthesized inverters, 6,659 stand behind its 7,884 flops in the routed layout, and in the partition 1,632 stand behind its 3,486 flops.
+
+Where the top's cells come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 021's synthesis gave the top 28,952 standard cells, and 28,721 of them are still in the routed layout. Repair removed the other 231. The layout added 18,746, and 662 of them are hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - stage
+     - cells
+   * - synthesized cells kept
+     - floorplan
+     - 28,721
+   * - timing-driven global placement's buffers
+     - ``3_global_place``
+     - 11,862
+   * - port buffers
+     - ``4_repair``
+     - 2,622
+   * - setup repair buffers
+     - ``4_repair``, ``6_clock_tree``
+     - 2,615
+   * - design repair buffers
+     - ``4_repair``
+     - 136
+   * - logic rebuilt by setup repair
+     - ``4_repair`` to ``6_clock_tree``
+     - 294
+   * - clock tree buffers
+     - ``6_clock_tree``
+     - 555
+   * - hold buffers
+     - ``6_clock_tree`` to ``7_global_route``
+     - 662
+   * - routed cells
+     -
+     - 47,467
+
+So the growth of 17,853 cells beside the hold buffers is two thirds global placement's buffers. Timing-driven global placement runs design repair at its timing iterations and keeps the buffers and sizes that this inserts, for slew, load and fanout. Its log gives ``Total timing-driven delta area: 1596.64 (+27.93%)``. It left 13,002 buffers, and 11,862 of them are still in the routed layout, after the setup repair of ``4_repair`` had removed 1,160 buffers. The port buffers (2,621 from ``buffer_ports`` and one by hand for ``scan_mode``), setup repair's 2,615 buffers and the clock tree make most of the rest. The partition grew less, from 20,985 synthesized cells to 26,773. It kept 20,555, and global placement added 1,159 buffers, setup repair 663 more, and the other kinds as in the table above.
+
+Power by part
+~~~~~~~~~~~~~
+
+``make power-report`` gives each level's power at TT on the workload run, split into clock network, registers, combinational logic, hold buffers and macros, in ``build/checks/power/LEVEL.rpt``. It is not one of the checks, because the activity exists only after a sign-off run. The script (scripts/power_report.tcl) reads the final DEF with the flow's own typical extraction (the partition's view SPEF, the top's final SPEF), the kit's TT Liberty of all three Vt, and the activity that the sign-off command's power check wrote in run 021 from the test ``workload`` (seed 1, ``clk`` at 0.888 ns, ``ring_clk`` at 4 ns, mode func). The partition's activity is that of partition 7 in the top's bench. The ports keep the functional SDC's driver (BUFx2) and 4 fF load. A part's power is the sum over its cells of the timer's instance power, with cells classed by the rules of the cell kinds report: the clock network is the clock tree cells and the clock gates, the registers are the flops, and the combinational logic is every other cell but the hold buffers and macros. The parts must add up to the timer's total within 0.1%. The top counts each partition with the partition's own total, since its timing view carries no power.
+
+The timer carries activity only from its graph's roots, and never across a clock-to-output arc. The outputs of the register files and partitions, and every cell that only they drive, would then have no activity, whatever was annotated on them. The script therefore reads copies of those views in which the arcs are combinational, and defines no clock, so that the annotation at the clock ports spreads through the trees. A first version with the SDC's clocks and the views as they are gave the top's own part as 19.7 mW, 3.9 mW low.
+
+Power of release 1.1.1 (run 021's build), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - partition
+     - top's own part
+   * - clock network
+     - 1.754
+     - 3.100
+   * - registers
+     - 3.001
+     - 6.615
+   * - combinational logic
+     - 1.839
+     - 13.867
+   * - hold buffers
+     - 0.932 (2,716 buffers)
+     - 0.044 (662 buffers)
+   * - macros
+     - 37.198 (six register files)
+     - eight partitions, below
+   * - level's own total
+     - 44.723
+     - 23.626
+   * - with eight partitions
+     -
+     - 23.626 + 8 x 44.723 = 381.4
+
+Sign-off gave 60.6 mW for the partition and 508.6 mW for the top. The top's own part equals sign-off's (23.63 mW), on the same extraction. The partition is 15.9 mW lower, and the top 127.2 mW, which is eight times that. Sign-off adds the register files' full-load figures of its configuration (``[power] macro_mw``, 3.0 mW for each 128x64 and 2.0 mW for each 64x64, 16.0 mW a partition) to what their Liberty states, and our report counts the Liberty alone. The remaining 0.1 mW a partition is the extraction, since sign-off extracts the partition again and we read the flow's SPEF. The register files have a typical model only, and their power is what its tables give, so every macro figure here is an estimate. The hold buffers take 2.1% of the partition's power and 0.2% of the top's own part.
+
+The report stops with ``FAIL`` and make exits 2 on a missing input, on activity for under 95% of the pins, and when the parts do not add up. With ``POWER_PARTITION_ACTIVITY=/tmp/none/activity.tcl`` it gave ``FAIL  no file /tmp/none/activity.tcl (POWER_ACTIVITY)``, and with a copy of the activity without the ``u_*`` instances ``FAIL  activity for 94275 of 113585 pins``.
+
+The cell kinds report stops the same way on a missing DEF, LEF or hold list, and when its kinds do not add up to the database's routed cells. That happens when a hold buffer has no class in the list, or when the list names a buffer that the database lacks. With the partition's list cut to its first 2,000 lines, ``make cell-kind-report-partition KINDS_PARTITION_HOLD_LIST=/tmp/kinds/hold_part.list`` gave ``FAIL  kinds hold 26057 cells, the database 26773, 716 hold buffers in no class of the hold report (first hold3265)``, and with ``KINDS_PARTITION_STAGES="2_floorplan /tmp/none.def"`` it gave ``FAIL  no DEF /tmp/none.def of stage 2_floorplan``.
+
+Both reports were run on run 021's build after ``make hold-report-partition`` and ``make hold-report-top`` on the same build. No layout stage and no sign-off check was run for them.
+
 What is not covered
 -------------------
 

@@ -22,7 +22,7 @@ newest = $(if $(strip $(1)),$(firstword $(shell ls -t $(1) 2>/dev/null)))
 # every check, each run even when another fails
 checks:
 	@status=0; \
-	for check in scan-sim fourstate check-slvt check-ir-sum clock-arrival-report check-top-bumps budget-report; do \
+	for check in scan-sim fourstate check-slvt check-ir-sum clock-arrival-report check-top-bumps budget-report cell-kind-report; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -163,3 +163,91 @@ check-top-bumps: $(BUILD)/xcf_top/reports/bumps.toml
 	@grep -v '^#\|^\[power\]' $(TOP_BUMPS_COMMITTED) | cmp -s - $< \
 	    && echo "PASS bump list: $(TOP_BUMPS_COMMITTED) equals the grid's" \
 	    || { echo "FAIL bump list: $(TOP_BUMPS_COMMITTED) differs from $<, regenerate it with make bumps-top"; exit 1; }
+
+# CELLS BY KIND
+# Each level's routed cells by kind and area, and by the stage that added
+# them, from the final DEF and the stage DEFs. Hold buffers take the classes
+# of the level's hold report, which runs first when its list is older than
+# its database or missing.
+KINDS_BUILD               := $(CHECKS_BUILD)/cell_kinds
+KINDS_PARTITION_DEF       ?= $(BUILD)/xcf_partition/final.def
+KINDS_PARTITION_HOLD_LIST ?= $(basename $(PARTITION_HOLD_REPORT)).list
+KINDS_PARTITION_STAGES    ?= $(foreach stage,2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_2_shift_hold 5_route 5_3_timing_eco 5_4_shift_eco,$(stage) $(BUILD)/xcf_partition/$(stage).def)
+KINDS_TOP_DEF             ?= $(BUILD)/xcf_top/final.def
+KINDS_TOP_HOLD_LIST       ?= $(basename $(HOLD_REPORT)).list
+KINDS_TOP_STAGES          ?= $(foreach stage,1_floorplan 2_pdn 3_global_place 4_repair 5_place 6_clock_tree 6_shift_hold 7_global_route,$(stage) $(BUILD)/xcf_top/$(stage).def)
+KINDS_TIMEOUT_S           ?= 1800
+
+$(basename $(PARTITION_HOLD_REPORT)).list: $(PARTITION_HOLD_DB)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-report-partition > /dev/null
+
+$(basename $(HOLD_REPORT)).list: $(HOLD_REPORT_DB)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-report-top > /dev/null
+
+# $(call kinds_level,LEVEL,DEF,STAGE DEFS,FINAL STAGE,HOLD LIST,MORE LEFS)
+define kinds_level
+	@mkdir -p $(KINDS_BUILD)
+	@rm -f $(KINDS_BUILD)/$(1).rpt
+	@KINDS_LEFS="$(CHECKS_LEFS) $(6)" KINDS_DEF=$(2) KINDS_STAGE_DEFS="$(3)" KINDS_FINAL_STAGE=$(4) \
+	    KINDS_HOLD_LIST=$(5) KINDS_CLOCK_PORTS="clk ring_clk" KINDS_REPORT=$(KINDS_BUILD)/$(1).rpt \
+	    timeout $(KINDS_TIMEOUT_S) openroad -no_splash -no_init -threads 4 -exit $(ROOT)/scripts/cell_kind_report.tcl \
+	    > $(KINDS_BUILD)/$(1).log 2>&1; status=$$?; \
+	cat $(KINDS_BUILD)/$(1).rpt 2>/dev/null; grep '^FAIL\|^PASS' $(KINDS_BUILD)/$(1).log; \
+	test $$status -eq 0 && test -s $(KINDS_BUILD)/$(1).rpt && grep -q '^PASS' $(KINDS_BUILD)/$(1).log \
+	    || { echo "FAIL cell kinds $(1), exit $$status, log $(KINDS_BUILD)/$(1).log"; exit 1; }
+endef
+
+.PHONY: cell-kind-report cell-kind-report-partition cell-kind-report-top
+cell-kind-report:
+	@status=0; \
+	for level in partition top; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cell-kind-report-$$level || status=1; \
+	done; \
+	exit $$status
+
+cell-kind-report-partition: $(filter $(basename $(PARTITION_HOLD_REPORT)).list,$(KINDS_PARTITION_HOLD_LIST))
+	$(call kinds_level,xcf_partition,$(KINDS_PARTITION_DEF),$(KINDS_PARTITION_STAGES),final,$(KINDS_PARTITION_HOLD_LIST),)
+
+cell-kind-report-top: $(filter $(basename $(HOLD_REPORT)).list,$(KINDS_TOP_HOLD_LIST))
+	$(call kinds_level,xcf_top,$(KINDS_TOP_DEF),$(KINDS_TOP_STAGES),8_route,$(KINDS_TOP_HOLD_LIST),$(SCAN_TOP_PARTITION_LEF))
+
+# POWER BY PART
+# Each level at the typical corner on the sign-off run's workload activity,
+# split into clock network, registers, logic, hold buffers and macros. The
+# top adds its partitions from the partition's report. Not one of the checks,
+# since the activity exists only after a sign-off run.
+POWER_BUILD              := $(CHECKS_BUILD)/power
+POWER_PARTITION_DEF      ?= $(BUILD)/xcf_partition/final.def
+POWER_PARTITION_SPEF     ?= $(BUILD)/xcf_partition/views/xcf_partition.typical.spef
+POWER_PARTITION_ACTIVITY ?= $(BUILD)/signoff/xcf_partition/activity/activity.tcl
+POWER_TOP_DEF            ?= $(BUILD)/xcf_top/final.def
+POWER_TOP_SPEF           ?= $(BUILD)/xcf_top/final.spef
+POWER_TOP_ACTIVITY       ?= $(BUILD)/signoff/xcf_top/activity/activity.tcl
+POWER_TOP_PARTITION_LIB  ?= $(BUILD)/xcf_partition/views/xcf_partition.typical.lib
+POWER_TIMEOUT_S          ?= 1800
+POWER_INPUT_DRIVER       := BUFx2_ASAP7_75t_L
+POWER_OUTPUT_LOAD        := 4
+
+# $(call power_level,LEVEL,DEF,SPEF,ACTIVITY,MORE LEFS,MORE MACRO LIBS,PARTITION REPORT)
+define power_level
+	@mkdir -p $(POWER_BUILD)
+	@rm -f $(POWER_BUILD)/$(1).rpt
+	@POWER_LEFS="$(CHECKS_LEFS) $(5)" POWER_LIBS="$(call checks_cell_libs,TT)" POWER_MACRO_LIBS="$(ARRIVAL_MACRO_LIBS) $(6)" \
+	    POWER_DEF=$(2) POWER_SPEF=$(3) POWER_INPUT_DRIVER=$(POWER_INPUT_DRIVER) POWER_OUTPUT_LOAD=$(POWER_OUTPUT_LOAD) POWER_ACTIVITY=$(4) \
+	    POWER_PARTITION_REPORT=$(7) POWER_REPORT=$(POWER_BUILD)/$(1).rpt \
+	    timeout $(POWER_TIMEOUT_S) openroad -no_splash -no_init -threads 4 -exit $(ROOT)/scripts/power_report.tcl \
+	    > $(POWER_BUILD)/$(1).log 2>&1; status=$$?; \
+	grep '^FAIL' $(POWER_BUILD)/$(1).log; \
+	sed -n '1,/^total/p' $(POWER_BUILD)/$(1).rpt 2>/dev/null; \
+	test $$status -eq 0 && test -s $(POWER_BUILD)/$(1).rpt && ! grep -q '^FAIL' $(POWER_BUILD)/$(1).log \
+	    || { grep -m 5 "Error\|ERROR" $(POWER_BUILD)/$(1).log; echo "FAIL power $(1), exit $$status, log $(POWER_BUILD)/$(1).log"; exit 1; }
+endef
+
+.PHONY: power-report power-report-partition power-report-top
+power-report: power-report-top
+
+power-report-partition:
+	$(call power_level,xcf_partition,$(POWER_PARTITION_DEF),$(POWER_PARTITION_SPEF),$(POWER_PARTITION_ACTIVITY),,,)
+
+power-report-top: power-report-partition
+	$(call power_level,xcf_top,$(POWER_TOP_DEF),$(POWER_TOP_SPEF),$(POWER_TOP_ACTIVITY),$(SCAN_TOP_PARTITION_LEF),$(POWER_TOP_PARTITION_LIB),$(POWER_BUILD)/xcf_partition.rpt)
