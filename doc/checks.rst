@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command judges function, timing, layout and the decks of each level. A few targets of the specification are outside it, and we cover them with short checks of our own: a shift of every scan chain through the layout netlists, a four-state run in which no control output may be unknown after reset, the SLVT share of each level, the IR drop of both levels added together, the top's bump list against its grid, a report of the clock arrival at the partition's port registers, the partition's port budgets against the routed top (doc/budgets.rst, ``make budget-report``), and each level's routed cells by kind, which must add up to the database's count (doc/budgets.rst, ``make cell-kind-report``). ``make checks`` runs them all, and each has its own target.
+The sign-off command judges function, timing, layout and the decks of each level. A few targets of the specification are outside it, and we cover them with short checks of our own: a shift of every scan chain through the layout netlists, a four-state run in which no control output may be unknown after reset, the SLVT share of each level, the IR drop of both levels added together, the top's bump list against its grid, a report of the clock arrival at the partition's port registers, the partition's port budgets against the routed top (doc/budgets.rst, ``make budget-report``), and each level's routed cells by kind, which must add up to the database's count (doc/budgets.rst, ``make cell-kind-report``). ``make checks`` runs them all, and each has its own target. ``make inverter-report`` classes the inverters behind the flops of the synthesized netlists. It judges no target and is not part of ``make checks``.
 
 Every check fails when an input is missing, when a line it reads cannot be parsed, and when a tool crashes or runs out of time. None of them passes by skipping. Outputs go to build/checks/.
 
@@ -77,6 +77,75 @@ Bump list
 ---------
 
 Sign-off takes the top's bump points from signoff/xcf_top.bumps.toml, a committed copy of what flow/top/bumps.tcl finds on the grid (``make bumps-top``). ``make check-top-bumps`` compares the two and fails when they differ. It failed so on the grid of 8418a53 (run 010) before its list was generated again. The bars under the bumps had been added to the grid and two VDD points beside the keep-out had left it, while the committed list was still that of the grid of 413337e, on which run 010 ran its DRC check (``FAIL bump list: ... differs from build/xcf_top/reports/bumps.toml, regenerate it with make bumps-top``). It passed once the list was generated again, and it passed in run 011.
+
+Inverters behind the flops
+--------------------------
+
+The kit's flops that have a scan twin give only an inverted output (QN), and synthesis keeps the polarity of every register of the RTL. ``make inverter-report`` runs scripts/qn_inverter_report.py on each level's synthesized netlist (``INVERTER_NETLISTS``). It reads pin directions, flop functions and inverters from the slow corner's Liberty, finds every inverter whose input is a flop's QN, and classes it by what its output drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - the inverter's loads
+   * - flop
+     - data pins of flops (D, and SI once scan flops are in)
+   * - partition
+     - pins of a hardened partition (a cell that no Liberty defines, at the top)
+   * - macro
+     - pins of a register file
+   * - output
+     - an output port of the level
+   * - logic
+     - any other cell pins
+   * - mix
+     - loads of more than one class
+   * - unread
+     - nothing
+
+Two more columns count inverters by what lies within two gates of them. ``own loop`` counts those that reach their own register's data pin, as in a hold select or a counter, and ``to reg`` those that reach another register's data pin, as in a shift between registers through a select. The report gives the classes for each level and for each RTL unit (the first part of the register's instance name), and it writes build/checks/inverter_report.txt.
+
+It stops with a ``FAIL`` line and exit 2 on a missing file, on a netlist it cannot parse, on a cell pin that the Liberty lacks, and on Liberty without inverters or inverting flops.
+
+* Seen to fail: with a missing second netlist it printed ``FAIL  no file /tmp/none.v``, and with the top's netlist cut at 200,000 bytes ``FAIL  .../cut.v: unexpected end of file``. make exited 2 both times.
+
+On the synthesized netlists of run 021 (commit e131bb4), 6,665 of the top's 7,669 inverters and 1,771 of the partition's 3,202 sit behind a flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flop
+     - partition
+     - macro
+     - output
+     - logic
+     - mix
+     - total
+     - own loop
+     - to reg
+   * - top
+     - 5
+     - 1,319
+     - 0
+     - 0
+     - 5,330
+     - 11
+     - 6,665
+     - 1,023
+     - 4,220
+   * - partition
+     - 2
+     - 0
+     - 148
+     - 334
+     - 1,210
+     - 77
+     - 1,771
+     - 481
+     - 227
+
+At the top the crossbar holds 5,625 of them. Its input queues' shifts from entry to entry give 4,128 (``to reg``), and its output registers 1,288 on the partitions' ``xbar_in`` pins. The completion tracker's line counts and totals hold 449, of which 370 lie in their own loop. In the partition the crossbar output register (156 on ``xbar_out`` pins), the egress port register (156 on the ``slice_out`` pins), the egress skid word (144 into the port register's select) and the line buffer's input register (148 into the macros) are the classes that a register's polarity can remove. The scoreboard's 839 feed its compares and selects.
 
 Flow checks of the partition
 ----------------------------

@@ -251,3 +251,16 @@ power-report-partition:
 
 power-report-top: power-report-partition
 	$(call power_level,xcf_top,$(POWER_TOP_DEF),$(POWER_TOP_SPEF),$(POWER_TOP_ACTIVITY),$(SCAN_TOP_PARTITION_LEF),$(POWER_TOP_PARTITION_LIB),$(POWER_BUILD)/xcf_partition.rpt)
+
+# INVERTERS BEHIND THE FLOPS
+# The kit's flops give only an inverted output, so the report classes every
+# inverter on such an output by what it drives, in each level's netlist.
+INVERTER_NETLISTS ?= $(BUILD)/xcf_top/synth/synth.v $(BUILD)/xcf_partition/synth/synth.v
+INVERTER_MACROS   := $(CHECKS_KIT)/lib/NLDM/fakeregfile_128x64.lib $(CHECKS_KIT)/lib/NLDM/fakeregfile_64x64.lib
+
+.PHONY: inverter-report
+inverter-report:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 $(ROOT)/scripts/qn_inverter_report.py $(INVERTER_NETLISTS) --liberty $(call checks_cell_libs,SS) \
+	    --macro-liberty $(INVERTER_MACROS) > $(CHECKS_BUILD)/inverter_report.txt; \
+	status=$$?; cat $(CHECKS_BUILD)/inverter_report.txt; exit $$status
