@@ -208,6 +208,47 @@ The pick's masks only save a wasted pick. What keeps a slot from leaving twice i
 
 The first synthesis at ``OPEN_COPIES`` = 16 gave 21,087 cells for the partition (3,486 flops, 2,944.5 um² of standard cells) and 28,187 for the top (7,572 flops), against planned estimates of 21,000 and 18,000. The top's excess is mostly the inverter behind nearly every flop, because the kit's scan-capable flops give only an inverted output. Synthesis of the partition at the ends of the accepted range gave 17,531 cells at 8 open copies and 21,940 at 20. These figures are from runs/synthesis.rst (runs S1, S2, S5 and S6). In run 011 the partition's sign-off counted the same 21,087 synthesized cells.
 
+Register polarity
+~~~~~~~~~~~~~~~~~
+
+The kit's flops with a scan twin give only an inverted output, and synthesis keeps every register of the RTL at the polarity that the RTL gives it, so that sign-off can pair registers by name. A register whose true value is read then needs an inverter behind it. The registers below hold the complement of the value they carry, written with the suffix ``_n``. The flop's output then gives the true value to the pins, macros and next registers that read it. Every port keeps its polarity, and so does every module port: the complement stays inside the module that holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - value in reset
+     - read by
+   * - crossbar input queue
+     - ``entry_0_n``, ``entry_2_n``
+     - none (no reset)
+     - entries 1 and 3 hold the true value, so each shift between entries inverts once
+   * - crossbar outputs
+     - ``valid_q_n``, ``source_q_n``, ``data_q_n``, ``queue_credit_n``
+     - all ones for ``valid_q_n`` and ``queue_credit_n``
+     - the partitions' ``xbar_in`` and ``xbar_out_credit`` pins
+   * - completion tracker, each copy
+     - ``retired_n``, ``count_n``
+     - all ones
+     - the line-count adder and the compare with the total
+   * - partition ingress
+     - ``xbar_out_dest_n``, ``xbar_out_data_n``
+     - all ones
+     - the ``xbar_out`` pins
+   * - partition egress
+     - ``out_beat_n``, ``out_header_n``, ``out_check_n``, ``out_data_n``
+     - all ones
+     - the ``slice_out`` pins
+   * - partition line buffer
+     - ``in_beat_n``
+     - all ones
+     - the macros' write data and the header pieces
+
+The queue's selects are written as AND-OR terms, because synthesis built the choice form on the true values and inverted twice. The hold selects and counters that read their own register keep an inverter whatever the polarity, so the completion tracker's line totals are clock-gated instead of held by a select.
+
+On the synthesized netlists the inverters behind flops fell from 6,665 to 898 at the top and from 1,771 to 1,142 in the partition (run record "Register polarity against the inverters behind the flops"). The top's remaining inverters are mostly in the hold selects and counters of the credit pools, arbiters, ring node and registers.
+
 Ordering and deadlock
 ---------------------
 
@@ -305,7 +346,7 @@ Signals cross between the domains only in the ring nodes and the reset control:
 * Each reset has a two-stage synchronizer on its own clock.
 * Each ring node crosses a four-phase request and acknowledge, each through a two-stage synchronizer. Address, data and status sit in hold registers that do not change while the handshake holds them, so they cross without synchronizers.
 
-Synchronizers, clock gates and macros each sit behind a wrapper. Clock gates use one wrapper around the kit's integrated clock-gating cell, with its test enable on ``scan_en``. Pipeline and queue registers are gated by their valid or write enable.
+Synchronizers, clock gates and macros each sit behind a wrapper. Clock gates use one wrapper around the kit's integrated clock-gating cell, with its test enable on ``scan_en``. Pipeline and queue registers are gated by their valid or write enable. Each copy's line total in the completion tracker has a gate of its own, open at the copy's open and in reset.
 
 Hold on the hops from the crossbar into the partitions depends on the top's clock tree. The partition's own tree adds its insertion delay after the partition's clock pin, so the capturing ``xbar_in`` register is clocked later than the top's launching register by that delay, unless the top's tree reaches the partition pins early by the same amount. The top's tree therefore hangs the partitions' clock pins on branches of their own, balanced against the insertion delay of the partition's timing view to within 10 ps (flow/xcf_top.mk, section Clock tree).
 

@@ -6,6 +6,7 @@ module xcf_completion_tracker #(
     input  wire                   clk,
     input  wire                   rst_n,
     input  wire                   rst_early_n,     // the reset one edge ahead of rst_n
+    input  wire                   scan_en,
     input  wire                   hub_open_valid,
     output wire                   hub_open_ready,
     input  wire [4:0]             hub_open_copy,
@@ -116,27 +117,48 @@ module xcf_completion_tracker #(
                 assign counted[port] = retire_valid[port] & ~retire_drop[port] & (retire_copy[port*5 +: 5] == COPY_ID);
             end
 
-            reg [3:0]             retired;         // counted retires of the previous cycle
+            // The sum and count registers hold the complement. The adder then
+            // reads the flops' inverted outputs without inverters.
+            reg [3:0]             retired_n;       // counted retires of the previous cycle
             reg                   retired_failed;
-            reg [COUNT_WIDTH-1:0] count;
-            reg [COUNT_WIDTH-1:0] total;
+            reg [COUNT_WIDTH-1:0] count_n;
+
+            wire [3:0]             retired = ~retired_n;
+            wire [COUNT_WIDTH-1:0] count = ~count_n;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    retired <= 4'd0;
+                    retired_n <= 4'hf;
                     retired_failed <= 1'b0;
-                    count <= {COUNT_WIDTH{1'b0}};
-                    total <= {COUNT_WIDTH{1'b0}};
+                    count_n <= {COUNT_WIDTH{1'b1}};
                 end else begin
-                    retired <= count_ones(counted);
+                    retired_n <= ~count_ones(counted);
                     retired_failed <= ((counted & retire_error) != 8'd0);
                     if (done_close[copy])
-                        count <= {COUNT_WIDTH{1'b0}};
+                        count_n <= {COUNT_WIDTH{1'b1}};
                     else
-                        count <= count + {10'd0, retired};
-                    if (open_apply[copy])
-                        total <= open_total;
+                        count_n <= ~(count + {10'd0, retired});
                 end
+            end
+
+            // The total is clocked only at its open and in reset. A select
+            // that held it would need an inverter on every bit.
+            wire total_clk;
+
+            xcf_clock_gate u_total_gate (
+                .clk         (clk),
+                .enable      (open_apply[copy] | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (total_clk)
+            );
+
+            reg [COUNT_WIDTH-1:0] total;
+
+            always @(posedge total_clk) begin
+                if (!rst_n)
+                    total <= {COUNT_WIDTH{1'b0}};
+                else
+                    total <= open_total;
             end
 
             assign open_apply[copy] = open_match[copy] & ~opened[copy];

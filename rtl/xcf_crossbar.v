@@ -98,25 +98,27 @@ module xcf_crossbar (
                 .gated_clk   (output_clk)
             );
 
-            reg                  valid_q;
-            reg [2:0]            source_q;
-            reg [DATA_WIDTH-1:0] data_q;
+            // The output registers hold the complement. The flops' inverted
+            // outputs then drive the partition pins without an inverter.
+            reg                  valid_q_n;
+            reg [2:0]            source_q_n;
+            reg [DATA_WIDTH-1:0] data_q_n;
 
             always @(posedge clk) begin
                 if (!rst_n)
-                    valid_q <= 1'b0;
+                    valid_q_n <= 1'b1;
                 else
-                    valid_q <= send;
+                    valid_q_n <= ~send;
             end
 
             always @(posedge output_clk) begin
-                source_q <= source_next;
-                data_q <= data_next;
+                source_q_n <= ~source_next;
+                data_q_n <= ~data_next;
             end
 
-            assign xbar_in_valid[dest] = valid_q;
-            assign xbar_in_source[dest*3 +: 3] = source_q;
-            assign xbar_in_data[dest*DATA_WIDTH +: DATA_WIDTH] = data_q;
+            assign xbar_in_valid[dest] = ~valid_q_n;
+            assign xbar_in_source[dest*3 +: 3] = ~source_q_n;
+            assign xbar_in_data[dest*DATA_WIDTH +: DATA_WIDTH] = ~data_q_n;
         end
     endgenerate
 
@@ -130,15 +132,15 @@ module xcf_crossbar (
             pop = pop | select[sink*8 +: 8];
     end
 
-    reg [7:0] queue_credit;
+    reg [7:0] queue_credit_n;   // complement, as the output registers
 
     always @(posedge clk) begin
         if (!rst_n)
-            queue_credit <= 8'd0;
+            queue_credit_n <= 8'hff;
         else
-            queue_credit <= pop;
+            queue_credit_n <= ~pop;
     end
 
-    assign xbar_out_credit = queue_credit;
+    assign xbar_out_credit = ~queue_credit_n;
 
 endmodule

@@ -24,10 +24,10 @@ module xcf_egress (
     // slice egress port
     output reg          slice_out_valid,
     input  wire         slice_out_ready,
-    output reg  [127:0] slice_out_data,
-    output reg  [15:0]  slice_out_check,
-    output reg  [11:0]  slice_out_header,
-    output reg  [1:0]   slice_out_beat,
+    output wire [127:0] slice_out_data,
+    output wire [15:0]  slice_out_check,
+    output wire [11:0]  slice_out_header,
+    output wire [1:0]   slice_out_beat,
 
     // line outcomes
     output reg          filled_valid,    // last beat accepted
@@ -183,6 +183,10 @@ module xcf_egress (
     // slice_out_ready reaches only these load enables; everything before them sees the registered skid_valid.
     reg  [163:0] skid_word;
     reg  [5:0]   out_slot;
+    reg  [1:0]   out_beat_n;     // complement of the port fields, whose pins the
+    reg  [11:0]  out_header_n;   // flops' inverted outputs drive
+    reg  [15:0]  out_check_n;
+    reg  [127:0] out_data_n;
     wire         skid_clk;
     wire         out_clk;
 
@@ -215,18 +219,23 @@ module xcf_egress (
     always @(posedge out_clk) begin
         if (!reset_n) begin
             out_slot <= 6'd0;
-            slice_out_beat <= 2'd0;
-            slice_out_header <= 12'd0;
-            slice_out_check <= 16'd0;
-            slice_out_data <= 128'd0;
+            out_beat_n <= 2'b11;
+            out_header_n <= {12{1'b1}};
+            out_check_n <= {16{1'b1}};
+            out_data_n <= {128{1'b1}};
         end else begin
             out_slot <= out_word[163:158];
-            slice_out_beat <= out_word[157:156];
-            slice_out_header <= out_word[155:144];
-            slice_out_check <= out_word[143:128];
-            slice_out_data <= out_word[127:0];
+            out_beat_n <= ~out_word[157:156];
+            out_header_n <= ~out_word[155:144];
+            out_check_n <= ~out_word[143:128];
+            out_data_n <= ~out_word[127:0];
         end
     end
+
+    assign slice_out_beat = ~out_beat_n;
+    assign slice_out_header = ~out_header_n;
+    assign slice_out_check = ~out_check_n;
+    assign slice_out_data = ~out_data_n;
 
     // OUTCOMES
     always @(posedge clk) begin

@@ -21,8 +21,8 @@ module xcf_ingress #(
 
     // crossbar source port
     output reg          xbar_out_valid,
-    output reg  [2:0]   xbar_out_dest,
-    output reg  [155:0] xbar_out_data,
+    output wire [2:0]   xbar_out_dest,
+    output wire [155:0] xbar_out_data,
     input  wire         xbar_out_credit,
 
     // counter events
@@ -215,7 +215,10 @@ module xcf_ingress #(
     end
 
     // CROSSBAR OUTPUT REGISTER
-    wire xbar_clk;
+    // It holds the complement, and the flops' inverted outputs drive the pins.
+    reg  [2:0]   xbar_out_dest_n;
+    reg  [155:0] xbar_out_data_n;
+    wire         xbar_clk;
 
     xcf_clock_gate u_xbar_gate (
         .clk         (clk),
@@ -226,13 +229,16 @@ module xcf_ingress #(
 
     always @(posedge xbar_clk) begin
         if (!reset_n) begin
-            xbar_out_dest <= 3'd0;
-            xbar_out_data <= 156'd0;
+            xbar_out_dest_n <= 3'b111;
+            xbar_out_data_n <= {156{1'b1}};
         end else begin
-            xbar_out_dest <= decode_dest;
-            xbar_out_data <= decode_beat;
+            xbar_out_dest_n <= ~decode_dest;
+            xbar_out_data_n <= ~decode_beat;
         end
     end
+
+    assign xbar_out_dest = ~xbar_out_dest_n;
+    assign xbar_out_data = ~xbar_out_data_n;
 
     // EVENTS
     always @(posedge clk) begin

@@ -46,6 +46,7 @@ module xcf_input_queue (
     wire [3:0] load = pop ? load_on_pop : load_no_pop;
 
     wire [WIDTH-1:0] push_entry = {push_dest, push_data};
+    wire [WIDTH-1:0] push_entry_n = ~push_entry;
 
     // ENTRIES
     wire [3:0] entry_clk;
@@ -78,19 +79,23 @@ module xcf_input_queue (
         .gated_clk   (entry_clk[3])
     );
 
-    reg [WIDTH-1:0] entry_0;
+    // Entries 0 and 2 hold the complement of their beat. The flops give only
+    // an inverted output, and with alternate entries inverted each shift reads
+    // it directly. The selects are written as terms, because synthesis built
+    // the choice form on the true values and added two inverters a bit.
+    reg [WIDTH-1:0] entry_0_n;
     reg [WIDTH-1:0] entry_1;
-    reg [WIDTH-1:0] entry_2;
+    reg [WIDTH-1:0] entry_2_n;
     reg [WIDTH-1:0] entry_3;
 
     always @(posedge entry_clk[0])
-        entry_0 <= valid[1] ? entry_1 : push_entry;
+        entry_0_n <= ({WIDTH{valid[1]}} & ~entry_1) | ({WIDTH{~valid[1]}} & push_entry_n);
 
     always @(posedge entry_clk[1])
-        entry_1 <= valid[2] ? entry_2 : push_entry;
+        entry_1 <= ({WIDTH{valid[2]}} & ~entry_2_n) | ({WIDTH{~valid[2]}} & push_entry);
 
     always @(posedge entry_clk[2])
-        entry_2 <= valid[3] ? entry_3 : push_entry;
+        entry_2_n <= ({WIDTH{valid[3]}} & ~entry_3) | ({WIDTH{~valid[3]}} & push_entry_n);
 
     always @(posedge entry_clk[3])
         entry_3 <= push_entry;
@@ -98,7 +103,7 @@ module xcf_input_queue (
     // HEAD
     assign head_valid = valid[0];
     assign head_first = (beat == 2'd0);
-    assign head_dest = entry_0[158:156];
-    assign head_data = entry_0[155:0];
+    assign head_dest = ~entry_0_n[158:156];
+    assign head_data = ~entry_0_n[155:0];
 
 endmodule

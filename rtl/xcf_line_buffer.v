@@ -35,7 +35,7 @@ module xcf_line_buffer (
     // CROSSBAR INPUT REGISTER
     reg         in_valid;
     reg [2:0]   in_source;
-    reg [155:0] in_beat;
+    reg [155:0] in_beat_n;   // complement, whose inverted outputs drive the macros
     wire        in_clk;
 
     xcf_clock_gate u_in_gate (
@@ -48,12 +48,14 @@ module xcf_line_buffer (
     always @(posedge in_clk) begin
         if (!reset_n) begin
             in_source <= 3'd0;
-            in_beat <= 156'd0;
+            in_beat_n <= {156{1'b1}};
         end else begin
             in_source <= xbar_in_source;
-            in_beat <= xbar_in_data;
+            in_beat_n <= ~xbar_in_data;
         end
     end
+
+    wire [155:0] in_beat = ~in_beat_n;
 
     // BEAT POSITION
     // The crossbar carries no beat index: lines arrive whole, so the position is counted here.

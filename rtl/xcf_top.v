@@ -588,6 +588,7 @@ module xcf_top (
         .clk            (clk),
         .rst_n          (tracker_rst_n),
         .rst_early_n    (tracker_early_rst_n),
+        .scan_en        (scan_en),
         .hub_open_valid (hub_open_valid),
         .hub_open_ready (hub_open_ready),
         .hub_open_copy  (hub_open_copy),
