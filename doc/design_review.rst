@@ -1,7 +1,7 @@
 Pontevedra-XCF design review
 ============================
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs, R22 to R31 are weaknesses that the records of release 1.0 listed or that a clean-checkout sign-off of it showed, and R32 was found while explaining one of them after release 1.1. The fixes are part of the specification and the interface note.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs, R22 to R31 are weaknesses that the records of release 1.0 listed or that a clean-checkout sign-off of it showed, R32 was found while explaining one of them after release 1.1, and R33 in the records of runs 019 and 021. The fixes are part of the specification and the interface note.
 
 The state of each finding names the run that covers it and its result. The runs are these:
 
@@ -212,6 +212,13 @@ The state of each finding names the run that covers it and its result. The runs 
      - Each view session reads its SPEF back before it writes the view, and the top is rebuilt against the new views.
      - ``make views-partition``, top sign-off ``--only timing``, ``make flat-timing``, ``make budget-report``, ``make signoff``
      - pass on commit 4d335bf's rebuild: a view arc equals the partition's own timing, the top's timing against the views passes at +24.7 / +5.2 ps, flat timing at +4.9 / +7.7 ps (run 020). ``SIGNOFF_RECORD=1 make signoff`` of 2b23ee3 then ended SIGNOFF PASS at both levels (run 021). Releases 1.0 and 1.1 were signed off with the faulty views.
+
+   * - R33
+     - The lock check, which compares the project with the locked limits and testbench, was reported as not applicable in runs 019 and 021. Their clean checkouts lay outside the project's tree, where the sign-off command finds no locked files, so a release was signed off without it.
+     - medium
+     - The clean checkout of a release run is placed inside the project's tree, beside the locked files, and the run's record quotes the lock check's line.
+     - ``SIGNOFF_RELEASE=1 make signoff``
+     - pass: ``PASS  lock  3 of 3 items passed`` at both levels of run 022 (release 1.1.1).
 
 Lesser points
 -------------

@@ -6,7 +6,27 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.1 come from ``SIGNOFF_RELEASE=1 make signoff`` at 476e20d (run 019), whose ``make handoff`` collected 23 views, an SDC view for each level, mode and corner among them (run 015). The GDS checksums are d2047b9b... for the partition and 64371f2d... for the top, equal to those of runs 017 and 018. The partition's Liberty views among them are faulty (section Status). Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.1.1 come from ``SIGNOFF_RELEASE=1 make signoff`` at e131bb4 (run 022), whose ``make handoff`` collected 23 views. The partition's Liberty views are timed on its extracted wires. Their SHA-256 checksums begin as follows, and runs/022_release_1_1_1.rst lists the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - SHA-256, first 16 digits
+   * - ``xcf_partition/xcf_partition.gds``
+     - d2047b9bafcb61d3
+   * - ``xcf_top/xcf_top.gds``
+     - 8341895f7da3057c
+   * - ``xcf_partition/xcf_partition.ss.lib``
+     - 4453166434490ac9
+   * - ``xcf_partition/xcf_partition.tt.lib``
+     - 308e90a384e67f49
+   * - ``xcf_partition/xcf_partition.ff.lib``
+     - 507fd340bbee00a9
+   * - ``xcf_partition/xcf_partition.lef``
+     - 909e9816dd0a4f4f
+
+Release 1.1's views (run 019, top GDS 64371f2d...) are withdrawn, because the partition's Liberty views among them were timed with no wires (run 020). At SS they gave the slice outputs' clock to output up to 154 ps early and the slice inputs' hold arcs up to 85 ps high, so a top timed against them is wrong. Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +179,9 @@ Under each bump column the top draws two M9 straps of 4 um, 2.3 um apart, and at
 Status
 ------
 
-Release 1.1 is the layout of run 017's last rebuild (333cb79). ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of 476e20d built it again with the same GDS and ended SIGNOFF PASS at both levels under the release bars, with the figures compared against those that run 018 recorded, and flat timing and every project check passed (run 019). Release 1.0 is the layout of run 011, signed off under the release bars in run 012.
+Release 1.1.1 is the layout of run 021 (e131bb4): release 1.1's partition with its views on extracted wires and a top rebuilt against them. ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of e131bb4 built it again with the same GDS and ended SIGNOFF PASS at both levels under the release bars, with the lock check passing, flat timing at +4.9 ps setup and +7.7 ps hold, and every project check passing (run 022).
 
-The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (run 020). Their arcs are wrong by up to 154 ps at SS, and the top's own timing against them too, so integration must not use them. ``make views-partition`` at the current commit writes views of the same partition layout on its extracted wires, which match the partition's own timing. The flat timing of both levels never read the views, and it passed on release 1.1. The current commit's flow also rebuilds the top against the new views. That top ended SIGNOFF PASS at both levels in ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout of 2b23ee3, with flat timing at +4.9 ps setup and +7.7 ps hold, but has had no run under the release bars (run 021).
+The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (run 020). Their arcs are wrong by up to 154 ps at SS, and the top's own timing against them too, so integration must not use them. Release 1.1.1 hands over views of the same partition layout on its extracted wires, which match the partition's own timing, and a top rebuilt against them, signed off under the release bars at both levels (run 022).
 
 .. list-table::
    :header-rows: 1

@@ -51,3 +51,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 020_views_on_extracted_wires,2026-12-24,xcf_partition,route,4.9,0,8.9,,0,9130.9,58.7,26773,4d335bf,views read their SPEF back; routed repair on extracted wires tried (-30.4) and on an explicit placement estimate (+0.9); layout unchanged (GDS d2047b9b)
 020_views_on_extracted_wires,2026-12-24,xcf_top,route,22.3,0,5.1,,0,137639.6,60.3,47466,4d335bf,rebuilt against views on extracted wires; 662 hold buffers (1057); flat +4.9 / +7.7; sign-off --only timing +24.7 / +5.2
 021_signoff_views_on_wires,2026-12-24,xcf_top,signoff,24.7,0,5.2,,0,137639.6,60.3,47467,2b23ee3,SIGNOFF_RECORD=1 make signoff from a clean checkout: SIGNOFF PASS at both levels (partition +20.2 / +4.8) and figures recorded; flat +4.9 / +7.7 and project checks pass; no release-bar run
+022_release_1_1_1,2026-12-24,xcf_top,signoff,24.7,0,5.2,,0,137639.6,60.3,47467,e131bb4,SIGNOFF_RELEASE=1 make signoff from a clean checkout inside the tree: SIGNOFF PASS at both levels with the lock check passing and 18 of 18 record items compared; same GDS as run 021; flat +4.9 / +7.7 and project checks pass; top DRC 646 of 1428 windows over five draws

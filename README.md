@@ -4,70 +4,75 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-This is release 1.1, signed off at both levels. `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit 476e20d with an empty build folder ended SIGNOFF PASS at `xcf_partition` and `xcf_top` under the sign-off command's release bars, with the figures compared against runs/signoff.csv, and flat timing and every project check passed (runs/019_release_1_1_release_bars.rst). After the release, run 020 found that the partition's timing views had been timed with no wires. This commit's flow writes them on extracted wires and so builds another top layout. `SIGNOFF_RECORD=1 make signoff` from a clean checkout of 2b23ee3 signed that layout off at both levels and recorded its figures (runs/021_signoff_views_on_wires.rst), and its run under the release bars is the next release's (section After release 1.1).
+This is release 1.1.1, signed off at both levels under the release bars. `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit e131bb4 with an empty build folder ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, with the lock check passing and the figures compared against runs/signoff.csv, and flat timing and every project check passed (runs/022_release_1_1_1.rst). Release 1.1.1 hands over the layouts of run 021 with the partition's timing views on extracted wires. Release 1.1's views were timed with no wires (run 020) and are withdrawn. Commits after e131bb4 change the design toward release 1.2 (section After release 1.1.1) and are not signed off.
 
 ## Releases
 
 | release | run | commit of the run | verdict |
 |---|---|---|---|
 | 1.0 | runs/011_signoff_clean_checkout.rst, runs/012_release_runs.rst | 7c04694 (`make signoff`), 4029900 (`signoff run --release` on a rebuild with the same checksums) | SIGNOFF PASS at both levels, under the release bars too |
-| 1.1 | runs/018_release_1_1.rst, runs/019_release_1_1_release_bars.rst | 504d19c (`SIGNOFF_RECORD=1 make signoff`), 476e20d (`SIGNOFF_RELEASE=1 make signoff`, same GDS) | SIGNOFF PASS at both levels, under the release bars too; the partition's Liberty views were timed with no wires (run 020) |
+| 1.1 | runs/018_release_1_1.rst, runs/019_release_1_1_release_bars.rst | 504d19c (`SIGNOFF_RECORD=1 make signoff`), 476e20d (`SIGNOFF_RELEASE=1 make signoff`, same GDS) | SIGNOFF PASS at both levels, under the release bars too; the partition's Liberty views were timed with no wires (run 020), so its views are withdrawn |
+| 1.1.1 | runs/021_signoff_views_on_wires.rst, runs/022_release_1_1_1.rst | 2b23ee3 (`SIGNOFF_RECORD=1 make signoff`), e131bb4 (`SIGNOFF_RELEASE=1 make signoff`, same GDS, lock check passing) | SIGNOFF PASS at both levels under the release bars, timing views on extracted wires |
 
-Release 1.0 stays at 4a7c56f, with its own constraints, flow and runs/signoff.csv. Its build was not repeated for release 1.1.
+Release 1.0 stays at 4a7c56f, with its own constraints, flow and runs/signoff.csv. Its build was not repeated for release 1.1. Release 1.1's commit 476e20d and release 1.1.1's commit e131bb4 each build from their own checkout.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +20.2 ps; top +25.2 ps against the partition's views; flat across both levels +4.9 ps | run 019 (`SIGNOFF_RELEASE=1 make signoff` at 476e20d) |
-| hold (10 ps uncertainty) | slack >= 0 | partition +4.8 ps (shift, FF); top +4.3 ps against the views; flat +5.7 ps at FF in both modes | run 019 |
+| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +20.2 ps; top +24.7 ps against the partition's views; flat across both levels +4.9 ps | run 022 (`SIGNOFF_RELEASE=1 make signoff` at e131bb4) |
+| hold (10 ps uncertainty) | slack >= 0 | partition +4.8 ps (shift, FF); top +5.2 ps against the views; flat +7.7 ps at FF in both modes | run 022 |
 | ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency` at 6a43759, doc/latency.rst |
-| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 019 |
-| hashed destinations | reported | 89.22 GB/s | bench `hashed`, both sign-off runs of run 019 |
+| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 022 |
+| hashed destinations | reported | 89.22 GB/s | bench `hashed`, both sign-off runs of run 022 |
 | partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, core 1.50:1 (117.018 x 78.030 um in a 119.178 x 80.190 um die) | runs/003_partition_floorplan.rst |
 | channels between partitions | <= 12 um | 9.990 to 10.038 um | `make check-top-floorplan` on run 012's rebuild of run 011's layouts; the top floorplan is unchanged since |
-| layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 019 |
-| SLVT share | <= 32% of cells | partition 5.3%, top 2.3% | `make check-slvt`, run 019 |
-| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 1.31% VDD and 1.34% VSS; both added 1.73% and 1.76% | run 019 (sign-off and `make check-ir-sum`) |
-| power, workload run at TT | reported | partition 60.6 mW; top 508.9 mW with eight partitions | run 019 |
-| cells, partition | about 21,000 | 20,985 at OPEN_COPIES = 16 synthesized, 26,773 routed with 2,716 hold buffers | run 019, `make hold-report-partition` on run 017's b11j |
-| cells, top | about 18,000 | 28,952 synthesized (7,673 of them inverters behind QN-only flops), 47,938 routed with 1,057 hold buffers | run 019, `make hold-report-top` on run 017's b11j |
-| partition port budgets, maximum and minimum, SS and FF | every group within both | met; least margin 4.7 ps (`xbar_out` minimum at SS); ring clock offsets -11.6 to 137.9 ps against -25 to 140 | `make budget-report`, runs 017 to 019 |
-| bench mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 86.7% and 100% | run 019 |
-| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 019 |
+| layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 022 |
+| SLVT share | <= 32% of cells | partition 5.3%, top 3.5% | `make check-slvt`, run 022 |
+| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.42%; top 1.31% VDD and 1.34% VSS; both added 1.73% and 1.76% | run 022 (sign-off and `make check-ir-sum`) |
+| power, workload run at TT | reported | partition 60.6 mW; top 508.6 mW with eight partitions | run 022 |
+| cells, partition | about 21,000 | 20,985 at OPEN_COPIES = 16 synthesized, 26,773 routed with 2,716 hold buffers | run 022, `make cell-kind-report` on run 021's build |
+| cells, top | about 18,000 | 28,952 synthesized (6,665 of them inverters behind QN-only flops), 47,467 routed with 662 hold buffers | run 022, `make cell-kind-report` and `make inverter-report` on run 021's build |
+| partition port budgets, maximum and minimum, SS and FF | every group within both | met; least margin 19.7 ps (`ring_in` minimum at FF); ring clock offsets inside -25 to 140 ps, the late edge at 136.1 ps | `make budget-report`, runs 020 and 022 |
+| bench mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 95%; top 86.7% and 100% | run 022 |
+| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 022 |
 
-Figures from the flow's own reports and the top's sign-off timing use the partition's Liberty views at the top, which in release 1.1 were timed with no wires (run 020). Only flat timing reads both levels' netlists and extracted wires.
+The top's sign-off timing uses the partition's Liberty views, which from release 1.1.1 on are timed on extracted wires. Flat timing reads both levels' netlists and extracted wires.
 
-## Status of release 1.1
+## Status of release 1.1.1
 
 Closed:
 
-- Both levels are signed off under the release bars. `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of 476e20d ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, its record check compared every figure with runs/signoff.csv, and flat timing across both levels and every project check passed (run 019). The figures had been recorded by `SIGNOFF_RECORD=1 make signoff` at 504d19c on the same GDS (run 018).
-- Every partition port group keeps its maximum and minimum budget at SS and FF on the routed top, and every partition's ring clock offset lies inside the range that its shift constraints close. `make budget-report` fails on a miss and is one of the project checks (doc/budgets.rst, runs/017_port_budgets_and_ring_offset.rst).
-- The partition pads its slice ports' hold on the port registers' branches, and the top pads none of them. The top's hold buffers fell from 6,104 to 1,057 (run 017).
-- The flow's final timing of the top reads OpenROAD's extraction, as sign-off does, and agrees with sign-off within +1 and -10 ps at every endpoint but output ports (runs/016_timer_correlation.rst).
-- Every ring reset of the benches lasts the interface's 16 ring cycles, and slot 41's mutant survivor is caught (doc/verification.rst).
-- `make signoff` compares with runs/signoff.csv unless `SIGNOFF_RECORD=1`, draws its pictures under build/ (`make pictures` copies them), and `make handoff` writes an SDC view for each level, mode and corner (runs/015_handoff_sdc_corners.rst).
+- Both levels are signed off under the release bars. `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of e131bb4 inside the project's tree ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, with the lock check passing at both levels, the record check comparing every figure with runs/signoff.csv, and flat timing and every project check passing (run 022). The figures had been recorded at 2b23ee3 on the same GDS (run 021).
+- The partition's timing views are timed on extracted wires (run 020), and `make handoff` of run 022 rebuilt them (doc/integration.rst). Release 1.1's views are withdrawn.
+- The top's DRC deck ran on 646 of its 1,428 windows over the default draw and seeds 1 to 4, all passing (run 022). The partition's draws of run 018 carry over, since its GDS is unchanged.
+- The testbench under tb/ is locked, and the sign-off command's lock check compares it with every run.
+- Every partition port group keeps its budgets at SS and FF on the routed top, and every ring clock offset lies inside the range that the partition's shift constraints close (`make budget-report`).
 
-Open:
+Open, the known limits of release 1.1 carried over:
 
-- The partition's Liberty views of release 1.1 were timed with no wires, so its hand-off Liberty and the top's own timing against it are wrong (section After release 1.1). The layouts stand on flat timing, which passed.
-- The known limits of doc/integration.rst (section Status): hashed destinations at 89.22 GB/s, the register-file model's read-error hook, the surviving mutants, thin hold at the top, the ring clock offset inside its range, the slice ports' minimum budgets, and the sampled DRC windows.
+- The slice minimum budgets carry about 12 ps from the faulty views, so the partition pads more hold than it needs.
+- The partition's routed repair does not time on extracted wires (runs/020_views_on_extracted_wires.rst).
+- Top hold is thin (+5.2 ps at sign-off).
+- The ring clock offset's late edge is inside its range by 3.9 ps.
+- Mutant survivors: partition slots 7, 16 and 100 (slot 100's equivalence run was undecided), top slots 0, 9, 16 and 25.
+- One-cycle ring resets are no longer run.
+- DRC is sampled: 646 of 1,428 windows at the top and 70 of 108 in the partition.
+- The rest of doc/integration.rst, section Status: hashed destinations at 89.22 GB/s and the register-file model's read-error hook.
 
-## After release 1.1
+## After release 1.1.1
 
-The partition's view sessions wrote their extraction's SPEF but never read it back, so every arc of the partition's timing views was timed with no wires. At SS the views gave the slice outputs' clock to output up to 154 ps early and the slice inputs' hold arcs up to 85 ps high, which was the views' unexplained hold excess at the slice pins (runs/020_views_on_extracted_wires.rst). This commit's flow reads the SPEF back. The partition's layout is unchanged (GDS d2047b9b... again), and the top, which the flow times against the views, is rebuilt:
+The commits after e131bb4 work toward release 1.2, which takes out the overhead in cells, hold buffers, inverters and power. None of them is signed off. On the main build (run 024):
 
-| figure, top | release 1.1 (run 019) | this commit (run 021) |
+| change | reason | effect |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS under the release bars | SIGNOFF PASS, figures recorded, no release bars |
-| sign-off timing against the views: setup at SS / hold | +25.2 / +4.3 ps | +24.7 / +5.2 ps |
-| flat timing: setup at SS / hold at FF | +4.9 / +5.7 ps | +4.9 / +7.7 ps |
-| budget report: least margin | 4.7 ps | 19.7 ps (run 020) |
-| static IR drop, VDD / VSS; power at TT | 1.31% / 1.34%; 508.9 mW | 1.31% / 1.34%; 508.6 mW |
-| routed cells / hold buffers | 47,938 / 1,057 | 47,467 / 662 (run 020) |
+| scan chains regrouped by leaf clock net after the tree | 448 of 473 padded shift hops joined two leaf nets | partition scan hold buffers 478 to about 100, top 630 to about 125 |
+| slice output minimum budget -70 to 20 ps, spine outputs -10 to -5 ps, `ring_rst_n` 0 ps | the top's timing against views with wires held slice outputs with 105.1 ps of hold slack | partition output hold buffers 843 to about 20 |
+| ring_clk branch balanced on the latest partition pin | far columns' offsets came 15 ps late and left the range at SS | offsets 25 to 33 ps at FF |
+| top setup repair with a 10 ps margin | flat timing read hub inputs 6 ps worse | flat setup +15.7 ps |
+| register polarity in the RTL (doc/specification.rst, section Register polarity) | `make inverter-report`: 6,665 top inverters behind QN-only flops | 898 at the top and 1,142 in the partition, by synthesis |
 
-The partition's figures are those of release 1.1. `SIGNOFF_RELEASE=1 make signoff` on this commit was not run, and the README's results table above stays release 1.1's until it is. The layout pictures are of run 021's build.
+Before the RTL change the flow gave 1,779 hold buffers in each partition and 329 at the top (14,561 in all, against 22,390 in release 1.1.1), with the budget report and flat timing passing. `make cell-kind-report` and `make power-report` give the cells and power by kind (doc/budgets.rst).
 
 ## RTL freeze
 
