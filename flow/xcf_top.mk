@@ -13,6 +13,8 @@ TOP_CONGESTION_IMAGE := $(TOP_PICTURES)/xcf_top_congestion.png
 # LIBRARIES
 TOP_VT       := LVT RVT SLVT
 TOP_SITE     := asap7sc7p5t
+# The stock list. The partition's trials of the barred families (run 023)
+# were not repeated here, so the delay cells stay out of the top's repair.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx* ICG*
 
 # FLOORPLAN

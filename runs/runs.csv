@@ -54,3 +54,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 022_release_1_1_1,2026-12-24,xcf_top,signoff,24.7,0,5.2,,0,137639.6,60.3,47467,e131bb4,SIGNOFF_RELEASE=1 make signoff from a clean checkout inside the tree: SIGNOFF PASS at both levels with the lock check passing and 18 of 18 record items compared; same GDS as run 021; flat +4.9 / +7.7 and project checks pass; top DRC 646 of 1428 windows over five draws
 024_hold_buffers_by_cause,2026-12-24,xcf_partition,route,19.6,0,12.5,,0,9130.9,57.6,25573,9136ae6,scan order by leaf net and minimum budgets on views with wires: 1799 hold buffers (2716); no sign-off run
 024_hold_buffers_by_cause,2026-12-24,xcf_top,route,22.2,0,7.1,,0,137639.6,60.3,44066,9136ae6,rebuilt on the partition of this row and the register polarity RTL: 449 hold buffers (662); budget report and flat +19.6 / +7.6 pass; no sign-off run
+023_dont_use_trials,2026-12-24,xcf_partition,route,17.2,0,10.2,,0,9130.9,56.3,25497,e131bb4,trial logic_xp_bound: delay cells as hold buffers and fractional logic freed in layout; 1545 hold buffers (2716); sign-off --only slack electrical routing +27.1 / +9.7
+023_dont_use_trials,2026-12-24,xcf_top,route,22.0,0,3.0,,0,137639.6,60.4,47408,e131bb4,rebuilt on the views of logic_xp_bound with the top settings unchanged; 699 hold buffers (662); no sign-off

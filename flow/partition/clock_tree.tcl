@@ -37,7 +37,7 @@ source $::env(PARTITION_SCRIPTS)/constraints.tcl
 # SETUP AND HOLD
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $clock_tree(hold_margin)
+repair_hold -hold_margin $clock_tree(hold_margin)
 detailed_placement
 check_placement -verbose
 global_connect

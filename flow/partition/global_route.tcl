@@ -10,7 +10,7 @@ global_route
 # Hold estimated on placement reads better than after routing.
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $clock_tree(hold_margin)
+repair_hold -hold_margin $clock_tree(hold_margin)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -7,7 +7,7 @@ source $::env(FLOW_SETTINGS)/clock_tree.tcl
 # outputs, whose hold counts from the shift clock's mean arrival, which the
 # longer clk tree sets. This session reads the shift SDC alone.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $clock_tree(hold_margin) {*}$::env(HOLD_OPTIONS)
+repair_hold -hold_margin $clock_tree(hold_margin) {*}$::env(HOLD_OPTIONS)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -47,7 +47,7 @@ if {![info exists ::env(SHIFT_MODE)]} {
   unset_dont_touch $hold_buffers
 }
 set hold_options [expr {[info exists ::env(HOLD_OPTIONS)] ? $::env(HOLD_OPTIONS) : ""}]
-repair_timing -hold -hold_margin $clock_tree(hold_margin) {*}$hold_options
+repair_hold -hold_margin $clock_tree(hold_margin) {*}$hold_options
 detailed_placement
 check_placement -verbose
 global_connect

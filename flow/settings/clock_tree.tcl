@@ -10,4 +10,10 @@ set clock_tree(port_gate_vt) L   ;# clock gates enabled from a port
 # The fakeregfile inputs want 50 ps of hold at every corner. The margin also
 # covers what flat timing reads worse than the block alone.
 set clock_tree(hold_margin) 10   ;# ps
-set clock_tree(hold_buffer) BUFx2_ASAP7_75t_R
+
+# The kit's delay cells give two to three times the hold delay of BUFx2 for
+# their area. Repair inserts the smallest cell it is given, so HB1 is left out
+# of the functional sessions. The shift sessions keep it for a fine step on
+# the ring node's paths, which run close to their functional bound.
+set clock_tree(hold_buffer)       {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set clock_tree(shift_hold_buffer) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
