@@ -41,6 +41,8 @@ flow_source $platform/setRC.tcl
 # Flops are limited to those with a scan twin (DFFHQN to SDFH), because the
 # layout swaps them by odb. Scan flops, latches and clock gates come only from
 # the layout or from instances in the RTL. The weak *xp* cells follow the platform.
+# Layout may use the fractional-drive logic, but a netlist mapped with it
+# missed setup by 62 ps after routing, behind an XNOR2xp5 into 15.7 fF (run 023).
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQx4_* DFFLQN*_ASAP7* DFFASRHQNx1_*
