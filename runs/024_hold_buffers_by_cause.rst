@@ -63,10 +63,15 @@ Results
      - 449
      - pass
      - +19.6 / +7.6 ps
+   * - with the delay cells and fractional-drive logic of run 023 (d1fd3dc)
+     - 1,176
+     - 423
+     - pass
+     - +13.7 / +6.7 ps
 
 The last build gives 8 x 1,779 + 329 = 14,561 hold buffers, 35% fewer than release 1.1.1 and short of the target of 11,195. Its partition classes are slice inputs 451 to 474, spine inputs 139 to 154, ring node 418 to 464, other internal paths (mostly the register files' write data, which needs 50 ps of hold) 598 to 624, and scan shift hops 80 to 101. Between rebuilds of one class's fix the other classes moved by up to 60 buffers each, so a single build's figure is good to about that much.
 
-The last row is the layout of commit 9136ae6, the constraints and flow as committed with the RTL of run 025. Its partition has 25,573 routed cells (26,773 in release 1.1.1) and its top 44,066 (47,467), counted by ``make cell-kind-report``, which passed at both levels. The flow's own timing read +19.6 / +12.5 ps in the partition and +22.2 / +7.1 ps at the top, with no router markers, and flat timing passed at +19.6 / +7.6 ps. In all it carries 8 x 1,799 + 449 = 14,841 hold buffers.
+The last row is the layout of commit 9136ae6, the constraints and flow as committed with the RTL of run 025. Its partition has 25,573 routed cells (26,773 in release 1.1.1) and its top 44,066 (47,467), counted by ``make cell-kind-report``, which passed at both levels. The flow's own timing read +19.6 / +12.5 ps in the partition and +22.2 / +7.1 ps at the top, with no router markers, and flat timing passed at +19.6 / +7.6 ps. In all it carries 8 x 1,799 + 449 = 14,841 hold buffers. With the hold repair of run 023 added (commit d1fd3dc, the last row) the partition has 1,176 (slice inputs 176, spine inputs 258, ring inputs 10, port outputs 116, ring node 211, scan shift hops 49, other internal paths 356) and 24,993 cells, the top 423 and 43,226 cells, and in all 8 x 1,176 + 423 = 9,831, under the target of 11,195. The flow read +12.8 / +11.5 ps in the partition and +24.8 / +5.7 ps at the top, and the budget report and flat timing (+13.7 / +6.7 ps) passed.
 
 What was not done
 -----------------
@@ -74,4 +79,4 @@ What was not done
 * No sign-off run was made on any of these builds.
 * The ring clock offset range of the partition's shift constraints was not narrowed, although the top now delivers it within about -6 to 125 ps.
 * The slice input registers keep their clock, since the sign-off clocks check bounds port registers to 44.4 ps from the mean.
-* The hold buffer cells and fractional drives that the dont-use lists shut out were not tried in these builds.
+* The partition's hold repair with delay cells (run 023) came in only for the last build.

@@ -56,3 +56,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 024_hold_buffers_by_cause,2026-12-24,xcf_top,route,22.2,0,7.1,,0,137639.6,60.3,44066,9136ae6,rebuilt on the partition of this row and the register polarity RTL: 449 hold buffers (662); budget report and flat +19.6 / +7.6 pass; no sign-off run
 023_dont_use_trials,2026-12-24,xcf_partition,route,17.2,0,10.2,,0,9130.9,56.3,25497,e131bb4,trial logic_xp_bound: delay cells as hold buffers and fractional logic freed in layout; 1545 hold buffers (2716); sign-off --only slack electrical routing +27.1 / +9.7
 023_dont_use_trials,2026-12-24,xcf_top,route,22.0,0,3.0,,0,137639.6,60.4,47408,e131bb4,rebuilt on the views of logic_xp_bound with the top settings unchanged; 699 hold buffers (662); no sign-off
+024_hold_buffers_by_cause,2026-12-24,xcf_partition,route,12.8,0,11.5,,0,9130.9,56.2,24993,d1fd3dc,with the delay-cell hold repair of run 023: 1176 hold buffers; no sign-off run
+024_hold_buffers_by_cause,2026-12-24,xcf_top,route,24.8,0,5.7,,0,137639.6,60.2,43226,d1fd3dc,423 hold buffers; 8 x 1176 + 423 = 9831 in all; budget report and flat +13.7 / +6.7 pass; no sign-off run

@@ -71,8 +71,9 @@ The commits after e131bb4 work toward release 1.2, which takes out the overhead 
 | ring_clk branch balanced on the latest partition pin | far columns' offsets came 15 ps late and left the range at SS | offsets 25 to 33 ps at FF |
 | top setup repair with a 10 ps margin | flat timing read hub inputs 6 ps worse | flat setup +15.7 ps |
 | register polarity in the RTL (doc/specification.rst, section Register polarity) | `make inverter-report`: 6,665 top inverters behind QN-only flops | 898 at the top and 1,142 in the partition, by synthesis |
+| hold repair with the kit's delay cells, fractional-drive logic in layout | hold repair chose BUFx2, which gives 14.3 ps at FF against HB4's 40.2 ps (run 023) | partition hold buffers 1,799 to 1,176 |
 
-Before the RTL change the flow gave 1,779 hold buffers in each partition and 329 at the top (14,561 in all, against 22,390 in release 1.1.1), with the budget report and flat timing passing. `make cell-kind-report` and `make power-report` give the cells and power by kind (doc/budgets.rst).
+With all of these the flow gives 1,176 hold buffers in each partition and 423 at the top, 9,831 in all against 22,390 in release 1.1.1, with 24,993 and 43,226 routed cells, and the budget report and flat timing (+13.7 / +6.7 ps) passing (runs/024_hold_buffers_by_cause.rst). The power and sign-off of this layout have not been run. `make cell-kind-report` and `make power-report` give the cells and power by kind (doc/budgets.rst).
 
 ## RTL freeze
 
