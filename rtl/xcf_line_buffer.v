@@ -145,6 +145,7 @@ module xcf_line_buffer (
 
     xcf_ram_128x64 u_data_0_0 (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (read_pair_0),
         .read_address  (read_address),
         .read_data     (read_data_0_0),
@@ -156,6 +157,7 @@ module xcf_line_buffer (
 
     xcf_ram_128x64 u_data_0_1 (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (read_pair_0),
         .read_address  (read_address),
         .read_data     (read_data_0_1),
@@ -167,6 +169,7 @@ module xcf_line_buffer (
 
     xcf_ram_128x64 u_data_1_0 (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (read_pair_1),
         .read_address  (read_address),
         .read_data     (read_data_1_0),
@@ -178,6 +181,7 @@ module xcf_line_buffer (
 
     xcf_ram_128x64 u_data_1_1 (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (read_pair_1),
         .read_address  (read_address),
         .read_data     (read_data_1_1),
@@ -205,6 +209,7 @@ module xcf_line_buffer (
 
     xcf_ram_64x64 u_check (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (beat_read_enable),
         .read_address  (beat_read_slot),
         .read_data     (check_read_data),
@@ -217,6 +222,7 @@ module xcf_line_buffer (
     // HEADER MACRO
     xcf_ram_64x64 u_header (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (header_read_enable),
         .read_address  (header_read_slot),
         .read_data     (header_read_data),

@@ -2,6 +2,7 @@
 
 module xcf_ram_64x64 (
     input  wire        clk,
+    input  wire        scan_en,
 
     input  wire        read_enable,
     input  wire [5:0]  read_address,
@@ -13,15 +14,37 @@ module xcf_ram_64x64 (
     input  wire [63:0] write_mask
 );
 
+    // Each port's clock runs only in the cycles that use the port: the
+    // macro's clock pins draw their energy at every edge, whatever the
+    // enables. A read that is gated off keeps the last read word, as the
+    // macro does with read_enable low, and a write that is gated off writes
+    // nothing. The enables stay on the macro's pins as well.
+    wire read_clk;
+    wire write_clk;
+
+    xcf_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    xcf_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
     fakeregfile_64x64 u_macro (
         .rdata_out (read_data),
         .raddr_in  (read_address),
         .ren_in    (read_enable),
-        .rclk      (clk),
+        .rclk      (read_clk),
         .wdata_in  (write_data),
         .waddr_in  (write_address),
         .wen_in    (write_enable),
-        .wclk      (clk),
+        .wclk      (write_clk),
         .wmask_in  (write_mask)
     );
 
