@@ -339,14 +339,14 @@ Shifting overwrites every flop, including the handshake state between the two do
 Clocking
 --------
 
-``clk`` and ``ring_clk`` enter the top on its west edge and reach every partition as pins. There is no divided or generated clock. Every macro uses ``clk`` for its read and write clocks.
+``clk`` and ``ring_clk`` enter the top on its west edge and reach every partition as pins. There is no divided or generated clock. Every macro takes its read and write clocks from ``clk``, each through a clock gate of its own.
 
 Signals cross between the domains only in the ring nodes and the reset control:
 
 * Each reset has a two-stage synchronizer on its own clock.
 * Each ring node crosses a four-phase request and acknowledge, each through a two-stage synchronizer. Address, data and status sit in hold registers that do not change while the handshake holds them, so they cross without synchronizers.
 
-Synchronizers, clock gates and macros each sit behind a wrapper. Clock gates use one wrapper around the kit's integrated clock-gating cell, with its test enable on ``scan_en``. Pipeline and queue registers are gated by their valid or write enable. Each copy's line total in the completion tracker has a gate of its own, open at the copy's open and in reset.
+Synchronizers, clock gates and macros each sit behind a wrapper. Clock gates use one wrapper around the kit's integrated clock-gating cell, with its test enable on ``scan_en``. Pipeline and queue registers are gated by their valid or write enable. Each copy's line total in the completion tracker has a gate of its own, open at the copy's open and in reset. Each register file's read clock is gated by its read enable and its write clock by its write enable, since the macro's clock pins draw their energy at every edge, whatever the enables (doc/budgets.rst, section Power by part). A gated read keeps the last read word, as the macro does with its read enable low, so the gates change no value at the wrapper's ports.
 
 Hold on the hops from the crossbar into the partitions depends on the top's clock tree. The partition's own tree adds its insertion delay after the partition's clock pin, so the capturing ``xbar_in`` register is clocked later than the top's launching register by that delay, unless the top's tree reaches the partition pins early by the same amount. The top's tree therefore hangs the partitions' clock pins on branches of their own, balanced against the insertion delay of the partition's timing view to within 10 ps (flow/xcf_top.mk, section Clock tree).
 

@@ -252,6 +252,39 @@ power-report-partition:
 power-report-top: power-report-partition
 	$(call power_level,xcf_top,$(POWER_TOP_DEF),$(POWER_TOP_SPEF),$(POWER_TOP_ACTIVITY),$(SCAN_TOP_PARTITION_LEF),$(POWER_TOP_PARTITION_LIB),$(POWER_BUILD)/xcf_partition.rpt)
 
+# CLOCK GATING COVERAGE
+# Each level's share of flops and register file clock pins behind a clock
+# gate, and each gate's enable activity, on the sign-off run's workload
+# activity. Not one of the checks, for the same reason as the power report.
+GATING_TIMEOUT_S ?= 1800
+
+# $(call gating_level,LEVEL,DEF,ACTIVITY,MORE LEFS)
+define gating_level
+	@mkdir -p $(CHECKS_BUILD)/clock_gating
+	@rm -f $(CHECKS_BUILD)/clock_gating/$(1).rpt
+	@GATING_LEFS="$(CHECKS_LEFS) $(4)" GATING_DEF=$(2) GATING_ACTIVITY=$(3) GATING_CLOCK_PORTS="clk ring_clk" \
+	    GATING_REPORT=$(CHECKS_BUILD)/clock_gating/$(1).rpt \
+	    timeout $(GATING_TIMEOUT_S) openroad -no_splash -no_init -threads 4 -exit $(ROOT)/scripts/clock_gating_report.tcl \
+	    > $(CHECKS_BUILD)/clock_gating/$(1).log 2>&1; status=$$?; \
+	sed -n '1,/^edges passed/p' $(CHECKS_BUILD)/clock_gating/$(1).rpt 2>/dev/null; grep '^FAIL\|^PASS' $(CHECKS_BUILD)/clock_gating/$(1).log; \
+	test $$status -eq 0 && test -s $(CHECKS_BUILD)/clock_gating/$(1).rpt && grep -q '^PASS' $(CHECKS_BUILD)/clock_gating/$(1).log \
+	    || { grep -m 5 "Error\|ERROR" $(CHECKS_BUILD)/clock_gating/$(1).log; echo "FAIL clock gating $(1), exit $$status, log $(CHECKS_BUILD)/clock_gating/$(1).log"; exit 1; }
+endef
+
+.PHONY: clock-gating-report clock-gating-report-partition clock-gating-report-top
+clock-gating-report:
+	@status=0; \
+	for level in partition top; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-gating-report-$$level || status=1; \
+	done; \
+	exit $$status
+
+clock-gating-report-partition:
+	$(call gating_level,xcf_partition,$(POWER_PARTITION_DEF),$(POWER_PARTITION_ACTIVITY),)
+
+clock-gating-report-top:
+	$(call gating_level,xcf_top,$(POWER_TOP_DEF),$(POWER_TOP_ACTIVITY),$(SCAN_TOP_PARTITION_LEF))
+
 # INVERTERS BEHIND THE FLOPS
 # The kit's flops give only an inverted output, so the report classes every
 # inverter on such an output by what it drives, in each level's netlist.

@@ -105,6 +105,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make hold-report-partition` | the partition's hold buffers by class in func and shift |
 | `make cell-kind-report` | each level's routed cells by kind and area, and by the stage that added them, with the hold buffers by the classes of the hold reports; fails when the kinds do not add up |
 | `make power-report` | each level's power at TT on the sign-off run's workload activity, by clock network, registers, logic, hold buffers and macros |
+| `make clock-gating-report` | each level's share of flops and register file clock pins behind a clock gate, and each gate's enable activity, on the sign-off run's workload activity |
 | `make checks` | scan shift through every chain, four-state runs, SLVT share, summed IR drop, port-register clock arrival, bump list, partition port budgets, cells by kind |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` on each level, whose record check compares the main figures with runs/signoff.csv (`SIGNOFF_RELEASE=1` adds the release bars, and `SIGNOFF_RECORD=1` rewrites runs/signoff.csv instead of comparing, for a change that moves the figures, in a run without the release bars, since the sign-off command records in no release run) |
 | `make pictures` | the layout and congestion pictures of both levels, drawn under build/ by `picture-partition` and `picture-top`, copied over doc/images |
