@@ -178,11 +178,18 @@ foreach kind {flop macro_pin block_pin} {
   dict set gated $kind 0
   dict set edges $kind 0.0
 }
+set free [dict create]
 foreach sink $sinks {
   lassign $sink kind name pin gate root
   dict incr count $kind
   if {$gate eq ""} {
     dict set edges $kind [expr {[dict get $edges $kind] + 1.0}]
+    if {$kind eq "flop"} {
+      # the module instance that holds the flop, or the level itself
+      set plain [string map {\\ {}} $name]
+      set unit [expr {[regexp {^(u_[^.]+)\.} $plain -> unit] ? $unit : "(level)"}]
+      dict incr free "$unit $root"
+    }
   } else {
     dict incr gated $kind
     dict set edges $kind [expr {[dict get $edges $kind] + [dict get $gates $gate passed]}]
@@ -204,6 +211,12 @@ foreach {kind title} {flop "flops" macro_pin "register file clock pins" block_pi
 }
 puts $channel ""
 puts $channel "edges passed: the sinks' rising clock edges on the workload as a share of their clock's, a free sink counting all"
+puts $channel ""
+puts $channel [format "%-40s %-10s %8s" "flops behind no gate, by unit" clock flops]
+foreach key [lsort [dict keys $free]] {
+  lassign $key unit root
+  puts $channel [format "%-40s %-10s %8d" $unit $root [dict get $free $key]]
+}
 puts $channel ""
 puts $channel [format "%-64s %6s %6s %10s %12s" "clock gate" flops macros "ENA high" "edges passed"]
 foreach name [lsort -dictionary [dict keys $gates]] {
