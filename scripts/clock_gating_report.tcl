@@ -225,4 +225,5 @@ foreach name [lsort -dictionary [dict keys $gates]] {
     [dict get $gate macro_pins] [expr {100.0 * [dict get $gate enable_duty]}] [expr {100.0 * [dict get $gate passed]}]]
 }
 close $channel
-puts "PASS  [dict size $gates] clock gates, [dict get $gated flop] of $flops flops and [dict get $gated macro_pin] of [dict get $count macro_pin] register file clock pins behind a gate"
+set macro_text [expr {[dict get $count macro_pin] > 0 ? " and [dict get $gated macro_pin] of [dict get $count macro_pin] register file clock pins" : ""}]
+puts "PASS  [dict size $gates] clock gates, [dict get $gated flop] of $flops flops$macro_text behind a gate"
