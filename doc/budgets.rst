@@ -246,6 +246,81 @@ The least margins are ``xbar_out``'s minimum at SS (4.7 ps) and the credit and c
 Hold buffers by class
 ---------------------
 
+Release 1.1.1 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold buffers of each class in release 1.1.1 (run 021's build of 2b23ee3, the layout of e131bb4) and in release 1.2 (run 028's build of c44ccc2), from ``make hold-report-partition`` and ``make hold-report-top`` on each build, with the change that moved each class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and class
+     - release 1.1.1
+     - release 1.2
+     - cause and fix
+   * - partition, slice inputs
+     - 451
+     - 288
+     - the delay cells of run 023 pad each path with fewer cells; the port registers keep their clock (section What is not covered)
+   * - partition, spine inputs
+     - 148
+     - 163
+     - rebuild noise, within the spread of run 023's seeds
+   * - partition, ring inputs
+     - 20
+     - 10
+     - ``ring_rst_n`` in a list of its own at 0 ps (section Minimum budgets)
+   * - partition, port outputs
+     - 843
+     - 0
+     - slice output minimum budget -70 to 20 ps and spine outputs -10 to -5 ps, derived again on views with wires
+   * - partition, ring node between ``clk`` and ``ring_clk``
+     - 410
+     - 191
+     - delay cells; the shift range of -25 to 140 ps is unchanged, since a range of 0 to 140 ps failed the budget report (run 027)
+   * - partition, scan shift hops
+     - 307
+     - 51
+     - chains regrouped by leaf clock net after the tree (run 024)
+   * - partition, other internal paths
+     - 537
+     - 315
+     - delay cells on the register files' write data, which needs about 50 ps of hold
+   * - partition, total
+     - 2,716
+     - 1,018
+     -
+   * - top, scan shift hops
+     - 490
+     - 155
+     - chains regrouped by leaf clock net after the tree
+   * - top, crossbar hops from the partitions
+     - 0
+     - 8
+     - rebuild noise
+   * - top, ring
+     - 25
+     - 26
+     -
+   * - top, other
+     - 119
+     - 196
+     - not traced to a cause; the class's worst path is a hub input into the completion tracker (``hub_open_copy[2]``)
+   * - top, timed in the shift mode only
+     - 28
+     - 19
+     -
+   * - top, total
+     - 662
+     - 404
+     -
+   * - both levels, 8 x partition + top
+     - 22,390
+     - 8,548
+     - target at most 11,195
+
+The earlier tables below come from the builds of release 1.0 (run 012) and of b11j, on the way to release 1.1.
+
 The top's hold buffers from ``make hold-report-top`` (fast corner, extracted wires), before and after, in ps. Skew is the capture clock's arrival less the launch clock's, flat, as the mean over a class's chains.
 
 .. list-table::
@@ -485,6 +560,90 @@ Cells of release 1.1.1 (run 021's build of 2b23ee3, the layout of e131bb4):
 
 Each level's hold report has classes of its own, and a dash marks a class that the level's report does not have. The top's classes that hold no buffer (slice outputs, crossbar hops) are left out. The routed cells and their areas equal run 021's sign-off figures (26,773 and 3,721.6 um2, 47,467 and 6,372.9 um2). Of the top's 7,669 synthesized inverters, 6,659 stand behind its 7,884 flops in the routed layout, and in the partition 1,632 stand behind its 3,486 flops.
 
+Cells of release 1.2 (run 028's build of c44ccc2) against release 1.1.1, by the same rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - partition, 1.1.1
+     - partition, 1.2
+     - top, 1.1.1
+     - top, 1.2
+   * - clock tree buffers and inverters
+     - 415
+     - 364
+     - 555
+     - 710
+   * - clock gates
+     - 76
+     - 88
+     - 40
+     - 56
+   * - flops
+     - 3,486
+     - 3,486
+     - 7,884
+     - 7,884
+   * - hold buffers (by class in section Hold buffers by class)
+     - 2,716
+     - 1,018
+     - 662
+     - 404
+   * - port buffers
+     - 689
+     - 690
+     - 2,622
+     - 2,627
+   * - timing repair buffers
+     - 1,822
+     - 2,167
+     - 14,477
+     - 15,280
+   * - design repair buffers
+     - 1
+     - 6
+     - 136
+     - 126
+   * - inverters behind flops
+     - 1,632
+     - 1,014
+     - 6,659
+     - 888
+   * - logic rebuilt by setup repair
+     - 245
+     - 588
+     - 294
+     - 350
+   * - other buffers and inverters
+     - 1,376
+     - 956
+     - 988
+     - 2,745
+   * - tie cells
+     - 332
+     - 332
+     - 1
+     - 17
+   * - other logic
+     - 13,983
+     - 13,689
+     - 13,149
+     - 13,095
+   * - routed cells
+     - 26,773
+     - 24,398
+     - 47,467
+     - 44,182
+   * - routed area, um2
+     - 3,721.6
+     - 3,458.9
+     - 6,372.9
+     - 6,251.3
+
+The partition lost 2,375 routed cells: 1,698 hold buffers, 618 inverters behind flops and 420 other inverters, against 345 more timing repair buffers and 343 more cells rebuilt by setup repair. Its 12 new clock gates are the register files' (section Power by part). The top lost 3,285: 5,771 inverters behind flops and 258 hold buffers, against 803 more timing repair buffers and 1,757 more inverters behind logic gates. The register polarity of run 025 moved those inverters from the flops' outputs into the logic, where synthesis found no gate to take them, so the top's synthesized inverters and buffers left in the layout fell from 7,647 to 3,633. Its 16 new clock gates are the completion tracker's (doc/specification.rst, section Register polarity). The timing repair buffers are mostly those that timing-driven global placement keeps: 13,089 of the top's 15,280 come from ``3_global_place``. A trial that keeps none of them (run 027) replaced 7,404 of them with 7,733 slew repair buffers, since the top's long nets need them either way.
+
+
 Where the top's cells come from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -533,43 +692,130 @@ Power by part
 
 The timer carries activity only from its graph's roots, and never across a clock-to-output arc. The outputs of the register files and partitions, and every cell that only they drive, would then have no activity, whatever was annotated on them. The script therefore reads copies of those views in which the arcs are combinational, and defines no clock, so that the annotation at the clock ports spreads through the trees. A first version with the SDC's clocks and the views as they are gave the top's own part as 19.7 mW, 3.9 mW low.
 
-Power of release 1.1.1 (run 021's build), in mW:
+Power of release 1.1.1 (run 021's build) and of release 1.2 (run 028's build of c44ccc2, with the activity of run 028's sign-off), in mW:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - partition
-     - top's own part
+     - partition, 1.1.1
+     - partition, 1.2
+     - top's own part, 1.1.1
+     - top's own part, 1.2
    * - clock network
      - 1.754
+     - 1.574
      - 3.100
+     - 3.353
    * - registers
      - 3.001
+     - 3.002
      - 6.615
+     - 6.427
    * - combinational logic
      - 1.839
+     - 1.833
      - 13.867
+     - 13.765
    * - hold buffers
      - 0.932 (2,716 buffers)
+     - 0.169 (1,018 buffers)
      - 0.044 (662 buffers)
+     - 0.020 (404 buffers)
    * - macros
      - 37.198 (six register files)
+     - 14.008 (six register files)
+     - eight partitions, below
      - eight partitions, below
    * - level's own total
      - 44.723
+     - 20.587
      - 23.626
+     - 23.565
    * - with eight partitions
      -
+     -
      - 23.626 + 8 x 44.723 = 381.4
+     - 23.565 + 8 x 20.587 = 188.3
+   * - sign-off's power check
+     - 60.6
+     - 36.5
+     - 508.6
+     - 315.5
 
-Sign-off gave 60.6 mW for the partition and 508.6 mW for the top. The top's own part equals sign-off's (23.63 mW), on the same extraction. The partition is 15.9 mW lower, and the top 127.2 mW, which is eight times that. Sign-off adds the register files' full-load figures of its configuration (``[power] macro_mw``, 3.0 mW for each 128x64 and 2.0 mW for each 64x64, 16.0 mW a partition) to what their Liberty states, and our report counts the Liberty alone. The remaining 0.1 mW a partition is the extraction, since sign-off extracts the partition again and we read the flow's SPEF. The register files have a typical model only, and their power is what its tables give, so every macro figure here is an estimate. The hold buffers take 2.1% of the partition's power and 0.2% of the top's own part.
+In release 1.2 the register files' read and write clocks run only in the cycles that use them (run 026), and their part fell from 37.2 to 14.0 mW a partition. The rest of the partition changed by under 0.2 mW a part, the hold buffers by 0.76 mW. The top's clock network grew by its 16 new clock gates and their branches.
+
+In release 1.1.1 sign-off gave 60.6 mW for the partition and 508.6 mW for the top. The top's own part equals sign-off's (23.63 mW), on the same extraction. The partition is 15.9 mW lower, and the top 127.2 mW, which is eight times that. Sign-off adds the register files' full-load figures of its configuration (``[power] macro_mw``, 3.0 mW for each 128x64 and 2.0 mW for each 64x64, 16.0 mW a partition) to what their Liberty states, and our report counts the Liberty alone. The remaining 0.1 mW a partition is the extraction, since sign-off extracts the partition again and we read the flow's SPEF. The register files have a typical model only, and their power is what its tables give, so every macro figure here is an estimate. The hold buffers took 2.1% of the partition's power and 0.2% of the top's own part. In release 1.2 the same holds: sign-off's 36.49 mW for the partition is the report's 20.59 mW and the 16.0 mW of full-load figures, less 0.1 mW of extraction, and its 315.5 mW for the top is the top's own 23.56 mW and eight times 36.49 mW.
 
 The report stops with ``FAIL`` and make exits 2 on a missing input, on activity for under 95% of the pins, and when the parts do not add up. With ``POWER_PARTITION_ACTIVITY=/tmp/none/activity.tcl`` it gave ``FAIL  no file /tmp/none/activity.tcl (POWER_ACTIVITY)``, and with a copy of the activity without the ``u_*`` instances ``FAIL  activity for 94275 of 113585 pins``.
 
 The cell kinds report stops the same way on a missing DEF, LEF or hold list, and when its kinds do not add up to the database's routed cells. That happens when a hold buffer has no class in the list, or when the list names a buffer that the database lacks. With the partition's list cut to its first 2,000 lines, ``make cell-kind-report-partition KINDS_PARTITION_HOLD_LIST=/tmp/kinds/hold_part.list`` gave ``FAIL  kinds hold 26057 cells, the database 26773, 716 hold buffers in no class of the hold report (first hold3265)``, and with ``KINDS_PARTITION_STAGES="2_floorplan /tmp/none.def"`` it gave ``FAIL  no DEF /tmp/none.def of stage 2_floorplan``.
 
 Both reports were run on run 021's build after ``make hold-report-partition`` and ``make hold-report-top`` on the same build. No layout stage and no sign-off check was run for them.
+
+Clock gating
+~~~~~~~~~~~~
+
+``make clock-gating-report`` walks each level's clock network from ``clk`` and ``ring_clk`` through buffers, inverters and the clock pins of clock gates, and gives each clock sink its nearest gate. It reads the final DEF and the workload activity of a sign-off run, and writes ``build/checks/clock_gating/LEVEL.rpt``: the share of flops and register file clock pins behind a gate, the share of their clock edges that pass on the workload, the flops behind no gate by unit, and each gate's enable duty. It is not one of the checks, for the same reason as the power report. On run 028's build of c44ccc2, with run 028's activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and sinks
+     - all
+     - behind a gate
+     - clock edges passed on the workload
+   * - partition, flops
+     - 3,486
+     - 2,327 (66.8%)
+     - 49.7%
+   * - partition, register file clock pins
+     - 12
+     - 12 (100%)
+     - 36.2%
+   * - top, flops
+     - 7,884
+     - 6,584 (83.5%)
+     - 38.1%
+
+The same report on run 021's build of release 1.1.1, with the activity of run 022's sign-off, gave the partition's same 2,327 flops behind its 76 gates (49.7% of the edges passed) and none of its 12 register file clock pins, and the top 6,360 of its 7,884 flops behind 40 gates (80.7%, 40.9% of the edges passed). The top's 16 new gates hold the completion tracker's 224 line-total flops and came with the register polarity of run 025.
+
+Enable duty of the gates on the workload, by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - flops a gate
+     - enable high
+   * - partition: ingress port, decode and crossbar registers, egress output, line buffer input (5 gates)
+     - 159 to 164
+     - 67.1%
+   * - partition: ingress and egress skid registers (2)
+     - 161, 164
+     - 0.2%
+   * - partition: egress beat and line registers, line buffer header pieces (5)
+     - 12 to 55
+     - 67.1% and 17.0%
+   * - partition: scoreboard slot tags (64)
+     - 17
+     - 3.6% on slots 0 to 4, 0.2% on the rest
+   * - partition: register file read and write clocks (12)
+     - one macro pin
+     - 66.9% on the lower data pair and the check bits, 16.7% on the header, 0% on the upper data pair
+   * - top: crossbar destination outputs (8)
+     - 159
+     - 66.9%
+   * - top: crossbar source queue entries (32)
+     - 159
+     - 66.9% on entry 0, 0% on entries 1 to 3
+   * - top: completion tracker line totals (16)
+     - 14
+     - 0.3%
+
+The flops behind no gate are 1,159 in the partition (scoreboard 576, configuration and status registers 288, ring node 146, slot allocator 70, datapath 77, others 2) and 1,300 at the top (completion tracker 411, credit pools 256, crossbar 208, top registers 164, ring node 146, reset control 27, others 88). Registers take 3.0 mW of the partition and 6.4 mW of the top's own part, so gating every free flop could save a few mW in all. That was not done, since the target of 483 mW is met.
+
+The report fails on a missing input, on a clock load that is neither a clock pin nor a repeater, on a flop that the clock network does not reach, and on a gate without activity. With the gates' ENA and GCLK lines taken out of the partition's activity it gave ``FAIL  88 clock gates have no activity on ENA or GCLK in /tmp/gating/no_gates.tcl, first u_scoreboard.g_slot\[43\].u_tag_gate.u_icg``.
 
 What is not covered
 -------------------

@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command judges function, timing, layout and the decks of each level. A few targets of the specification are outside it, and we cover them with short checks of our own: a shift of every scan chain through the layout netlists, a four-state run in which no control output may be unknown after reset, the SLVT share of each level, the IR drop of both levels added together, the top's bump list against its grid, a report of the clock arrival at the partition's port registers, the partition's port budgets against the routed top (doc/budgets.rst, ``make budget-report``), and each level's routed cells by kind, which must add up to the database's count (doc/budgets.rst, ``make cell-kind-report``). ``make checks`` runs them all, and each has its own target. ``make inverter-report`` classes the inverters behind the flops of the synthesized netlists. It judges no target and is not part of ``make checks``.
+The sign-off command judges function, timing, layout and the decks of each level. A few targets of the specification are outside it, and we cover them with short checks of our own: a shift of every scan chain through the layout netlists, a four-state run in which no control output may be unknown after reset, the SLVT share of each level, the IR drop of both levels added together, the top's bump list against its grid, a report of the clock arrival at the partition's port registers, the partition's port budgets against the routed top (doc/budgets.rst, ``make budget-report``), and each level's routed cells by kind, which must add up to the database's count (doc/budgets.rst, ``make cell-kind-report``). ``make checks`` runs them all, and each has its own target. ``make inverter-report`` classes the inverters behind the flops of the synthesized netlists. It judges no target and is not part of ``make checks``. Nor are ``make power-report`` and ``make clock-gating-report``, which read the workload activity that only a sign-off run writes (doc/budgets.rst, sections Power by part and Clock gating).
 
 Every check fails when an input is missing, when a line it reads cannot be parsed, and when a tool crashes or runs out of time. None of them passes by skipping. Outputs go to build/checks/.
 

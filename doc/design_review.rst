@@ -1,7 +1,7 @@
 Pontevedra-XCF design review
 ============================
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs, R22 to R31 are weaknesses that the records of release 1.0 listed or that a clean-checkout sign-off of it showed, R32 was found while explaining one of them after release 1.1, and R33 in the records of runs 019 and 021. The fixes are part of the specification and the interface note.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs, R22 to R31 are weaknesses that the records of release 1.0 listed or that a clean-checkout sign-off of it showed, R32 was found while explaining one of them after release 1.1, R33 in the records of runs 019 and 021, and R34 to R42 in the reports of cells, hold buffers, inverters and power on the layout of release 1.1.1. The fixes are part of the specification and the interface note.
 
 The state of each finding names the run that covers it and its result. The runs are these:
 
@@ -219,6 +219,61 @@ The state of each finding names the run that covers it and its result. The runs 
      - The clean checkout of a release run is placed inside the project's tree, beside the locked files, and the run's record quotes the lock check's line.
      - ``SIGNOFF_RELEASE=1 make signoff``
      - pass: ``PASS  lock  3 of 3 items passed`` at both levels of run 022 (release 1.1.1).
+
+   * - R34
+     - The top grows from 28,952 synthesized cells to 47,467 routed ones in release 1.1.1, and no document says which kinds of cell make up the 17,853 beside its 662 hold buffers.
+     - low
+     - ``make cell-kind-report``, one of the project checks, counts each level's routed cells by kind and area and by the stage that added them, and fails when the kinds do not add up to the database's count. Two thirds of the growth are the buffers that timing-driven global placement keeps. A trial that keeps none of them (run 027) needed 7,733 slew and wire-length repair buffers in their place, so they stay.
+     - ``make cell-kind-report``, run 027
+     - pass: the kinds add up at both levels of release 1.2 (24,398 and 44,182 routed cells, run 028), and the report failed on a cut hold list and on a missing stage DEF (doc/budgets.rst).
+   * - R35
+     - The slice minimum budgets (-50 / -70 ps) carry about 12 ps of the faulty views' pessimism (R32). On run 021's layout the top's timing against views with wires held every slice output with 105.1 ps of hold slack at FF, while the partition padded its port outputs with 843 buffers.
+     - medium
+     - The minimum budgets are derived again on views with wires: slice outputs 20 ps, spine outputs -5 ps, and ``ring_rst_n`` in a list of its own at 0 ps (doc/budgets.rst, section Minimum budgets).
+     - ``make budget-report``, ``make flat-timing``, run 024
+     - pass: the partition's port output class holds no buffer in release 1.2, and the budget report and flat timing pass on its build (run 028).
+   * - R36
+     - Each slice port register has about 400 ps of setup margin on its port side, while the partition pads hold on those ports (451 slice input buffers in release 1.1.1).
+     - low
+     - None: the port registers keep their clock. Clocking them apart from the partition's tree would break the bound of 44.4 ps from the mean that the sign-off clocks check puts on port registers, and the project's port-register clock arrival check.
+     - sign-off clocks check, ``make clock-arrival-report``
+     - open: 288 slice input buffers in release 1.2 (run 028), with the fewer cells of the delay-cell repair.
+   * - R37
+     - The partition pads its ring node for a ring clock offset of -25 to 140 ps (410 buffers in release 1.1.1). Balanced on the mean of the ring pins, the top left four partitions about 15 ps late, and one rebuild put their late edge at 141.9 ps, outside the range.
+     - medium
+     - The top balances the ``ring_clk`` branch on its latest partition pin and trims the others up to it, and the budget report checks each offset against the range.
+     - ``make budget-report``
+     - pass for the offsets: 12.7 to 131.8 ps at SS and 8.7 to 83.2 ps at FF on release 1.2's build (run 028). Open: the class still holds 191 buffers. A range of 0 to 140 ps failed the budget report in two top rebuilds, since each partition's offsets spread over 142 ps across both corners (run 027).
+   * - R38
+     - The scan chains were stitched by placement before the clock tree, and 448 of the partition's 473 padded shift hops joined two leaf nets of the tree (run 024).
+     - medium
+     - flow/scan_order.tcl regroups every run of flops between a chain's fixed links by leaf clock net after the tree, at both levels.
+     - ``make scan-sim``, sign-off ``--only slack``
+     - pass: scan shift hops 307 to 51 in the partition and 490 to 155 at the top, every chain shifts (run 028).
+   * - R39
+     - Both flows used the kit's stock dont-use list, which shuts out the hold buffer cells HB1xp67 to HB4xp67 and every fractional-drive cell. Hold repair then chose BUFx2, which gives 14.3 ps at FF against HB4's 40.2 ps.
+     - medium
+     - Each excluded family was tried on a placed and routed trial (run 023). The partition's hold repair uses HB2 to HB4 in func and HB1 to HB4 in shift, and its layout may use the fractional-drive logic. INVxp and the x1p5 cells stay out for the reasons of run 023. The top keeps the stock list.
+     - run 023
+     - pass in the partition (1,018 hold buffers, run 028). Open at the top, which was not tried.
+   * - R40
+     - The flow's timer reads output ports 31 to 53 ps worse than sign-off does (run 016), so padding decided on that reading is waste.
+     - low
+     - None in the timer. With the output budgets of R35 the partition's port output class holds no buffer, so no padding rests on that reading.
+     - ``make hold-report-partition``
+     - open for the timer; no port output buffer in release 1.2 (run 028).
+   * - R41
+     - The kit's scan flops give only QN, and synthesis keeps every register at the RTL's polarity, so release 1.1.1's top had 6,665 inverters behind QN-only flops and the partition 1,771.
+     - medium
+     - Register polarity in the RTL: a register that feeds another holds the inverted value (doc/specification.rst, section Register polarity). Both equivalence checks prove the netlists against the new RTL.
+     - ``make inverter-report``, sign-off ``equiv``, bench, mutants
+     - pass: 898 at the top and 1,155 in the partition by synthesis at c44ccc2 (1,142 before its register file gates, run 025), and 888 and 1,014 in the routed layouts (run 028).
+   * - R42
+     - The register files' clock pins draw their energy at every edge, whatever the enables, and every wrapper tied them to ``clk``. 37.2 of the partition's own 44.7 mW went to them in release 1.1.1, although the workload never used one data pair.
+     - high
+     - Each wrapper gates its read clock by the read enable and its write clock by the write enable (run 026).
+     - sign-off ``power``, ``make power-report``, ``make clock-gating-report``
+     - pass: the partition's sign-off power fell from 60.6 to 36.5 mW and the top's from 508.6 to 315.5 mW, under the target of 483 mW (run 028). All 12 register file clock pins stand behind a gate.
 
 Lesser points
 -------------

@@ -46,7 +46,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 016_timer_correlation,2026-12-23,xcf_top,route,15.2,0,3.4,,0,137639.6,60.7,52176,2a756a5,rebuilt from the shift hold stage with the SDC read again on estimated wires: 2445 fewer cells; slack check PASS at +16.1 and +3.5
 017_port_budgets_and_ring_offset,2026-12-23,xcf_partition,route,4.9,0,8.9,,0,9130.9,58.7,26773,333cb79,rebuild b11j with minimum budgets and the ring clock range in shift; flat +4.9 setup and +5.7 hold; budget report met at both corners
 017_port_budgets_and_ring_offset,2026-12-23,xcf_top,route,25.2,0,4.6,,0,137639.6,60.4,47937,333cb79,rebuild b11j; 1057 hold buffers (6104 in run 012); ring clock offsets -11.6 to 137.9 ps against -25 to 140
-018_release_1_1,2026-12-23,xcf_top,signoff,25.2,0,4.3,,0,137639.6,60.4,47938,504d19c,make signoff with SIGNOFF_RECORD=1 from a clean checkout: SIGNOFF PASS at both levels (partition +20.2 / +4.8), flat and project checks pass; no release-bar run
+018_release_1_1,2026-12-23,xcf_top,signoff,25.2,0,4.3,,0,137639.6,60.4,47938,504d19c,"make signoff with SIGNOFF_RECORD=1 from a clean checkout: SIGNOFF PASS at both levels (partition +20.2 / +4.8), flat and project checks pass; no release-bar run"
 019_release_1_1_release_bars,2026-12-24,xcf_top,signoff,25.2,0,4.3,,0,137639.6,60.4,47938,476e20d,SIGNOFF_RELEASE=1 make signoff from a clean checkout: SIGNOFF PASS at both levels under the release bars (partition +20.2 / +4.8) with the record compared; flat and project checks pass
 020_views_on_extracted_wires,2026-12-24,xcf_partition,route,4.9,0,8.9,,0,9130.9,58.7,26773,4d335bf,views read their SPEF back; routed repair on extracted wires tried (-30.4) and on an explicit placement estimate (+0.9); layout unchanged (GDS d2047b9b)
 020_views_on_extracted_wires,2026-12-24,xcf_top,route,22.3,0,5.1,,0,137639.6,60.3,47466,4d335bf,rebuilt against views on extracted wires; 662 hold buffers (1057); flat +4.9 / +7.7; sign-off --only timing +24.7 / +5.2
@@ -58,3 +58,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 023_dont_use_trials,2026-12-24,xcf_top,route,22.0,0,3.0,,0,137639.6,60.4,47408,e131bb4,rebuilt on the views of logic_xp_bound with the top settings unchanged; 699 hold buffers (662); no sign-off
 024_hold_buffers_by_cause,2026-12-24,xcf_partition,route,12.8,0,11.5,,0,9130.9,56.2,24993,d1fd3dc,with the delay-cell hold repair of run 023: 1176 hold buffers; no sign-off run
 024_hold_buffers_by_cause,2026-12-24,xcf_top,route,24.8,0,5.7,,0,137639.6,60.2,43226,d1fd3dc,423 hold buffers; 8 x 1176 + 423 = 9831 in all; budget report and flat +13.7 / +6.7 pass; no sign-off run
+025_register_polarity,2026-12-24,xcf_top,synthesis,,,,,,,,24901,9136ae6,register polarity in the RTL: 898 inverters behind QN-only flops (6665); synthesis estimate +1 ps; equivalence and locked bench pass
+026_register_file_clock_gates,2026-12-24,xcf_partition,route,11.0,0,11.4,,0,9130.9,55.8,24398,c44ccc2,register file clocks gated by their enables: sign-off --only power 36.5 mW (60.6); 1018 hold buffers
+026_register_file_clock_gates,2026-12-24,xcf_top,route,7.4,0,4.7,,0,137639.6,60.2,44182,c44ccc2,rebuilt on the partition of this row: 404 hold buffers; budget report and flat +11.0 / +4.7 pass; make checks pass
+027_trials_top_buffers_ring_range,2026-12-24,xcf_top,route,26.7,0,8.1,,0,137639.6,60.3,44560,c44ccc2,trial: global placement keeps no repair buffers; 7859 design repair buffers replace 7404 timing repair buffers; no sign-off
+027_trials_top_buffers_ring_range,2026-12-24,xcf_partition,route,16.3,0,11.3,,0,9130.9,,,c44ccc2,trial: ring clock range 0 to 140 ps; 144 ring node hold buffers (191); the rebuilt top missed the range at SS in the budget report
