@@ -510,6 +510,35 @@ The checks of 6a43759 (``--only design,bench,coverage,mutants`` at each level, b
 
 In the partition's check ``deep`` caught survivor 17, and 7, 16 and 100 survived. The top's survivors are the four of section Top mutant check survivors. At both levels the branch missed is the ring node's position held at 7.
 
+Release 1.2
+~~~~~~~~~~~
+
+The RTL of release 1.2 changes register polarity (doc/specification.rst, section Register polarity) and gates the register files' clocks by their enables. The bench under tb/ is unchanged. In run 028 (``SIGNOFF_RECORD=1 make signoff`` of c44ccc2) every bench run passed at both levels, and the mutant checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all modules
+     - mutants, control
+     - lines
+     - branches
+     - survivors
+   * - partition
+     - 27 of 30 (90%)
+     - 19 of 20 (95%), one set aside
+     - 430 of 430
+     - 175 of 180
+     - 0 (slot 33's tag clock gate enable without its reset term), 7 (busy without its request), 16 (release pointer bit 5), control 110 (one term of the picked retire's error flag)
+   * - top
+     - 26 of 30 (86.7%)
+     - 20 of 20 (100%)
+     - 623 of 623
+     - 251 of 256
+     - 0 (joined-frame flag), 2 (data macro read bit 46 forced to 1 when no read is made), 9 (header piece shift bit 6), 26 (data window to position 7)
+
+Survivors 0, 7 and 16 of the partition and 0, 9 and 26 of the top are the cases discussed above. Partition survivor 110 drops one term of the picked retire's error flag (rtl/xcf_scoreboard.v:248). It is new in this draw and was not examined further, so it stays listed as a weakness of the bench. Top survivor 2 is the mutant that ``deep`` caught since 9959918. It changes the value that a data macro keeps when it is clocked with its read enable low. Since c44ccc2 the read clock gate passes no edge while the read enable is low, so that branch of the macro model is never taken and no port can show the mutant. The bench cannot catch it, and it stays listed. The branches missed include the macro models' hold branches for the same reason.
+
 Known misses
 ------------
 
