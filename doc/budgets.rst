@@ -821,6 +821,7 @@ What is not covered
 -------------------
 
 * The derivation's figures are estimates from the floorplan. The report above measures what the top takes, and flat timing with extracted parasitics is the check of both levels together.
-* The slice ports' minimum budgets carry the top's timing pessimism into the partition. A top timed with less pessimism would leave the partition padding more than it needs.
-* The ring clock offset's late edge was 2.1 ps inside the range on b11j, and the top's ring balance moves in coarse steps. A top rebuild must be checked with ``make budget-report``.
+* The slice ports' minimum budgets carry the top's timing pessimism into the partition. They were derived again on views with wires for release 1.2 (section Minimum budgets), and a top timed with less pessimism would still leave the partition padding more than it needs.
+* The ring clock offset's late edge was 2.1 ps inside the range on b11j and is 8.2 ps inside it on release 1.2's build (131.8 ps at SS, run 028). The top's ring balance moves in coarse steps, and a narrower range failed in two rebuilds (run 027). A top rebuild must be checked with ``make budget-report``.
+* The slice port registers keep the partition's clock, so their setup margin on the port side (about 400 ps) is not traded for hold. The sign-off clocks check bounds port registers to 44.4 ps from the mean.
 * The register files have a typical view only, so paths through them are estimates. No partition port is timed through a macro, because every port has a pin register.
