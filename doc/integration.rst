@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.1.1 come from ``SIGNOFF_RELEASE=1 make signoff`` at e131bb4 (run 022), whose ``make handoff`` collected 23 views. The partition's Liberty views are timed on its extracted wires. Their SHA-256 checksums begin as follows, and runs/022_release_1_1_1.rst lists the rest.
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.2 come from ``SIGNOFF_RELEASE=1 make signoff`` at 76c892f (run 029), whose ``make handoff`` collected 23 views. The partition's Liberty views are timed on its extracted wires. Every view equals that of run 028's build but the top's SPEF, whose header carries its extraction time. Their SHA-256 checksums begin as follows, and runs/029_release_1_2.rst lists the rest.
 
 .. list-table::
    :header-rows: 1
@@ -14,19 +14,19 @@ Deliverables
    * - view
      - SHA-256, first 16 digits
    * - ``xcf_partition/xcf_partition.gds``
-     - d2047b9bafcb61d3
+     - 2f7b67496d31ee3a
    * - ``xcf_top/xcf_top.gds``
-     - 8341895f7da3057c
+     - 78e0dbb76b973982
    * - ``xcf_partition/xcf_partition.ss.lib``
-     - 4453166434490ac9
+     - 6746af711d10d0fc
    * - ``xcf_partition/xcf_partition.tt.lib``
-     - 308e90a384e67f49
+     - ca5e3e894e1fc81e
    * - ``xcf_partition/xcf_partition.ff.lib``
-     - 507fd340bbee00a9
+     - 1a1f29b50fc7503a
    * - ``xcf_partition/xcf_partition.lef``
      - 909e9816dd0a4f4f
 
-Release 1.1's views (run 019, top GDS 64371f2d...) are withdrawn, because the partition's Liberty views among them were timed with no wires (run 020). At SS they gave the slice outputs' clock to output up to 154 ps early and the slice inputs' hold arcs up to 85 ps high, so a top timed against them is wrong. Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
+Release 1.1.1's views (run 022, top GDS 8341895f...) belong to release 1.1.1's layout and are superseded: a top built against them does not match release 1.2's partition. The partition's LEF is unchanged, since the outline and pins are. Release 1.1's views (run 019, top GDS 64371f2d...) are withdrawn, because the partition's Liberty views among them were timed with no wires (run 020). At SS they gave the slice outputs' clock to output up to 154 ps early and the slice inputs' hold arcs up to 85 ps high, so a top timed against them is wrong. Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ Release 1.1's views (run 019, top GDS 64371f2d...) are withdrawn, because the pa
 
 The register files appear in both GDS files as empty cells with their LEF names (``fakeregfile_128x64``, ``fakeregfile_64x64``), because the kit's register-file models have no layout. Integration merges the memories' own layouts into those cells.
 
-The flat timing excerpt of the released layout is in runs/019_release_1_1_release_bars.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC views are written by the timer from the committed constraints on each level's final layout, in one session for each mode and corner with that corner's Liberty alone and the level's extracted wires (the partition's SPEF of the same corner, and the top's one SPEF at every corner). Every port delay refers to the clock pin of the register closest to the registers' mean clock arrival at that corner, and the clocks are propagated, so the views need no other files. That register is a different one at each corner. At FF the slow view's pin lies up to 1.5 ps from the mean in the partition and 5.1 ps in the top's shift mode (run 015), so each view must be used at its own corner. Each timing exception's reason stands in the committed constraints in sdc/.
+The flat timing excerpt of the released layout is in runs/029_release_1_2.rst, and the latency table of all 64 source and destination pairs in doc/latency.rst (``make latency``). The SDC views are written by the timer from the committed constraints on each level's final layout, in one session for each mode and corner with that corner's Liberty alone and the level's extracted wires (the partition's SPEF of the same corner, and the top's one SPEF at every corner). Every port delay refers to the clock pin of the register closest to the registers' mean clock arrival at that corner, and the clocks are propagated, so the views need no other files. That register is a different one at each corner. At FF the slow view's pin lies up to 1.5 ps from the mean in the partition and 5.1 ps in the top's shift mode (run 015), so each view must be used at its own corner. Each timing exception's reason stands in the committed constraints in sdc/.
 
 The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The register files have a typical timing model only, so every Liberty arc through a macro at SS and FF is an estimate.
 
@@ -146,7 +146,7 @@ The power figures assume 3 mW for each 128x64 macro and 2 mW for each 64x64 macr
 Bump requirement
 ~~~~~~~~~~~~~~~~
 
-Each partition draws about 86 mA (60.4 mW at 0.7 V in the workload run of run 011), and its current enters the top's grid along the partition's vertical centre line, where the top's M7 straps meet the partition's M6 supply pins. From there it must reach a bump of each rail. With a uniform bump plan some partitions had their nearest bump column of one rail 15 um or more to the side, and that current crossed over on M8 before it could rise to M9. The forwarder therefore needs its bump columns placed from the partitions' centres, and the chiplet's bump plan must provide them:
+Each partition drew about 86 mA in release 1.1.1 (60.4 mW at 0.7 V in the workload run of run 011), and the bump plan below was laid out for that current. Release 1.2 draws 36.5 mW a partition, about 52 mA (run 028), and keeps the plan. Each partition's current enters the top's grid along the partition's vertical centre line, where the top's M7 straps meet the partition's M6 supply pins. From there it must reach a bump of each rail. With a uniform bump plan some partitions had their nearest bump column of one rail 15 um or more to the side, and that current crossed over on M8 before it could rise to M9. The forwarder therefore needs its bump columns placed from the partitions' centres, and the chiplet's bump plan must provide them:
 
 * micro-bumps with 15 um pads on a 30 um pitch for each rail, in columns that alternate between VDD and VSS every 15 um
 * over each partition, a VDD column 7.5 um left of its centre and a VSS column 7.5 um right of it, then alternating every 15 um out to four columns a rail
@@ -179,9 +179,9 @@ Under each bump column the top draws two M9 straps of 4 um, 2.3 um apart, and at
 Status
 ------
 
-Release 1.1.1 is the layout of run 021 (e131bb4): release 1.1's partition with its views on extracted wires and a top rebuilt against them. ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of e131bb4 built it again with the same GDS and ended SIGNOFF PASS at both levels under the release bars, with the lock check passing, flat timing at +4.9 ps setup and +7.7 ps hold, and every project check passing (run 022).
+Release 1.2 is the layout of run 028 (c44ccc2): the RTL with register polarity and the register files' clock gates, and both levels rebuilt with the hold repair, scan order and budgets of doc/budgets.rst. ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of 76c892f built it again with the same GDS and ended SIGNOFF PASS at both levels under the release bars, with the lock check passing, flat timing at +11.0 ps setup and +4.7 ps at FF in both modes hold, and every project check passing (run 029). The ports, pins, outlines, bump plan and constraints' port budgets at the top are those of release 1.1.1. The partition's minimum budgets changed (doc/budgets.rst, section Minimum budgets), and its views carry them.
 
-The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (run 020). Their arcs are wrong by up to 154 ps at SS, and the top's own timing against them too, so integration must not use them. Release 1.1.1 hands over views of the same partition layout on its extracted wires, which match the partition's own timing, and a top rebuilt against them, signed off under the release bars at both levels (run 022).
+The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (run 020), so integration must not use them. Release 1.1.1's views are correct for release 1.1.1's layout only.
 
 .. list-table::
    :header-rows: 1
@@ -189,26 +189,25 @@ The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (
    * - figure
      - value
    * - setup at SS, partition / top against the views / flat
-     - +20.2 ps / +25.2 ps / +4.9 ps
+     - +20.3 ps / +11.2 ps / +11.0 ps
    * - hold, partition / top against the views / flat
-     - +4.8 ps (shift, FF) / +4.3 ps / +5.7 ps (FF)
+     - +6.2 ps / +4.7 ps / +4.7 ps at FF in both modes
    * - static IR drop, top / partition / added
-     - 1.31% VDD and 1.34% VSS / 0.42% / 1.73% and 1.76%
+     - partition 0.32% VDD and 0.31% VSS; top 0.79% VDD and 0.81% VSS; both added 1.11% and 1.12%
    * - power on the workload run at TT
-     - 508.9 mW, 60.6 mW of it in each partition
-   * - ring clock offset of the partitions' pins, both corners
-     - -11.6 to 137.9 ps, against the partition's range of -25 to 140 ps
+     - 315.5 mW, 36.5 mW of it in each partition
+   * - ring clock offset of the partitions' pins
+     - 12.7 to 131.8 ps at SS and 8.7 to 83.2 ps at FF, against the partition's range of -25 to 140 ps
    * - scan chain lengths
      - top chains 0 to 7: 4,347 to 4,349 flops, chain 8: 983; partition chains 0 to 2: 1,126, chain 3: 108
 
 Known limits:
 
-* With hashed destinations a source's head line holds back the lines behind it, and the ``hashed`` run reaches 89.22 GB/s (61.9% of the port rate, run 018). The 144.0 GB/s target holds on the rotating workload.
+* With hashed destinations a source's head line holds back the lines behind it, and the ``hashed`` run reaches 89.22 GB/s (61.9% of the port rate). The 144.0 GB/s target holds on the rotating workload.
 * The register-file simulation model has a read-error hook: a word whose bits 47 to 14 equal 34'h3_DEAD_0BAD reads back with bit 0 inverted, in every simulation. The real macro has no such behaviour, and a design must not store that pattern in a header word if it simulates with this model.
-* Mutants that survive sign-off's checks: four of 30 at the top and three of 30 at the partition, discussed in the verification note (section Mutants). The bit of slot 41's copy compare in the scoreboard is caught by ``deep`` since 6a43759. The others have no port-visible difference that we could find, and none is proven unreachable.
-* Sign-off's rtl check of the partition leaves 149 of its 11,670 compare points, all in the ingress SEC-DED decoder's registers and the header macro's write data, to 20,000 random cycles, while the project's own equivalence check proves the same layout netlist equal to the RTL at every output and macro pin (verification note, section Equivalence).
+* Mutants that survive sign-off's checks: three of 30 and one of 20 in control logic at the partition, four of 30 at the top, discussed in the verification note (section Mutants). None is proven unreachable.
+* Sign-off's rtl check of the partition leaves 149 of its 11,682 compare points, in the ingress SEC-DED decoder's registers and the header macro's write data, to 20,000 random cycles (run 028), while the project's own equivalence check proves the layout netlist equal to the RTL at every output and macro pin (verification note, section Equivalence).
 * A repeat of a line from another slice that overtakes its original while the copy is open has no bench case (review finding R19).
-* The slice ports' minimum budgets (-50 and -70 ps) carry the top's timing pessimism at the partition's pins into the partition, which pads its slice ports' hold itself (doc/budgets.rst, section Minimum budgets). About 12 ps of that pessimism came from the faulty views, so the partition pads more than it needs.
-* Hold is thin at the top (+4.3 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.
-* In shift mode the partition closes its ring node's hold for a ``ring_clk`` pin from 25 ps before to 140 ps after its ``clk`` pin (doc/budgets.rst, section Ring clock offset). The top places each ring pin 30 ps after its clock pin, and the offsets of the released layout run from -11.6 to 137.9 ps, 2.1 ps inside the range at its late edge. The top's ring balance moves in coarse steps, so a rebuild of either level must be checked with ``make budget-report``.
-* The DRC deck runs on a sample of windows. Over four draws at each level it covered 70 of the partition's 108 windows (run 018) and 589 of the top's 1,428 (run 019). The bump plan of section Bump requirement is a requirement on the chiplet.
+* Hold is thin at the top (+4.7 ps in sign-off), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens the top's clock tree must check hold again.
+* In shift mode the partition closes its ring node's hold for a ``ring_clk`` pin from 25 ps before to 140 ps after its ``clk`` pin (doc/budgets.rst, section Ring clock offset). The released layout's late edge is 8.2 ps inside the range at SS. The top's ring balance moves in coarse steps, so a rebuild of either level must be checked with ``make budget-report``.
+* The DRC deck runs on a sample of windows: over five draws at each level it covered 72 of the partition's 108 windows and 671 of the top's 1,428 (runs 028 and 029). The bump plan of section Bump requirement is a requirement on the chiplet.

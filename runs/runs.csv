@@ -65,3 +65,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 027_trials_top_buffers_ring_range,2026-12-24,xcf_partition,route,16.3,0,11.3,,0,9130.9,,,c44ccc2,trial: ring clock range 0 to 140 ps; 144 ring node hold buffers (191); the rebuilt top missed the range at SS in the budget report
 028_release_1_2_record,2026-12-24,xcf_partition,signoff,20.4,0,6.2,,0,9130.9,55.8,24398,c44ccc2,SIGNOFF_RECORD=1 make signoff from a clean checkout inside the tree: SIGNOFF PASS with the lock check passing and figures recorded; power 36.5 mW (60.6)
 028_release_1_2_record,2026-12-24,xcf_top,signoff,11.2,0,4.7,,0,137639.6,60.2,44182,c44ccc2,"SIGNOFF PASS with the lock check passing and figures recorded; power 315.5 mW (508.6); 8 x 1018 + 404 = 8548 hold buffers; flat +11.0 / +4.7, budget report and project checks pass"
+029_release_1_2,2026-12-24,xcf_partition,signoff,20.4,0,6.2,,0,9130.9,55.8,24398,76c892f,SIGNOFF_RELEASE=1 make signoff from a clean checkout inside the tree: SIGNOFF PASS with the lock check passing and 18 of 18 record items compared; same GDS as run 028; DRC 72 of 108 windows over five draws
+029_release_1_2,2026-12-24,xcf_top,signoff,11.2,0,4.7,,0,137639.6,60.2,44182,76c892f,SIGNOFF PASS under the release bars with the lock check passing and 18 of 18 record items compared; same GDS as run 028; flat +11.0 / +4.7 and project checks pass; DRC 671 of 1428 windows over five draws
