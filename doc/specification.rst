@@ -493,6 +493,94 @@ The bump pitch follows from the top's share. Each bump feeds an area of one pitc
 
 The macros draw 4 x 3 + 2 x 2 = 16 mW in each partition at full load, 128 mW in all, which is about 200 mA at 0.63 V. The logic's power comes from the workload's activity. In run 011 the partition's sign-off drop was 0.42% on each rail against its 0.5%, and the top's 1.30% on VDD and 1.34% on VSS against its 1.5%. Both levels add to 1.73% and 1.76% against 2% (``make check-ir-sum``, run 011). The top first read these figures at 8418a53 (run 010). They are estimates, because the macros' power is only what their views and the figures above state.
 
+Spare cells
+-----------
+
+Once the base layers of a level are made, a late fix can change only metal and vias. Both levels therefore carry spare cells in their standard-cell area, so that a fix can take its gates from cells already in the base. The spares are laid out on general grounds, before and without regard to any particular change.
+
+Every spare belongs to a group, and every group at both levels holds the same mix. A group is one row of 25 cells, 7.58 um long and 2.05 um² in area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - reason
+   * - ``INVx1``
+     - 2
+     - one inversion, or an inverter pair as a small delay or a repeater
+   * - ``INVx4``
+     - 1
+     - an inverter that can drive a longer net or several loads
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - repeaters of two drives for a net that a fix makes longer
+   * - ``HB1xp67``, ``HB4xp67``
+     - 1 each
+     - the kit's delay cells, for a hold path that a fix makes shorter
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - the gates that most fixes need, such as an added enable or qualifier
+   * - ``NAND3xp33``, ``NAND4xp25``, ``NOR3xp33``, ``NOR4xp25``
+     - 1 each
+     - wider decodes and compares, such as a test for all ones
+   * - ``AOI21xp5``, ``AOI22xp5``, ``OAI21xp5``, ``OAI22xp5``
+     - 1 each
+     - and-or terms in one stage
+   * - ``AO22x1``
+     - 1
+     - the 2:1 mux, with one of the group's inverters on the select, since the kit has no mux cell
+   * - ``XOR2xp5``
+     - 1
+     - a compare or a parity term
+   * - ``DFFHQNx1``
+     - 1
+     - a flop, for a fix that needs a held state or a pipeline stage
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - a constant of either value for a pin that a fix ties off
+   * - ``TIELOx1``
+     - 1
+     - the group's own tie, which holds every spare input of the group low
+
+All cells are RVT, which leaks least of the flavors that the design uses, because spares spend their life idle. Every input of a spare, the flop's clock included, is on its group's tie-low net, and no output is connected, so that no spare switches or floats.
+
+The spare flops sit on no scan chain. Their clock is tied, so they could not shift, and a chain through them would need their clock from the tree, where they would switch at every edge. A fix that uses a spare flop connects its clock to a leaf of the tree. That flop is then not scanned, and the fix must say so.
+
+Grid
+~~~~
+
+Every row site lies within 25 um of a group, so that a spare joined to any logic adds a short wire, of the order of a local net. The rows that touch in y form a band. The partition's core is one band, and the top has three (the spine and the two port strips). Each band is divided into equal cells of at most 20 x 20 um in the partition and 36 x 34.7 um in the top, and a group is placed at the free place nearest each cell's centre, no more than 10 um from it. The top's grid is set by the reach, since the far corner of a 36 x 34.7 um cell lies about 21 um from a group at its centre. The partition's is denser than its reach needs, because its spares must come to at least 1% of its cell area, and they serve each of its eight placements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - area
+     - share of cell area
+     - farthest row site
+   * - partition
+     - 24
+     - 600
+     - 49.7 um²
+     - 1.4%
+     - 14.1 um
+   * - top
+     - 74
+     - 1,850
+     - 153.2 um²
+     - 2.4%
+     - 21.6 um
+
+The figures come from the spare stage and the final reports of run 030. The share is the spares' area against the area of the level's other routed cells. At the top one grid point in the keep-out's shadow has no free place within 10 um and takes no group, and the reach still holds there.
+
+Spare stage
+~~~~~~~~~~~
+
+The spares are inserted by a stage of their own after global placement and before detailed placement (``3_2_spare_cells`` in the partition, ``3_1_spare_cells`` in the top). Each spare is named ``spare_G_CELL_N`` after its group G, and each tie net ``spare_G_tie_lo``. Both are placed FIXED and marked so that no repair buffers, sizes or removes them, and detailed placement moves the logic around them. The stage fails when a row site lies farther than 25 um from every group. ``make cell-kind-report`` counts the spares as a kind of their own, by cell and area, and fails when a spare of the spare stage's DEF was moved, resized, removed or connected to logic in the final database.
+
 Memories
 --------
 

@@ -13,6 +13,7 @@ partition_env = cd $(PARTITION_BUILD) && env \
   CELL_LEFS="$(FLOW_CELL_LEFS)" \
   SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
   FLOW_SETTINGS=$(FLOW_SETTINGS) \
+  FLOW_DIR=$(FLOW_DIR) \
   PARTITION_SCRIPTS=$(PARTITION_SCRIPTS) \
   NETLIST=$(PARTITION_NETLIST) \
   SDC=$(PARTITION_SDC)
@@ -49,12 +50,23 @@ $(PARTITION_BUILD)/3_1_global_place.sha: flow-force $(PARTITION_BUILD)/2_floorpl
 $(PARTITION_BUILD)/3_1_global_place.odb: $(PARTITION_BUILD)/3_1_global_place.sha
 	$(call partition_stage,3_1_global_place,2_floorplan.odb,$(PARTITION_GLOBAL_PLACE_STEPS))
 
-$(PARTITION_BUILD)/3_place.sha: flow-force $(PARTITION_BUILD)/3_1_global_place.odb
-	$(call flow_stamp,$@,$(PARTITION_BUILD)/3_1_global_place.sha $(FLOW_SETTINGS)/place.tcl \
+# SPARE CELLS
+# fixed before legalization, so that detailed placement moves the logic around them
+PARTITION_SPARE_STEPS := spare_cells
+
+$(PARTITION_BUILD)/3_2_spare_cells.sha: flow-force $(PARTITION_BUILD)/3_1_global_place.odb
+	$(call flow_stamp,$@,$(PARTITION_BUILD)/3_1_global_place.sha $(FLOW_SETTINGS)/spare_cells.tcl $(FLOW_DIR)/spare_cells.tcl \
+	  $(call partition_step_files,$(PARTITION_SPARE_STEPS)),$(PNR) $(FLOW_THREADS))
+
+$(PARTITION_BUILD)/3_2_spare_cells.odb: $(PARTITION_BUILD)/3_2_spare_cells.sha
+	$(call partition_stage,3_2_spare_cells,3_1_global_place.odb,$(PARTITION_SPARE_STEPS))
+
+$(PARTITION_BUILD)/3_place.sha: flow-force $(PARTITION_BUILD)/3_2_spare_cells.odb
+	$(call flow_stamp,$@,$(PARTITION_BUILD)/3_2_spare_cells.sha $(FLOW_SETTINGS)/place.tcl \
 	  $(call partition_step_files,$(PARTITION_PLACE_STEPS)),$(PNR) $(FLOW_THREADS))
 
 $(PARTITION_BUILD)/3_place.odb: $(PARTITION_BUILD)/3_place.sha
-	$(call partition_stage,3_place,3_1_global_place.odb,$(PARTITION_PLACE_STEPS))
+	$(call partition_stage,3_place,3_2_spare_cells.odb,$(PARTITION_PLACE_STEPS))
 
 # PLACED NETLIST
 # written from the placed DEF for the equivalence check, which proves it
@@ -294,7 +306,8 @@ check-partition-floorplan: $(PARTITION_BUILD)/3_place.odb
 # Each case of tests/cases/flow takes the partition through placement in a
 # build folder of its own, and the flow must stop with the message given. An
 # SDC case stands in for the functional SDC. A Tcl case runs as a step of the
-# placement stage, just before the flow checks.
+# placement stage, just before the flow checks, or of the spare stage, just
+# before the spares go in.
 FLOW_CASES       := $(ROOT)/tests/cases/flow
 FLOW_CASES_BUILD := $(BUILD)/flow_cases
 
@@ -323,6 +336,7 @@ check-flow-cases: $(PARTITION_NETLIST)
 	$(call flow_case,macro_outside_core,$(call flow_case_edit,macro_outside_core),macro .* lies outside the core) || status=1; \
 	$(call flow_case,supply_pin_off,$(call flow_case_edit,supply_pin_off),supply pins are not on VDD or VSS) || status=1; \
 	$(call flow_case,strap_cut,$(call flow_case_edit,strap_cut),VDD grid is not connected) || status=1; \
+	$(call flow_case,spare_blockage,PARTITION_SPARE_STEPS="../../tests/cases/flow/spare_blockage spare_cells",a row site lies farther than) || status=1; \
 	exit $$status
 
 # the final DEF is held to the same targets as the placed one

@@ -130,8 +130,15 @@ $(TOP_BUILD)/3_global_place.sha: flow-force $(TOP_BUILD)/2_pdn.odb $(TOP_SDC)
 $(TOP_BUILD)/3_global_place.odb: $(TOP_BUILD)/3_global_place.sha
 	$(call top_stage,3_global_place,global_place)
 
-$(TOP_BUILD)/4_repair.sha: flow-force $(TOP_BUILD)/3_global_place.odb
-	$(call flow_stamp,$@,$(TOP_BUILD)/3_global_place.sha $(TOP_SCRIPTS)/repair.tcl,$(TOP_WORDS))
+# spare cells, fixed before any repair or legalization
+$(TOP_BUILD)/3_1_spare_cells.sha: flow-force $(TOP_BUILD)/3_global_place.odb
+	$(call flow_stamp,$@,$(TOP_BUILD)/3_global_place.sha $(TOP_SCRIPTS)/spare_cells.tcl \
+	  $(FLOW_DIR)/spare_cells.tcl $(FLOW_SETTINGS)/spare_cells.tcl,$(TOP_WORDS))
+$(TOP_BUILD)/3_1_spare_cells.odb: $(TOP_BUILD)/3_1_spare_cells.sha
+	$(call top_stage,3_1_spare_cells,spare_cells,FLOW_DIR=$(FLOW_DIR))
+
+$(TOP_BUILD)/4_repair.sha: flow-force $(TOP_BUILD)/3_1_spare_cells.odb
+	$(call flow_stamp,$@,$(TOP_BUILD)/3_1_spare_cells.sha $(TOP_SCRIPTS)/repair.tcl,$(TOP_WORDS))
 $(TOP_BUILD)/4_repair.odb: $(TOP_BUILD)/4_repair.sha
 	$(call top_stage,4_repair,repair)
 

@@ -34,6 +34,7 @@ proc plain {name} {
 }
 set stages {}
 set origin [dict create]
+set spare_start [dict create]
 foreach {stage def} $::env(KINDS_STAGE_DEFS) {
   lappend stages $stage
   set channel [open $def]
@@ -47,6 +48,14 @@ foreach {stage def} $::env(KINDS_STAGE_DEFS) {
     if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master] && ![string match FILLER* $master]} {
       set name [plain $name]
       if {![dict exists $origin $name]} { dict set origin $name $stage }
+      if {$stage eq $::env(KINDS_SPARE_STAGE) && [string match spare_* $name]} {
+        if {![regexp {\+\s+(FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> status x y orient]} {
+          puts "FAIL  unread spare cell line in $def: $line"
+          exit 1
+        }
+        set orient [string map {FN MY FS MX FW MX90 FE MY90 N R0 S R180 W R90 E R270} $orient]
+        dict set spare_start $name [list $master $status $x $y $orient]
+      }
     }
   }
   close $channel
@@ -146,6 +155,7 @@ proc is_flop {master} {
 proc kind_of {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[string match spare_* $name]} { return spare }
   if {[dict exists $::clock_cells $name]} { return clock_tree }
   if {[string match ICG* $master]} { return clock_gate }
   if {[is_flop $master]} { return flop }
@@ -164,10 +174,10 @@ proc kind_of {inst} {
   return logic
 }
 
-set kinds [list clock_tree clock_gate flop latch]
+set kinds [list spare clock_tree clock_gate flop latch]
 foreach title $hold_titles { lappend kinds "hold:$title" }
 lappend kinds port_buffer timing_repair design_repair flop_inverter remapped other_repeater tie logic
-set titles [dict create clock_tree "clock tree buffers and inverters" clock_gate "clock gates" flop flops latch latches \
+set titles [dict create spare "spare cells and their ties" clock_tree "clock tree buffers and inverters" clock_gate "clock gates" flop flops latch latches \
   unclassed_hold "hold buffers in no class" port_buffer "port buffers" \
   timing_repair "timing repair buffers (rebuffer, split, clone)" \
   design_repair "design repair buffers (load_slew, max_length, ...)" \
@@ -246,6 +256,54 @@ puts $out [format "%-52s %7d %10.1f" "macros" [total macro] [dict get $area macr
 puts $out [format "%-52s %7d %10.1f" "fill cells" [total fill] [dict get $area fill]]
 puts $out ""
 puts $out "routed cells in the database (no fill, taps or macros): $routed"
+
+# SPARE CELLS
+# Against the spare stage's DEF: a spare that a later stage moved, resized,
+# removed or connected to logic counts as used.
+set spare_cells [dict create]
+set spare_area [dict create]
+set spare_changed {}
+set spare_connected {}
+set spare_final 0
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  if {![string match spare_* $name]} { continue }
+  incr spare_final
+  set master [[$inst getMaster] getName]
+  dict incr spare_cells $master
+  dict set spare_area $master [expr {([dict exists $spare_area $master] ? [dict get $spare_area $master] : 0.0) + \
+    [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu / $dbu}]
+  lassign [$inst getLocation] x y
+  set now [list $master [expr {[$inst getPlacementStatus] eq "FIRM" ? "FIXED" : [$inst getPlacementStatus]}] $x $y [$inst getOrient]]
+  if {![dict exists $spare_start $name] || [dict get $spare_start $name] ne $now} { lappend spare_changed $name }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} { continue }
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "INPUT" && ($net eq "NULL" || ![string match spare_*_tie_lo [$net getName]])} { lappend spare_connected $name }
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && ![string match spare_*_tie_lo [$net getName]]} { lappend spare_connected $name }
+  }
+}
+set spare_removed 0
+dict for {name start} $spare_start {
+  if {[$block findInst $name] eq "NULL"} { incr spare_removed }
+}
+set spare_connected [lsort -unique $spare_connected]
+puts $out ""
+puts $out "spare cells by cell:"
+puts $out [format "%-24s %7s %10s" cell cells "area um2"]
+set spare_sum 0.0
+foreach master [lsort [dict keys $spare_cells]] {
+  puts $out [format "%-24s %7d %10.2f" $master [dict get $spare_cells $master] [dict get $spare_area $master]]
+  set spare_sum [expr {$spare_sum + [dict get $spare_area $master]}]
+}
+set logic_area 0.0
+foreach kind $kinds {
+  if {$kind ne "spare"} { set logic_area [expr {$logic_area + [dict get $area $kind]}] }
+}
+puts $out [format "%-24s %7d %10.2f  (%.2f%% of the other routed cells' area)" total $spare_final $spare_sum \
+  [expr {$logic_area > 0 ? 100.0 * $spare_sum / $logic_area : 0.0}]]
+puts $out "spare cells placed by $::env(KINDS_SPARE_STAGE): [dict size $spare_start], in the final database: $spare_final,\
+  moved or resized: [llength $spare_changed], removed: $spare_removed, connected to logic: [llength $spare_connected]"
 close $out
 puts [exec cat $::env(KINDS_REPORT)]
 
@@ -253,6 +311,16 @@ puts [exec cat $::env(KINDS_REPORT)]
 set stale {}
 foreach name [dict keys $hold_class] {
   if {![dict exists $database_holds $name]} { lappend stale $name }
+}
+if {[dict size $spare_start] == 0} {
+  puts "FAIL  no spare cell in the DEF of stage $::env(KINDS_SPARE_STAGE)"
+  exit 1
+}
+if {[llength $spare_changed] || $spare_removed || [llength $spare_connected] != $::env(KINDS_SPARES_USED)} {
+  puts "FAIL  spare cells changed after $::env(KINDS_SPARE_STAGE): [llength $spare_changed] moved or resized\
+    (first [lindex $spare_changed 0]), $spare_removed removed, [llength $spare_connected] connected to logic\
+    where $::env(KINDS_SPARES_USED) are expected (first [lindex $spare_connected 0])"
+  exit 1
 }
 if {$sum != $routed || [llength $stale]} {
   set line "FAIL  kinds hold $sum cells, the database $routed"

@@ -22,7 +22,7 @@ newest = $(if $(strip $(1)),$(firstword $(shell ls -t $(1) 2>/dev/null)))
 # every check, each run even when another fails
 checks:
 	@status=0; \
-	for check in scan-sim fourstate check-slvt check-ir-sum clock-arrival-report check-top-bumps budget-report cell-kind-report; do \
+	for check in scan-sim fourstate check-slvt check-ir-sum clock-arrival-report check-top-bumps budget-report cell-kind-report check-kinds-cases; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -172,10 +172,10 @@ check-top-bumps: $(BUILD)/xcf_top/reports/bumps.toml
 KINDS_BUILD               := $(CHECKS_BUILD)/cell_kinds
 KINDS_PARTITION_DEF       ?= $(BUILD)/xcf_partition/final.def
 KINDS_PARTITION_HOLD_LIST ?= $(basename $(PARTITION_HOLD_REPORT)).list
-KINDS_PARTITION_STAGES    ?= $(foreach stage,2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_2_shift_hold 5_route 5_3_timing_eco 5_4_shift_eco,$(stage) $(BUILD)/xcf_partition/$(stage).def)
+KINDS_PARTITION_STAGES    ?= $(foreach stage,2_floorplan 3_1_global_place 3_2_spare_cells 3_place 4_cts 5_1_global_route 5_2_shift_hold 5_route 5_3_timing_eco 5_4_shift_eco,$(stage) $(BUILD)/xcf_partition/$(stage).def)
 KINDS_TOP_DEF             ?= $(BUILD)/xcf_top/final.def
 KINDS_TOP_HOLD_LIST       ?= $(basename $(HOLD_REPORT)).list
-KINDS_TOP_STAGES          ?= $(foreach stage,1_floorplan 2_pdn 3_global_place 4_repair 5_place 6_clock_tree 6_shift_hold 7_global_route,$(stage) $(BUILD)/xcf_top/$(stage).def)
+KINDS_TOP_STAGES          ?= $(foreach stage,1_floorplan 2_pdn 3_global_place 3_1_spare_cells 4_repair 5_place 6_clock_tree 6_shift_hold 7_global_route,$(stage) $(BUILD)/xcf_top/$(stage).def)
 KINDS_TIMEOUT_S           ?= 1800
 
 $(basename $(PARTITION_HOLD_REPORT)).list: $(PARTITION_HOLD_DB)
@@ -184,11 +184,16 @@ $(basename $(PARTITION_HOLD_REPORT)).list: $(PARTITION_HOLD_DB)
 $(basename $(HOLD_REPORT)).list: $(HOLD_REPORT_DB)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-report-top > /dev/null
 
-# $(call kinds_level,LEVEL,DEF,STAGE DEFS,FINAL STAGE,HOLD LIST,MORE LEFS)
+# The spare cells are compared with the spare stage's DEF, and none may be
+# connected to logic unless KINDS_SPARES_USED says how many.
+KINDS_SPARES_USED ?= 0
+
+# $(call kinds_level,LEVEL,DEF,STAGE DEFS,FINAL STAGE,HOLD LIST,MORE LEFS,SPARE STAGE)
 define kinds_level
 	@mkdir -p $(KINDS_BUILD)
 	@rm -f $(KINDS_BUILD)/$(1).rpt
 	@KINDS_LEFS="$(CHECKS_LEFS) $(6)" KINDS_DEF=$(2) KINDS_STAGE_DEFS="$(3)" KINDS_FINAL_STAGE=$(4) \
+	    KINDS_SPARE_STAGE=$(7) KINDS_SPARES_USED=$(KINDS_SPARES_USED) \
 	    KINDS_HOLD_LIST=$(5) KINDS_CLOCK_PORTS="clk ring_clk" KINDS_REPORT=$(KINDS_BUILD)/$(1).rpt \
 	    timeout $(KINDS_TIMEOUT_S) openroad -no_splash -no_init -threads 4 -exit $(ROOT)/scripts/cell_kind_report.tcl \
 	    > $(KINDS_BUILD)/$(1).log 2>&1; status=$$?; \
@@ -206,10 +211,30 @@ cell-kind-report:
 	exit $$status
 
 cell-kind-report-partition: $(filter $(basename $(PARTITION_HOLD_REPORT)).list,$(KINDS_PARTITION_HOLD_LIST))
-	$(call kinds_level,xcf_partition,$(KINDS_PARTITION_DEF),$(KINDS_PARTITION_STAGES),final,$(KINDS_PARTITION_HOLD_LIST),)
+	$(call kinds_level,xcf_partition,$(KINDS_PARTITION_DEF),$(KINDS_PARTITION_STAGES),final,$(KINDS_PARTITION_HOLD_LIST),,3_2_spare_cells)
+
+# BAD INPUT OF THE SPARE COUNT
+# The spare stage's DEF with one spare a site to the east must fail the
+# partition's report as a moved spare.
+KINDS_CASE_DEF := $(KINDS_BUILD)/cases/3_2_spare_cells.def
+
+.PHONY: check-kinds-cases
+check-kinds-cases:
+	@mkdir -p $(dir $(KINDS_CASE_DEF))
+	@awk '$$2 == "spare_0_invx1_0" && $$4 == "+" && $$5 == "FIXED" { $$7 += 54 } { print }' \
+	    $(BUILD)/xcf_partition/3_2_spare_cells.def > $(KINDS_CASE_DEF)
+	@! cmp -s $(KINDS_CASE_DEF) $(BUILD)/xcf_partition/3_2_spare_cells.def || { echo "FAIL kinds case: the spare was not moved"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cell-kind-report-partition \
+	    KINDS_PARTITION_STAGES="$(subst $(BUILD)/xcf_partition/3_2_spare_cells.def,$(KINDS_CASE_DEF),$(KINDS_PARTITION_STAGES))" \
+	    > $(dir $(KINDS_CASE_DEF))/moved_spare.log 2>&1; then \
+	  echo "FAIL kinds case moved_spare: the report passed"; exit 1; \
+	fi; \
+	found=$$(grep -m 1 -o "FAIL  spare cells changed.*" $(dir $(KINDS_CASE_DEF))/moved_spare.log); \
+	test -n "$$found" || { echo "FAIL kinds case moved_spare: failed, but not on the spare"; exit 1; }; \
+	echo "pass kinds case moved_spare, failed with: $$found"
 
 cell-kind-report-top: $(filter $(basename $(HOLD_REPORT)).list,$(KINDS_TOP_HOLD_LIST))
-	$(call kinds_level,xcf_top,$(KINDS_TOP_DEF),$(KINDS_TOP_STAGES),8_route,$(KINDS_TOP_HOLD_LIST),$(SCAN_TOP_PARTITION_LEF))
+	$(call kinds_level,xcf_top,$(KINDS_TOP_DEF),$(KINDS_TOP_STAGES),8_route,$(KINDS_TOP_HOLD_LIST),$(SCAN_TOP_PARTITION_LEF),3_1_spare_cells)
 
 # POWER BY PART
 # Each level at the typical corner on the sign-off run's workload activity,

@@ -12,8 +12,25 @@ unset_case_analysis [get_ports scan_en]
 set channel [open reports/$::env(OUTPUT).check_setup.rpt]
 set report [read $channel]
 close $channel
-if {[regexp -line {^Warning: .*} $report warning]} {
-  lappend findings "constraints leave gaps: $warning (reports/$::env(OUTPUT).check_setup.rpt)"
+# The spare flops' clocks are tied low, so their pins alone are left out. A
+# warning with no pin under it still counts.
+set warning ""
+set pins 0
+set listed 0
+foreach line [concat [split $report \n] {"Warning: end"}] {
+  if {[string match "Warning: *" $line]} {
+    if {$warning ne "" && ($pins > 0 || $listed == 0)} {
+      lappend findings "constraints leave gaps: $warning, $pins of them outside the spare cells (reports/$::env(OUTPUT).check_setup.rpt)"
+    }
+    set warning $line
+    set pins 0
+    set listed 0
+  } elseif {[regexp {^\s+(\S+)} $line -> pin]} {
+    incr listed
+    if {![string match spare_* $pin]} { incr pins }
+  } elseif {[string trim $line] ne ""} {
+    lappend findings "constraints leave gaps: unread line '$line' in reports/$::env(OUTPUT).check_setup.rpt"
+  }
 }
 
 # MACROS

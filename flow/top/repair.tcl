@@ -1,5 +1,5 @@
 source $::env(TOP_SCRIPTS)/load.tcl
-read_db $::env(TOP_BUILD)/3_global_place.odb
+read_db $::env(TOP_BUILD)/3_1_spare_cells.odb
 load_timing
 
 set block [ord::get_db_block]

@@ -1,0 +1,1 @@
+source $::env(FLOW_DIR)/spare_cells.tcl
