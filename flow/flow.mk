@@ -59,3 +59,5 @@ FLOW_DOC_IMAGES := $(ROOT)/doc/images
 pictures: picture-partition picture-top
 	cp -f $(PARTITION_IMAGE) $(PARTITION_LAYOUT_IMAGE) $(PARTITION_CONGESTION_IMAGE) \
 	  $(TOP_IMAGE) $(TOP_CONGESTION_IMAGE) $(FLOW_DOC_IMAGES)/
+
+-include $(FLOW_DIR)/top_views.mk
