@@ -61,3 +61,4 @@ pictures: picture-partition picture-top
 	  $(TOP_IMAGE) $(TOP_CONGESTION_IMAGE) $(FLOW_DOC_IMAGES)/
 
 -include $(FLOW_DIR)/top_views.mk
+-include $(FLOW_DIR)/eco.mk

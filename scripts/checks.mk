@@ -22,7 +22,7 @@ newest = $(if $(strip $(1)),$(firstword $(shell ls -t $(1) 2>/dev/null)))
 # every check, each run even when another fails
 checks:
 	@status=0; \
-	for check in scan-sim fourstate check-slvt check-ir-sum clock-arrival-report check-top-bumps budget-report cell-kind-report check-kinds-cases; do \
+	for check in scan-sim fourstate check-slvt check-ir-sum clock-arrival-report check-top-bumps budget-report cell-kind-report check-kinds-cases check-eco-cases; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
