@@ -56,6 +56,10 @@ HANDOFF_PARTITION := \
   $(call handoff_sdc_views,xcf_partition,$(PARTITION_BUILD))
 HANDOFF_TOP := \
   $(TOP_BUILD)/final.gds:xcf_top.gds \
+  $(TOP_BUILD)/views/xcf_top.lef:xcf_top.lef \
+  $(TOP_BUILD)/views/xcf_top.slow.lib:xcf_top.ss.lib \
+  $(TOP_BUILD)/views/xcf_top.typical.lib:xcf_top.tt.lib \
+  $(TOP_BUILD)/views/xcf_top.fast.lib:xcf_top.ff.lib \
   $(TOP_BUILD)/final.v:xcf_top.v \
   $(HANDOFF_TOP_SPEF):xcf_top.spef \
   $(call handoff_sdc_views,xcf_top,$(TOP_BUILD)) \
@@ -72,10 +76,42 @@ define handoff_copy
 endef
 
 .PHONY: handoff
-handoff: final-partition views-partition gds-top final-top \
+handoff: final-partition views-partition gds-top final-top views-top \
   $(foreach view,$(call handoff_sdc_views,xcf_partition,$(PARTITION_BUILD)) $(call handoff_sdc_views,xcf_top,$(TOP_BUILD)),$(firstword $(subst :, ,$(view))))
 	@rm -rf $(HANDOFF)
 	$(call handoff_copy,xcf_partition,$(HANDOFF_PARTITION))
 	$(call handoff_copy,xcf_top,$(HANDOFF_TOP))
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF)/*/* | wc -l) views in $(HANDOFF)"
+
+# COMMITTED VIEWS
+# Both levels' LEF and Liberty are committed under views/, and every sign-off
+# run compares them with the views just built ([[rebuilt]]). After a change
+# that moves them, make commit-views copies the new ones over.
+COMMITTED_VIEWS := $(ROOT)/views
+COMMITTED_PARTITION_VIEWS := \
+  $(PARTITION_VIEWS)/xcf_partition.lef:xcf_partition.lef \
+  $(PARTITION_VIEWS)/xcf_partition.slow.lib:xcf_partition.ss.lib \
+  $(PARTITION_VIEWS)/xcf_partition.typical.lib:xcf_partition.tt.lib \
+  $(PARTITION_VIEWS)/xcf_partition.fast.lib:xcf_partition.ff.lib
+COMMITTED_TOP_VIEWS := \
+  $(TOP_BUILD)/views/xcf_top.lef:xcf_top.lef \
+  $(TOP_BUILD)/views/xcf_top.slow.lib:xcf_top.ss.lib \
+  $(TOP_BUILD)/views/xcf_top.typical.lib:xcf_top.tt.lib \
+  $(TOP_BUILD)/views/xcf_top.fast.lib:xcf_top.ff.lib
+
+# $(call views_copy,LEVEL,SOURCE:NAME ...)
+define views_copy
+	@mkdir -p $(COMMITTED_VIEWS)/$(1)
+	@for pair in $(2); do \
+	  source=$${pair%%:*}; name=$${pair##*:}; \
+	  test -s $$source || { echo "FAIL commit-views: no $$source"; exit 1; }; \
+	  cp -f $$source $(COMMITTED_VIEWS)/$(1)/$$name; \
+	done
+endef
+
+.PHONY: commit-views
+commit-views: views-partition views-top
+	$(call views_copy,xcf_partition,$(COMMITTED_PARTITION_VIEWS))
+	$(call views_copy,xcf_top,$(COMMITTED_TOP_VIEWS))
+	@cd $(COMMITTED_VIEWS) && sha256sum xcf_partition/* xcf_top/*

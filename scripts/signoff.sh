@@ -23,7 +23,7 @@ fi
 
 # LAYOUTS
 make --no-print-directory final-partition views-partition picture-partition || status=1
-make --no-print-directory gds-top final-top bumps-top picture-top || status=1
+make --no-print-directory gds-top final-top views-top bumps-top picture-top || status=1
 make --no-print-directory handoff || status=1
 
 # SIGN-OFF

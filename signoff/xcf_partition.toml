@@ -84,3 +84,20 @@ reason = "held words of the handshake: loaded before the request rises or with t
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0, fakeregfile_64x64 = 2.0 }
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/xcf_partition/xcf_partition.lef"
+built = "build/xcf_partition/views/xcf_partition.lef"
+
+[[rebuilt]]
+committed = "views/xcf_partition/xcf_partition.ss.lib"
+built = "build/xcf_partition/views/xcf_partition.slow.lib"
+
+[[rebuilt]]
+committed = "views/xcf_partition/xcf_partition.tt.lib"
+built = "build/xcf_partition/views/xcf_partition.typical.lib"
+
+[[rebuilt]]
+committed = "views/xcf_partition/xcf_partition.ff.lib"
+built = "build/xcf_partition/views/xcf_partition.fast.lib"

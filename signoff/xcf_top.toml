@@ -57,3 +57,20 @@ scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.u_access.status_q", "u_ring_node.u_access.data_q"]
 reason = "held words of the handshake: loaded before the request rises or with the acknowledge, and read only behind the other side's synchronized level"
 
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/xcf_top/xcf_top.lef"
+built = "build/xcf_top/views/xcf_top.lef"
+
+[[rebuilt]]
+committed = "views/xcf_top/xcf_top.ss.lib"
+built = "build/xcf_top/views/xcf_top.slow.lib"
+
+[[rebuilt]]
+committed = "views/xcf_top/xcf_top.tt.lib"
+built = "build/xcf_top/views/xcf_top.typical.lib"
+
+[[rebuilt]]
+committed = "views/xcf_top/xcf_top.ff.lib"
+built = "build/xcf_top/views/xcf_top.fast.lib"

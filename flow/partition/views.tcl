@@ -35,15 +35,28 @@ write_timing_model -library_name xcf_partition_$corner $views/xcf_partition.$cor
 report_worst_slack -max > $views/xcf_partition.$corner.slack
 report_worst_slack -min >> $views/xcf_partition.$corner.slack
 
+# The writer stamps its own version on the first line. The stamp is dropped,
+# because the committed views must follow the design, not the tool.
+proc publish {from to} {
+  set channel [open $from]
+  set text [read $channel]
+  close $channel
+  regsub {^(/\*|#) generated-by:[^\n]*\n} $text {} text
+  set channel [open $to w]
+  puts -nonewline $channel $text
+  close $channel
+  file delete $from
+}
+
 # ABSTRACT AND NETLIST
 # the same for every corner, so only the slow session writes them
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/xcf_partition.lef.new
   write_verilog $views/xcf_partition.v.new
-  file rename -force $views/xcf_partition.lef.new $views/xcf_partition.lef
+  publish $views/xcf_partition.lef.new $views/xcf_partition.lef
   file rename -force $views/xcf_partition.v.new $views/xcf_partition.v
 }
 if {$routed} {
   file rename -force $views/xcf_partition.$corner.spef.new $views/xcf_partition.$corner.spef
 }
-file rename -force $views/xcf_partition.$corner.lib.new $views/xcf_partition.$corner.lib
+publish $views/xcf_partition.$corner.lib.new $views/xcf_partition.$corner.lib
