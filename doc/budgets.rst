@@ -246,6 +246,65 @@ The least margins are ``xbar_out``'s minimum at SS (4.7 ps) and the credit and c
 Hold buffers by class
 ---------------------
 
+Release 1.2 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the spare cells and leaves the RTL, constraints and repair settings as they were. The classes below come from ``make hold-report-partition`` and ``make hold-report-top`` on run 028's build of c44ccc2 (release 1.2) and on the build of 214d594 (runs 030 and 032, the same GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and class
+     - release 1.2
+     - release 1.3
+   * - partition, slice inputs
+     - 288
+     - 393
+   * - partition, spine inputs
+     - 163
+     - 244
+   * - partition, ring inputs
+     - 10
+     - 10
+   * - partition, port outputs
+     - 0
+     - 0
+   * - partition, ring node between ``clk`` and ``ring_clk``
+     - 191
+     - 217
+   * - partition, scan shift hops
+     - 51
+     - 65
+   * - partition, other internal paths
+     - 315
+     - 202
+   * - partition, total
+     - 1,018
+     - 1,131
+   * - top, scan shift hops
+     - 155
+     - 100
+   * - top, crossbar hops from the partitions
+     - 8
+     - 0
+   * - top, ring
+     - 26
+     - 24
+   * - top, other
+     - 196
+     - 241
+   * - top, timed in the shift mode only
+     - 19
+     - 29
+   * - top, total
+     - 404
+     - 394
+   * - both levels, 8 x partition + top
+     - 8,548
+     - 9,442
+
+No class moved for a cause of its own. The spare groups stand fixed in the rows from global placement on, and the partition's global placement no longer legalizes, so every cell lands elsewhere and each class moves within the rebuild noise of run 023 (60 to 300 buffers a class across seeds). The partition's slice and spine inputs rose by 186 and its other internal paths fell by 113. The total stays under the target of 11,195.
+
 Release 1.1.1 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command judges function, timing, layout and the decks of each level. A few targets of the specification are outside it, and we cover them with short checks of our own: a shift of every scan chain through the layout netlists, a four-state run in which no control output may be unknown after reset, the SLVT share of each level, the IR drop of both levels added together, the top's bump list against its grid, a report of the clock arrival at the partition's port registers, the partition's port budgets against the routed top (doc/budgets.rst, ``make budget-report``), and each level's routed cells by kind, which must add up to the database's count (doc/budgets.rst, ``make cell-kind-report``). ``make checks`` runs them all, and each has its own target. ``make inverter-report`` classes the inverters behind the flops of the synthesized netlists. It judges no target and is not part of ``make checks``. Nor are ``make power-report`` and ``make clock-gating-report``, which read the workload activity that only a sign-off run writes (doc/budgets.rst, sections Power by part and Clock gating).
+The sign-off command judges function, timing, layout and the decks of each level. A few targets of the specification are outside it, and we cover them with short checks of our own: a shift of every scan chain through the layout netlists, a four-state run in which no control output may be unknown after reset, the SLVT share of each level, the IR drop of both levels added together, the top's bump list against its grid, a report of the clock arrival at the partition's port registers, the partition's port budgets against the routed top (doc/budgets.rst, ``make budget-report``), and each level's routed cells by kind, which must add up to the database's count and leave every spare cell as the spare stage placed it (doc/budgets.rst, ``make cell-kind-report``). Two more checks see the spare count and the ECO stage fail on bad inputs. ``make checks`` runs them all, and each has its own target. ``make inverter-report`` classes the inverters behind the flops of the synthesized netlists. It judges no target and is not part of ``make checks``. Nor are ``make power-report`` and ``make clock-gating-report``, which read the workload activity that only a sign-off run writes (doc/budgets.rst, sections Power by part and Clock gating). ``make view-correlation-top`` compares the top's Liberty views with the top's own timing at every port (doc/integration.rst, section Top abstract and timing views), and ``make check-view-cases`` sees it fail on a view with one port's arcs removed. Neither is part of ``make checks``.
 
 Every check fails when an input is missing, when a line it reads cannot be parsed, and when a tool crashes or runs out of time. None of them passes by skipping. Outputs go to build/checks/.
 
@@ -26,6 +26,12 @@ Every check fails when an input is missing, when a line it reads cannot be parse
    * - ``make clock-arrival-report``
      - clock arrival at the partition's port registers, slow and fast corners
      - the newest partition DEF with a clock tree, with its SPEF
+   * - ``make check-kinds-cases``
+     - the cell kind report fails on a spare that moved after the spare stage
+     - the partition's spare stage DEF with one spare a site to the east
+   * - ``make check-eco-cases``
+     - the ECO stage refuses six changes that are not metal-only, before any edit
+     - tests/cases/flow/eco/, on build/xcf_partition/final.odb
 
 Scan shift simulation
 ---------------------
@@ -158,6 +164,8 @@ The partition's placement stage ends with flow/partition/flow_checks.tcl, and ev
 * a supply pin of any instance that is on no net or on the wrong one, which ``check_power_grid`` does not see, since it follows the shapes of each net;
 * a VDD or VSS shape that is cut off from its grid, from ``check_power_grid``.
 
+The spare flops' clocks are tied low, so the unclocked-register warning leaves out their pins alone. Any other pin under that warning, or a warning with no pin under it, still fails the stage. The spare stage itself fails when a row site lies farther than 25 um from every spare group.
+
 ``make check-flow-cases`` takes the partition through placement once for each bad input in tests/cases/flow, in its own folder under build/flow_cases, and passes only when the flow stops with the expected message. An SDC case stands in for the functional SDC and sources it first. A Tcl case runs as a step of the placement stage, just before the flow checks, so that detailed placement's own legality check does not catch it first. The messages below are from the CI run of d52f48d.
 
 .. list-table::
@@ -182,6 +190,9 @@ The partition's placement stage ends with flow/partition/flow_checks.tcl, and ev
    * - strap_cut.tcl
      - the 24 vias of the easternmost VDD strap on M5 (x = 117.796 um) removed
      - ``VDD grid is not connected``, the report naming that strap as an unconnected shape
+   * - spare_blockage.tcl
+     - a 50 x 50 um placement blockage over the core's centre, run as a step of the spare stage
+     - ``spare reach: a row site lies farther than 25.0 um from every group`` (main build of 1e00ec6, run 030)
 
 The target itself fails when a case does not stop the flow. With the ``unset_output_delay`` line taken out of unconstrained_output.sdc, it printed ``FAIL flow case unconstrained_output: the flow passed``, ran the other four cases and exited 2.
 

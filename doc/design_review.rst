@@ -1,7 +1,7 @@
 Pontevedra-XCF design review
 ============================
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs, R22 to R31 are weaknesses that the records of release 1.0 listed or that a clean-checkout sign-off of it showed, R32 was found while explaining one of them after release 1.1, R33 in the records of runs 019 and 021, and R34 to R42 in the reports of cells, hold buffers, inverters and power on the layout of release 1.1.1. The fixes are part of the specification and the interface note.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below is a concrete case worked through the plan step by step, with the plan's budgets recomputed where the case needed it. R1 to R13 come from the first review, and R14 to R18 from a second review of the same kind after the first fixes. R19 is a hazard of the rules for the slices, which the message model shows. R20 and R21 were found while closing the top's layout, from its sign-off and flat timing runs, R22 to R31 are weaknesses that the records of release 1.0 listed or that a clean-checkout sign-off of it showed, R32 was found while explaining one of them after release 1.1, R33 in the records of runs 019 and 021, R34 to R42 in the reports of cells, hold buffers, inverters and power on the layout of release 1.1.1, and R43 to R50 in the work on spare cells and hand-off views for release 1.3. The fixes are part of the specification and the interface note.
 
 The state of each finding names the run that covers it and its result. The runs are these:
 
@@ -274,6 +274,54 @@ The state of each finding names the run that covers it and its result. The runs 
      - Each wrapper gates its read clock by the read enable and its write clock by the write enable (run 026).
      - sign-off ``power``, ``make power-report``, ``make clock-gating-report``
      - pass: the partition's sign-off power fell from 60.6 to 36.5 mW and the top's from 508.6 to 315.5 mW, under the target of 483 mW (run 028). All 12 register file clock pins stand behind a gate.
+   * - R43
+     - Neither level has a spare cell. A late fix that needs one gate next to a register block, such as an all-ones decode on a counter's enable in the partition's register block, finds every row site near the block taken by logic, taps or fill, so no cell can be connected without new base layers at both levels.
+     - high
+     - A spare stage between global and detailed placement lays one fixed mix of 25 cells on a grid over each level's rows, so that every row site lies within 25 um of a group (doc/specification.rst, section Spare cells).
+     - spare stage's reach check, ``make cell-kind-report``, the ECO stage's throwaway change
+     - pass: 24 groups in the partition and 74 in the top, every row site within 14.1 and 21.6 um of a group (run 030); a spare inverter pair connected in metal only, with sign-off's frozen check passing (run 031).
+   * - R44
+     - The kit's LEF gives a flop's CLK pin the clock use, and the first spare stage tied only the signal pins, so the clocks of all 24 spare flops in the partition floated.
+     - medium
+     - The stage ties every input of either use to its group's tie net.
+     - sign-off ``structure``
+     - pass after the fix; the first build failed with 24 undriven pins (run 030).
+   * - R45
+     - The first spare grid rounded the number of grid cells down, so the partition's core got 5 x 3 cells and 14 groups, 0.89% of its cell area against the 1% that the spares must reach.
+     - low
+     - The count is rounded up, which gives 6 x 4 cells of at most 20 x 20 um.
+     - spare stage log, ``make cell-kind-report``
+     - pass: 24 groups, 1.44% of the partition's routed cell area (run 030).
+   * - R46
+     - The chiplet places four forwarders, but no abstract or timing view of the top was delivered, so integration could only place and time the top from its full layout.
+     - high
+     - The top's LEF abstract, with the TSV keep-out blocked on every layer, and its Liberty at SS, TT and FF, one session a corner on its extracted wires against the partition's views. Each view is correlated with the top's own timing at every port.
+     - ``make view-correlation-top``, its bad-input case
+     - pass: every port within 1.1 ps at each corner but the two resets (run 030).
+   * - R47
+     - The constraints bound ``rst_n`` and ``ring_rst_n`` by a maximum delay that ignores clock latency, which a Liberty setup arc cannot carry, so the top's views differ from its own timing by 300 to 500 ps on those two ports.
+     - medium
+     - None in the views. The integration note asks the chiplet to constrain both resets with the same bound.
+     - ``make view-correlation-top``
+     - open: 496.5 ps at SS on ``rst_n`` (run 030).
+   * - R48
+     - The hand-off collected each build's views, but nothing compared them with a known copy, so a view from a stale or changed build could be handed over unnoticed.
+     - medium
+     - Both levels' LEF and Liberty are committed under views/, and each level's sign-off configuration names them in its rebuilt table.
+     - sign-off ``rebuilt``
+     - pass at both levels on the main build (run 030) and in the record run (run 032).
+   * - R49
+     - With the spares in, the partition's setup margin at sign-off fell from +20.4 ps to +5.9 ps. The worst path is a crossbar input through its port buffer, a NAND2 and two hold buffers, whose padding moves by tens of buffers from one layout to the next.
+     - low
+     - None yet. The margin is positive at both corners and in flat timing.
+     - sign-off ``slack``
+     - open: +5.9 ps (run 030).
+   * - R50
+     - The ECO stage's cases name synthesis instances and spare groups, so a new synthesis or spare grid makes them fail for a reason other than the one they test.
+     - low
+     - None yet. Release 1.3 changes neither the RTL nor the synthesis.
+     - ``make check-eco-cases``
+     - open.
 
 Lesser points
 -------------

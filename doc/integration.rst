@@ -40,9 +40,12 @@ Release 1.1.1's views (run 022, top GDS 8341895f...) belong to release 1.1.1's l
    * - LEF abstract (supply pins on M6, obstructions up to M6)
      - partition
      - ``xcf_partition/xcf_partition.lef``
+   * - LEF abstract (obstructions up to M9, the TSV keep-out on every layer)
+     - top
+     - ``xcf_top/xcf_top.lef``
    * - Liberty at SS, TT and FF
-     - partition
-     - ``xcf_partition/xcf_partition.{ss,tt,ff}.lib``
+     - partition, top
+     - ``xcf_partition/xcf_partition.{ss,tt,ff}.lib``, ``xcf_top/xcf_top.{ss,tt,ff}.lib``
    * - netlist
      - partition, top
      - ``xcf_partition/xcf_partition.v``, ``xcf_top/xcf_top.v``
@@ -132,7 +135,7 @@ TSV keep-out
 
 The stacking team's 40 x 40 um TSV field lands in the spine. A 5 um ring of via drivers and pre-bond test circuits surrounds it, so the keep-out is 50 x 50 um. It is centered vertically in the spine and its center lies at 68% of the die width, which on the 506.736 x 272.700 um die puts it at x = 319.58 to 369.58 um and y = 111.35 to 161.35 um from the die's lower left corner.
 
-* The forwarder places no cells and routes no wires on M1 to M9 in the keep-out. Its DEF carries a placement and routing blockage over the area on every layer. No abstract of the top is delivered.
+* The forwarder places no cells and routes no wires on M1 to M9 in the keep-out. Its DEF carries a placement and routing blockage over the area on every layer, and the top's abstract blocks it on every metal and cut layer (M1 to M9, V0 to V9).
 * The power grid of every layer ends at the keep-out's edge, and no bump source of the forwarder's grid lies inside it.
 * The ring's circuits belong to the stacking team's views. They must stay within a short wire of each via, and their supply and test connections are made at chip level.
 
@@ -175,6 +178,26 @@ Each partition drew about 86 mA in release 1.1.1 (60.4 mW at 0.7 V in the worklo
 The columns at 7.089 and 499.641 um have no bumps, since their pads would cross the die's edge. Six grid points fall inside the TSV keep-out (VDD at x = 340.473 um, VSS at x = 325.473 and 355.473 um, in the spine's middle rows) and carry no bump. No legal place is left for them nearby, because each column already holds a bump every 30 um above and below the keep-out. The two VDD grid points at x = 370.473 um beside them carry no bump either, since that column's left strap stops at the keep-out's edge and a pad there would reach 6.6 um into it. This leaves 131 bumps of each rail. The list that sign-off uses is generated from the grid (``make bumps-top``) and held equal to the committed copy by ``make check-top-bumps``.
 
 Under each bump column the top draws two M9 straps of 4 um, 2.3 um apart, and at each bump a bar 3.6 um tall joins them, so that the pad lands on one M9 shape. A chiplet bump plan that moves these columns, widens the pitch or leaves out bumps over the forwarder needs the top's drop run again.
+
+Top abstract and timing views
+-----------------------------
+
+The chiplet places four forwarders, so the top is delivered as an abstract with timing views, like the partition. The abstract carries the top's pins and blocks every layer that the top uses over the whole die, with the TSV keep-out added on every metal and cut layer. The Liberty views are written from the routed top, one session for each corner with that corner's libraries and the partition's view of the same corner alone, on the top's extracted wires and under the functional constraints without their input drivers. The abstract and the Liberty views of both levels are also committed under views/, and every sign-off run proves the committed files equal to the ones it builds (its rebuilt check).
+
+``make view-correlation-top`` times each Liberty view in a wrapper with the top's ports against the top itself, at the view's corner and under the same constraints, and compares every port's worst setup and hold slack. On the 2,651 timed ports the views agree with the top to within 1.1 ps at every corner (run 030), except on the two resets:
+
+* ``rst_n`` and ``ring_rst_n`` differ by 300 to 500 ps, because the constraints bound them by a maximum delay that ignores clock latency, which a Liberty setup arc cannot carry. The chiplet must constrain both ports itself, with the same bound of 888 ps from the port.
+* The views' clock-to-output arcs carry no derate, while their setup and hold checks include the 5% OCV. The chiplet must apply its own derate to the views, as the correlation does.
+* The views are for functional mode, with ``scan_en`` and ``scan_mode`` held low.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells for late fixes in metal (doc/specification.rst, section Spare cells). They stand in groups of 25 cells on a grid over each level's standard-cell area: 24 groups in the partition and 74 in the top's spine and port strips, so that every row site lies within 25 um of a group. Each group holds inverters, buffers, delay cells, two- to four-input NAND, NOR, AOI and OAI gates, an AO22 as the 2:1 mux, an XOR, a flop and tie cells. Their instances are ``spare_G_CELL_N``, with every input on the group's net ``spare_G_tie_lo``, and ``make cell-kind-report`` lists them by cell.
+
+A change in metal is made on a level's routed database by the ECO stage (``make eco LEVEL=xcf_partition ECO_CHANGE=FILE ECO_BUILD=FOLDER``, flow/eco.mk). The change is a file of ``create_net``, ``connect`` and ``disconnect`` lines. The stage refuses, before any edit, a change that adds, removes, moves or resizes a cell, that puts a cell other than a spare to use, or that leaves a net with two drivers. It then reroutes the changed nets incrementally and streams the GDS again. A partition's change holds for all eight placements, since they are one cell.
+
+The change is checked by sign-off with a ``[frozen]`` table whose start is the release's routed layout. Its cells_added, cells_removed, cells_resized and cells_moved must all be 0, so that only metal and vias differ, and its equiv check proves the changed netlist against the resynthesized RTL. A spare flop that a change uses must have its clock connected to a leaf of the tree, and it is then on no scan chain.
 
 Status
 ------

@@ -574,7 +574,7 @@ Every row site lies within 25 um of a group, so that a spare joined to any logic
      - 2.4%
      - 21.6 um
 
-The figures come from the spare stage and the final reports of run 030. The share is the spares' area against the area of the level's other routed cells. At the top one grid point in the keep-out's shadow has no free place within 10 um and takes no group, and the reach still holds there.
+The figures come from the spare stage and the final reports of run 030. The share is the spares' area against the area of the level's other routed cells. At the top one grid point falls inside the TSV keep-out and takes no group, and the groups around the keep-out still reach every row site beside it.
 
 Spare stage
 ~~~~~~~~~~~
