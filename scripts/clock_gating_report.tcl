@@ -127,10 +127,18 @@ if {[llength $others] > 0} {
   exit 1
 }
 
-# Every flop of the level must hang on the walked network.
+# Every flop of the level must hang on the walked network, but for the spare
+# flops whose clocks are still tied.
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_flop [[$inst getMaster] getName]]} { incr flops }
+  if {![is_flop [[$inst getMaster] getName]]} { continue }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[string match spare_* [$inst getName]] && $clock_net ne "NULL" && [string match spare_*_tie_lo [$clock_net getName]]} {
+    incr spare_flops
+  } else {
+    incr flops
+  }
 }
 set flop_sinks 0
 foreach sink $sinks {
@@ -226,4 +234,4 @@ foreach name [lsort -dictionary [dict keys $gates]] {
 }
 close $channel
 set macro_text [expr {[dict get $count macro_pin] > 0 ? " and [dict get $gated macro_pin] of [dict get $count macro_pin] register file clock pins" : ""}]
-puts "PASS  [dict size $gates] clock gates, [dict get $gated flop] of $flops flops$macro_text behind a gate"
+puts "PASS  [dict size $gates] clock gates, [dict get $gated flop] of $flops flops$macro_text behind a gate, $spare_flops spare flops left out"
