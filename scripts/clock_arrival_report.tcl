@@ -45,8 +45,13 @@ foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
     dict lappend groups outputs $clock_pin
   }
 }
+# The spare flops' clocks are tied until a change in metal uses them.
 foreach cell [get_cells -hierarchical *] {
   set master [get_property $cell ref_name]
+  set clock_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]]
+  if {[string match spare_* [get_full_name $cell]] && $clock_net ne "" && [string match spare_*_tie_lo [get_full_name $clock_net]]} {
+    continue
+  }
   if {[regexp {^(SDF|DFF)} $master]} {
     dict lappend groups all [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   }
