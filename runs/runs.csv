@@ -67,3 +67,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 028_release_1_2_record,2026-12-24,xcf_top,signoff,11.2,0,4.7,,0,137639.6,60.2,44182,c44ccc2,"SIGNOFF PASS with the lock check passing and figures recorded; power 315.5 mW (508.6); 8 x 1018 + 404 = 8548 hold buffers; flat +11.0 / +4.7, budget report and project checks pass"
 029_release_1_2,2026-12-24,xcf_partition,signoff,20.4,0,6.2,,0,9130.9,55.8,24398,76c892f,SIGNOFF_RELEASE=1 make signoff from a clean checkout inside the tree: SIGNOFF PASS with the lock check passing and 18 of 18 record items compared; same GDS as run 028; DRC 72 of 108 windows over five draws
 029_release_1_2,2026-12-24,xcf_top,signoff,11.2,0,4.7,,0,137639.6,60.2,44182,76c892f,SIGNOFF PASS under the release bars with the lock check passing and 18 of 18 record items compared; same GDS as run 028; flat +11.0 / +4.7 and project checks pass; DRC 671 of 1428 windows over five draws
+030_spare_cells_and_views,2026-12-24,xcf_partition,signoff --only,5.9,0,8.8,,0,9130.9,56.3,25093,214d594,"spare stage: 24 groups, 600 cells, 1.44% of cell area, farthest row site 14.1 um; first build failed structure on 24 open spare flop clocks; 12 sign-off checks pass"
+030_spare_cells_and_views,2026-12-24,xcf_top,route,24.2,0,6.8,,0,137639.6,60.3,45505,214d594,"spare stage: 74 groups, 1850 cells, 2.44%, farthest 21.6 um; top views within 1.1 ps of the top's timing outside the resets; rebuilt check passes at both levels"
+031_eco_stage_tries,2026-12-24,xcf_partition,eco,3.6,0,13.1,,0,9130.9,56.3,25093,214d594,"refused change stopped before any edit; throwaway inverter pair: 4 nets rerouted, 0 router violations, frozen check 7 of 7 with 0 cells added, removed, resized or moved"
+032_release_1_3_record,2026-12-24,xcf_partition,signoff,5.9,0,8.8,,0,9130.9,56.3,25093,214d594,"SIGNOFF PASS with the lock and rebuilt checks passing and figures recorded; power 36.5 mW; 1131 hold buffers"
+032_release_1_3_record,2026-12-24,xcf_top,signoff,27.1,0,6.4,,0,137639.6,60.3,45505,214d594,"SIGNOFF PASS with the lock and rebuilt checks passing and figures recorded; power 315.2 mW; 8 x 1131 + 394 = 9442 hold buffers; flat +17.7 / +7.6; clock arrival report failed on the spare flops (fixed in f6b35db)"
