@@ -480,6 +480,102 @@ Both reports stop with ``FAIL`` and make exits 2 on a missing input, and when th
 Cells and power by kind
 -----------------------
 
+Release 1.2 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cells of release 1.2 (run 028's build of c44ccc2) and release 1.3 (run 032's build of 214d594, whose GDS the main build of run 030 repeated), and power by part with each release's own sign-off activity (run 028, run 032), from ``make cell-kind-report`` and ``make power-report``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind or part
+     - partition, 1.2
+     - partition, 1.3
+     - top, 1.2
+     - top, 1.3
+   * - spare cells and their ties
+     - 0
+     - 600 (49.7 um2)
+     - 0
+     - 1,850 (153.2 um2)
+   * - clock tree buffers and inverters
+     - 364
+     - 389
+     - 710
+     - 604
+   * - timing and design repair buffers
+     - 2,173
+     - 2,256
+     - 15,406
+     - 15,009
+   * - inverters behind QN-only flops
+     - 1,014
+     - 989
+     - 888
+     - 884
+   * - other buffers and inverters
+     - 956
+     - 878
+     - 2,745
+     - 2,746
+   * - other logic, remapped logic and ties
+     - 14,609
+     - 14,586
+     - 13,462
+     - 13,451
+   * - hold buffers
+     - 1,018
+     - 1,131
+     - 404
+     - 394
+   * - routed cells
+     - 24,398
+     - 25,093
+     - 44,182
+     - 45,505
+   * - routed cell area, um2
+     - 3,458.9
+     - 3,507.5
+     - 6,251.3
+     - 6,444.0
+   * - power: clock network, mW
+     - 1.574
+     - 1.527
+     - 3.35
+     - 3.155
+   * - power: registers, mW
+     - 3.002
+     - 3.005
+     - 6.43
+     - 6.402
+   * - power: combinational logic, mW
+     - 1.833
+     - 1.830
+     - 13.77
+     - 13.921
+   * - power: hold buffers, mW
+     - 0.169
+     - 0.191
+     - 0.02
+     - 0.029
+   * - power at sign-off, mW
+     - 36.5
+     - 36.5
+     - 315.5
+     - 315.2
+   * - setup / hold at sign-off, ps
+     - +20.4 / +6.2
+     - +5.9 / +8.8
+     - +11.2 / +4.7
+     - +27.1 / +6.4
+   * - static IR drop, VDD / VSS
+     - 0.32% / 0.31%
+     - 0.32% / 0.31%
+     - 0.79% / 0.81%
+     - 0.79% / 0.81%
+
+The spares are counted among the routed cells, since they are placed and routed like any cell. Their combinational part draws leakage only, because their inputs are tied. Flat timing across both levels reads +17.7 ps setup at SS and +7.6 ps hold at FF in both modes (run 032), against +11.0 and +4.7 ps in release 1.2.
+
 ``make cell-kind-report``, one of the project checks, counts each level's routed cells by kind, with their area by the LEF outlines, and by the stage that added them. It reads the final DEF and every stage DEF in OpenROAD and writes ``build/checks/cell_kinds/LEVEL.rpt``. Routed cells are counted as in the run table and in sign-off, so fill, taps and macros (the partitions, at the top) are left out. The hold buffers take their classes from the level's hold report, which writes each buffer with its class beside its report (``hold_buffers.list``). The target runs that report first when its list is missing or older than the database.
 
 A cell's kind is the first of these rules that it matches:
@@ -881,6 +977,6 @@ What is not covered
 
 * The derivation's figures are estimates from the floorplan. The report above measures what the top takes, and flat timing with extracted parasitics is the check of both levels together.
 * The slice ports' minimum budgets carry the top's timing pessimism into the partition. They were derived again on views with wires for release 1.2 (section Minimum budgets), and a top timed with less pessimism would still leave the partition padding more than it needs.
-* The ring clock offset's late edge was 2.1 ps inside the range on b11j and is 8.2 ps inside it on release 1.2's build (131.8 ps at SS, run 028). The top's ring balance moves in coarse steps, and a narrower range failed in two rebuilds (run 027). A top rebuild must be checked with ``make budget-report``.
+* The ring clock offset's late edge was 2.1 ps inside the range on b11j, 8.2 ps inside it on release 1.2's build (131.8 ps at SS, run 028) and 16.6 ps inside it on release 1.3's (123.4 ps at SS, run 032). The top's ring balance moves in coarse steps, and a narrower range failed in two rebuilds (run 027). A top rebuild must be checked with ``make budget-report``.
 * The slice port registers keep the partition's clock, so their setup margin on the port side (about 400 ps) is not traded for hold. The sign-off clocks check bounds port registers to 44.4 ps from the mean.
 * The register files have a typical view only, so paths through them are estimates. No partition port is timed through a macro, because every port has a pin register.

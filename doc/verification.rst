@@ -539,6 +539,11 @@ The RTL of release 1.2 changes register polarity (doc/specification.rst, section
 
 Survivors 0, 7 and 16 of the partition and 0, 9 and 26 of the top are the cases discussed above. Partition survivor 110 drops one term of the picked retire's error flag (rtl/xcf_scoreboard.v:248). It is new in this draw and was not examined further, so it stays listed as a weakness of the bench. Top survivor 2 is the mutant that ``deep`` caught since 9959918. It changes the value that a data macro keeps when it is clocked with its read enable low. Since c44ccc2 the read clock gate passes no edge while the read enable is low, so that branch of the macro model is never taken and no port can show the mutant. The bench cannot catch it, and it stays listed. The branches missed include the macro models' hold branches for the same reason.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes neither the RTL nor the bench. It adds spare cells to both layouts, whose inputs are tied and whose outputs are open, so the netlists hold cells that no test reaches. In run 032 every bench run passed at both levels, gatesim passed on both final netlists with the spares in, sign-off's structure, equiv and rtl checks passed without any listing for them, and the mutant checks gave the figures and survivors of release 1.2: the partition 90% and 95% with lines 430 of 430 and branches 175 of 180, the top 86.7% and 100% with branches 251 of 256.
+
 Known misses
 ------------
 
