@@ -72,3 +72,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 031_eco_stage_tries,2026-12-24,xcf_partition,eco,3.6,0,13.1,,0,9130.9,56.3,25093,214d594,"refused change stopped before any edit; throwaway inverter pair: 4 nets rerouted, 0 router violations, frozen check 7 of 7 with 0 cells added, removed, resized or moved"
 032_release_1_3_record,2026-12-24,xcf_partition,signoff,5.9,0,8.8,,0,9130.9,56.3,25093,214d594,"SIGNOFF PASS with the lock and rebuilt checks passing and figures recorded; power 36.5 mW; 1131 hold buffers"
 032_release_1_3_record,2026-12-24,xcf_top,signoff,27.1,0,6.4,,0,137639.6,60.3,45505,214d594,"SIGNOFF PASS with the lock and rebuilt checks passing and figures recorded; power 315.2 mW; 8 x 1131 + 394 = 9442 hold buffers; flat +17.7 / +7.6; clock arrival report failed on the spare flops (fixed in f6b35db)"
+033_release_1_3,2026-12-25,xcf_partition,signoff,5.9,0,8.8,,0,9130.9,56.3,25093,01941df,"SIGNOFF_RELEASE=1 make signoff from a clean checkout inside the tree: SIGNOFF PASS with the lock and rebuilt checks passing and 18 of 18 record items compared; same GDS as run 032; DRC 71 of 108 windows over five draws"
+033_release_1_3,2026-12-25,xcf_top,signoff,27.1,0,6.4,,0,137639.6,60.3,45505,01941df,"SIGNOFF PASS under the release bars with the lock and rebuilt checks passing and 18 of 18 record items compared; same GDS as run 032; flat +17.7 / +7.6 and project checks pass; DRC 795 of 1428 windows over seven draws, spine 77%"
