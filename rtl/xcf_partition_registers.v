@@ -50,7 +50,24 @@ module xcf_partition_registers (
     reg [31:0] parity_error_count;
     reg [31:0] stall_cycles;
 
+    // SATURATING ADDITION
+    // The error and stall counters stop at all ones instead of wrapping
+    // (release 1.3.1). An addend of up to three is cut to the room left, so
+    // that a count never passes all ones.
+    localparam [31:0] COUNT_MAX = 32'hFFFF_FFFF;
+
+    function [31:0] saturating_add;
+        input [31:0] count;
+        input [1:0]  addend;
+        reg   [32:0] sum;
+        begin
+            sum = {1'b0, count} + {31'd0, addend};
+            saturating_add = sum[32] ? COUNT_MAX : sum[31:0];
+        end
+    endfunction
+
     // COUNTERS
+    // LINES_IN and LINES_OUT wrap, because software reads them as differences.
     always @(posedge clk) begin
         if (!reset_n) begin
             scratch <= 32'd0;
@@ -67,15 +84,15 @@ module xcf_partition_registers (
                 scratch <= register_write_data;
             lines_in <= lines_in + {31'd0, line_sent};
             lines_out <= lines_out + {31'd0, line_filled};
-            corrected <= corrected + {30'd0, corrected_words};
-            uncorrectable <= uncorrectable + {30'd0, uncorrectable_words};
-            dropped <= dropped + {31'd0, line_dropped};
-            protocol_error_count <= protocol_error_count + {30'd0, protocol_errors};
-            parity_error_count <= parity_error_count + {31'd0, parity_error};
+            corrected <= saturating_add(corrected, corrected_words);
+            uncorrectable <= saturating_add(uncorrectable, uncorrectable_words);
+            dropped <= saturating_add(dropped, {1'b0, line_dropped});
+            protocol_error_count <= saturating_add(protocol_error_count, protocol_errors);
+            parity_error_count <= saturating_add(parity_error_count, {1'b0, parity_error});
             if (!any_waiting || line_released)
                 stall_cycles <= 32'd0;
             else
-                stall_cycles <= stall_cycles + 32'd1;
+                stall_cycles <= saturating_add(stall_cycles, 2'd1);
         end
     end
 

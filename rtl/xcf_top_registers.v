@@ -51,6 +51,11 @@ module xcf_top_registers #(
     end
 
     // REGISTERS
+    // OPEN_ERRORS and FAILED_COPIES stop at all ones instead of wrapping
+    // (release 1.3.1). COPIES_OPENED and COPIES_DONE wrap, because software
+    // reads them as differences.
+    localparam [31:0] COUNT_MAX = 32'hFFFF_FFFF;
+
     reg [31:0] scratch;
     reg [31:0] copies_opened;
     reg [31:0] copies_done;
@@ -71,9 +76,9 @@ module xcf_top_registers #(
                 copies_opened <= copies_opened + 32'd1;
             if (reported_event)
                 copies_done <= copies_done + 32'd1;
-            if (rejected_event)
+            if (rejected_event && open_errors != COUNT_MAX)
                 open_errors <= open_errors + 32'd1;
-            if (failed_event)
+            if (failed_event && failed_copies != COUNT_MAX)
                 failed_copies <= failed_copies + 32'd1;
         end
     end
