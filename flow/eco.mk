@@ -10,6 +10,8 @@ ECO_CHANGE ?=
 ECO_BUILD  ?= $(BUILD)/eco/$(LEVEL)
 ECO_SCRIPTS := $(FLOW_DIR)/eco
 ECO_SPARES ?= spare_*
+# metal, or place for the incremental placement, which may add cells
+ECO_MODE   ?= metal
 
 # The level fragments' environments begin with a change into their build
 # folder, which is dropped so that the session runs in ECO_BUILD.
@@ -20,6 +22,7 @@ ECO_START      ?= $(PARTITION_BUILD)/final.odb
 ECO_START_SPEF ?= $(PARTITION_BUILD)/final.spef
 ECO_DATABASE   := final
 ECO_WIRES      :=
+ECO_FILLERS     = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 eco_env = $(call eco_without_cd,$(partition_env)) INPUT=$(ECO_START) FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1
 eco_gds = env TOP=xcf_partition DEF=$(ECO_BUILD)/final.def GDS=$(ECO_BUILD)/final.gds LYT=$(ASAP7)/KLayout/asap7.lyt \
   TECH_LEF=$(FLOW_TECH_LEF) CELL_LEFS="$(FLOW_CELL_LEFS)" CELL_GDS="$(PARTITION_CELL_GDS)" \
@@ -29,6 +32,7 @@ ECO_START      ?= $(TOP_BUILD)/8_route.odb
 ECO_START_SPEF ?= $(TOP_BUILD)/final.spef
 ECO_DATABASE   := 8_route
 ECO_WIRES      := $(ECO_BUILD)/final.spef
+ECO_FILLERS     = $(TOP_FILLERS)
 eco_env = $(call eco_without_cd,$(top_env)) $(TOP_BOTH_CORNERS)
 eco_extract = $(call eco_without_cd,$(top_env)) TOP_BUILD=$(abspath $(ECO_BUILD)) \
   $(FLOW_OPENROAD) -no_splash -no_init -exit -log $(abspath $(ECO_BUILD))/logs/extract.log $(TOP_SCRIPTS)/extract.tcl
@@ -43,7 +47,8 @@ endif
 # change, which prints the refusal or the log's tail when it fails
 eco_session = $(eco_env) ECO_LEVEL=$(LEVEL) ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_BUILD=$(abspath $(ECO_BUILD)) \
   ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_DATABASE=$(ECO_DATABASE) ECO_SPARES='$(ECO_SPARES)' \
-  ECO_SCRIPTS=$(ECO_SCRIPTS) $(if $(ECO_WIRES),ECO_WIRES=$(abspath $(ECO_WIRES))) $(3) \
+  ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_MODE=$(ECO_MODE) ECO_FILLERS='$(ECO_FILLERS)' \
+  $(if $(ECO_WIRES),ECO_WIRES=$(abspath $(ECO_WIRES))) $(3) \
   $(FLOW_PNR) -log $(abspath $(ECO_BUILD))/logs/$(2).log $(ECO_SCRIPTS)/$(1).tcl > /dev/null 2>&1 \
   || { grep -m 1 '^ECO REFUSED' $(ECO_BUILD)/logs/$(2).log || tail -20 $(ECO_BUILD)/logs/$(2).log; exit 1; }
 

@@ -24,8 +24,16 @@ if {[llength $commands] == 0} {
 # moves or resizes a cell. Only a spare may be put to use: a cell that is not
 # a spare keeps its outputs, and its inputs may move only onto a net that a
 # spare drives. No input is left open and no net gets a second driver.
+# ECO_MODE=place is the incremental placement: it may also add cells
+# (create_cell NAME MASTER) at a place given in um (place NAME X Y), which are
+# legalized onto free sites with every cell of the start held where it is.
+# It serves a change that the spares cannot carry, and is no metal-only change.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "metal"}]
+if {$eco_mode ni {metal place}} { refuse {} "ECO_MODE is metal or place, not $eco_mode" }
 set pin_net [dict create]
 set created {}
+set created_cells {}
+set place_hint [dict create]
 set touched_nets {}
 set moved_inputs {}
 foreach command $commands {
@@ -36,6 +44,30 @@ foreach command $commands {
       set name [lindex $words 0]
       if {[$block findNet $name] ne "NULL" || $name in $created} { refuse $line "net $name exists already" }
       lappend created $name
+      continue
+    }
+    create_cell {
+      if {$eco_mode ne "place"} {
+        refuse $line "'$verb' changes a cell, and a metal-only change adds, removes, moves or resizes none"
+      }
+      if {[llength $words] != 2} { refuse $line "create_cell takes NAME MASTER" }
+      lassign $words name master_name
+      if {[$block findInst $name] ne "NULL"} { refuse $line "instance $name exists already" }
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} { refuse $line "no cell $master_name in the libraries" }
+      odb::dbInst_create $block $master $name
+      lappend created_cells $name
+      continue
+    }
+    place {
+      if {$eco_mode ne "place"} {
+        refuse $line "'$verb' changes a cell, and a metal-only change adds, removes, moves or resizes none"
+      }
+      if {[llength $words] != 3} { refuse $line "place takes NAME X Y" }
+      lassign $words name x y
+      if {$name ni $created_cells} { refuse $line "place names $name, which the change does not create" }
+      if {![string is double -strict $x] || ![string is double -strict $y]} { refuse $line "place takes X and Y in um" }
+      dict set place_hint $name [list $x $y]
       continue
     }
     connect {
@@ -118,7 +150,8 @@ dict for {key state} $pin_net {
   if {$name eq ""} { refuse $line "$inst_name/$pin_name would be left open" }
   if {![is_spare $inst]} {
     set drivers [net_drivers $name]
-    if {[llength $drivers] != 1 || ![string match $spare_pattern [lindex $drivers 0 0]]} {
+    set driver_inst [expr {[llength $drivers] == 1 ? [$block findInst [lindex $drivers 0 0]] : "NULL"}]
+    if {$driver_inst eq "NULL" || ![is_spare $driver_inst]} {
       refuse $line "$inst_name is no spare, so its input $pin_name may move only onto a net that a spare drives, and $name is driven by [expr {[llength $drivers] ? [join $drivers {, }] : {nothing}}]"
     }
     lappend moved_inputs "$inst_name/$pin_name"
@@ -136,6 +169,9 @@ foreach name $touched_nets {
 foreach name $created {
   if {[llength [dict get $members $name]] == 0} { refuse {} "net $name is created but joins no pin" }
 }
+foreach name $created_cells {
+  if {![dict exists $place_hint $name]} { refuse {} "cell $name is created but given no place" }
+}
 puts "eco: [llength $commands] commands pass the rules, [llength $touched_nets] nets change"
 
 # TIMING BEFORE
@@ -145,6 +181,41 @@ set slack(setup_before) [worst_slack -max -corner slow]
 set slack(hold_before) [worst_slack -min -corner fast]
 foreach pin $moved_inputs {
   set pin_slack($pin) [list [get_property [timer_pin $pin] slack_max] [get_property [timer_pin $pin] slack_min]]
+}
+
+# INCREMENTAL PLACEMENT
+# The fillers come out, every placed cell of the start is locked, the new
+# cells are legalized from their given places onto free sites, the start's
+# cells are unlocked, and the fillers go in again.
+set placed_cells {}
+if {$eco_mode eq "place"} {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach name $created_cells {
+    lassign [dict get $place_hint $name] x y
+    set inst [$block findInst $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  filler_placement $::env(ECO_FILLERS)
+  foreach name $created_cells {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lassign [dict get $place_hint $name] hx hy
+    lappend placed_cells [list $name [[$inst getMaster] getName] [expr {abs($x / double($dbu) - $hx) + abs($y / double($dbu) - $hy)}]]
+  }
+  puts "eco: [llength $created_cells] cells placed"
 }
 
 # EDITS
@@ -176,7 +247,7 @@ foreach name $created {
 set used_spares {}
 foreach command $commands {
   set words [lassign $command line verb]
-  if {$verb eq "create_net"} continue
+  if {$verb in {create_net create_cell place}} continue
   lassign $words inst_name pin_name net_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
@@ -269,7 +340,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $output/final.v
 
 # STATE FOR THE REPORT
 set channel [open $output/reports/eco.state.tcl w]
-foreach name {started moved_inputs used_spares rerouted violations route_seconds drc_report} {
+foreach name {started moved_inputs used_spares rerouted violations route_seconds drc_report eco_mode placed_cells} {
   puts $channel [list set $name [set $name]]
 }
 puts $channel [list array set slack [array get slack]]

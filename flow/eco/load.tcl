@@ -35,8 +35,10 @@ proc refuse {line message} {
   exit 1
 }
 
+# In the incremental placement a cell that the change creates serves as a spare.
 proc is_spare {inst} {
-  string match $::spare_pattern [$inst getName]
+  expr {[string match $::spare_pattern [$inst getName]]
+        || ([info exists ::created_cells] && [$inst getName] in $::created_cells)}
 }
 
 # timer name of INSTANCE/PIN, with the brackets of bus names taken literally
