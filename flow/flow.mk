@@ -46,6 +46,7 @@ endef
 .PHONY: flow-force
 flow-force:
 
+include $(FLOW_DIR)/release.mk
 include $(FLOW_DIR)/xcf_partition.mk
 -include $(FLOW_DIR)/xcf_top.mk
 -include $(FLOW_DIR)/handoff.mk

@@ -28,6 +28,11 @@ partition_stage = @echo "partition $(1): $(3)" && $(partition_env) INPUT=$(2) OU
 partition_step_files = $(foreach step,load constraints run save $(1),$(PARTITION_SCRIPTS)/$(step).tcl) \
   $(FLOW_SETTINGS)/timing.tcl
 
+# Without a change file the level runs its own flow (section RELEASE 1.3.1 below).
+PARTITION_SHIFT_SDC   := $(ROOT)/sdc/xcf_partition.shift.sdc
+PARTITION_ECO_STEPS   := timing_eco report
+PARTITION_FINAL_STEPS := fill report
+ifeq ($(PARTITION_ECO_CHANGE),)
 # FLOORPLAN
 PARTITION_FLOORPLAN_STEPS := floorplan scan_swap taps power_grid
 
@@ -107,7 +112,6 @@ $(PARTITION_BUILD)/5_1_global_route.odb: $(PARTITION_BUILD)/5_1_global_route.sha
 # One session on the shift SDC alone, on the global routes. Its repair pads
 # only the ends that miss the margin, since the ring node's paths padded past
 # it would break their functional bound at the slow corner.
-PARTITION_SHIFT_SDC   := $(ROOT)/sdc/xcf_partition.shift.sdc
 PARTITION_SHIFT_STEPS := shift_hold report
 PARTITION_SHIFT_HOLD_OPTIONS := $(PNR_HOLD_OPTIONS)
 
@@ -162,6 +166,55 @@ $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.sha
 	$(call partition_stage,final,5_4_shift_eco.odb,$(PARTITION_FINAL_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1)
 
 $(PARTITION_BUILD)/final.def: $(PARTITION_BUILD)/final.odb ;
+else
+# RELEASE 1.3.1: THE CHANGE ON RELEASE 1.3'S LAYOUT
+# Release 1.3's stages are imported as they stand. The change is made on its
+# final database by the ECO stage, with the incremental placement where it
+# adds cells. Setup and hold are then repaired on the extracted wires, in
+# each mode as in the flow's own stages 5_3 and 5_4, and the fillers go in
+# again in the final stage.
+PARTITION_BASE_STAGES := 2_floorplan 3_1_global_place 3_2_spare_cells 3_place 4_cts \
+  5_1_global_route 5_2_shift_hold 5_route 5_3_timing_eco 5_4_shift_eco
+PARTITION_ECO_BUILD   := $(PARTITION_BUILD)/eco
+PARTITION_ECO_SCRIPTS := $(wildcard $(FLOW_DIR)/eco/*.tcl) $(FLOW_DIR)/eco.mk
+
+$(PARTITION_BUILD)/imported.sha: flow-force $(RELEASE_BASE_DONE)
+	$(call flow_stamp,$@,$(RELEASE_BASE_DONE) $(foreach stage,$(PARTITION_BASE_STAGES),$(BASE_PARTITION)/$(stage).sha),import)
+$(PARTITION_BUILD)/imported: $(PARTITION_BUILD)/imported.sha
+	$(call release_import,$(BASE_PARTITION),$(PARTITION_BUILD),$(PARTITION_BASE_STAGES))
+	@touch $@
+$(foreach stage,$(PARTITION_BASE_STAGES),$(PARTITION_BUILD)/$(stage).odb $(PARTITION_BUILD)/$(stage).def): $(PARTITION_BUILD)/imported ;
+
+$(PARTITION_BUILD)/6_1_eco.sha: flow-force $(RELEASE_BASE_DONE)
+	$(call flow_stamp,$@,$(BASE_PARTITION)/final.sha $(PARTITION_ECO_CHANGE) $(PARTITION_ECO_SCRIPTS),$(PNR) $(FLOW_THREADS) $(PARTITION_ECO_MODE))
+$(PARTITION_ECO_BUILD)/final.odb: $(PARTITION_BUILD)/6_1_eco.sha
+	@$(MAKE) --no-print-directory -C $(ROOT) eco LEVEL=xcf_partition ECO_MODE=$(PARTITION_ECO_MODE) \
+	  ECO_CHANGE=$(PARTITION_ECO_CHANGE) ECO_BUILD=$(PARTITION_ECO_BUILD) \
+	  ECO_START=$(BASE_PARTITION)/final.odb ECO_START_SPEF=$(BASE_PARTITION)/final.spef > $(PARTITION_BUILD)/logs/6_1_eco.out 2>&1 \
+	  || { tail -20 $(PARTITION_BUILD)/logs/6_1_eco.out; exit 1; }
+	@grep -A3 "^timing" $(PARTITION_ECO_BUILD)/reports/eco.rpt
+
+PARTITION_ECO_TIMING_STEPS := unfill timing_eco report
+
+$(PARTITION_BUILD)/6_2_eco_timing.sha: flow-force $(PARTITION_ECO_BUILD)/final.odb
+	$(call flow_stamp,$@,$(PARTITION_BUILD)/6_1_eco.sha $(FLOW_SETTINGS)/route.tcl $(FLOW_SETTINGS)/clock_tree.tcl \
+	  $(call partition_step_files,$(PARTITION_ECO_TIMING_STEPS)),$(PNR) $(FLOW_THREADS) $(FLOW_FAST_LIBS))
+$(PARTITION_BUILD)/6_2_eco_timing.odb: $(PARTITION_BUILD)/6_2_eco_timing.sha
+	$(call partition_stage,6_2_eco_timing,eco/final.odb,$(PARTITION_ECO_TIMING_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1)
+
+$(PARTITION_BUILD)/6_3_eco_shift.sha: flow-force $(PARTITION_BUILD)/6_2_eco_timing.odb
+	$(call flow_stamp,$@,$(PARTITION_BUILD)/6_2_eco_timing.sha $(PARTITION_SHIFT_SDC) $(FLOW_SETTINGS)/route.tcl $(FLOW_SETTINGS)/clock_tree.tcl \
+	  $(call partition_step_files,$(PARTITION_ECO_STEPS)),$(PNR) $(FLOW_THREADS) $(FLOW_FAST_LIBS) $(PARTITION_SHIFT_HOLD_OPTIONS))
+$(PARTITION_BUILD)/6_3_eco_shift.odb: $(PARTITION_BUILD)/6_3_eco_shift.sha
+	$(call partition_stage,6_3_eco_shift,6_2_eco_timing.odb,$(PARTITION_ECO_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1 SDC=$(PARTITION_SHIFT_SDC) SHIFT_MODE=1 HOLD_OPTIONS="$(PARTITION_SHIFT_HOLD_OPTIONS)")
+
+$(PARTITION_BUILD)/final.sha: flow-force $(PARTITION_BUILD)/6_3_eco_shift.odb
+	$(call flow_stamp,$@,$(PARTITION_BUILD)/6_3_eco_shift.sha $(FLOW_SETTINGS)/route.tcl \
+	  $(call partition_step_files,$(PARTITION_FINAL_STEPS)),$(PNR) $(FLOW_THREADS) $(FLOW_FAST_LIBS))
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.sha
+	$(call partition_stage,final,6_3_eco_shift.odb,$(PARTITION_FINAL_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1)
+$(PARTITION_BUILD)/final.def: $(PARTITION_BUILD)/final.odb ;
+endif
 
 # GDS
 # The register files have no layout, so they go in as empty cells.

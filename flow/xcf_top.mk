@@ -113,6 +113,9 @@ top-views:
 	@for view in $(PARTITION_LEF) $(PARTITION_LIB); do \
 	  test -f $$view || { echo "no partition view $$view"; exit 1; }; done
 
+# Without a change file the level runs its own flow (section RELEASE 1.3.1 below).
+TOP_SHIFT_SDC ?= $(ROOT)/sdc/xcf_top.shift.sdc
+ifeq ($(TOP_ECO_CHANGE),)
 # FLOORPLAN AND POWER GRID
 $(TOP_BUILD)/1_floorplan.sha: flow-force top-views $(TOP_NETLIST) $(TOP_SCRIPTS)/load.tcl
 	$(call flow_stamp,$@,$(TOP_NETLIST) $(TOP_COMMON) $(TOP_SCRIPTS)/floorplan.tcl,$(TOP_WORDS))
@@ -147,6 +150,8 @@ $(TOP_BUILD)/5_place.sha: flow-force $(TOP_BUILD)/4_repair.odb
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.sha
 	$(call top_stage,5_place,detail_place)
 
+endif
+
 # PARTITION LATENCY
 # The mean clock latency of the partition's registers, from the netlist and
 # wires that come with its views, which the tree is balanced against.
@@ -171,6 +176,7 @@ $(TOP_PARTITION_LATENCY): $(TOP_PARTITION_LATENCY).sha
 	@$(call partition_latency,fast,$(FLOW_FAST_LIBS))
 	cat $(TOP_BUILD)/partition_latency.slow $(TOP_BUILD)/partition_latency.fast > $@
 
+ifeq ($(TOP_ECO_CHANGE),)
 # CLOCK TREE
 # The partition's shift SDC closes its ring node's hold for a ring_clk pin
 # that arrives from 25 ps before to 140 ps after its clk pin. Each ring_clk
@@ -185,7 +191,6 @@ $(TOP_BUILD)/6_clock_tree.odb: $(TOP_BUILD)/6_clock_tree.sha
 	$(call top_stage,6_clock_tree,clock_tree,$(TOP_BOTH_CORNERS) TOP_RING_PIN_OFFSET_PS=$(TOP_RING_PIN_OFFSET_PS))
 
 # HOLD IN SHIFT MODE
-TOP_SHIFT_SDC ?= $(ROOT)/sdc/xcf_top.shift.sdc
 
 $(TOP_BUILD)/6_shift_hold.sha: flow-force $(TOP_BUILD)/6_clock_tree.odb $(TOP_SHIFT_SDC)
 	$(call flow_stamp,$@,$(TOP_BUILD)/6_clock_tree.sha $(TOP_SHIFT_SDC) $(TOP_SCRIPTS)/shift_hold.tcl,$(TOP_WORDS))
@@ -204,6 +209,32 @@ $(TOP_BUILD)/8_route.sha: flow-force $(TOP_BUILD)/7_global_route.odb
 	$(call flow_stamp,$@,$(TOP_BUILD)/7_global_route.sha $(TOP_SCRIPTS)/route.tcl,$(TOP_WORDS))
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.sha
 	$(call top_stage,8_route,route,$(TOP_BOTH_CORNERS))
+else
+# RELEASE 1.3.1: THE CHANGE ON RELEASE 1.3'S LAYOUT
+# Release 1.3's stages are imported as they stand, and the change is made on
+# its routed database by the ECO stage, which writes the final DEF, netlist,
+# extracted wires and GDS here, against the partition's views of this build.
+TOP_BASE_STAGES := 1_floorplan 2_pdn 3_global_place 3_1_spare_cells 4_repair 5_place \
+  6_clock_tree 6_shift_hold 7_global_route
+TOP_ECO_SCRIPTS := $(wildcard $(FLOW_DIR)/eco/*.tcl) $(FLOW_DIR)/eco.mk
+
+$(TOP_BUILD)/imported.sha: flow-force $(RELEASE_BASE_DONE)
+	$(call flow_stamp,$@,$(RELEASE_BASE_DONE) $(foreach stage,$(TOP_BASE_STAGES),$(BASE_TOP)/$(stage).sha),import)
+$(TOP_BUILD)/imported: $(TOP_BUILD)/imported.sha
+	$(call release_import,$(BASE_TOP),$(TOP_BUILD),$(TOP_BASE_STAGES))
+	@touch $@
+$(foreach stage,$(TOP_BASE_STAGES),$(TOP_BUILD)/$(stage).odb $(TOP_BUILD)/$(stage).def): $(TOP_BUILD)/imported ;
+
+$(TOP_BUILD)/8_route.sha: flow-force top-views $(RELEASE_BASE_DONE) $(TOP_PARTITION_LATENCY) $(TOP_BUILD)/imported
+	$(call flow_stamp,$@,$(BASE_TOP)/8_route.sha $(BASE_TOP)/final.spef $(TOP_ECO_CHANGE) $(TOP_ECO_SCRIPTS) $(TOP_COMMON) \
+	  $(PARTITION_FAST_LIB) $(TOP_PARTITION_LATENCY),$(TOP_WORDS) $(TOP_ECO_MODE))
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.sha
+	@$(MAKE) --no-print-directory -C $(ROOT) eco LEVEL=xcf_top ECO_MODE=$(TOP_ECO_MODE) \
+	  ECO_CHANGE=$(TOP_ECO_CHANGE) ECO_BUILD=$(TOP_BUILD) \
+	  ECO_START=$(BASE_TOP)/8_route.odb ECO_START_SPEF=$(BASE_TOP)/final.spef > $(TOP_BUILD)/logs/8_eco.out 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/8_eco.out; exit 1; }
+	@grep -A3 "^timing" $(TOP_BUILD)/reports/eco.rpt
+endif
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/8_route.odb ;
 
 # EXTRACTION AND FINAL TIMING

@@ -7,6 +7,9 @@ CI_OUT=build/ci
 rm -rf "$CI_OUT"
 mkdir -p "$CI_OUT"
 export FLOW_THREADS=4 SYNTH_THREADS=4 EQ_THREADS=4 EQ_WALL_S=600 TB_THREADS=2
+# CI places the changed RTL with each level's own flow, which needs no other
+# commit; the release's change on release 1.3's layouts is built by make signoff.
+export RELEASE_ECO=0
 SIGNOFF_CORES=4
 
 # Each step leaves NAME.log and NAME.result in build/ci. The result reads
