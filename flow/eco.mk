@@ -80,9 +80,9 @@ endif
 ECO_CASES       := $(ROOT)/tests/cases/flow/eco
 ECO_CASES_BUILD := $(BUILD)/eco_cases
 
-# $(call eco_case,NAME,MESSAGE) fails when the change passes or stops for another reason
+# $(call eco_case,NAME,MESSAGE[,MODE]) fails when the change passes or stops for another reason
 eco_case = ( rm -rf $(ECO_CASES_BUILD)/$(1); \
-  if $(MAKE) --no-print-directory -C $(ROOT) eco LEVEL=$(LEVEL) ECO_CHANGE=$(ECO_CASES)/$(1).eco \
+  if $(MAKE) --no-print-directory -C $(ROOT) eco LEVEL=$(LEVEL) ECO_MODE=$(or $(3),metal) ECO_CHANGE=$(ECO_CASES)/$(1).eco \
       ECO_BUILD=$(ECO_CASES_BUILD)/$(1) > $(ECO_CASES_BUILD)/$(1).log 2>&1; then \
     echo "FAIL eco case $(1): the change passed"; exit 1; \
   fi; \
@@ -105,4 +105,5 @@ check-eco-cases:
 	$(call eco_case,missing_instance,no instance) || status=1; \
 	$(call eco_case,second_driver,drivers) || status=1; \
 	$(call eco_case,rewires_without_spare,may move only onto a net that a spare drives) || status=1; \
+	$(call eco_case,place_without_place,is created but given no place,place) || status=1; \
 	exit $$status

@@ -51,3 +51,65 @@ define release_import
 	@rm -f $(2)/reports/final.* $(2)/reports/9_final* $(2)/reports/eco.*
 	@echo "release 1.3: imported $(words $(3)) stages into $(notdir $(2))"
 endef
+
+# THE CHANGE AND ITS REPORT
+# check-eco-change writes each level's change again from release 1.3's DEF and
+# fails where it differs from the committed one. eco-report gathers, for each
+# level, the script's report (cells by kind, each with its distance to the
+# logic that it serves), the ECO stage's report (timing, spares left, nets
+# rerouted) and the shapes changed on each metal and via layer against
+# release 1.3's final DEF.
+ECO_CHANGE_BUILD := $(BUILD)/checks/eco
+ECO_SOURCE       := final.def of commit ae76a51, built by make release-base
+eco_change_of     = $(PYTHON3) $(ROOT)/scripts/eco_counters.py $(1) $(2) --method force --new-cells \
+  --source "$(ECO_SOURCE)" -o $(3) --report $(4)
+PYTHON3 ?= python3
+
+.PHONY: check-eco-change eco-report check-eco-script-cases
+check-eco-change: $(RELEASE_BASE_DONE)
+	@mkdir -p $(ECO_CHANGE_BUILD)
+	@status=0; for level in xcf_partition xcf_top; do \
+	  base=$(RELEASE_BASE_TREE)/build/$$level/final.def; \
+	  $(call eco_change_of,$$level,$$base,$(ECO_CHANGE_BUILD)/$$level.eco,$(ECO_CHANGE_BUILD)/$$level.change.rpt) \
+	    > $(ECO_CHANGE_BUILD)/$$level.change.log 2>&1 || { tail -3 $(ECO_CHANGE_BUILD)/$$level.change.log; status=1; continue; }; \
+	  if cmp -s $(ECO_CHANGE_BUILD)/$$level.eco $(ROOT)/eco/$$level.eco; then \
+	    echo "PASS eco/$$level.eco is what scripts/eco_counters.py writes from release 1.3's DEF"; \
+	  else echo "FAIL eco/$$level.eco differs from what scripts/eco_counters.py writes now"; status=1; fi; \
+	  grep "cone matches" $(ECO_CHANGE_BUILD)/$$level.change.rpt | sed 's/^/  /'; \
+	done; exit $$status
+
+ECO_REPORT_PARTITION := $(BUILD)/xcf_partition/eco/reports/eco.rpt
+ECO_REPORT_TOP       := $(BUILD)/xcf_top/reports/eco.rpt
+
+eco-report: check-eco-change
+	@status=0; for level in xcf_partition xcf_top; do \
+	  report=$(ECO_CHANGE_BUILD)/$$level.rpt; \
+	  stage=$$( [ $$level = xcf_partition ] && echo $(ECO_REPORT_PARTITION) || echo $(ECO_REPORT_TOP) ); \
+	  test -s $$stage || { echo "FAIL eco report $$level: no $$stage"; status=1; continue; }; \
+	  { echo "# $$level: release 1.3.1 against release 1.3"; echo; \
+	    echo "## the change (scripts/eco_counters.py)"; cat $(ECO_CHANGE_BUILD)/$$level.change.rpt; echo; \
+	    echo "## the ECO stage"; cat $$stage; echo; \
+	    echo "## shapes and cells against release 1.3's final DEF"; } > $$report; \
+	  $(PYTHON3) $(ROOT)/scripts/layer_changes.py $(RELEASE_BASE_TREE)/build/$$level/final.def $(BUILD)/$$level/final.def >> $$report \
+	    || { tail -1 $$report; echo "FAIL eco report $$level: layer changes"; status=1; continue; }; \
+	  echo "eco report $$level: $$report"; sed -n '/^layer /,/^resized/p' $$report; \
+	done; exit $$status
+
+# Each case must fail: the script on a DEF without one counter flop, and on
+# its own deliberate fault; the layer count on a DEF without routing.
+ECO_SCRIPT_CASES := $(ROOT)/tests/cases/flow/eco_script
+check-eco-script-cases: $(RELEASE_BASE_DONE)
+	@mkdir -p $(ECO_CHANGE_BUILD)/cases
+	@status=0; base=$(RELEASE_BASE_TREE)/build/xcf_top/final.def; \
+	grep -v 'u_top_registers.failed_copies\\\[7\\\]\$$' $$base > $(ECO_CHANGE_BUILD)/cases/missing_flop.def; \
+	if cmp -s $$base $(ECO_CHANGE_BUILD)/cases/missing_flop.def; then echo "FAIL eco script case: no flop was taken out"; status=1; fi; \
+	if $(call eco_change_of,xcf_top,$(ECO_CHANGE_BUILD)/cases/missing_flop.def,$(ECO_CHANGE_BUILD)/cases/a.eco,$(ECO_CHANGE_BUILD)/cases/a.rpt) \
+	    > $(ECO_CHANGE_BUILD)/cases/missing_flop.log 2>&1; then echo "FAIL eco script case missing_flop: the script passed"; status=1; \
+	else echo "pass eco script case missing_flop, $$(grep -m1 FAIL $(ECO_CHANGE_BUILD)/cases/missing_flop.log)"; fi; \
+	if $(call eco_change_of,xcf_top,$$base,$(ECO_CHANGE_BUILD)/cases/b.eco,$(ECO_CHANGE_BUILD)/cases/b.rpt) --fault \
+	    > $(ECO_CHANGE_BUILD)/cases/fault.log 2>&1; then echo "FAIL eco script case fault: the script passed"; status=1; \
+	else echo "pass eco script case fault, $$(grep -m1 FAIL $(ECO_CHANGE_BUILD)/cases/fault.log)"; fi; \
+	if $(PYTHON3) $(ROOT)/scripts/layer_changes.py $(ECO_SCRIPT_CASES)/no_nets.def $(ECO_SCRIPT_CASES)/no_nets.def \
+	    > $(ECO_CHANGE_BUILD)/cases/no_nets.log 2>&1; then echo "FAIL layer changes case no_nets: the count passed"; status=1; \
+	else echo "pass layer changes case no_nets, $$(grep -m1 FAIL $(ECO_CHANGE_BUILD)/cases/no_nets.log)"; fi; \
+	exit $$status

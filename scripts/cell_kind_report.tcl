@@ -156,6 +156,7 @@ proc kind_of {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[string match spare_* $name]} { return spare }
+  if {[string match eco_* $name]} { return eco }
   if {[dict exists $::clock_cells $name]} { return clock_tree }
   if {[string match ICG* $master]} { return clock_gate }
   if {[is_flop $master]} { return flop }
@@ -176,9 +177,9 @@ proc kind_of {inst} {
 
 set kinds [list spare clock_tree clock_gate flop latch]
 foreach title $hold_titles { lappend kinds "hold:$title" }
-lappend kinds port_buffer timing_repair design_repair flop_inverter remapped other_repeater tie logic
+lappend kinds eco port_buffer timing_repair design_repair flop_inverter remapped other_repeater tie logic
 set titles [dict create spare "spare cells and their ties" clock_tree "clock tree buffers and inverters" clock_gate "clock gates" flop flops latch latches \
-  unclassed_hold "hold buffers in no class" port_buffer "port buffers" \
+  unclassed_hold "hold buffers in no class" eco "cells of the release 1.3.1 change (eco_*)" port_buffer "port buffers" \
   timing_repair "timing repair buffers (rebuffer, split, clone)" \
   design_repair "design repair buffers (load_slew, max_length, ...)" \
   flop_inverter "inverters behind flops (QN)" remapped "logic rebuilt by setup repair (remap)" \

@@ -22,7 +22,8 @@ newest = $(if $(strip $(1)),$(firstword $(shell ls -t $(1) 2>/dev/null)))
 # every check, each run even when another fails
 checks:
 	@status=0; \
-	for check in scan-sim fourstate check-slvt check-ir-sum clock-arrival-report check-top-bumps budget-report cell-kind-report check-kinds-cases check-eco-cases; do \
+	for check in scan-sim fourstate check-slvt check-ir-sum clock-arrival-report check-top-bumps budget-report cell-kind-report check-kinds-cases check-eco-cases \
+	    $(if $(PARTITION_ECO_CHANGE)$(TOP_ECO_CHANGE),check-eco-change eco-report check-eco-script-cases); do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -172,7 +173,8 @@ check-top-bumps: $(BUILD)/xcf_top/reports/bumps.toml
 KINDS_BUILD               := $(CHECKS_BUILD)/cell_kinds
 KINDS_PARTITION_DEF       ?= $(BUILD)/xcf_partition/final.def
 KINDS_PARTITION_HOLD_LIST ?= $(basename $(PARTITION_HOLD_REPORT)).list
-KINDS_PARTITION_STAGES    ?= $(foreach stage,2_floorplan 3_1_global_place 3_2_spare_cells 3_place 4_cts 5_1_global_route 5_2_shift_hold 5_route 5_3_timing_eco 5_4_shift_eco,$(stage) $(BUILD)/xcf_partition/$(stage).def)
+KINDS_PARTITION_STAGES    ?= $(foreach stage,2_floorplan 3_1_global_place 3_2_spare_cells 3_place 4_cts 5_1_global_route 5_2_shift_hold 5_route 5_3_timing_eco 5_4_shift_eco,$(stage) $(BUILD)/xcf_partition/$(stage).def) \
+  $(if $(PARTITION_ECO_CHANGE),6_1_eco $(BUILD)/xcf_partition/eco/final.def 6_2_eco_timing $(BUILD)/xcf_partition/6_2_eco_timing.def 6_3_eco_shift $(BUILD)/xcf_partition/6_3_eco_shift.def)
 KINDS_TOP_DEF             ?= $(BUILD)/xcf_top/final.def
 KINDS_TOP_HOLD_LIST       ?= $(basename $(HOLD_REPORT)).list
 KINDS_TOP_STAGES          ?= $(foreach stage,1_floorplan 2_pdn 3_global_place 3_1_spare_cells 4_repair 5_place 6_clock_tree 6_shift_hold 7_global_route,$(stage) $(BUILD)/xcf_top/$(stage).def)

@@ -55,6 +55,7 @@ COUNTERS = {
 }
 
 MAX = 0xFFFF_FFFF
+FAULT = False
 VECTORS = 4096
 
 
@@ -543,6 +544,9 @@ def force_full(layout, builder, name, kind, flops, qns, reset, others, overrides
             full = builder.gate("NOR4", [nsat, waiting_low, released, reset_low], "full")
         else:
             full = builder.gate("NOR2", [nsat, reset_low], "full")
+    if FAULT:
+        # a deliberate fault for the script's own case: the full flag inverted
+        full = builder.gate("INV", [full], "fault")
     nfull = None
     moved = []
     if isinstance(builder.spares, NewCells):
@@ -604,7 +608,11 @@ def main(argv):
     parser.add_argument("--new-cells", action="store_true",
                         help="place new cells (the incremental placement) instead of using spares")
     parser.add_argument("--counters", default=None, help="comma-separated counter names to change (default all)")
+    parser.add_argument("--fault", action="store_true",
+                        help="invert the full flag, which the evaluation must refuse (the script's own case)")
     args = parser.parse_args(argv)
+    global FAULT
+    FAULT = args.fault
     import os
     cells = read_cells(os.path.expandvars(args.liberty))
     layout = Layout(args.def_path, cells)
