@@ -6,7 +6,11 @@ import math
 import os
 import re
 
+import sys
+
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 WINDOW_UM = 10.0
 ROUTING_VIAS = (21, 25, 35, 45, 55, 65, 75, 85)
@@ -440,6 +444,8 @@ def main():
     parser.add_argument("folders", metavar="RUN_FOLDER", nargs="+")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro or of the partition")
     parser.add_argument("--partition-def", help="the partition's final DEF, for a top level")
+    parser.add_argument("--changed-from", metavar="START_DEF",
+                        help="the start of a change: list the windows where it touched a wire or via and which ran the deck")
     parser.add_argument("--spine-share", type=float, default=90.0,
                         help="list the spine's unrun windows below this covered share (%%)")
     options = parser.parse_args()
@@ -542,6 +548,48 @@ def main():
           + (", with the partitions' own routing" if options.partition_def else ""))
     print()
     print_table(groups, order, ran, extra, counts)
+
+    # WINDOWS THAT THE CHANGE TOUCHED
+    # A wire or via that stands in one DEF and not in the other, whichever net
+    # holds it (scripts/layer_changes.py), touches the windows it crosses.
+    if options.changed_from:
+        import layer_changes
+        try:
+            before = layer_changes.shapes_of(options.changed_from)
+            after = layer_changes.shapes_of(options.def_file)
+        except layer_changes.DefError as error:
+            fail(str(error))
+        changed = before ^ after
+        touched = {cell: 0 for cell in grid.cells()}
+        segments = []
+        for shape in changed:
+            if shape[1] == "wire":
+                (ax, ay, _), (bx, by, _) = shape[3], shape[4]
+                segments.append((int(ax), int(ay), int(bx), int(by)))
+            else:
+                point = shape[3] if shape[1] == "via" else shape[2]
+                x, y = int(point[0]), int(point[1])
+                segments.append((x, y, x, y))
+        grid.count_segments(segments, touched)
+        hit = sorted(cell for cell, count in touched.items() if count)
+        run_hit = [cell for cell in hit if cell in ran]
+        print()
+        print(f"change from {options.changed_from}: {len(changed)} shapes differ, in {len(hit)} windows; "
+              f"{len(run_hit)} of them ran the deck ({100.0 * len(run_hit) / max(1, len(hit)):.0f}%)")
+        by_group = {}
+        for cell in hit:
+            entry = by_group.setdefault(groups[cell], [0, 0])
+            entry[0] += 1
+            entry[1] += cell in ran
+        for group in order:
+            if group in by_group:
+                print(f"  {group:28s} {by_group[group][1]:5d} of {by_group[group][0]:5d} touched windows ran")
+        print("touched windows that did not run: column row, box in um, shapes changed")
+        for cell in hit:
+            if cell not in ran:
+                box = grid.box(*cell)
+                print(f"  {cell[0]:3d} {cell[1]:3d}  " + " ".join(f"{value / units:8.3f}" for value in box)
+                      + f"  {touched[cell]}")
 
     # UNRUN SPINE
     if areas:

@@ -518,6 +518,69 @@ class Builder:
         return nets[0], not zero_active
 
 
+def cut_chain(layout, builder, name, flops, qns, reset, others, cone, exclusive, overrides, cut_bit):
+    """Attempt 3: gate the carry into bit CUT_BIT with "not all ones", so that
+    the bits from there up hold, and force all ones into the D pins below it."""
+    # the carry: a net of the counter's own logic equal to event & count[CUT_BIT-1:0]
+    rows = vectors(7)
+    values = {}
+    for bit in range(32):
+        values[qns[bit]] = pack([not ((count >> bit) & 1) for count, _ in rows])
+    values[qn(layout, reset)] = pack([not (other & 1) for _, other in rows])
+    for index, leaf in enumerate(others):
+        values[qn(layout, leaf)] = pack([not ((other >> (1 + index)) & 1) for _, other in rows])
+    result = Evaluator(layout, cone).run(values, {})
+    mask = (1 << VECTORS) - 1
+    # every carry from bit CUT_BIT up, in either polarity
+    drivers = []
+    for bit in range(cut_bit, 33):
+        want = 0
+        for row, (count, other) in enumerate(rows):
+            event = all((other >> (1 + i)) & 1 for i in range(len(others)))
+            if event and (count & ((1 << bit) - 1)) == (1 << bit) - 1:
+                want |= 1 << row
+        for net, v in result.items():
+            if net in values or not layout.driver.get(net) or layout.driver[net][0] not in exclusive:
+                continue
+            if v == want:
+                drivers.append((net, +1))
+            elif v == (~want & mask):
+                drivers.append((net, -1))
+    if not drivers:
+        raise ChangeError(f"{name}: no net of the counter's own logic carries into bit {cut_bit} or above")
+    reset_low = qn(layout, reset)
+    root, active_high = builder.all_ones(qns, "all")
+    nsat = root if not active_high else builder.gate("INV", [root], "all_inv")
+    moved = []
+    for carry, polarity in sorted(set(drivers)):
+        if polarity > 0:
+            low = builder.gate("NAND2", [carry, nsat], "cut")       # ~(carry & not full)
+            new_carry = builder.gate("INV", [low], "cut")
+        else:
+            high = builder.gate("INV", [carry], "cut")
+            new_carry = builder.gate("NAND2", [high, nsat], "cut")  # ~(carry & not full), active low
+        for inst, pin in list(layout.loads.get(carry, [])):
+            if inst in exclusive:
+                builder.lines.append(f"connect {inst} {pin} {new_carry}")
+                overrides[(inst, pin)] = new_carry
+                moved.append((inst, pin))
+    full = builder.gate("NOR2", [nsat, reset_low], "full")
+    nfull = None
+    for bit in range(cut_bit):
+        flop = flops[bit]
+        d = layout.pins[flop]["D"]
+        if builder.spares.count(CELL["AO22"]) > 0:
+            new = builder.gate("AO22", [d, d, full, full], f"d{bit}")
+        else:
+            nfull = nfull or builder.gate("INV", [full], "nfull")
+            nd = builder.gate("INV", [d], f"nd{bit}")
+            new = builder.gate("NAND2", [nd, nfull], f"d{bit}")
+        builder.lines.append(f"connect {flop} D {new}")
+        overrides[(flop, "D")] = new
+        moved.append((flop, "D"))
+    return moved
+
+
 def force_full(layout, builder, name, kind, flops, qns, reset, others, overrides):
     """Attempt 2: D = D | full at every bit, where full is 1 when the count
     would pass all ones (or is all ones and counts on)."""
@@ -603,8 +666,10 @@ def main(argv):
     parser.add_argument("--report", required=True)
     parser.add_argument("--liberty", default="$FLOW_HOME/platforms/asap7/lib/NLDM/*_TT_nldm_*.lib*")
     parser.add_argument("--source", default=None, help="how the DEF was made, for the file's header")
-    parser.add_argument("--method", choices=["head", "force"], default="head",
-                        help="head: gate the addend at the head of the carry chain; force: OR a full flag into every D pin")
+    parser.add_argument("--method", choices=["head", "force", "cut"], default="head",
+                        help="head: gate the addend at the head of the carry chain; force: OR a full flag into every D pin; "
+                             "cut: gate the carry chain at bit CUT_BIT and force the bits below it (event counters)")
+    parser.add_argument("--cut-bit", type=int, default=16, help="the bit whose carry the cut method gates")
     parser.add_argument("--new-cells", action="store_true",
                         help="place new cells (the incremental placement) instead of using spares")
     parser.add_argument("--counters", default=None, help="comma-separated counter names to change (default all)")
@@ -638,7 +703,12 @@ def main(argv):
         overrides = {}
         moved = []
         # the nets to replace, as (source net, [(inst, pin, polarity)], copies)
-        if args.method == "force":
+        if args.method == "cut":
+            if kind != "event":
+                raise ChangeError(f"{name}: the cut method serves event counters only")
+            moved = cut_chain(layout, builder, name, flops, qns, reset, others, cone, exclusive, overrides, args.cut_bit)
+            leaves_used = {}
+        elif args.method == "force":
             moved = force_full(layout, builder, name, kind, flops, qns, reset, others, overrides)
             leaves_used = {"word": tuple(sorted(others, key=lambda l: int(re.search(r"\\\[(\d)\\\]", l).group(1))))} if kind == "word" else {}
         elif kind in ("event", "increment"):
