@@ -321,7 +321,31 @@ The state of each finding names the run that covers it and its result. The runs 
      - low
      - None yet. Release 1.3 changes neither the RTL nor the synthesis.
      - ``make check-eco-cases``
-     - open.
+     - open. Release 1.3.1 keeps release 1.3's netlist under its change, so the seven cases still stop with their messages (run 034).
+   * - R51
+     - The counters were synthesized as ripple carry chains with 25 to 35 ps of setup slack at SS in the partition, and the spare mix holds one cell a group that can serve as a two-input OR. Saturating counters therefore could not be made in metal and vias alone: the three attempts ended at -2,459 ps, out of spares, and refused by the change script's own evaluation.
+     - high
+     - Release 1.3.1 adds new cells by an incremental placement on release 1.3's layouts (``ECO_MODE=place``), and repairs the partition's timing on the extracted wires. A later metal-only change to a counter would need both more OR-capable spares and slack on its chain; neither is in the design.
+     - run 034; sign-off ``frozen`` keeping ports, clock tree, pins, pin order and outline
+     - open: the change is not metal-only. The frozen check passed at the partition on the main build (run 034).
+   * - R52
+     - The partition's repair after the incremental placement works on the whole level: it removed 69 buffers, added 59 and sized 371 cells up, far more than the 12 failing endpoints of the change needed, and every cell it touched moved the routes around it.
+     - low
+     - None yet. The repair is the flow's own stage 5_3 step, kept as it is so that its result follows the flow.
+     - sign-off ``frozen`` figures
+     - open: 254 cells resized and 208 moved against release 1.3 (run 034).
+   * - R53
+     - The change files are written from release 1.3's routed DEF by a script, so an edit by hand, or a release 1.3 build that differs, would leave a change that nobody derived.
+     - medium
+     - ``make check-eco-change`` writes each level's change again from the DEF of release 1.3's own build and fails where it differs from eco/. The script evaluates every patched cone against the release 1.3.1 register function before it writes, and sign-off's equiv and rtl checks prove the result.
+     - ``make check-eco-change``, ``make check-eco-script-cases``, sign-off ``equiv`` and ``rtl``
+     - pass on the main build (run 034); the script's cases fail as they must.
+   * - R54
+     - Each build of release 1.3.1 builds release 1.3 from its commit first, which needs the commit in the checkout's history and about six minutes more.
+     - low
+     - ``make release-base`` builds it once a commit, and CI places the changed RTL with the level's own flow (``RELEASE_ECO=0``), which needs no other commit.
+     - the record and release runs from clean checkouts
+     - open until the release run.
 
 Lesser points
 -------------
