@@ -353,7 +353,7 @@ After a ring reset, a node starts no access until its previous handshake has end
 Registers
 ---------
 
-Registers are 32 bits, in the core domain, and cleared by a core reset. Counters wrap.
+Registers are 32 bits, in the core domain, and cleared by a core reset. From release 1.3.1 the error and stall counters stop at 0xFFFF_FFFF, and further events leave them there until a core reset. An event that adds two in one cycle is cut to the room left, so a count never passes 0xFFFF_FFFF. ``LINES_IN``, ``LINES_OUT``, ``COPIES_OPENED`` and ``COPIES_DONE`` wrap from 0xFFFF_FFFF to 0, so the difference of two reads is right across a wrap. The tables give each counter's end.
 
 Partition node (hops 1 to 8):
 
@@ -375,35 +375,35 @@ Partition node (hops 1 to 8):
    * - 0x02
      - ``LINES_IN``
      - RO
-     - lines taken at ingress and sent to the crossbar
+     - lines taken at ingress and sent to the crossbar. Wraps.
    * - 0x03
      - ``LINES_OUT``
      - RO
-     - lines filled at egress
+     - lines filled at egress. Wraps.
    * - 0x04
      - ``CORRECTED``
      - RO
-     - code words corrected at ingress
+     - code words corrected at ingress, up to two a beat. Stops at 0xFFFF_FFFF.
    * - 0x05
      - ``UNCORRECTABLE``
      - RO
-     - code words with an uncorrectable error at ingress
+     - code words with an uncorrectable error at ingress, up to two a beat. Stops at 0xFFFF_FFFF.
    * - 0x06
      - ``DROPPED``
      - RO
-     - lines dropped as stale, duplicate or cleared
+     - lines dropped as stale, duplicate or cleared. Stops at 0xFFFF_FFFF.
    * - 0x07
      - ``PROTOCOL_ERRORS``
      - RO
-     - beats with an unexpected index, and lines with a bad copy ID
+     - beats with an unexpected index, and lines with a bad copy ID. Beat 0 of a bad line with an unexpected index adds two. Stops at 0xFFFF_FFFF.
    * - 0x08
      - ``PARITY_ERRORS``
      - RO
-     - header words read with bad parity
+     - header words read with bad parity. Stops at 0xFFFF_FFFF.
    * - 0x09
      - ``STALL_CYCLES``
      - RO
-     - cycles since the last line release while any line waits, 0 when none waits
+     - cycles since the last line release while any line waits, 0 when none waits. Stops at 0xFFFF_FFFF.
    * - 0x0A
      - ``WAITING``
      - RO
@@ -429,15 +429,15 @@ Top node (hop 0):
    * - 0x02
      - ``COPIES_OPENED``
      - RO
-     - opens taken and acted on
+     - opens taken and acted on. Wraps.
    * - 0x03
      - ``COPIES_DONE``
      - RO
-     - completions taken by the hub
+     - completions taken by the hub. Wraps.
    * - 0x04
      - ``OPEN_ERRORS``
      - RO
-     - opens ignored (bad ID, or copy already open)
+     - opens ignored (bad ID, or copy already open). Stops at 0xFFFF_FFFF.
    * - 0x05
      - ``OPEN_MASK``
      - RO
@@ -445,7 +445,7 @@ Top node (hop 0):
    * - 0x06
      - ``FAILED_COPIES``
      - RO
-     - completions reported with ``hub_done_error``
+     - completions reported with ``hub_done_error``. Stops at 0xFFFF_FFFF.
 
 Other addresses are unmapped.
 

@@ -300,6 +300,28 @@ A damaged word with an even number of flipped bits passes the parity check and i
 
 The header word can be damaged only inside the partition, so no port can reach this outcome. The main testbench sees only the ports and injects no parity error. A directed bench of its own (``make sim-parity``) damages one read word of partition 4's header macro in a copy bit, a source bit and the parity bit, and checks this outcome at the ports and the ring registers (design review R18).
 
+Counter ends
+~~~~~~~~~~~~
+
+From release 1.3.1 the error and stall counters stop at 0xFFFF_FFFF instead of wrapping. A wrapping error count reads 0 again after 2^32 errors and then looks clean. ``STALL_CYCLES`` wraps after 2^32 cycles, which is 3.8 s at 1.125 GHz, so software that polls every few seconds could read a long stall as a short one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stop at 0xFFFF_FFFF
+     - wrap
+   * - partition
+     - ``CORRECTED``, ``UNCORRECTABLE``, ``DROPPED``, ``PROTOCOL_ERRORS``, ``PARITY_ERRORS``, ``STALL_CYCLES``
+     - ``LINES_IN``, ``LINES_OUT``
+   * - top
+     - ``OPEN_ERRORS``, ``FAILED_COPIES``
+     - ``COPIES_OPENED``, ``COPIES_DONE``
+
+The line and copy counters keep wrapping, because software reads them as the difference of two reads, which a wrap leaves correct.
+
+``CORRECTED``, ``UNCORRECTABLE`` and ``PROTOCOL_ERRORS`` take a two-bit addend, so their adder can be asked for up to three in one cycle. The addend is cut to the room left, and the count stops exactly at 0xFFFF_FFFF and never passes it. The ports make at most two such events in a cycle: the two code words of one beat, or an unexpected index on beat 0 of a line whose copy ID is bad. A core reset clears every counter as before, and ``STALL_CYCLES`` also returns to 0 at the next release or when no line waits.
+
 Resets
 ------
 
@@ -589,7 +611,7 @@ The buffer uses the kit's two-port register files, ``fakeregfile_128x64`` (8.36 
 Verification
 ------------
 
-One self-checking top-level testbench, written from this document and the interface note, runs every case as ``+test=NAME``. A reference model of the forwarder comes before the RTL. The partition is tested where it stands, by the top's bench. The latency table for the 64 pairs comes from a run of the same bench with a monitor on the buffer writes (``make latency``, written to doc/latency.rst), since the sign-off bench sees only ports.
+One self-checking top-level testbench, written from this document and the interface note, runs every case as ``+test=NAME``. A reference model of the forwarder comes before the RTL. The partition is tested where it stands, by the top's bench. The latency table for the 64 pairs comes from a run of the same bench with a monitor on the buffer writes (``make latency``, written to doc/latency.rst), since the sign-off bench sees only ports. The ``saturation`` case takes every saturating counter to its end by a deposit on its register, so it runs only in a bench built for it and outside sign-off (doc/verification.rst, section Release 1.3.1).
 
 .. list-table::
    :header-rows: 1

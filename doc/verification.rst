@@ -63,7 +63,7 @@ Around a core reset the bench follows the port timing of the interface note (Tra
 Runs
 ----
 
-design.json lists twelve runs. On the bench of 6a43759 they simulate 254,061 core cycles together, against 245,826 at 4a7c56f (section Ring reset length gives each run). At 589f630 they simulated 217,737 cycles and took 20.0 and 22.6 s of wall time in two passes on a loaded machine, against 205,615 cycles and 18.4 and 20.0 s for the bench of b7075d4 in the same passes. The slice reset cases added 5,113 cycles to ``core_reset`` and the held copies 7,009 to ``backpressure``. In the sign-off command's bench check at 589f630 every run passed, and the simulator's own wall times of the twelve runs summed to 12.5 s.
+design.json lists twelve runs. With the header damage case of release 1.3.1 they simulate 255,007 core cycles together (section Release 1.3.1). On the bench of 6a43759 they simulated 254,061, against 245,826 at 4a7c56f (section Ring reset length gives each run). At 589f630 they simulated 217,737 cycles and took 20.0 and 22.6 s of wall time in two passes on a loaded machine, against 205,615 cycles and 18.4 and 20.0 s for the bench of b7075d4 in the same passes. The slice reset cases added 5,113 cycles to ``core_reset`` and the held copies 7,009 to ``backpressure``. In the sign-off command's bench check at 589f630 every run passed, and the simulator's own wall times of the twelve runs summed to 12.5 s.
 
 Each run is started from an initial block of its own, which waits for the common power-up and hands back when the run ends. Called from one case statement, every run was inlined into a single function of the simulator's C++, of about 180,000 lines. At b23461a the compiler was still on that function after 25 minutes of the sign-off bench and coverage builds, with the ``-O1`` that sign-off uses. With the runs apart, the largest C++ file fell from 12.7 MB to 2.4 MB, and sign-off's bench check, build and twelve runs, took 188 s in the CI run of d52f48d. ``make sim`` at 0e1d6cf passed all runs with the same 245,826 cycles and the same figures as before (88.35 and 144.14 GB/s).
 
@@ -74,7 +74,7 @@ Each run is started from an initial block of its own, which waits for the common
    * - run
      - what it checks
    * - ``smoke``
-     - One line for each of the 64 source and destination pairs, all eight sources at once in each of eight rotations. Two sources stream twelve lines each to one slice, and each must get a line every 8 cycles or so (round robin, no gap over 12 cycles). A slice pauses 20 cycles in the middle of a line while another source waits for the same slice (the grant is held). Copies of one line. Path counters on the ring. With ``+damage_header``, as listed, the header damage case follows (section Header damage in the sign-off runs).
+     - One line for each of the 64 source and destination pairs, all eight sources at once in each of eight rotations. Two sources stream twelve lines each to one slice, and each must get a line every 8 cycles or so (round robin, no gap over 12 cycles). A slice pauses 20 cycles in the middle of a line while another source waits for the same slice (the grant is held). Copies of one line. Path counters on the ring. With ``+damage_header``, as listed, the header damage cases follow (section Header damage in the sign-off runs), the last of them with a damaged line in each of partition 0's slots 0 to 3.
    * - ``random``
      - The 256 case-file beats sent from every source to every slice, then 700 random lines in random copies of up to 32 lines from up to three sources each, with single and double errors. Fills carry the corrected or unchanged beats, and ``CORRECTED``, ``UNCORRECTABLE``, ``LINES_IN`` and ``LINES_OUT`` of every partition match the bench's counts.
    * - ``copies``
@@ -98,7 +98,7 @@ Each run is started from an initial block of its own, which waits for the common
    * - ``workload``
      - The sustained workload: in phase p, source s sends 16-line blocks to slice (s + p) mod 8, 2,048 lines from each source in copies of 256 (32 to each slice), each ID reopened as soon as its copy completes. Prints ``FIGURE throughput_gbps`` from the fill bytes between 10% and 90% of the run's beats, over those cycles at the bench's period, and ``FIGURE cycles``. It fails below 99.9% of the port rate.
 
-The ``latency`` case is not a sign-off run. It sends four lines from every source to a different slice in each of eight rotations, for ``make latency``.
+The ``latency`` case is not a sign-off run. It sends four lines from every source to a different slice in each of eight rotations, for ``make latency``. Nor is the ``saturation`` case, which needs a bench built for it (section Release 1.3.1).
 
 Ring reset length
 -----------------
@@ -196,6 +196,8 @@ The sign-off mutant check synthesizes the register-file model into the mutated p
 * the rest of partition 0's counters and the top's copy counters match the bench's counts, with the damaged line counted in ``LINES_IN`` and neither in ``LINES_OUT`` nor in ``WAITING``.
 
 At 26871ae the case adds 1,847 core cycles to ``smoke`` (4,516 to 6,363), and the twelve runs simulate 219,584 cycles together. The copy 13 case of 9959918 adds 1,820 more (8,183).
+
+Each slot's retire has its own term in the partition's error flag, so one damaged line per copy shows a lost term only where the line sits. The last case holds slice 0's fills off, so that copy 11's lines take partition 0's slots from 0 up, and damages sequence 0, 1, 2 and then 3 of four runs of copy 11. Each run must complete with ``hub_done_error``, and ``PARITY_ERRORS`` and ``FAILED_COPIES`` must then read 6. The case was added for release 1.3.1 (section Release 1.3.1) and adds 946 cycles to ``smoke`` (9,147).
 
 The case was seen to fail on two bad inputs at 26871ae, built from scratch copies that were not committed:
 
@@ -353,6 +355,7 @@ Not covered
 -----------
 
 * Header parity errors in the sign-off runs other than the one copy-ID bit of ``smoke``. The header parity bench covers a source bit, the parity bit and the last line of a copy, but sign-off's coverage and mutant checks do not run it.
+* Counters at their ends in the sign-off runs and on netlists. The ``saturation`` run covers them on the RTL only (section Release 1.3.1).
 * Scan shift and ``scan_mode``. The bench holds ``scan_en``, ``scan_mode`` and ``scan_in`` low and does not look at ``scan_out``.
 * A hub or slice that breaks the rules: a copy counted past its total, a slice reset with no core reset after it, a line presented twice after its copy completes.
 * Unknown values: the runs are two-state. Gate-level runs from random and all-ones starts are made by sign-off.
@@ -537,12 +540,191 @@ The RTL of release 1.2 changes register polarity (doc/specification.rst, section
      - 251 of 256
      - 0 (joined-frame flag), 2 (data macro read bit 46 forced to 1 when no read is made), 9 (header piece shift bit 6), 26 (data window to position 7)
 
-Survivors 0, 7 and 16 of the partition and 0, 9 and 26 of the top are the cases discussed above. Partition survivor 110 drops one term of the picked retire's error flag (rtl/xcf_scoreboard.v:248). It is new in this draw and was not examined further, so it stays listed as a weakness of the bench. Top survivor 2 is the mutant that ``deep`` caught since 9959918. It changes the value that a data macro keeps when it is clocked with its read enable low. Since c44ccc2 the read clock gate passes no edge while the read enable is low, so that branch of the macro model is never taken and no port can show the mutant. The bench cannot catch it, and it stays listed. The branches missed include the macro models' hold branches for the same reason.
+Survivors 0, 7 and 16 of the partition and 0, 9 and 26 of the top are the cases discussed above. Partition survivor 110 drops one term of the picked retire's error flag (rtl/xcf_scoreboard.v:248). It is new in this draw and was not examined further, so it stays listed as a weakness of the bench. The bench of release 1.3.1 catches it (section Release 1.3.1). Top survivor 2 is the mutant that ``deep`` caught since 9959918. It changes the value that a data macro keeps when it is clocked with its read enable low. Since c44ccc2 the read clock gate passes no edge while the read enable is low, so that branch of the macro model is never taken and no port can show the mutant. The bench cannot catch it, and it stays listed. The branches missed include the macro models' hold branches for the same reason.
 
 Release 1.3
 ~~~~~~~~~~~
 
 Release 1.3 changes neither the RTL nor the bench. It adds spare cells to both layouts, whose inputs are tied and whose outputs are open, so the netlists hold cells that no test reaches. In run 032 every bench run passed at both levels, gatesim passed on both final netlists with the spares in, sign-off's structure, equiv and rtl checks passed without any listing for them, and the mutant checks gave the figures and survivors of release 1.2: the partition 90% and 95% with lines 430 of 430 and branches 175 of 180, the top 86.7% and 100% with branches 251 of 256.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 makes the error and stall counters stop at 0xFFFF_FFFF (doc/specification.rst, section Counter ends). The bench counts every register past 32 bits and wraps or saturates the count when it compares a read, so each run expects the new ends.
+
+Saturation run
+~~~~~~~~~~~~~~
+
+No port counts 2^32 events in a short run, so ``saturation`` brings each counter near its end by a deposit and then drives the events that count it through the ports. A deposit is a blocking write of the register variable (``dut.u_partition_0.u_registers.corrected`` and the like) at a falling edge of ``clk``, which the counter's next rising edge takes as its old value. Every read is a ring read and fetch, as in the other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - counter
+     - deposit
+     - events, then the reads
+   * - ``CORRECTED``
+     - 0xFFFF_FFFE
+     - two lines built from case-file beats 200 to 207, each with one corrected error in both words, so beat 0 adds two. Reads 0xFFFF_FFFF.
+   * - ``UNCORRECTABLE``
+     - 0xFFFF_FFFE
+     - a line whose beat 0 holds a double error in both words, found by the bench's own error hash, and one more line at error level 2. Reads 0xFFFF_FFFF.
+   * - ``PROTOCOL_ERRORS``
+     - 0xFFFF_FFFE
+     - three lines of copy 31 whose beat 0 has index 1, each adding two in one cycle. Reads 0xFFFF_FFFF.
+   * - ``DROPPED``
+     - 0xFFFF_FFFE
+     - three stale copies of a filled sequence 0, from three sources. Reads 0xFFFF_FFFF.
+   * - ``PARITY_ERRORS``, ``FAILED_COPIES``
+     - 0xFFFF_FFFE
+     - two copies with a damaged header word at slice 0. Each reads 0xFFFF_FFFF after the first and after the second.
+   * - ``OPEN_ERRORS``
+     - 0xFFFF_FFFE
+     - opens of copies 16, 20 and 31. Reads 0xFFFF_FFFF.
+   * - ``STALL_CYCLES``
+     - 0xFFFF_FF9B while sequence 1 of a copy waits for sequence 0
+     - reads 0xFFFF_FFFF 300 and 600 cycles later, then 0 after sequence 0 releases both
+   * - ``LINES_IN``, ``COPIES_OPENED``
+     - 0xFFFF_FFFF
+     - one line and one open. Both read 0.
+
+The run then reads all eight saturating counters at 0xFFFF_FFFF together, applies a core reset of 6 cycles without the release burst, and reads every register of hops 0 and 1 against its reset value.
+
+No port can ask for three in one cycle. The 2-bit addends are sums of two 1-bit flags: the two code words of one beat for ``CORRECTED`` and ``UNCORRECTABLE``, and the index error and the bad copy ID of beat 0 for ``PROTOCOL_ERRORS``. The run therefore shows the cut with an addend of two from 0xFFFF_FFFE.
+
+The deposits name registers inside the design, so they build only with ``XCF_DEPOSIT`` defined. Without it the run fails at once with ``the saturation run needs a bench built with XCF_DEPOSIT defined``. The run is not in design.json's list, for two reasons:
+
+* Sign-off's design check allows twelve runs, and the list holds twelve. With ``+test=saturation +seed=10`` added to designs/xcf_partition.json, ``signoff run signoff/xcf_partition.toml --only design`` failed with ``bench/runs: 13 runs (at most 12)``. Its ``bench/inside`` item passed on the bench with the deposits behind the define.
+* No deposit can reach a counter in sign-off's gate-level runs. The check flattens each netlist before it simulates it: every flop becomes a variable with a generated name (``_s23091_0`` for ``u_registers.stall_cycles[0]`` in release 1.3's partition), the register's name survives only in a comment, and the top's partitions are renamed (``\u_u_partition_0``). Neither a force nor a define finds them.
+
+The netlists' counters therefore rest on sign-off's rtl check of each level, which compares the final netlist with the RTL that this run checks.
+
+The bench is built with the define and make's own flags, and run from the repository's root. A later ``make sim-one`` in that folder would rebuild it without the define.
+
+.. code-block:: text
+
+   make BUILD=build/deposit TB_FLAGS="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+       -Wno-MULTIDRIVEN --x-initial unique --x-assign unique -I$PWD/rtl -DXCF_DEPOSIT" sim-build
+   build/deposit/tb/obj/xcf_tb +test=saturation +seed=1 +period_ns=0.888
+
+What ran, all with this bench, not yet committed, and the RTL of release 1.3.1 (d0f157f, which the earliest runs had uncommitted on ae76a51):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - run
+     - result
+     - figures
+   * - ``saturation`` with ``XCF_DEPOSIT``
+     - pass
+     - 7,719 cycles and 138 lines with seed 1 (1.2 s), 8,273 cycles and 277 lines with seed 2
+   * - ``saturation`` without the define
+     - fail, as it must
+     - one error, the message above, at cycle 124
+   * - ``make sim``, the twelve runs and the header parity bench
+     - 13 passed
+     - 255,007 cycles together. Only ``smoke`` changed (8,201 to 9,147), and the figures are 89.22 and 144.14 GB/s as before
+   * - ``make check-cases``
+     - pass
+     - model self-test 8 of 8, case files unchanged
+
+Seen failing. The same bench built on the RTL of release 1.3, which wraps (a scratch copy of rtl/ with both register files taken from ae76a51), failed with 16 errors:
+
+.. code-block:: text
+
+   [399.480 ns, cycle 450] ERROR CORRECTED of hop 1 reads 0000000e, expected ffffffff
+   [1047.480 ns, cycle 1180] ERROR UNCORRECTABLE of hop 1 reads 00000001, expected ffffffff
+   [1319.480 ns, cycle 1486] ERROR PROTOCOL_ERRORS of hop 1 reads 00000004, expected ffffffff
+   [1715.480 ns, cycle 1932] ERROR DROPPED of hop 1 reads 00000001, expected ffffffff
+   [2523.480 ns, cycle 2842] ERROR PARITY_ERRORS of hop 1 reads 00000000, expected ffffffff
+   [2747.480 ns, cycle 3094] ERROR FAILED_COPIES of hop 0 reads 00000000, expected ffffffff
+   [2995.480 ns, cycle 3373] ERROR OPEN_ERRORS of hop 0 reads 00000001, expected ffffffff
+   [3507.480 ns, cycle 3950] ERROR STALL_CYCLES of hop 1 reads 000000f6, expected ffffffff
+   BENCH FAIL: 16 errors
+
+A second scratch copy tests the cut of the addend. Its partition register file stops a count only once it stands at 0xFFFF_FFFF, so an addend of two from 0xFFFF_FFFE wraps to 0. The run failed with 6 errors, all on the three counters that take two in a cycle, and the counters that take one passed:
+
+.. code-block:: text
+
+   [399.480 ns, cycle 450] ERROR CORRECTED of hop 1 reads 0000000e, expected ffffffff
+   [1047.480 ns, cycle 1180] ERROR UNCORRECTABLE of hop 1 reads 00000001, expected ffffffff
+   [1319.480 ns, cycle 1486] ERROR PROTOCOL_ERRORS of hop 1 reads 00000004, expected ffffffff
+   BENCH FAIL: 6 errors
+
+The model (``model/xcf_model.py``) counts every register as the RTL does, with the error counters stopping at 0xFFFF_FFFF and the line and copy counters wrapping. Its self-test has a case that takes ``CORRECTED`` and ``PROTOCOL_ERRORS`` from 0xFFFF_FFFE with an addend of two, ``OPEN_ERRORS`` from 0xFFFF_FFFF and ``LINES_IN`` from 0xFFFF_FFFF. With every counter made to wrap, that case failed (``7 passed, 1 failed``). The model has no cycles and no header damage, so it holds no ``STALL_CYCLES``, ``PARITY_ERRORS`` or ``FAILED_COPIES`` count, and the case files did not change.
+
+Not run: the saturation run on any netlist, for the reasons above, and sign-off's gate-level check on the top's netlists of release 1.3.1.
+
+Mutant check
+~~~~~~~~~~~~
+
+We ran both levels' mutant checks on the same tree, both at once (``signoff run signoff/xcf_partition.toml --only mutants -j 4`` and the same with signoff/xcf_top.toml). The RTL change moved no mutant. Both draws are those of release 1.2, and only the line of partition mutant 9 (the ``SCRATCH`` write strobe) moved, from 66 to 83 of rtl/xcf_partition_registers.v. No mutant fell in the saturating additions, so none needs the saturation run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all modules
+     - mutants, control
+     - mutant check
+     - survivors
+   * - partition
+     - 27 of 30 (90%, bar 85%)
+     - 20 of 20 (100%, bar 70%), one set aside and redrawn (100)
+     - 884 s
+     - 0, 7, 16
+   * - top
+     - 26 of 30 (86.7%, bar 85%)
+     - 20 of 20 (100%, bar 70%)
+     - 710 s
+     - 0, 2, 9, 26
+
+Partition mutant 110 drops slot 2's term of the picked retire's error flag, so a damaged line that retires from slot 2 is counted for its copy without marking it failed, and the copy completes without ``hub_done_error``. The damaged lines of ``smoke`` had sat in other slots. The new header damage case puts a damaged line in each of slots 0 to 3 of partition 0 (section Header damage in the sign-off runs), and the mutant check caught 110 in ``test=smoke,damage_header``. The same fault built by hand into a scratch copy of the scoreboard failed ``smoke`` at cycle 8,440 with ``ERROR hub_done_error is 0 for copy 11, expected 1`` and ``BENCH FAIL: 4 errors``.
+
+No port shows the survivors left, for the reasons given above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - survivor
+     - why no test reaches it
+   * - partition 0, slot 33's tag clock gate enable without its reset term
+     - the tag flops keep their values through a core reset, but every use of them is qualified by the slot's waiting, candidate or retire bits, which the reset clears (as slot 31's in section Partition mutant check survivors)
+   * - partition 7, the ring node's busy without its request
+     - the acknowledge arrives at the ring side before the next frame's address byte at the stated clocks, and sign-off applies the stated period to every run
+   * - partition 16, release pointer bit 5 stuck at 1
+     - it changes only which copy's ready line is released first, and the interface note (Egress and ordering) leaves that order free
+   * - top 0, the joined-frame flag held for one cycle
+     - a frame joined part-way is at most one byte long at hops 1 to 8
+   * - top 2, data macro read bit 46 forced to 1 when no read is made
+     - the read clock gate passes no edge while the read enable is low, so that branch of the macro model is never taken
+   * - top 9, bit 6 of the header piece's shift amount inverted
+     - the shift then points past the 48-bit header, which synthesis treats as a free value, and every fill header at slice 6 was checked
+   * - top 26, the ring node's data window extended to position 7
+     - position 7 needs eight valid bytes in a row, which the frame format does not allow
+
+Sign-off's gate-level check ran the changed bench, whose twelve runs include the new header damage case, on the synthesized and final netlists of release 1.3 (``signoff run`` of a copy of each level's configuration whose files point at the release 1.3 build of ae76a51, ``--only gatesim -j 4``). Every run passed from all four starts on both netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlists
+     - items
+     - check
+   * - partition, release 1.3
+     - 24 of 24 passed
+     - 560 s
+   * - top, release 1.3
+     - 24 of 24 passed
+     - 395 s
+   * - partition, release 1.3.1 (the change of eco/xcf_partition.eco on release 1.3's layout)
+     - 24 of 24 passed
+     - 654 s
+
+None of these runs takes a counter near its end, so they show that the bench still passes on gates and say nothing of saturation.
 
 Known misses
 ------------

@@ -29,6 +29,18 @@ TOP_REGS = {
 PARTITION_ID = 0x58430001
 TOP_ID = 0x58430100
 
+# Error counters stop at all ones (release 1.3.1), and the line and copy counters wrap.
+COUNT_MAX = 0xFFFF_FFFF
+SATURATING = {"CORRECTED", "UNCORRECTABLE", "DROPPED", "PROTOCOL_ERRORS", "PARITY_ERRORS",
+              "STALL_CYCLES", "OPEN_ERRORS", "FAILED_COPIES"}
+
+
+def count(regs, name, amount=1):
+    if name in SATURATING:
+        regs[name] = min(regs[name] + amount, COUNT_MAX)
+    else:
+        regs[name] = (regs[name] + amount) & COUNT_MAX
+
 
 # SEC-DED CODE
 
@@ -107,11 +119,11 @@ class Forwarder:
 
     def open_copy(self, copy, lines_minus_one):
         if copy >= OPEN_COPIES or self.open[copy]:
-            self.top["OPEN_ERRORS"] += 1
+            count(self.top, "OPEN_ERRORS")
             return False
         self.open[copy] = True
         self.total[copy] = lines_minus_one + 1
-        self.top["COPIES_OPENED"] += 1
+        count(self.top, "COPIES_OPENED")
         self._mask()
         self._complete(copy)
         return True
@@ -119,14 +131,14 @@ class Forwarder:
     def ingress(self, tag, source, dest, copy, seq, index_errors=0, words=(0, 0)):
         """A whole line presented at ingress; its fate is in self.fate[tag] once known."""
         regs = self.part[source]
-        regs["PROTOCOL_ERRORS"] += index_errors
-        regs["CORRECTED"] += words[0]
-        regs["UNCORRECTABLE"] += words[1]
+        count(regs, "PROTOCOL_ERRORS", index_errors)
+        count(regs, "CORRECTED", words[0])
+        count(regs, "UNCORRECTABLE", words[1])
         if copy >= OPEN_COPIES:
-            regs["PROTOCOL_ERRORS"] += 1
+            count(regs, "PROTOCOL_ERRORS")
             self.fate[tag] = "discard"
             return
-        regs["LINES_IN"] += 1
+        count(regs, "LINES_IN")
         self.queue[source].append((tag, dest, copy, seq))
         self._send()
 
@@ -173,14 +185,14 @@ class Forwarder:
                     self.part[dest]["WAITING"] -= 1
                     self.next_seq[dest][copy] += 1
                     self.filled[dest].append(key)
-                    self.part[dest]["LINES_OUT"] += 1
+                    count(self.part[dest], "LINES_OUT")
                     self._retire(source, dest, copy, drop=False)
                     progress = True
 
     def _retire(self, source, dest, copy, drop):
         self.credits[source][dest] += 1
         if drop:
-            self.part[dest]["DROPPED"] += 1
+            count(self.part[dest], "DROPPED")
             return
         self.count[copy] += 1
         self._complete(copy)
@@ -196,9 +208,9 @@ class Forwarder:
                 source = self.waiting[dest].pop(key)
                 self.part[dest]["WAITING"] -= 1
                 self.credits[source][dest] += 1
-                self.part[dest]["DROPPED"] += 1
+                count(self.part[dest], "DROPPED")
         self.done.append(copy)
-        self.top["COPIES_DONE"] += 1
+        count(self.top, "COPIES_DONE")
         self._mask()
 
     def _mask(self):
@@ -562,8 +574,23 @@ def check():
     if model.done or not model.open_copy(6, 0) or model.done != [6]:
         failures += 1
 
+    # error counters stop at all ones, two words at once included, and line counters wrap
+    model = Forwarder()
+    model.open_copy(0, 0)
+    model.part[2]["CORRECTED"] = COUNT_MAX - 1
+    model.part[2]["PROTOCOL_ERRORS"] = COUNT_MAX - 1
+    model.part[2]["LINES_IN"] = COUNT_MAX
+    model.top["OPEN_ERRORS"] = COUNT_MAX
+    model.ingress(0, 2, 3, 0, 0, index_errors=2, words=(2, 0))
+    model.ingress(1, 2, 3, 20, 0, index_errors=1)
+    model.open_copy(16, 0)
+    regs = model.part[2]
+    if regs["CORRECTED"] != COUNT_MAX or regs["PROTOCOL_ERRORS"] != COUNT_MAX or regs["LINES_IN"] != 0 \
+            or model.top["OPEN_ERRORS"] != COUNT_MAX or model.top["COPIES_OPENED"] != 1:
+        failures += 1
+
     protocol_script()
-    checks = 7
+    checks = 8
     print(f"{checks - failures} passed, {failures} failed")
     return failures == 0
 

@@ -409,8 +409,9 @@ module xcf_tb;
     int     issue_seq     [SLICES][32] = '{default: '{default: 0}};
     int     expect_next   [SLICES][32] = '{default: '{default: 0}};
 
-    int expected_part [SLICES][PART_REGS] = '{default: '{default: 0}};
-    int expected_top  [TOP_REGS]          = '{default: 0};
+    // Counts are kept past 32 bits, and expected_register wraps or saturates them.
+    longint expected_part [SLICES][PART_REGS] = '{default: '{default: 0}};
+    longint expected_top  [TOP_REGS]          = '{default: 0};
     logic [31:0] scratch_part [SLICES] = '{default: '0};
     logic [31:0] scratch_top           = '0;
 
@@ -1081,6 +1082,7 @@ module xcf_tb;
             case (line_index[id])
                 1:       in_beat[s] = beat == 2 ? 2'd1 : beat[1:0];
                 2:       in_beat[s] = 2'd0;
+                3:       in_beat[s] = beat == 0 ? 2'd1 : beat[1:0];
                 default: in_beat[s] = beat[1:0];
             endcase
         end
@@ -1410,19 +1412,32 @@ module xcf_tb;
         end
     endtask
 
+    // The error and stall counters stop at all ones, the others wrap.
+    function automatic bit saturating(input int hop, input int address);
+        if (hop == 0)
+            return address == REG_OPEN_ERRORS || address == REG_FAILED_COPIES;
+        return address >= REG_CORRECTED && address <= REG_STALL_CYCLES;
+    endfunction
+
+    function automatic logic [31:0] counter_value(input int hop, input int address, input longint count);
+        if (saturating(hop, address) && count >= 64'hFFFF_FFFF)
+            return 32'hFFFF_FFFF;
+        return 32'(count);
+    endfunction
+
     function automatic logic [31:0] expected_register(input int hop, input int address);
         if (hop == 0) begin
             case (address)
                 REG_ID:        return TOP_ID;
                 REG_SCRATCH:   return scratch_top;
                 REG_OPEN_MASK: return open_mask();
-                default:       return 32'(expected_top[address]);
+                default:       return counter_value(hop, address, expected_top[address]);
             endcase
         end
         case (address)
             REG_ID:      return PARTITION_ID;
             REG_SCRATCH: return scratch_part[hop - 1];
-            default:     return 32'(expected_part[hop - 1][address]);
+            default:     return counter_value(hop, address, expected_part[hop - 1][address]);
         endcase
     endfunction
 
@@ -1777,6 +1792,47 @@ module xcf_tb;
     task automatic header_damage();
         damaged_copy(14, 3, 6, 2, 15, 6, 4, 1);
         damaged_copy(13, 5, 3, 1, -1, 0, 0, 2);
+        damaged_slots(2);
+    endtask
+
+    // Each slot's retire has its own term in the error flag that reaches the completion tracker.
+    // With slice 0's fills held off, lines take partition 0's slots from 0 up, so copy 11 puts
+    // its damaged line in slot 0, 1, 2 and then 3, and must complete with hub_done_error each time.
+    task automatic damaged_slots(input int damage_before);
+        logic [31:0] value;
+        for (int slot = 0; slot < 4; slot++) begin
+            phase($sformatf("header parity error in slot %0d of slice0", slot));
+            wait_copy_free(11);
+            damaged_line = -1;
+            damaged_passed = 1'b0;
+            sink_block[0] = 1'b1;
+            open_copy(11, slot + 2);
+            for (int q = 0; q < slot; q++)
+                send_line(issue_line(2, 0, 11, random_address(), 0));
+            damaged_line = new_line(2, 0, 11, issue_seq[0][11], HEADER_TRAP, DAMAGED, 0);
+            issue_seq[0][11]++;
+            copy_damaged[11] = 1'b1;
+            send_line(damaged_line);
+            send_line(issue_line(2, 0, 11, random_address(), 0));
+            while (line_state[damaged_line] != SENT)
+                @(posedge clk);
+            wait_cycles(40);
+            sink_block[0] = 1'b0;
+            settle();
+            if (line_state[damaged_line] != LOST || !damaged_passed)
+                fail($sformatf("damaged line %0d in slot %0d: state %0d, the line after it did not pass it",
+                               damaged_line, slot, line_state[damaged_line]));
+            if (error_dones != damage_before + slot + 1)
+                fail($sformatf("%0d completions with hub_done_error after slot %0d, expected %0d", error_dones, slot,
+                               damage_before + slot + 1));
+        end
+        damaged_line = -1;
+        read_register(1, REG_PARITY_ERRORS, value);
+        if (value !== 32'(damage_before + 4))
+            fail($sformatf("PARITY_ERRORS of slice0 reads %0d, expected %0d", value, damage_before + 4));
+        read_register(0, REG_FAILED_COPIES, value);
+        if (value !== 32'(damage_before + 4))
+            fail($sformatf("FAILED_COPIES reads %0d, expected %0d", value, damage_before + 4));
     endtask
 
     task automatic damaged_copy(input int copy, input int source, input int lines, input int bad_seq,
@@ -2893,6 +2949,241 @@ module xcf_tb;
         check_registers();
     endtask
 
+    // SATURATING COUNTERS
+    // No port can count 2^32 events in a short run, so the saturation run brings each counter
+    // near its end by a deposit on its register. Sign-off's bench must not reach inside the
+    // design, and its gate-level runs keep no register names, so the deposits build only with
+    // XCF_DEPOSIT defined and the run is not in design.json's list.
+`ifdef XCF_DEPOSIT
+    localparam logic [31:0] COUNT_MAX = 32'hFFFF_FFFF;
+
+    task automatic deposit(input int hop, input int address, input logic [31:0] value);
+        @(negedge clk);
+        if (hop == 0) begin
+            case (address)
+                REG_COPIES_OPENED: dut.u_top_registers.copies_opened = value;
+                REG_COPIES_DONE:   dut.u_top_registers.copies_done = value;
+                REG_OPEN_ERRORS:   dut.u_top_registers.open_errors = value;
+                REG_FAILED_COPIES: dut.u_top_registers.failed_copies = value;
+                default:           fail($sformatf("bench: no deposit for top register %h", address));
+            endcase
+            expected_top[address] = longint'(value);
+        end
+        else if (hop == 1) begin
+            case (address)
+                REG_LINES_IN:        dut.u_partition_0.u_registers.lines_in = value;
+                REG_LINES_OUT:       dut.u_partition_0.u_registers.lines_out = value;
+                REG_CORRECTED:       dut.u_partition_0.u_registers.corrected = value;
+                REG_UNCORRECTABLE:   dut.u_partition_0.u_registers.uncorrectable = value;
+                REG_DROPPED:         dut.u_partition_0.u_registers.dropped = value;
+                REG_PROTOCOL_ERRORS: dut.u_partition_0.u_registers.protocol_error_count = value;
+                REG_PARITY_ERRORS:   dut.u_partition_0.u_registers.parity_error_count = value;
+                REG_STALL_CYCLES:    dut.u_partition_0.u_registers.stall_cycles = value;
+                default:             fail($sformatf("bench: no deposit for partition register %h", address));
+            endcase
+            expected_part[0][address] = longint'(value);
+        end
+        else
+            fail($sformatf("bench: deposits are made only at hops 0 and 1, not %0d", hop));
+    endtask
+
+    // a register against the bench's count and against the value that the run states
+    task automatic expect_counter(input int hop, input int address, input logic [31:0] stated, input string what);
+        logic [31:0] value;
+        if (expected_register(hop, address) !== stated)
+            fail($sformatf("bench: %s expected at %h, bench counted %h", what, stated, expected_register(hop, address)));
+        read_register(hop, address, value);
+        if (value !== stated)
+            fail($sformatf("%s of hop %0d reads %h, expected %h", what, hop, value, stated));
+    endtask
+
+    // the first line number from the next one on whose beat 0 both code words are uncorrectable at error level 2
+    function automatic int double_error_line();
+        logic [127:0] data;
+        logic [15:0]  check;
+        int corrected;
+        int uncorrectable;
+        for (int id = line_count; id < line_count + 2000; id++) begin
+            line_errors[id] = 2;
+            line_vector[id] = -1;
+            egress_beat(id, 0, data, check, corrected, uncorrectable);
+            if (uncorrectable == 2)
+                return id;
+        end
+        return -1;
+    endfunction
+
+    // A line whose copy is damaged in partition 0's header macro, in the middle of a copy of three.
+    task automatic damaged_line_to_slice0(input int copy, input int source);
+        damaged_line   = -1;
+        damaged_passed = 1'b0;
+        wait_copy_free(copy);
+        open_copy(copy, 3);
+        send_line(issue_line(source, 0, copy, random_address(), 0));
+        damaged_line = new_line(source, 0, copy, issue_seq[0][copy], HEADER_TRAP, DAMAGED, 0);
+        issue_seq[0][copy]++;
+        copy_damaged[copy] = 1'b1;
+        send_line(damaged_line);
+        send_line(issue_line(source, 0, copy, random_address(), 0));
+        settle();
+        if (line_state[damaged_line] != LOST || !damaged_passed)
+            fail($sformatf("damaged line %0d: state %0d, the line after it did not pass it", damaged_line,
+                           line_state[damaged_line]));
+    endtask
+
+    // Partition 0's six error and stall counters and the top's two error counters are taken to
+    // all ones and past it, each by the events that count it and by an addend of two where the
+    // port can make one, and read over the ring. LINES_IN and COPIES_OPENED wrap to 0. A core
+    // reset then clears every counter.
+    task automatic test_saturation();
+        int id;
+        int first;
+        int target;
+        int bad_opens [3] = '{16, 20, 31};
+
+        // CORRECTED: beats 200 to 207 of the case file carry one corrected error in each word
+        phase("CORRECTED from all ones less one, two words a beat");
+        deposit(1, REG_CORRECTED, COUNT_MAX - 1);
+        wait_copy_free(0);
+        open_copy(0, 2);
+        for (int i = 0; i < 2; i++) begin
+            id = issue_line(0, 1, 0, random_address(), 0);
+            line_vector[id] = 200 + 4 * i;
+            send_line(id);
+        end
+        settle();
+        expect_counter(1, REG_CORRECTED, COUNT_MAX, "CORRECTED");
+
+        // UNCORRECTABLE: a line whose beat 0 holds a double error in each word
+        phase("UNCORRECTABLE from all ones less one, two words a beat");
+        target = double_error_line();
+        if (target < 0)
+            fail("bench: no line with a double error in both words of beat 0 within 2,000 line numbers");
+        else begin
+            deposit(1, REG_UNCORRECTABLE, COUNT_MAX - 1);
+            wait_copy_free(1);
+            open_copy(1, target - line_count + 2);
+            while (line_count < target)
+                send_line(issue_line(0, 2, 1, random_address(), 0));
+            send_line(issue_line(0, 2, 1, random_address(), 2));
+            send_line(issue_line(0, 2, 1, random_address(), 2));
+            settle();
+            expect_counter(1, REG_UNCORRECTABLE, COUNT_MAX, "UNCORRECTABLE");
+        end
+
+        // PROTOCOL_ERRORS: beat 0 with index 1 and copy 31 counts two in its cycle
+        phase("PROTOCOL_ERRORS from all ones less one, two errors in one beat");
+        deposit(1, REG_PROTOCOL_ERRORS, COUNT_MAX - 1);
+        for (int i = 0; i < 3; i++) begin
+            id = new_line(0, 3, 31, i, random_address(), DISCARD, 0);
+            line_index[id] = 3;
+            send_line(id);
+        end
+        settle();
+        expect_counter(1, REG_PROTOCOL_ERRORS, COUNT_MAX, "PROTOCOL_ERRORS");
+
+        // DROPPED: stale copies of sequence 0 after it has filled
+        phase("DROPPED from all ones less one, three stale lines");
+        deposit(1, REG_DROPPED, COUNT_MAX - 1);
+        wait_copy_free(2);
+        open_copy(2, 2);
+        id = issue_line(1, 0, 2, random_address(), 0);
+        send_line(id);
+        while (line_state[id] != FILLED)
+            @(posedge clk);
+        for (int i = 0; i < 3; i++)
+            send_line(new_line(1 + i, 0, 2, 0, random_address(), DROP, 0));
+        wait_cycles(100);
+        send_line(issue_line(1, 0, 2, random_address(), 0));
+        settle();
+        expect_counter(1, REG_DROPPED, COUNT_MAX, "DROPPED");
+
+        // PARITY_ERRORS and FAILED_COPIES: two damaged headers from all ones less one
+        phase("PARITY_ERRORS and FAILED_COPIES from all ones less one, two damaged headers");
+        deposit(1, REG_PARITY_ERRORS, COUNT_MAX - 1);
+        deposit(0, REG_FAILED_COPIES, COUNT_MAX - 1);
+        damaged_line_to_slice0(3, 4);
+        expect_counter(1, REG_PARITY_ERRORS, COUNT_MAX, "PARITY_ERRORS");
+        expect_counter(0, REG_FAILED_COPIES, COUNT_MAX, "FAILED_COPIES");
+        damaged_line_to_slice0(4, 5);
+        expect_counter(1, REG_PARITY_ERRORS, COUNT_MAX, "PARITY_ERRORS");
+        expect_counter(0, REG_FAILED_COPIES, COUNT_MAX, "FAILED_COPIES");
+        damaged_line = -1;
+
+        // OPEN_ERRORS: opens of copies 16, 20 and 31
+        phase("OPEN_ERRORS from all ones less one, three bad opens");
+        deposit(0, REG_OPEN_ERRORS, COUNT_MAX - 1);
+        foreach (bad_opens[i]) begin
+            open_copy(bad_opens[i], 1, 1);
+            while (open_queue_copy.size() > 0)
+                @(posedge clk);
+        end
+        wait_cycles(20);
+        expect_counter(0, REG_OPEN_ERRORS, COUNT_MAX, "OPEN_ERRORS");
+
+        // STALL_CYCLES: sequence 1 of copy 5 waits at slice 0 for sequence 0
+        phase("STALL_CYCLES from all ones less 100 while a line waits");
+        wait_copy_free(5);
+        open_copy(5, 2);
+        first = issue_line(6, 0, 5, random_address(), 0);
+        id = issue_line(6, 0, 5, random_address(), 0);
+        send_line(id);
+        while (line_state[id] != SENT)
+            @(posedge clk);
+        wait_cycles(20);
+        deposit(1, REG_STALL_CYCLES, COUNT_MAX - 100);
+        wait_cycles(300);
+        expected_part[0][REG_STALL_CYCLES] = COUNT_MAX;
+        expect_counter(1, REG_STALL_CYCLES, COUNT_MAX, "STALL_CYCLES");
+        wait_cycles(300);
+        expect_counter(1, REG_STALL_CYCLES, COUNT_MAX, "STALL_CYCLES");
+        send_line(first);
+        settle();
+        expected_part[0][REG_STALL_CYCLES] = 0;
+        expect_counter(1, REG_STALL_CYCLES, 32'd0, "STALL_CYCLES after the release");
+
+        // LINES_IN and COPIES_OPENED wrap
+        phase("LINES_IN and COPIES_OPENED from all ones, one event each");
+        deposit(1, REG_LINES_IN, COUNT_MAX);
+        deposit(0, REG_COPIES_OPENED, COUNT_MAX);
+        wait_copy_free(6);
+        open_copy(6, 1);
+        send_line(issue_line(0, 7, 6, random_address(), 0));
+        settle();
+        expect_counter(1, REG_LINES_IN, 32'd0, "LINES_IN");
+        expect_counter(0, REG_COPIES_OPENED, 32'd0, "COPIES_OPENED");
+
+        // every counter at its end, then cleared by a core reset with no release burst
+        phase("every saturating counter at all ones, then a core reset");
+        for (int address = REG_CORRECTED; address <= REG_PARITY_ERRORS; address++) begin
+            batch_hop.push_back(1);
+            batch_address.push_back(address);
+        end
+        batch_hop.push_back(0);
+        batch_address.push_back(REG_OPEN_ERRORS);
+        batch_hop.push_back(0);
+        batch_address.push_back(REG_FAILED_COPIES);
+        compare_batch();
+        release_burst = 1'b0;
+        core_reset(6);
+        settle();
+        for (int address = REG_ID; address < PART_REGS; address++) begin
+            batch_hop.push_back(1);
+            batch_address.push_back(address);
+            if (address < TOP_REGS) begin
+                batch_hop.push_back(0);
+                batch_address.push_back(address);
+            end
+        end
+        compare_batch();
+        release_burst = 1'b1;
+    endtask
+`else
+    task automatic test_saturation();
+        fail("the saturation run needs a bench built with XCF_DEPOSIT defined");
+    endtask
+`endif
+
     // MAIN
     // RUNS
     // Each run is started from an initial block of its own. Called from one
@@ -3006,6 +3297,14 @@ module xcf_tb;
     end
 
     initial begin
+        wait (run_started);
+        if (test_name == "saturation") begin
+            test_saturation();
+            run_finished = 1'b1;
+        end
+    end
+
+    initial begin
         random_state = mix64(64'(seed) ^ 64'h5843_F00D);
         #1;
         check_case_decoder();
@@ -3029,7 +3328,7 @@ module xcf_tb;
         settle();
         if (test_name inside {"smoke", "random", "copies", "backpressure", "protocol", "core_reset",
                               "reset_sweep", "ring_reset", "ring_access", "hashed", "workload", "deep",
-                              "latency"}) begin
+                              "latency", "saturation"}) begin
             run_started = 1'b1;
             wait (run_finished);
         end
