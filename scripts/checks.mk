@@ -23,7 +23,7 @@ newest = $(if $(strip $(1)),$(firstword $(shell ls -t $(1) 2>/dev/null)))
 checks:
 	@status=0; \
 	for check in scan-sim fourstate check-slvt check-ir-sum clock-arrival-report check-top-bumps budget-report cell-kind-report check-kinds-cases check-eco-cases \
-	    $(if $(PARTITION_ECO_CHANGE)$(TOP_ECO_CHANGE),check-eco-change eco-report check-eco-script-cases); do \
+	    $(if $(PARTITION_ECO_CHANGE)$(TOP_ECO_CHANGE),check-eco-change eco-report check-eco-script-cases check-saturation-cases) saturation-sim; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -324,3 +324,53 @@ inverter-report:
 	@python3 $(ROOT)/scripts/qn_inverter_report.py $(INVERTER_NETLISTS) --liberty $(call checks_cell_libs,SS) \
 	    --macro-liberty $(INVERTER_MACROS) > $(CHECKS_BUILD)/inverter_report.txt; \
 	status=$$?; cat $(CHECKS_BUILD)/inverter_report.txt; exit $$status
+
+# SATURATION RUN ON THE RTL AND ON THE FINAL NETLISTS
+# The bench's saturation run deposits each counter near its end, so it stays
+# out of sign-off's runs (doc/verification.rst, section Release 1.3.1). Here
+# it runs on the RTL, and on the top's final netlist with the partition's
+# final netlist in its eight places, on the scan simulation's cell models.
+# It must also fail on release 1.3's netlists, whose counters wrap.
+SATURATION_BUILD   := $(CHECKS_BUILD)/saturation
+SATURATION_ARGS    := +test=saturation +seed=1 +period_ns=0.888
+SATURATION_FLAGS   := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+                      --x-initial unique --x-assign unique -DXCF_DEPOSIT
+SATURATION_OLD_TOP       ?= $(BUILD)/release-1.3/tree/build/xcf_top/final.v
+SATURATION_OLD_PARTITION ?= $(BUILD)/release-1.3/tree/build/xcf_partition/views/xcf_partition.v
+
+# $(call saturation_netlists,NAME,TOP NETLIST,PARTITION NETLIST) builds the bench on both netlists
+define saturation_netlists
+	@rm -rf $(SATURATION_BUILD)/$(1) && mkdir -p $(SATURATION_BUILD)/$(1)
+	@test -s $(2) && test -s $(3) || { echo "FAIL saturation $(1): no netlist $(2) or $(3)"; exit 1; }
+	@python3 $(ROOT)/scripts/saturation_deposits.py $(2) $(3) --models $(SCAN_CELLS) -o $(SATURATION_BUILD)/$(1)/xcf_deposits.svh
+	@python3 $(ROOT)/scripts/verilog_netlist.py cells $(SATURATION_BUILD)/$(1)/cells.v --models $(SCAN_CELLS) $(CHECKS_MACRO_MODELS) \
+	    --netlists $(2) $(3) > /dev/null
+	@timeout 1800 verilator $(SATURATION_FLAGS) -DXCF_DEPOSIT_NETLISTS -I$(SATURATION_BUILD)/$(1) \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module xcf_tb --Mdir $(SATURATION_BUILD)/$(1)/obj -o sim \
+	    $(ROOT)/tb/xcf_tb.sv $(SCAN_CELLS) $(SATURATION_BUILD)/$(1)/cells.v $(CHECKS_MACRO_MODELS) $(3) $(2) \
+	    > $(SATURATION_BUILD)/$(1)/build.log 2>&1 \
+	    || { grep -m 10 "%Error" $(SATURATION_BUILD)/$(1)/build.log; echo "FAIL saturation $(1): build"; exit 1; }
+endef
+
+.PHONY: saturation-sim
+saturation-sim: $(SCAN_CELLS)
+	@mkdir -p $(SATURATION_BUILD)/rtl
+	@verilator $(SATURATION_FLAGS) -I$(ROOT)/rtl --top-module xcf_tb --Mdir $(SATURATION_BUILD)/rtl/obj -o sim \
+	    $(TB_KIT_CELLS) $(addprefix $(ROOT)/,$(TB_SOURCES)) > $(SATURATION_BUILD)/rtl/build.log 2>&1 \
+	    || { grep -m 10 "%Error" $(SATURATION_BUILD)/rtl/build.log; echo "FAIL saturation rtl: build"; exit 1; }
+	$(call saturation_netlists,netlists,$(BUILD)/xcf_top/final.v,$(BUILD)/xcf_partition/views/xcf_partition.v)
+	@status=0; for run in rtl netlists; do \
+	  timeout 600 $(SATURATION_BUILD)/$$run/obj/sim $(SATURATION_ARGS) > $(SATURATION_BUILD)/$$run.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(SATURATION_BUILD)/$$run.log && ! grep -q "BENCH FAIL\|ERROR" $(SATURATION_BUILD)/$$run.log; then \
+	    echo "PASS saturation $$run: $$(grep -m1 '^test saturation:' $(SATURATION_BUILD)/$$run.log)"; \
+	  else echo "FAIL saturation $$run: $(SATURATION_BUILD)/$$run.log"; grep -m 5 "ERROR\|BENCH FAIL" $(SATURATION_BUILD)/$$run.log; status=1; fi; \
+	done; exit $$status
+
+# release 1.3's netlists wrap, so the run must fail there
+.PHONY: check-saturation-cases
+check-saturation-cases: $(SCAN_CELLS) $(RELEASE_BASE_DONE)
+	$(call saturation_netlists,release_1_3,$(SATURATION_OLD_TOP),$(SATURATION_OLD_PARTITION))
+	@timeout 600 $(SATURATION_BUILD)/release_1_3/obj/sim $(SATURATION_ARGS) > $(SATURATION_BUILD)/release_1_3.log 2>&1; \
+	if grep -q "BENCH FAIL" $(SATURATION_BUILD)/release_1_3.log && grep -q "ERROR CORRECTED" $(SATURATION_BUILD)/release_1_3.log; then \
+	  echo "pass saturation case release_1_3, $$(grep -m1 'BENCH FAIL' $(SATURATION_BUILD)/release_1_3.log)"; \
+	else echo "FAIL saturation case release_1_3: the run on wrapping netlists did not fail on CORRECTED"; exit 1; fi

@@ -2957,8 +2957,26 @@ module xcf_tb;
 `ifdef XCF_DEPOSIT
     localparam logic [31:0] COUNT_MAX = 32'hFFFF_FFFF;
 
+`ifdef XCF_DEPOSIT_NETLISTS
+    // On the final netlists the deposits write each counter flop's state, in
+    // tasks that scripts/saturation_deposits.py writes from the netlists.
+    `include "xcf_deposits.svh"
+`endif
+
     task automatic deposit(input int hop, input int address, input logic [31:0] value);
         @(negedge clk);
+`ifdef XCF_DEPOSIT_NETLISTS
+        if (hop == 0) begin
+            deposit_top_netlist(address, value);
+            expected_top[address] = longint'(value);
+        end
+        else if (hop == 1) begin
+            deposit_partition_netlist(address, value);
+            expected_part[0][address] = longint'(value);
+        end
+        else
+            fail($sformatf("bench: deposits are made only at hops 0 and 1, not %0d", hop));
+`else
         if (hop == 0) begin
             case (address)
                 REG_COPIES_OPENED: dut.u_top_registers.copies_opened = value;
@@ -2985,6 +3003,7 @@ module xcf_tb;
         end
         else
             fail($sformatf("bench: deposits are made only at hops 0 and 1, not %0d", hop));
+`endif
     endtask
 
     // a register against the bench's count and against the value that the run states
