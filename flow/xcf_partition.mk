@@ -185,9 +185,10 @@ $(PARTITION_BUILD)/imported: $(PARTITION_BUILD)/imported.sha
 	@touch $@
 $(foreach stage,$(PARTITION_BASE_STAGES),$(PARTITION_BUILD)/$(stage).odb $(PARTITION_BUILD)/$(stage).def): $(PARTITION_BUILD)/imported ;
 
-$(PARTITION_BUILD)/6_1_eco.sha: flow-force $(RELEASE_BASE_DONE)
+$(PARTITION_BUILD)/6_1_eco.sha: flow-force $(RELEASE_BASE_DONE) $(PARTITION_BUILD)/imported
 	$(call flow_stamp,$@,$(BASE_PARTITION)/final.sha $(PARTITION_ECO_CHANGE) $(PARTITION_ECO_SCRIPTS),$(PNR) $(FLOW_THREADS) $(PARTITION_ECO_MODE))
 $(PARTITION_ECO_BUILD)/final.odb: $(PARTITION_BUILD)/6_1_eco.sha
+	@mkdir -p $(PARTITION_BUILD)/logs
 	@$(MAKE) --no-print-directory -C $(ROOT) eco LEVEL=xcf_partition ECO_MODE=$(PARTITION_ECO_MODE) \
 	  ECO_CHANGE=$(PARTITION_ECO_CHANGE) ECO_BUILD=$(PARTITION_ECO_BUILD) \
 	  ECO_START=$(BASE_PARTITION)/final.odb ECO_START_SPEF=$(BASE_PARTITION)/final.spef > $(PARTITION_BUILD)/logs/6_1_eco.out 2>&1 \
@@ -214,6 +215,9 @@ $(PARTITION_BUILD)/final.sha: flow-force $(PARTITION_BUILD)/6_3_eco_shift.odb
 $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/final.sha
 	$(call partition_stage,final,6_3_eco_shift.odb,$(PARTITION_FINAL_STEPS),FAST_LIBS="$(FLOW_FAST_LIBS)" CLOCK_TREE=1)
 $(PARTITION_BUILD)/final.def: $(PARTITION_BUILD)/final.odb ;
+
+# the resynthesized netlist, which sign-off's equiv check reads
+final-partition: $(PARTITION_NETLIST)
 endif
 
 # GDS

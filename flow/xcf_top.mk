@@ -229,11 +229,15 @@ $(TOP_BUILD)/8_route.sha: flow-force top-views $(RELEASE_BASE_DONE) $(TOP_PARTIT
 	$(call flow_stamp,$@,$(BASE_TOP)/8_route.sha $(BASE_TOP)/final.spef $(TOP_ECO_CHANGE) $(TOP_ECO_SCRIPTS) $(TOP_COMMON) \
 	  $(PARTITION_FAST_LIB) $(TOP_PARTITION_LATENCY),$(TOP_WORDS) $(TOP_ECO_MODE))
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.sha
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@$(MAKE) --no-print-directory -C $(ROOT) eco LEVEL=xcf_top ECO_MODE=$(TOP_ECO_MODE) \
 	  ECO_CHANGE=$(TOP_ECO_CHANGE) ECO_BUILD=$(TOP_BUILD) \
 	  ECO_START=$(BASE_TOP)/8_route.odb ECO_START_SPEF=$(BASE_TOP)/final.spef > $(TOP_BUILD)/logs/8_eco.out 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/8_eco.out; exit 1; }
 	@grep -A3 "^timing" $(TOP_BUILD)/reports/eco.rpt
+
+# the resynthesized netlist, which sign-off's equiv check reads
+final-top: $(TOP_NETLIST)
 endif
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/8_route.odb ;
 
