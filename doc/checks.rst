@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command judges function, timing, layout and the decks of each level. A few targets of the specification are outside it, and we cover them with short checks of our own: a shift of every scan chain through the layout netlists, a four-state run in which no control output may be unknown after reset, the SLVT share of each level, the IR drop of both levels added together, the top's bump list against its grid, a report of the clock arrival at the partition's port registers, the partition's port budgets against the routed top (doc/budgets.rst, ``make budget-report``), and each level's routed cells by kind, which must add up to the database's count and leave every spare cell as the spare stage placed it (doc/budgets.rst, ``make cell-kind-report``). Two more checks see the spare count and the ECO stage fail on bad inputs. ``make checks`` runs them all, and each has its own target. ``make inverter-report`` classes the inverters behind the flops of the synthesized netlists. It judges no target and is not part of ``make checks``. Nor are ``make power-report`` and ``make clock-gating-report``, which read the workload activity that only a sign-off run writes (doc/budgets.rst, sections Power by part and Clock gating). ``make view-correlation-top`` compares the top's Liberty views with the top's own timing at every port (doc/integration.rst, section Top abstract and timing views), and ``make check-view-cases`` sees it fail on a view with one port's arcs removed. Neither is part of ``make checks``.
+The sign-off command judges function, timing, layout and the decks of each level. A few targets of the specification are outside it, and we cover them with short checks of our own: a shift of every scan chain through the layout netlists, a four-state run in which no control output may be unknown after reset, the SLVT share of each level, the IR drop of both levels added together, the top's bump list against its grid, a report of the clock arrival at the partition's port registers, the partition's port budgets against the routed top (doc/budgets.rst, ``make budget-report``), and each level's routed cells by kind, which must add up to the database's count and leave every spare cell as the spare stage placed it (doc/budgets.rst, ``make cell-kind-report``). Two more checks see the spare count and the ECO stage fail on bad inputs. For release 1.3.1, four more check the change against release 1.3 and report it, and the bench's saturation run goes through both levels' final netlists (section Release 1.3.1 below). ``make checks`` runs them all, and each has its own target. ``make inverter-report`` classes the inverters behind the flops of the synthesized netlists. It judges no target and is not part of ``make checks``. Nor are ``make power-report`` and ``make clock-gating-report``, which read the workload activity that only a sign-off run writes (doc/budgets.rst, sections Power by part and Clock gating). ``make view-correlation-top`` compares the top's Liberty views with the top's own timing at every port (doc/integration.rst, section Top abstract and timing views), and ``make check-view-cases`` sees it fail on a view with one port's arcs removed. Neither is part of ``make checks``.
 
 Every check fails when an input is missing, when a line it reads cannot be parsed, and when a tool crashes or runs out of time. None of them passes by skipping. Outputs go to build/checks/.
 
@@ -30,8 +30,23 @@ Every check fails when an input is missing, when a line it reads cannot be parse
      - the cell kind report fails on a spare that moved after the spare stage
      - the partition's spare stage DEF with one spare a site to the east
    * - ``make check-eco-cases``
-     - the ECO stage refuses six changes that are not metal-only, before any edit
+     - the ECO stage refuses six changes that are not metal-only, before any edit, and in its incremental placement a new cell without a place
      - tests/cases/flow/eco/, on build/xcf_partition/final.odb
+   * - ``make check-eco-change``
+     - each level's committed change (eco/) is what scripts/eco_counters.py writes from release 1.3's final DEF, whose patched cones it evaluates against the release 1.3.1 register function
+     - build/release-1.3, built from commit ae76a51
+   * - ``make eco-report``
+     - gathers each level's change report, the ECO stage's report and the shapes changed on each metal and via layer against release 1.3 (scripts/layer_changes.py); fails on a missing or unread report
+     - build/checks/eco, build/xcf_partition/eco/reports/eco.rpt, build/xcf_top/reports/eco.rpt
+   * - ``make check-eco-script-cases``
+     - the change script fails on a DEF without one counter flop and on its own deliberate fault, and the layer count on a DEF without routing
+     - release 1.3's top DEF, tests/cases/flow/eco_script/
+   * - ``make saturation-sim``
+     - the bench's saturation run passes on the RTL and on the top's final netlist with the partition's final netlist in it
+     - the RTL of design.json, build/xcf_top/final.v, build/xcf_partition/views/xcf_partition.v
+   * - ``make check-saturation-cases``
+     - the saturation run fails on release 1.3's netlists, whose counters wrap
+     - build/release-1.3
 
 Scan shift simulation
 ---------------------
@@ -341,3 +356,10 @@ Not checked
 * The SDC check knows the timer's warnings by their "not found" text and by those that name a line of an SDC file. A query with ``-quiet`` that finds nothing, or a warning worded otherwise, passes it.
 * The Tcl bad inputs are applied after detailed placement, just before the flow checks, so they show that the checks catch them, not what the earlier stages do with such a layout. Detailed placement's own legality check stopped an overlapping macro there in a trial.
 * The top's flow has none of the partition's flow checks. In CI the top is held to its floorplan check and its early sign-off run, on views of a partition without a clock tree.
+
+Release 1.3.1
+-------------
+
+The change of release 1.3.1 is written by scripts/eco_counters.py from release 1.3's routed DEF (runs/034_release_1_3_1_metal_attempts.rst). ``make check-eco-change`` writes it again from the DEF of release 1.3's own build and compares it with eco/ byte for byte. Before it writes anything, the script evaluates each counter's cone with the change against the release 1.3.1 register function, and the cone without it against release 1.3's, on 4,096 vectors that hold every count from 0xFFFF_FFF8 up. ``make check-eco-script-cases`` sees it fail on a DEF without ``u_top_registers.failed_copies[7]`` (``found bits [0, ..., 6, 8, ...], not 0 to 31``) and with the full flag inverted by its ``--fault`` option (4,038 of 4,096 vectors differ), and sees scripts/layer_changes.py fail on a DEF without routing.
+
+``make saturation-sim`` builds the bench with ``XCF_DEPOSIT`` on the RTL, and with ``XCF_DEPOSIT_NETLISTS`` on the top's final netlist and the partition's final netlist in its eight places, on the scan simulation's cell models. On the netlists the deposits write each counter flop's state, in tasks that scripts/saturation_deposits.py writes from the register names that both netlists keep. The run must pass in both builds. ``make check-saturation-cases`` builds it on release 1.3's netlists, where it must fail. On the build of 5c744ea both saturation runs passed with 7,719 cycles, and on release 1.3's netlists the run failed with 16 errors, the first ``ERROR CORRECTED of hop 1 reads 0000000e, expected ffffffff``.

@@ -213,6 +213,19 @@ A change in metal is made on a level's routed database by the ECO stage (``make 
 
 The change is checked by sign-off with a ``[frozen]`` table whose start is the release's routed layout. Its cells_added, cells_removed, cells_resized and cells_moved must all be 0, so that only metal and vias differ, and its equiv check proves the changed netlist against the resynthesized RTL. A spare flop that a change uses must have its clock connected to a leaf of the tree, and it is then on no scan chain.
 
+Release 1.3.1: counters that stop at all ones
+---------------------------------------------
+
+Release 1.3.1 changes eight registers and nothing else that software sees (doc/specification.rst, section Counter ends; doc/interface.rst, section Registers). ``CORRECTED``, ``UNCORRECTABLE``, ``DROPPED``, ``PROTOCOL_ERRORS``, ``PARITY_ERRORS`` and ``STALL_CYCLES`` of every partition, and the top's ``OPEN_ERRORS`` and ``FAILED_COPIES``, stop at 0xFFFF_FFFF instead of wrapping to 0. Software that reads an error count as a difference of two reads must treat 0xFFFF_FFFF as "at least this many". ``LINES_IN``, ``LINES_OUT``, ``COPIES_OPENED`` and ``COPIES_DONE`` keep wrapping. A core reset clears every counter as before. Addresses, reset values and access are unchanged.
+
+For integration:
+
+* Ports, pins, outlines, the bump plan, the clock trees and the port budgets are release 1.3's. Sign-off's frozen check keeps ports, clock tree, pins, pin order and outline against release 1.3's final DEF at both levels.
+* The change is not metal-only. Release 1.3's spare cells could not carry it (runs/034_release_1_3_1_metal_attempts.rst), so new cells were placed on free sites of release 1.3's routed layouts, with every cell of release 1.3 held in place, and the changed nets were routed again. The partition's timing was then repaired on its extracted wires, which sized and moved cells around the change. The base layers of both levels therefore differ from release 1.3's, and a mask set of release 1.3 cannot be reused.
+* Every spare cell of release 1.3 is still unused: 600 in each partition and 1,850 in the top.
+* Both levels' GDS, netlists, SPEF and Liberty views are new. Both LEF abstracts are byte for byte release 1.3's, since the outline and pins are unchanged; a chiplet floorplan made with release 1.3's abstracts stands.
+* The views must be taken as a set: the top's Liberty is timed against release 1.3.1's partition views.
+
 Status
 ------
 

@@ -655,7 +655,9 @@ A second scratch copy tests the cut of the addend. Its partition register file s
 
 The model (``model/xcf_model.py``) counts every register as the RTL does, with the error counters stopping at 0xFFFF_FFFF and the line and copy counters wrapping. Its self-test has a case that takes ``CORRECTED`` and ``PROTOCOL_ERRORS`` from 0xFFFF_FFFE with an addend of two, ``OPEN_ERRORS`` from 0xFFFF_FFFF and ``LINES_IN`` from 0xFFFF_FFFF. With every counter made to wrap, that case failed (``7 passed, 1 failed``). The model has no cycles and no header damage, so it holds no ``STALL_CYCLES``, ``PARITY_ERRORS`` or ``FAILED_COPIES`` count, and the case files did not change.
 
-Not run: the saturation run on any netlist, for the reasons above, and sign-off's gate-level check on the top's netlists of release 1.3.1.
+The run goes through the netlists outside sign-off. ``make saturation-sim`` builds the bench with ``XCF_DEPOSIT_NETLISTS`` on the top's final netlist with the partition's final netlist in its places, on the scan simulation's cell models, whose flops keep their register names. There a deposit writes each of the counter's 32 flops (their state ``IQN``) in tasks that scripts/saturation_deposits.py writes from the netlists. On the build of 5c744ea the run passed on both netlists with 7,719 cycles, as on the RTL, and ``make check-saturation-cases`` saw it fail on release 1.3's netlists with the same 16 errors as on release 1.3's RTL (doc/checks.rst, section Release 1.3.1). Both are part of ``make checks``.
+
+Not run: the saturation run inside sign-off's gate-level check, for the reasons above.
 
 Mutant check
 ~~~~~~~~~~~~
