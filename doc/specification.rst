@@ -603,6 +603,12 @@ Spare stage
 
 The spares are inserted by a stage of their own after global placement and before detailed placement (``3_2_spare_cells`` in the partition, ``3_1_spare_cells`` in the top). Each spare is named ``spare_G_CELL_N`` after its group G, and each tie net ``spare_G_tie_lo``. Both are placed FIXED and marked so that no repair buffers, sizes or removes them, and detailed placement moves the logic around them. The stage fails when a row site lies farther than 25 um from every group. ``make cell-kind-report`` counts the spares as a kind of their own, by cell and area, and fails when a spare of the spare stage's DEF was moved, resized, removed or connected to logic in the final database.
 
+
+What the mix did not carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first change that came after the base layers, release 1.3.1's counters that stop at all ones (section Counter ends), could not be made with these spares (runs/034_release_1_3_1_metal_attempts.rst). A counter needs a 32-input test for all ones, and either a gate at the head of its carry chain or an OR at each of its 32 D pins. The partition's six counters need 192 such ORs, where the mix has one AO22 a group, and six all-ones trees, where it has one NOR4 and one NOR3 a group. The counters' ripple chains also had only 25 to 35 ps of setup slack at SS, which any of these gates takes. The change was therefore made with new cells placed on free sites of the routed layouts, and the spares were left unused. A mix for such a change would add two-input ORs and wide NOR and NAND gates of stronger drive, and it would still need slack on the paths it joins (doc/design_review.rst, R51).
+
 Memories
 --------
 
