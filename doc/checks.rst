@@ -360,6 +360,6 @@ Not checked
 Release 1.3.1
 -------------
 
-The change of release 1.3.1 is written by scripts/eco_counters.py from release 1.3's routed DEF (runs/034_release_1_3_1_metal_attempts.rst). ``make check-eco-change`` writes it again from the DEF of release 1.3's own build and compares it with eco/ byte for byte. Before it writes anything, the script evaluates each counter's cone with the change against the release 1.3.1 register function, and the cone without it against release 1.3's, on 4,096 vectors that hold every count from 0xFFFF_FFF8 up. ``make check-eco-script-cases`` sees it fail on a DEF without ``u_top_registers.failed_copies[7]`` (``found bits [0, ..., 6, 8, ...], not 0 to 31``) and with the full flag inverted by its ``--fault`` option (4,038 of 4,096 vectors differ), and sees scripts/layer_changes.py fail on a DEF without routing.
+The change of release 1.3.1 is written by scripts/eco_counters.py from release 1.3's routed DEF (runs/034_release_1_3_1_metal_attempts.rst). ``make check-eco-change`` writes it again from the DEF of release 1.3's own build and compares it with eco/ byte for byte. Before it writes anything, the script evaluates each counter's cone with the change against the release 1.3.1 register function, and the cone without it against release 1.3's, on 4,096 vectors that hold every count from 0xFFFF_FFF8 up. ``make check-eco-script-cases`` sees it fail on a DEF without ``u_top_registers.failed_copies[7]`` (``found bits [0, ..., 6, 8, ...], not 0 to 31``) and with the full flag inverted by its ``--fault`` option (4,022 of 4,096 vectors differ; the vectors follow a fixed seed for each counter), and sees scripts/layer_changes.py fail on a DEF without routing.
 
 ``make saturation-sim`` builds the bench with ``XCF_DEPOSIT`` on the RTL, and with ``XCF_DEPOSIT_NETLISTS`` on the top's final netlist and the partition's final netlist in its eight places, on the scan simulation's cell models. On the netlists the deposits write each counter flop's state, in tasks that scripts/saturation_deposits.py writes from the register names that both netlists keep. The run must pass in both builds. ``make check-saturation-cases`` builds it on release 1.3's netlists, where it must fail. On the build of 5c744ea both saturation runs passed with 7,719 cycles, and on release 1.3's netlists the run failed with 16 errors, the first ``ERROR CORRECTED of hop 1 reads 0000000e, expected ffffffff``.

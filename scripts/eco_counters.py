@@ -30,6 +30,7 @@ import math
 import random
 import re
 import sys
+import zlib
 
 # THE COUNTERS OF EACH LEVEL
 # name: (register prefix in the layout, kind)
@@ -799,7 +800,7 @@ def main(argv):
             leaves_used = {"word": (words[0], words[1])}
         # EVALUATION: the unpatched cone against the old function, the patched one against the new
         evaluator = Evaluator(layout, cone, builder.gates)
-        rows = vectors(hash(name) & 0xFFFF)
+        rows = vectors(zlib.crc32(name.encode()) & 0xFFFF)
         values = {}
         for bit in range(32):
             values[qns[bit]] = pack([not ((count >> bit) & 1) for count, _ in rows])
