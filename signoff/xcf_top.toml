@@ -77,9 +77,10 @@ built = "build/xcf_top/views/xcf_top.fast.lib"
 
 # RELEASE 1.3.1 AGAINST RELEASE 1.3
 # The start is release 1.3's final layout, built from its own commit by
-# flow/release.mk. The change adds cells in an incremental placement, so
-# placement and base layers are not kept (README, section Release 1.3.1).
+# flow/release.mk. The change adds cells in an incremental placement, which
+# moves no cell of the start, so placement is kept and the base layers are
+# not (README, section Release 1.3.1).
 [frozen]
 start = "build/release-1.3/tree/build/xcf_top/final.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "release 1.3.1 makes the saturating counters on release 1.3's layout; release 1.3's spares could not carry them, so new cells were placed incrementally"
