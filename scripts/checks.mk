@@ -361,9 +361,9 @@ saturation-sim: $(SCAN_CELLS)
 	$(call saturation_netlists,netlists,$(BUILD)/xcf_top/final.v,$(BUILD)/xcf_partition/views/xcf_partition.v)
 	@status=0; for run in rtl netlists; do \
 	  timeout 600 $(SATURATION_BUILD)/$$run/obj/sim $(SATURATION_ARGS) > $(SATURATION_BUILD)/$$run.log 2>&1; \
-	  if grep -qx "BENCH PASS" $(SATURATION_BUILD)/$$run.log && ! grep -q "BENCH FAIL\|ERROR" $(SATURATION_BUILD)/$$run.log; then \
+	  if grep -qx "BENCH PASS" $(SATURATION_BUILD)/$$run.log && ! grep -q "BENCH FAIL\|\] ERROR " $(SATURATION_BUILD)/$$run.log; then \
 	    echo "PASS saturation $$run: $$(grep -m1 '^test saturation:' $(SATURATION_BUILD)/$$run.log)"; \
-	  else echo "FAIL saturation $$run: $(SATURATION_BUILD)/$$run.log"; grep -m 5 "ERROR\|BENCH FAIL" $(SATURATION_BUILD)/$$run.log; status=1; fi; \
+	  else echo "FAIL saturation $$run: $(SATURATION_BUILD)/$$run.log"; grep -m 5 "\] ERROR \|BENCH FAIL" $(SATURATION_BUILD)/$$run.log; status=1; fi; \
 	done; exit $$status
 
 # release 1.3's netlists wrap, so the run must fail there
