@@ -209,6 +209,8 @@ if {$eco_mode eq "place"} {
   }
   check_placement
   filler_placement $::env(ECO_FILLERS)
+  # the new cells and fillers onto the supply nets, by the database's own rules
+  global_connect
   foreach name $created_cells {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
