@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.3 come from the record run at 214d594 (run 032), whose ``make handoff`` collected 27 views, and the release run built them again (run 033). The LEF and Liberty views of both levels are also committed under views/, and they equal the built ones byte for byte. Their SHA-256 checksums begin as follows, and runs/032_release_1_3_record.rst lists the rest.
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.3.1 come from the record run at bcee3e5 (run 035), whose ``make handoff`` collected 27 views. The LEF and Liberty views of both levels are also committed under views/, and they equal the built ones byte for byte. Their SHA-256 checksums begin as follows, and runs/035_release_1_3_1_record.rst lists the rest.
 
 .. list-table::
    :header-rows: 1
@@ -14,33 +14,33 @@ Deliverables
    * - view
      - SHA-256, first 16 digits
    * - ``xcf_partition/xcf_partition.gds``
-     - 9ee26221a7600547
+     - 4e3cb6b06c1de4b3
    * - ``xcf_top/xcf_top.gds``
-     - 2191220cadc210ed
+     - 86b1adce277f16f3
    * - ``xcf_partition/xcf_partition.lef``
-     - 4ad722d0e5b8ac7e
+     - 4ad722d0e5b8ac7e (release 1.3's)
    * - ``xcf_partition/xcf_partition.ss.lib``
-     - 7effdba129375a16
+     - ede0fed9614f14eb
    * - ``xcf_partition/xcf_partition.tt.lib``
-     - 5d64e8845da6c4e8
+     - 2b6aaf8659fbee27
    * - ``xcf_partition/xcf_partition.ff.lib``
-     - 3780400772ec7c3a
+     - fc781883cb3bba5a
    * - ``xcf_top/xcf_top.lef``
-     - 64b99abf09f1ebd8
+     - 64b99abf09f1ebd8 (release 1.3's)
    * - ``xcf_top/xcf_top.ss.lib``
-     - fabfc11b7ec775b5
+     - 4cf97eda265635fd
    * - ``xcf_top/xcf_top.tt.lib``
-     - 6858c46709e45bee
+     - 4e80ac76ec33cf41
    * - ``xcf_top/xcf_top.ff.lib``
-     - 1db41efe71f56950
+     - bf97d57d66b50df4
    * - ``xcf_partition/xcf_partition.v``
-     - 857c7745a5b24b72
+     - c32863f4512fc84e
    * - ``xcf_top/xcf_top.v``
-     - e50faba80da39568
+     - 77f26650b12e32ce
    * - ``xcf_partition/xcf_partition.spef``
-     - 5b5359f1fe78121d
+     - 3bbc7f422a6f9502
 
-Release 1.2's views (run 029, partition GDS 2f7b6749..., top GDS 78e0dbb7...) are superseded by release 1.3's, whose partition has other cells and wires although its pins and outline are unchanged. The partition's LEF of release 1.2 differs from release 1.3's only in the writer's stamp on its first line. Release 1.1.1's views (run 022, top GDS 8341895f...) belong to release 1.1.1's layout and are superseded: a top built against them does not match release 1.2's partition. The partition's LEF is unchanged, since the outline and pins are. Release 1.1's views (run 019, top GDS 64371f2d...) are withdrawn, because the partition's Liberty views among them were timed with no wires (run 020). At SS they gave the slice outputs' clock to output up to 154 ps early and the slice inputs' hold arcs up to 85 ps high, so a top timed against them is wrong. Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
+Release 1.3's views (run 033, partition GDS 9ee26221..., top GDS 2191220c...) are superseded by release 1.3.1's, whose layouts carry the change. Release 1.3's LEF abstracts are release 1.3.1's unchanged. Release 1.2's views (run 029, partition GDS 2f7b6749..., top GDS 78e0dbb7...) are superseded by release 1.3's, whose partition has other cells and wires although its pins and outline are unchanged. The partition's LEF of release 1.2 differs from release 1.3's only in the writer's stamp on its first line. Release 1.1.1's views (run 022, top GDS 8341895f...) belong to release 1.1.1's layout and are superseded: a top built against them does not match release 1.2's partition. The partition's LEF is unchanged, since the outline and pins are. Release 1.1's views (run 019, top GDS 64371f2d...) are withdrawn, because the partition's Liberty views among them were timed with no wires (run 020). At SS they gave the slice outputs' clock to output up to 154 ps early and the slice inputs' hold arcs up to 85 ps high, so a top timed against them is wrong. Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ For integration:
 Status
 ------
 
-Release 1.3 is the layout of run 032 (214d594): release 1.2's RTL, constraints and floorplans, with spare cells at both levels. Its ports, pins, outlines, bump plan and port budgets are release 1.2's, and integration receives the top's abstract and Liberty views for the first time. ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of 01941df built it again with the same GDS and ended SIGNOFF PASS at both levels under the release bars, with the lock and rebuilt checks passing, flat timing at +17.7 ps setup and +7.6 ps hold at FF in both modes, and every project check passing (run 033).
+Release 1.3.1 is release 1.3's layout with the change of section Release 1.3.1: counters that stop at all ones. Its ports, pins, outlines, bump plan, port budgets and clock trees are release 1.3's. The figures below were recorded by ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout of bcee3e5 (run 035), in which the partition ended SIGNOFF PASS and the top failed its grid and ir checks on the new cells' unconnected supply pins, since fixed in bd46846 with the same GDS and views. The release run (run 036) decides whether release 1.3.1 is signed off under the release bars; until its record says so, it is not. Release 1.3 (run 033) stays signed off for its own layout.
 
 The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (run 020), so integration must not use them. Release 1.1.1's and release 1.2's views are correct for their own layouts only.
 
@@ -239,17 +239,17 @@ The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (
    * - figure
      - value
    * - setup at SS, partition / top against the views / flat
-     - +5.9 ps / +27.1 ps / +17.7 ps
+     - +11.1 ps / +27.1 ps / +16.8 ps (run 035)
    * - hold, partition / top against the views / flat
-     - +8.8 ps / +6.4 ps / +7.6 ps at FF in both modes
+     - +8.5 ps / +6.8 ps / +7.6 ps at FF in both modes (run 035)
    * - static IR drop, top / partition / added
-     - partition 0.32% VDD and 0.31% VSS; top 0.79% VDD and 0.81% VSS; both added 1.11% and 1.12%
+     - partition 0.32% VDD and 0.31% VSS (run 035); the top's: @@TOPIR@@
    * - power on the workload run at TT
-     - 315.2 mW, 36.5 mW of it in each partition
+     - 315.4 mW, 36.5 mW of it in each partition (run 035)
    * - ring clock offset of the partitions' pins
      - 8.4 to 123.4 ps at SS and 5.0 to 75.3 ps at FF, against the partition's range of -25 to 140 ps
    * - spare cells
-     - 600 in each partition (24 groups), 1,850 in the top (74 groups)
+     - 600 in each partition (24 groups), 1,850 in the top (74 groups), none used
    * - scan chain lengths
      - top chains 0 to 7: 4,347 to 4,349 flops, chain 8: 983; partition chains 0 to 2: 1,126, chain 3: 108
 
@@ -257,9 +257,9 @@ Known limits:
 
 * With hashed destinations a source's head line holds back the lines behind it, and the ``hashed`` run reaches 89.22 GB/s (61.9% of the port rate). The 144.0 GB/s target holds on the rotating workload.
 * The register-file simulation model has a read-error hook: a word whose bits 47 to 14 equal 34'h3_DEAD_0BAD reads back with bit 0 inverted, in every simulation. The real macro has no such behaviour, and a design must not store that pattern in a header word if it simulates with this model.
-* Mutants that survive sign-off's checks: three of 30 and one of 20 in control logic at the partition, four of 30 at the top, discussed in the verification note (section Mutants). None is proven unreachable.
+* Mutants that survive sign-off's checks: three of 30 at the partition, four of 30 at the top, discussed in the verification note (section Mutants). None is proven unreachable.
 * Sign-off's rtl check of the partition leaves 149 of its 11,682 compare points, in the ingress SEC-DED decoder's registers and the header macro's write data, to 20,000 random cycles (run 028), while the project's own equivalence check proves the layout netlist equal to the RTL at every output and macro pin (verification note, section Equivalence).
 * A repeat of a line from another slice that overtakes its original while the copy is open has no bench case (review finding R19).
-* Hold is thin at the top (+6.4 ps in sign-off) and setup in the partition (+5.9 ps), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens a clock tree or a padded path must check timing again.
+* Hold is thin at the top (+6.8 ps in sign-off) and setup in the partition (+11.1 ps), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens a clock tree or a padded path must check timing again.
 * In shift mode the partition closes its ring node's hold for a ``ring_clk`` pin from 25 ps before to 140 ps after its ``clk`` pin (doc/budgets.rst, section Ring clock offset). The released layout's late edge is 16.6 ps inside the range at SS. The top's ring balance moves in coarse steps, so a rebuild of either level must be checked with ``make budget-report``.
-* The DRC deck runs on a sample of windows: over five draws of the partition and seven of the top it covered 71 of the partition's 108 windows, 795 of the top's 1,428 and 369 of the spine's 480 (run 033). The windows left hold few wires, and run 033 lists the spine's by place. The bump plan of section Bump requirement is a requirement on the chiplet.
+* The DRC deck runs on a sample of windows. On release 1.3.1's GDS, five draws of the partition covered 71 of its 108 windows, and 69 of the 92 windows where the change touched a wire or via; the top's default draw covered 286 of its 1,428 windows and all 5 that its own change touched (run 035). The windows of the partitions inside the top are the partition's GDS. The bump plan of section Bump requirement is a requirement on the chiplet.

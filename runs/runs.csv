@@ -74,3 +74,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 032_release_1_3_record,2026-12-24,xcf_top,signoff,27.1,0,6.4,,0,137639.6,60.3,45505,214d594,"SIGNOFF PASS with the lock and rebuilt checks passing and figures recorded; power 315.2 mW; 8 x 1131 + 394 = 9442 hold buffers; flat +17.7 / +7.6; clock arrival report failed on the spare flops (fixed in f6b35db)"
 033_release_1_3,2026-12-25,xcf_partition,signoff,5.9,0,8.8,,0,9130.9,56.3,25093,01941df,"SIGNOFF_RELEASE=1 make signoff from a clean checkout inside the tree: SIGNOFF PASS with the lock and rebuilt checks passing and 18 of 18 record items compared; same GDS as run 032; DRC 71 of 108 windows over five draws"
 033_release_1_3,2026-12-25,xcf_top,signoff,27.1,0,6.4,,0,137639.6,60.3,45505,01941df,"SIGNOFF PASS under the release bars with the lock and rebuilt checks passing and 18 of 18 record items compared; same GDS as run 032; flat +17.7 / +7.6 and project checks pass; DRC 795 of 1428 windows over seven draws, spine 77%"
+034_release_1_3_1_metal_attempts,2026-12-25,xcf_partition,eco,-2458.9,,13.1,,0,9130.9,56.3,25093,0821cca,"metal-only attempt 1 (addend gated at the chain head, 115 spares): 341 nets rerouted, 0 router violations, setup -2458.9 ps; attempt 2 (all ones forced into the D pins) out of spares after 2 of 6 counters, -5049.0 ps; attempt 3 (chain cut) refused by the script's evaluation"
+034_release_1_3_1_metal_attempts,2026-12-25,xcf_top,eco,-1165.1,,6.4,,0,137639.6,60.3,45505,0821cca,"metal-only attempt 1, 28 spares: -1165.1 ps; attempt 2, 90 spares up to 607.9 um away: -7631.9 ps; incremental placement of 94 new cells: +23.5 ps, 0 router violations"
+035_release_1_3_1_record,2026-12-25,xcf_partition,signoff,11.1,0,8.5,,0,9130.9,56.7,25410,bcee3e5,"SIGNOFF PASS with the lock, rebuilt and frozen (5 of 5) checks passing and figures recorded; 298 new cells, 386 added, 69 removed, 254 resized, 208 moved against release 1.3; power 36.5 mW; 1160 hold buffers"
+035_release_1_3_1_record,2026-12-25,xcf_top,signoff,27.1,0,6.8,,0,137639.6,60.3,45599,bcee3e5,"SIGNOFF FAIL on grid and ir: the 94 new cells' supply pins on no net (fixed in bd46846, figures unchanged); frozen 5 of 5, 94 cells added, 0 removed, resized or moved; power 315.4 mW; flat +16.8 / +7.6"

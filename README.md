@@ -4,7 +4,7 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-This is release 1.3, signed off at both levels under the release bars. `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit 01941df with an empty build folder ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, with the lock check and the rebuilt check of the committed views passing and the figures compared against runs/signoff.csv, and flat timing and every project check passed (runs/033_release_1_3.rst). The figures had been recorded at 214d594 on the same GDS (runs/032_release_1_3_record.rst). Release 1.3 adds spare cells to both levels for changes in metal only, an ECO stage that makes such a change on a routed database, and a LEF abstract and Liberty views of the top. Both levels' LEF and Liberty are committed under views/, and every sign-off run proves them equal to the ones it builds.
+This is release 1.3.1. It makes the partition's error and stall counters and the top's `OPEN_ERRORS` and `FAILED_COPIES` stop at 0xFFFF_FFFF instead of wrapping, as a change on release 1.3's routed layouts. Release 1.3's spare cells could not carry it in metal alone (runs/034_release_1_3_1_metal_attempts.rst), so the change adds new cells by an incremental placement that holds every cell of release 1.3 in place, and the partition's timing is then repaired on its extracted wires. Release 1.3.1 is therefore not a metal-only change, and its base layers differ from release 1.3's. The figures were recorded by `SIGNOFF_RECORD=1 make signoff` from a clean checkout of bcee3e5 (runs/035_release_1_3_1_record.rst): the partition ended SIGNOFF PASS and the top failed two checks on the new cells' unconnected supply pins, which bd46846 fixed without changing a recorded figure. The release run, `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of 93163eb with an empty build folder, was started on 2026-12-25 at 07:21 UTC (run 036); until its record says otherwise, release 1.3.1 is not signed off.
 
 ## Releases
 
@@ -15,66 +15,86 @@ This is release 1.3, signed off at both levels under the release bars. `SIGNOFF_
 | 1.1.1 | runs/021_signoff_views_on_wires.rst, runs/022_release_1_1_1.rst | 2b23ee3 (`SIGNOFF_RECORD=1 make signoff`), e131bb4 (`SIGNOFF_RELEASE=1 make signoff`, same GDS, lock check passing) | SIGNOFF PASS at both levels under the release bars, timing views on extracted wires |
 | 1.2 | runs/028_release_1_2_record.rst, runs/029_release_1_2.rst | c44ccc2 (`SIGNOFF_RECORD=1 make signoff`), 76c892f (`SIGNOFF_RELEASE=1 make signoff`, same GDS, lock check passing) | SIGNOFF PASS at both levels under the release bars; hold buffers, inverters behind flops and power below their targets |
 | 1.3 | runs/032_release_1_3_record.rst, runs/033_release_1_3.rst | 214d594 (`SIGNOFF_RECORD=1 make signoff`), 01941df (`SIGNOFF_RELEASE=1 make signoff`, same GDS, lock and rebuilt checks passing) | SIGNOFF PASS at both levels under the release bars; spare cells at both levels, the top's abstract and Liberty, committed views |
+| 1.3.1 | runs/034_release_1_3_1_metal_attempts.rst, runs/035_release_1_3_1_record.rst, run 036 (running) | bcee3e5 (`SIGNOFF_RECORD=1 make signoff`), 93163eb (`SIGNOFF_RELEASE=1 make signoff`) | record run: partition SIGNOFF PASS, top SIGNOFF FAIL on grid and ir (fixed in bd46846); release run started, result in run 036 |
 
-Release 1.0 stays at 4a7c56f, with its own constraints, flow and runs/signoff.csv. Its build was not repeated for release 1.1. Release 1.1's commit 476e20d, release 1.1.1's commit e131bb4 and release 1.2's commit 76c892f each build from their own checkout. Their builds were not repeated for release 1.3.
+Release 1.0 stays at 4a7c56f, with its own constraints, flow and runs/signoff.csv. Its build was not repeated for release 1.1. Release 1.1's commit 476e20d, release 1.1.1's commit e131bb4 and release 1.2's commit 76c892f each build from their own checkout. Their builds were not repeated for release 1.3. Release 1.3's commit ae76a51 is built by every build of release 1.3.1 (`make release-base`, flow/release.mk), and its GDS of both levels came out byte for byte as in run 033 (run 035).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +5.9 ps; top +27.1 ps against the partition's views; flat across both levels +17.7 ps | run 033 (`SIGNOFF_RELEASE=1 make signoff` at 01941df) |
-| hold (10 ps uncertainty) | slack >= 0 | partition +8.8 ps; top +6.4 ps against the views; flat +7.6 ps at FF in both modes | run 033 |
-| ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency` at c44ccc2, doc/latency.rst; the RTL is unchanged since |
-| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 033 |
-| hashed destinations | reported | 89.22 GB/s | bench `hashed`, both sign-off runs of run 033 |
-| partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, core 1.50:1 (117.018 x 78.030 um in a 119.178 x 80.190 um die) | runs/003_partition_floorplan.rst |
-| channels between partitions | <= 12 um | 9.990 to 10.038 um | `make check-top-floorplan` on run 012's rebuild of run 011's layouts; the top floorplan is unchanged since |
-| layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 033 |
-| SLVT share | <= 32% of cells | partition 2.2%, top 6.3% | `make check-slvt`, run 033 |
-| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.32% VDD and 0.31% VSS; top 0.79% VDD and 0.81% VSS; both added 1.11% and 1.12% | run 033 (sign-off and `make check-ir-sum`) |
-| power, workload run at TT | <= 483 mW | partition 36.5 mW; top 315.2 mW with eight partitions | run 033 |
-| hold buffers, 8 x partition + top | <= 11,195 | 8 x 1,131 + 394 = 9,442 | `make hold-report-partition`, `make hold-report-top` on run 032's build |
-| top inverters behind QN-only flops | <= 1,000 | 898 synthesized, 884 routed | `make inverter-report`, `make cell-kind-report` on run 032's build |
-| spare cells, share of cell area | 1% to 3% at each level | partition 1.44% (600 cells), top 2.44% (1,850 cells) | `make cell-kind-report`, run 033 |
-| spare cells, reach | every row site within 25 um of a group | partition 14.1 um, top 21.6 um at the farthest site | spare stage, run 033 |
-| cells, partition | about 21,000 | 19,985 at OPEN_COPIES = 16 synthesized, 25,093 routed with 600 spares | run 033, `make cell-kind-report` |
-| cells, top | about 18,000 | 24,901 synthesized, 45,505 routed with 1,850 spares | run 033, `make cell-kind-report` |
-| partition port budgets, maximum and minimum, SS and FF | every group within both | met; least margin 5.0 ps (spine output minimum at SS); ring clock offsets 5.0 to 123.4 ps, inside -25 to 140 ps | `make budget-report`, run 033 |
-| bench mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 86.7% and 100% | run 033 |
-| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 033 |
+| core clock, setup at SS (5% OCV, 30 ps uncertainty) | 888 ps, slack >= 0 | partition +11.1 ps; top +27.1 ps against the partition's views; flat across both levels +16.8 ps | run 035 (`SIGNOFF_RECORD=1 make signoff` at bcee3e5) |
+| hold (10 ps uncertainty) | slack >= 0 | partition +8.5 ps; top +6.8 ps against the views; flat +7.6 ps at FF in both modes | run 035 |
+| ingress-to-write latency, all 64 pairs | <= 7 cycles | 6 cycles for every pair | `make latency` on a clean build of bcee3e5, doc/latency.rst |
+| sustained throughput (workload run) | >= 144.0 GB/s | 144.14 GB/s | bench `workload`, both sign-off runs of run 035 |
+| hashed destinations | reported | 89.22 GB/s | bench `hashed`, run 035 |
+| counters at their ends | the eight error and stall counters stop at 0xFFFF_FFFF, the others wrap | the saturation run passes on the RTL and on both levels' final netlists, and fails on release 1.3's | `make saturation-sim`, `make check-saturation-cases` on a clean build of bcee3e5 |
+| partition utilization at start, aspect | 53%, near 1.5:1 | 52.9%, core 1.50:1 (117.018 x 78.030 um in a 119.178 x 80.190 um die) | runs/003_partition_floorplan.rst; the outlines are release 1.3's (frozen check, run 035) |
+| channels between partitions | <= 12 um | 9.990 to 10.038 um | `make check-top-floorplan` on run 012's rebuild; the top floorplan is unchanged since |
+| layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | sign-off routing check, run 035 |
+| SLVT share | <= 32% of cells | partition 2.1%, top 6.3% | `make check-slvt`, run 035 |
+| static IR drop per rail | partition 0.5%, top 1.5%, both added 2% | partition 0.32% VDD and 0.31% VSS (run 035); the top's was not counted in run 035 (the new cells' supply pins, since fixed) | run 035 |
+| power, workload run at TT | <= 483 mW | partition 36.5 mW; top 315.4 mW with eight partitions | run 035 |
+| hold buffers, 8 x partition + top | <= 11,195 | 8 x 1,160 + 394 = 9,674 | `make cell-kind-report` on a clean build of bcee3e5 |
+| top inverters behind QN-only flops | <= 1,000 | 900 synthesized, 884 routed | `make inverter-report`, `make cell-kind-report` on the same build |
+| spare cells, share of cell area | 1% to 3% at each level | partition 1.42% (600 cells), top 2.43% (1,850 cells), none used | `make cell-kind-report` |
+| cells, partition | about 21,000 | 20,753 synthesized, 25,410 routed with 600 spares and 298 cells of the change | run 035, `make cell-kind-report` |
+| cells, top | about 18,000 | 25,095 synthesized, 45,599 routed with 1,850 spares and 94 cells of the change | run 035, `make cell-kind-report` |
+| partition port budgets, maximum and minimum, SS and FF | every group within both | met; least margin 5.4 ps (spine output minimum at SS); ring clock offsets 5.0 to 123.4 ps, inside -25 to 140 ps | `make budget-report`, run 035 |
+| bench mutants | 85% of 30, 70% of 20 in control | partition 90% and 100%; top 86.7% and 100% | run 035 |
+| scan shift, every chain | passes | 4 partition and 9 top chains | `make scan-sim`, run 035 |
 
-The top's sign-off timing uses the partition's Liberty views, which are timed on extracted wires. Flat timing reads both levels' netlists and extracted wires. The hold buffer, inverter and power targets are those of release 1.2, and the spare cell targets those of release 1.3.
+The top's sign-off timing uses the partition's Liberty views, which are timed on extracted wires. Flat timing reads both levels' netlists and extracted wires. The hold buffer, inverter and power targets are those of release 1.2, and the spare cell targets those of release 1.3. The spare shares are of the other routed cells, which the change made larger.
 
-## Release 1.2 against release 1.3
+## Release 1.3 against release 1.3.1
 
-The layouts of release 1.2 (run 028's build of c44ccc2) and release 1.3 (run 032's build of 214d594, whose GDS the release run repeated), counted by `make cell-kind-report`, `make hold-report-partition`, `make hold-report-top`, `make power-report`, `make clock-gating-report` and sign-off (doc/budgets.rst, sections Hold buffers by class, Cells and power by kind and Clock gating, which also compare release 1.1.1 with release 1.2):
+Release 1.3 (run 033) and release 1.3.1 (run 035 and `make cell-kind-report` on a clean build of bcee3e5, the same GDS):
 
-| figure | partition 1.2 | partition 1.3 | top 1.2 | top 1.3 |
+| figure | partition 1.3 | partition 1.3.1 | top 1.3 | top 1.3.1 |
 |---|---|---|---|---|
-| routed cells | 24,398 | 25,093 | 44,182 | 45,505 |
-| spare cells and their ties | 0 | 600 | 0 | 1,850 |
+| routed cells | 25,093 | 25,410 | 45,505 | 45,599 |
+| cells of the change | 0 | 298 | 0 | 94 |
+| spare cells, used | 600, 0 | 600, 0 | 1,850, 0 | 1,850, 0 |
 | flops, clock gates | 3,486, 88 | 3,486, 88 | 7,884, 56 | 7,884, 56 |
-| clock tree buffers and inverters | 364 | 389 | 710 | 604 |
-| timing and design repair buffers | 2,173 | 2,256 | 15,406 | 15,009 |
-| port buffers | 690 | 690 | 2,627 | 2,627 |
-| inverters behind QN-only flops, routed | 1,014 | 989 | 888 | 884 |
-| other buffers and inverters | 956 | 878 | 2,745 | 2,746 |
-| other logic, remapped logic and ties | 14,609 | 14,586 | 13,462 | 13,451 |
-| hold buffers | 1,018 | 1,131 | 404 | 394 |
-| hold: slice inputs / spine inputs / ring inputs | 288 / 163 / 10 | 393 / 244 / 10 | | |
-| hold: port outputs / ring node | 0 / 191 | 0 / 217 | | |
-| hold: scan shift hops / other | 51 / 315 | 65 / 202 | 155 / 196 | 100 / 241 |
-| hold: ring / crossbar hops / shift only | | | 26 / 8 / 19 | 24 / 0 / 29 |
-| power: clock network / registers, mW | 1.57 / 3.00 | 1.53 / 3.01 | 3.35 / 6.43 | 3.16 / 6.40 |
-| power: logic / hold buffers, mW | 1.83 / 0.17 | 1.83 / 0.19 | 13.77 / 0.02 | 13.92 / 0.03 |
-| power at sign-off, mW | 36.5 | 36.5 | 315.5 | 315.2 |
-| setup / hold at sign-off, ps | +20.4 / +6.2 | +5.9 / +8.8 | +11.2 / +4.7 | +27.1 / +6.4 |
-| flat timing, setup / hold, ps | | | +11.0 / +4.7 | +17.7 / +7.6 |
-| static IR drop, VDD / VSS | 0.32% / 0.31% | 0.32% / 0.31% | 0.79% / 0.81% | 0.79% / 0.81% |
-| SLVT share | 2.3% | 2.2% | 3.5% | 6.3% |
-| flops behind a clock gate | 2,327 (66.8%) | 2,327 (66.8%) | 6,584 (83.5%) | 6,584 (83.5%) |
+| clock tree buffers and inverters | 389 | 389 | 604 | 604 |
+| timing and design repair buffers | 2,256 | 2,254 | 15,009 | 15,009 |
+| hold buffers | 1,131 | 1,160 | 394 | 394 |
+| cell area | 3,507.5 um² | 3,546.3 um² | 6,444.0 um² | 6,454.6 um² |
+| setup / hold at sign-off | +5.9 / +8.8 ps | +11.1 / +8.5 ps | +27.1 / +6.4 ps | +27.1 / +6.8 ps |
+| flat timing, setup / hold | | | +17.7 / +7.6 ps | +16.8 / +7.6 ps |
+| power at sign-off | 36.5 mW | 36.5 mW | 315.2 mW | 315.4 mW |
+| wire length | 228,442 um | 230,185 um | 689,736 um | 690,057 um |
+| synthesized cells | 19,985 | 20,753 | 24,901 | 25,095 |
 
-The top's power includes its eight partitions at their sign-off figure. Hold buffers across both levels rose from 8,548 to 9,442, under the target of 11,195. No class moved for a cause of its own: the spare groups stand fixed in the rows from global placement on, so every cell lands elsewhere, and the classes move within the rebuild noise (doc/budgets.rst, section Release 1.2 against release 1.3).
+The partition's setup rose, because the repair after the change sized up cells on the counters' chains and on the paths it found within its margin. The flat setup path is now a counter: ``PROTOCOL_ERRORS`` bit 31 of ``u_partition_4``, +16.8 ps at SS. The synthesized cell counts are those of the resynthesized RTL, which the layouts do not use; sign-off's equiv check proves each final netlist against them.
+
+## Release 1.3.1: the counters on release 1.3's layouts
+
+Eight registers stop at 0xFFFF_FFFF instead of wrapping (doc/specification.rst, section Counter ends): `CORRECTED`, `UNCORRECTABLE`, `DROPPED`, `PROTOCOL_ERRORS`, `PARITY_ERRORS` and `STALL_CYCLES` of each partition, and the top's `OPEN_ERRORS` and `FAILED_COPIES`. The RTL changed in the two register units (d0f157f) and was synthesized again, and that netlist is what sign-off's equiv check proves each final netlist against.
+
+The layouts are not made again. Every build of release 1.3.1 first builds release 1.3's commit ae76a51 under build/release-1.3 (`make release-base`), then makes each level's change on its routed database with the ECO stage. The change files eco/xcf_partition.eco and eco/xcf_top.eco are written by scripts/eco_counters.py from release 1.3's final DEFs, and `make check-eco-change` sees that they still are. For each counter the script ORs a full flag into each of the 32 D pins: all ones and out of reset, or for the counters that add a two-bit word, a carry out of bit 31. Before it writes a change it evaluates every patched cone against the release 1.3.1 register function on 4,096 vectors. No logic of release 1.3 is left dead: every old D net still drives its flop, through the new OR.
+
+Metal alone could not carry the change. Three attempts that differ in kind ran on release 1.3's layouts with its spare cells (runs/034_release_1_3_1_metal_attempts.rst):
+
+| attempt | what ran short | result |
+|---|---|---|
+| 1. the addend gated at the head of each carry chain | NOR4 and NOR3 spares (one of each a group), taken from up to 137 um away; the gate and tree sit at the head of ripple chains with 25 to 35 ps of setup slack | router clean; setup at SS -2,459 ps in the partition, -1,165 ps at the top |
+| 2. all ones forced into every D pin | two-input ORs: the partition needs 192, its mix has 24 AO22 and 72 inverter and NAND pairs; out of spares after 2 of 6 counters | setup -5,049 ps on those two; at the top the nearest AO22s lie up to 608 um away, -7,632 ps |
+| 3. the carry chain cut above bit 12, 16, 20 or 24, all ones forced below | no set of single carry nets cuts the synthesized chains | refused by the script's evaluation (22 to 34 of 4,096 vectors wrong); not routed |
+
+A mix that would have carried attempt 2 adds eight OR2x2, three NOR4 and one NAND4 to each partition group (264 cells), and even then the OR at the chain's end takes about 75 ps that the chains do not have (R51). The change is therefore made by an incremental placement (`ECO_MODE=place`): new cells of the library's stronger sizes, each given a place beside its logic, are legalized onto free sites while every cell of release 1.3 stays locked, the fillers go in again, and only the changed nets are routed. In the partition the flow's own timing repair then runs on the extracted wires in each mode (stages 6_2 and 6_3), and sizes and moves cells around the change. The top needed no repair. No spare cell is used at either level: all 600 of each partition and 1,850 of the top remain.
+
+| | `xcf_partition` | `xcf_top` |
+|---|---|---|
+| cells of the change | 298: 192 OR2x2, 46 NOR4xp75, 12 NAND4xp75, 12 BUFx4f, 14 NOR2x1, 13 INVx2, 3 NAND2x1, 3 NOR3x1, 3 AOI22x1 | 94: 64 OR2x2, 16 NOR4xp75, 4 NAND4xp75, 4 BUFx4f, 4 NOR2x1, 2 INVx2 |
+| farthest cell from the logic it serves, before legalization; largest move in legalization | 44.5 um; 13.6 um | 15.1 um; 1.0 um |
+| D pins moved onto the change's nets | 192 | 64 |
+| after the repair: cells added / removed / resized / moved against release 1.3 (frozen check) | 386 / 69 / 254 / 208 | 94 / 0 / 0 / 0 |
+| nets rerouted (frozen check) | 2,893 | 224 |
+| frozen check, items kept | ports, clock tree, pins, pin order, outline (5 of 5) | ports, clock tree, pins, pin order, outline (5 of 5 in run 035), and placement too from 1d367df |
+| wire and via shapes added / removed, M2 to M6 and V1 to V5 (`make eco-report`) | 71,535 / 59,128 of 794,611 | 2,571 / 1,027 of 1,350,918, none on M7 to M9 or V6 to V8 |
+
+The shapes by layer, with the cells of each kind and their distances, are in build/checks/eco/LEVEL.rpt of every build and in run 035. M1 did not change at either level. Over five DRC draws of the partition (run 035's default and seeds 1 to 4), 69 of the 92 windows where the change touched a wire or via ran the deck, 51 of 54 in the core logic. At the top the change touched wires or vias in 5 windows, all in the spine, and all 5 ran the deck in run 035's default draw.
 
 ## Spare cells and the ECO stage
 
@@ -87,35 +107,49 @@ Both levels carry spare cells, so that a late fix can be made in metal and vias 
 
 The spare flops sit on no scan chain, since their clocks are tied. `make cell-kind-report` counts the spares as a kind of their own, by cell, and fails when a spare of the spare stage's DEF was moved, resized, removed or connected to logic by a later stage. In the release build none was (run 032).
 
-`make eco LEVEL=xcf_partition ECO_CHANGE=FILE ECO_BUILD=FOLDER` applies a netlist change, written as `create_net`, `connect` and `disconnect` lines, to a level's routed database. It connects spare cells by name, refuses before any edit a change that adds, removes, moves or resizes a cell or that puts a cell other than a spare to use, reroutes only the nets that change and streams the GDS again. Sign-off's frozen check then shows that only metal changed. In run 031 the stage refused a change that took a design inverter as a spare, and put a throwaway spare inverter pair onto a net with slack: four nets rerouted, no router violation, and the frozen check passed with no cell added, removed, resized or moved. Neither try is part of the release build. doc/integration.rst, section Spare cells and metal-only changes, gives the steps for integration.
+`make eco LEVEL=xcf_partition ECO_CHANGE=FILE ECO_BUILD=FOLDER` applies a netlist change, written as `create_net`, `connect` and `disconnect` lines, to a level's routed database. It connects spare cells by name, refuses before any edit a change that adds, removes, moves or resizes a cell or that puts a cell other than a spare to use, reroutes only the nets that change and streams the GDS again. Sign-off's frozen check then shows that only metal changed. In run 031 the stage refused a change that took a design inverter as a spare, and put a throwaway spare inverter pair onto a net with slack: four nets rerouted, no router violation, and the frozen check passed with no cell added, removed, resized or moved. Neither try is part of the release build. With `ECO_MODE=place` the stage also takes `create_cell NAME MASTER` and `place NAME X Y`, and legalizes the new cells onto free sites with every other cell locked: release 1.3.1 is made this way. doc/integration.rst, section Spare cells and metal-only changes, gives the steps for integration.
 
 ## Hand-off views
 
 Both levels hand over a LEF abstract and Liberty views at SS, TT and FF, the top's new in release 1.3 (doc/integration.rst, section Top abstract and timing views). The top's abstract blocks the TSV keep-out on every metal and cut layer, and its Liberty is timed on its extracted wires against the partition's view of the same corner, one session a corner. `make view-correlation-top` times each view against the top itself at every port: outside the two resets they agree within 1.1 ps at every corner (run 030). `rst_n` and `ring_rst_n` differ by 300 to 500 ps, because their maximum-delay bound cannot be carried by a Liberty arc, so the chiplet must constrain them itself.
 
-The views are committed under views/, written by `make commit-views` (views/README.rst). Each level's sign-off configuration names them in its `[[rebuilt]]` table, so every sign-off run proves the committed views equal to the ones it has just built. Both levels passed that check in runs 032 and 033.
+The views are committed under views/, written by `make commit-views` (views/README.rst). Each level's sign-off configuration names them in its `[[rebuilt]]` table, so every sign-off run proves the committed views equal to the ones it has just built. Both levels passed that check in runs 032, 033 and 035.
 
-## Status of release 1.3
+## Status of release 1.3.1
 
 Closed:
 
-- Both levels are signed off under the release bars. `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of 01941df inside the project's tree ended SIGNOFF PASS at `xcf_partition` and `xcf_top`, with the lock and rebuilt checks passing at both levels, the record check comparing every figure with runs/signoff.csv, and flat timing and every project check passing (run 033). The figures had been recorded at 214d594 on the same GDS (run 032).
-- Spare cells at both levels, 1.44% and 2.44% of the cell area, every row site within 25 um of a group, inputs tied and outputs open; no repair stage moved, resized, removed or connected one (`make cell-kind-report`, run 033).
-- The ECO stage is committed, and it was tried twice (run 031): it refused a change that took a design cell as a spare, and routed a throwaway spare inverter pair that sign-off's frozen check passed with no cell changed.
-- The top's LEF abstract and Liberty at SS, TT and FF are delivered and correlated with the top's own timing. Both levels' views are committed, and the rebuilt check passes at both levels.
-- Every target of release 1.2 still holds: hold buffers 9,442 against 11,195, top inverters behind QN-only flops 884 routed and 898 synthesized against 1,000, power 315.2 mW against 483 mW, and the budget report, flat timing, IR, SLVT, outlines, throughput and latency as in the table above.
-- DRC draws on the new GDS, every draw passing: with the default draw and seeds 1 to 4 the partition's deck ran on 71 of its 108 windows, and with seeds 1 to 6 the top's on 795 of its 1,428, grouped by place with their wire counts by `scripts/drc_window_groups.py` (run 033).
+- The RTL, specification, interface note and model state and make the new counter ends. The bench's saturation run takes each of the eight counters to 0xFFFF_FFFF, past it with one and two in a cycle, and back to 0 by a core reset, and shows `LINES_IN` and `COPIES_OPENED` wrap. It passes on the RTL and on both levels' final netlists, and fails on release 1.3's RTL and netlists with 16 errors (`make saturation-sim`, `make check-saturation-cases`; doc/verification.rst, section Release 1.3.1). Every other run passes, the latency table is unchanged, and the partition's control mutant 110 is now caught.
+- Each level's change is written by a script from release 1.3's routed DEF, applied by the ECO stage to release 1.3's routed database, built from release 1.3's own commit in every build, and proved by sign-off's equiv check against the resynthesized RTL and by its rtl check against the RTL at both levels (run 035).
+- Sign-off's frozen check passes at both levels against release 1.3's final DEF, keeping ports, clock tree, pins, pin order and outline (run 035), and at the top also placement (main build, 6 of 7 with base layers). cells_added, removed, resized and moved are 386, 69, 254 and 208 in the partition and 94, 0, 0 and 0 at the top; nets_rerouted 2,893 and 224.
+- The change's report: cells by kind, each with its distance to its logic, spares left (all), and the shapes changed on every metal and via layer (`make eco-report`, the table above).
+- Both levels' hand-off views are rebuilt, committed (ec789e4) and equal to the built ones at both levels (rebuilt check, run 035). The LEF abstracts are unchanged; the top is timed against the partition's new views.
+- The record run (run 035): the partition ended SIGNOFF PASS; flat timing passed at +16.8 / +7.6 ps; every target of release 1.3 still holds on its figures, as in the table above.
+- Release 1.3's commit ae76a51 builds, and gave release 1.3's GDS byte for byte (run 035).
+- `make ci` on a clean clone of ef9e574 passed 15 of 15 steps in 17 min 2 s.
 
 Open:
 
-- DRC stays sampled: 34% of the partition's windows and 44% of the top's never ran the deck. In the spine 111 of 480 windows (23%, with 1.3% of its wires) never ran it, so 77% ran it, short of the 90% asked for; run 033 lists them by place. Each further seed takes about 70 minutes at the top.
-- `scripts/drc_windows.py` merges windows with little routing into one place, so its count of release 1.2's top windows (671) was 18 low; `scripts/drc_window_groups.py` counts them apart. The older script is unchanged.
-- The partition's setup margin at sign-off fell from +20.4 to +5.9 ps (R49). The worst path is a crossbar input through two hold buffers, and was not worked on.
-- The top's views do not carry the resets' maximum-delay bound (R47), so the chiplet must constrain `rst_n` and `ring_rst_n` itself.
-- The ECO stage's cases name synthesis instances and spare groups (R50); `disconnect` and the stage's retry on a pin without access point were never exercised.
-- Carried from release 1.2: the top's 15,009 timing and design repair buffers; the ring node's hold for a ring clock offset of -25 to 140 ps (217 buffers a partition); the slice port registers on the partition's clock (R36); the top's stock dont-use list (R39); the flow timer's output-port pessimism (R40); the spine outputs' minimum budget, 5.0 ps at SS.
-- Mutant survivors as in release 1.2 (partition slots 0, 7, 16 and control slot 110; top draws 0, 2, 9 and 26), since neither the RTL nor the bench changed.
-- The rest of doc/integration.rst, section Status: hashed destinations at 89.22 GB/s and the register-file model's read-error hook.
+- Release 1.3.1 is not yet signed off under the release bars: the release run (run 036, 93163eb) was running when this was written.
+- The record run's top failed its grid and ir checks: the 94 new cells' supply pins were on no net, since no stage after the ECO ran global_connect at the top. bd46846 fixed it (0 of 188 supply pins open on the main build, GDS and views unchanged); the record run was not repeated after the fix.
+- The change is not metal-only (R51): release 1.3's spare mix could not carry it, and three attempts of different kinds are listed in run 034 with what ran short and the mix that would have covered it. The base layers of both levels differ from release 1.3's.
+- The partition's repair after the change reached far beyond it: 254 cells resized, 208 moved and 69 buffers removed against release 1.3 (R52).
+- The saturation run is not in design.json's list and does not run in sign-off's bench and gate-level checks: sign-off allows twelve runs, the list holds twelve, its bench may not reach inside the design, and its gate-level runs keep no register names (doc/verification.rst, section Release 1.3.1). It runs in `make checks` instead.
+- No port can make an addend of three, so the cut of a three is not exercised (the run shows the cut of a two from 0xFFFF_FFFE); the RTL's function is proved by sign-off's equiv and rtl checks.
+- DRC stays sampled. Over five partition draws, 69 of the 92 windows that the change touched ran the deck (75%); at the top all 5 touched windows ran it, but the top's whole die is covered far less (run 035's default draw ran 286 of its 1,428 windows, 175 of the spine's 480).
+- Mutant survivors: partition 0, 7 and 16, top 0, 2, 9 and 26, which no port can show (doc/verification.rst, section Release 1.3.1).
+- Carried from release 1.3: the top's views do not carry the resets' maximum-delay bound (R47); the ECO cases name synthesis instances and spare groups (R50; they still pass); `scripts/drc_windows.py`'s undercount; the top's repair buffers, the ring node's hold range, the slice port registers (R36), the top's dont-use list (R39) and the timer's output pessimism (R40).
+
+## Changes in release 1.3.1
+
+| change | reason | effect on the release build |
+|---|---|---|
+| eight counters stop at 0xFFFF_FFFF (d0f157f; doc/specification.rst, section Counter ends) | an error count that wraps reads clean again, and `STALL_CYCLES` wraps after 3.8 s | the counters' logic gains 298 cells in each partition and 94 at the top |
+| release 1.3 built from its commit, and each level made as a change on its layout (flow/release.mk, eco/, scripts/eco_counters.py) | the change was asked of release 1.3's layouts, not a new build | ports, clock tree, pins, pin order and outline kept at both levels, placement at the top |
+| the ECO stage's incremental placement, `ECO_MODE=place` | release 1.3's spares could not carry the change (run 034, R51) | new cells on free sites with every old cell locked; 0 router violations |
+| the partition's repair stages 6_2 and 6_3 after the change | the OR at each counter's D pin left -47.2 ps at SS | partition setup +11.1 ps, hold +8.5 ps |
+| `make check-eco-change`, `make eco-report`, `make saturation-sim` and their bad-input cases in `make checks` | a change derived by script must be seen to be the script's, reported by layer, and its function run on the netlists | all pass on a clean build |
+| the bench counts past 32 bits, has the saturation run, and damages a header in each of partition 0's slots 0 to 3 | the new ends, and the partition's control mutant 110 | `smoke` 9,147 cycles; mutants 90% / 100% and 86.7% / 100% |
 
 ## Changes in release 1.3
 
@@ -137,7 +171,7 @@ The RTL was frozen at commit 5474c9c for releases 1.0 to 1.1.1. The outlines tha
 | `xcf_top` | 506.736 x 272.700 um | eight partitions in two rows, the spine and two port strips |
 | `xcf_partition` | 119.178 x 80.190 um | 117.018 x 78.030 um, 52.9% at the start |
 
-A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names it. Release 1.2 changes the RTL twice: register polarity (9136ae6, from the inverter report) and the register files' clock gates (c44ccc2, from the power report). Release 1.3 changes no RTL. The ports and the outlines are unchanged.
+A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names it. Release 1.2 changes the RTL twice: register polarity (9136ae6, from the inverter report) and the register files' clock gates (c44ccc2, from the power report). Release 1.3 changes no RTL. Release 1.3.1 changes the two register units (d0f157f), for the specification's new counter ends (doc/specification.rst, section Counter ends). The ports and the outlines are unchanged.
 
 ## Building
 
@@ -145,7 +179,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, about 17 minutes on an idle machine (the test command of .ci/run, 17 min 12 s at bf47675, and 19 min 23 s at 0537c32 beside a sign-off run): the top's bench, coverage and mutants, both levels through placement with the partition's flow checks and their bad inputs, equivalence of the placed partition, both floorplan checks and early sign-off of both levels; doc/checks.rst |
+| `make ci` | the landing checks, about 17 minutes (the test command of .ci/run; 17 min 2 s at ef9e574 beside a sign-off run), with each level's own flow on the changed RTL (`RELEASE_ECO=0`): the top's bench, coverage and mutants, both levels through placement with the partition's flow checks and their bad inputs, equivalence of the placed partition, both floorplan checks and early sign-off of both levels; doc/checks.rst |
 | `make sim` | every bench run on the RTL |
 | `make latency` | the latency table of all 64 pairs |
 | `make model` | the Murphi protocol models (about 16 minutes, outside CI) |
@@ -153,7 +187,10 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 | `make gds-top final-top views-top` | the top to GDS with the partitions merged, and its hand-off views (LEF, Liberty at SS, TT and FF) |
 | `make view-correlation-top` | each of the top's Liberty views against the top's own timing at every port, with the largest difference (`make check-view-cases` sees it fail on a bad view) |
 | `make commit-views` | copies both levels' LEF and Liberty from the build over the committed ones under views/ |
-| `make eco LEVEL=... ECO_CHANGE=FILE ECO_BUILD=FOLDER` | a metal-only netlist change on a level's routed database with spare cells, rerouted and streamed again (`make check-eco-cases` sees six bad changes refused) |
+| `make eco LEVEL=... ECO_CHANGE=FILE ECO_BUILD=FOLDER` | a metal-only netlist change on a level's routed database with spare cells, rerouted and streamed again; with `ECO_MODE=place`, an incremental placement that may add cells on free sites (`make check-eco-cases` sees seven bad changes refused) |
+| `make release-base` | release 1.3's layouts, built from its own commit ae76a51 under build/release-1.3, which every release 1.3.1 build starts from (flow/release.mk) |
+| `make check-eco-change`, `make eco-report` | each level's committed change against what scripts/eco_counters.py writes from release 1.3's DEF, and the report of the change: cells by kind and distance, spares left, shapes changed on each metal and via layer |
+| `make saturation-sim` | the bench's saturation run on the RTL and on both levels' final netlists (`make check-saturation-cases` sees it fail on release 1.3's) |
 | `make flat-timing` | flat timing across both levels, both modes, slow and fast corners |
 | `make budget-report` | the top's share of every partition port group against the partition's maximum and minimum budgets at SS and FF, and each partition's ring clock offset against its shift range; fails on a miss |
 | `make handoff` | every hand-off view of both levels under build/handoff, with checksums |
