@@ -243,7 +243,7 @@ The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (
    * - hold, partition / top against the views / flat
      - +8.5 ps / +6.8 ps / +7.6 ps at FF in both modes (run 035)
    * - static IR drop, top / partition / added
-     - partition 0.32% VDD and 0.31% VSS (run 035); the top's: @@TOPIR@@
+     - partition 0.32% VDD and 0.31% VSS (run 035); the top's was not counted in run 035, since the new cells' supply pins were open
    * - power on the workload run at TT
      - 315.4 mW, 36.5 mW of it in each partition (run 035)
    * - ring clock offset of the partitions' pins
