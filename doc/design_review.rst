@@ -339,13 +339,19 @@ The state of each finding names the run that covers it and its result. The runs 
      - medium
      - ``make check-eco-change`` writes each level's change again from the DEF of release 1.3's own build and fails where it differs from eco/. The script evaluates every patched cone against the release 1.3.1 register function before it writes, and sign-off's equiv and rtl checks prove the result.
      - ``make check-eco-change``, ``make check-eco-script-cases``, sign-off ``equiv`` and ``rtl``
-     - pass on the main build (run 034); the script's cases fail as they must.
+     - pass on the main build (run 034) and in the record run (run 035); the script's cases fail as they must.
    * - R54
      - Each build of release 1.3.1 builds release 1.3 from its commit first, which needs the commit in the checkout's history and about six minutes more.
      - low
      - ``make release-base`` builds it once a commit, and CI places the changed RTL with the level's own flow (``RELEASE_ECO=0``), which needs no other commit.
      - the record and release runs from clean checkouts
-     - open until the release run.
+     - pass: run 035 built ae76a51 from its clean clone's history in about 5 minutes, with release 1.3's GDS byte for byte.
+   * - R55
+     - The incremental placement created cells without joining their supply pins to VDD and VSS. The partition's repair stage ran ``global_connect`` afterwards, but nothing did at the top, so sign-off's grid check found 188 open supply pins and its IR check could not count the cells' current.
+     - high
+     - The ECO stage runs ``global_connect`` on the database's own rules once the fillers are in (bd46846).
+     - sign-off ``grid`` and ``ir``
+     - fixed: the record run failed both at the top (run 035); on the main build after the fix the grid check passed 7 of 7 (run 035's record, section Sign-off), and the release run (run 036) checks both.
 
 Lesser points
 -------------
