@@ -351,7 +351,7 @@ The state of each finding names the run that covers it and its result. The runs 
      - high
      - The ECO stage runs ``global_connect`` on the database's own rules once the fillers are in (bd46846).
      - sign-off ``grid`` and ``ir``
-     - fixed: the record run failed both at the top (run 035); on the main build after the fix the grid check passed 7 of 7 (run 035's record, section Sign-off), and the release run (run 036) checks both.
+     - fixed: the record run failed both at the top (run 035); on the main build after the fix, sign-off's grid and ir checks alone (``--only grid,ir``, their own output folder) passed 7 of 7 and 2 of 2, with 0.79% on VDD and 0.81% on VSS at the top. The release run (run 036) checks both.
 
 Lesser points
 -------------
