@@ -1,0 +1,31 @@
+036 Release 1.3.1 under the release bars
+========================================
+
+``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of 93163eb inside the project's tree, with an empty build folder, on 2026-12-25 from 07:21:46 UTC. The lock check applied at both levels, and the record check compared the figures with runs/signoff.csv as run 035 wrote it.
+
+Layouts
+-------
+
+The build made release 1.3 from commit ae76a51 again, then both levels' changes, with the GDS of run 035 at both levels (partition 4e3cb6b06c1de4b3..., top 86b1adce277f16f3...).
+
+Partition
+---------
+
+``SIGNOFF PASS xcf_partition: 31 passed; not applicable: antenna, levels, faults``, under the release bars, with ``PASS lock 3 of 3``, ``PASS rebuilt 4 of 4``, ``PASS frozen 5 of 5`` (ports, clock tree, pins, pin order, outline; cells_added 386, cells_removed 69, cells_resized 254, cells_moved 208, nets_rerouted 2,893) and ``PASS record 18 of 18``. Setup +11.1 ps, hold +8.5 ps, power 36.48 mW, as in run 035.
+
+Top: the first sign-off stopped on a full disk
+-----------------------------------------------
+
+The machine's disk filled during the top's sign-off, with the builds of runs 035 and 036, a clean build of bcee3e5, a CI clone and the DRC draws of release 1.3 and 1.3.1 on it. Four checks stopped with ``no space left on device`` (routing, drc, lvs and mutants), and the record check then missed the wire length, which the routing check measures::
+
+   ERROR drc          0 of 1 items passed, 373 s
+           error run: openroad exited with 1: Error: error writing "file4": no space left on device; ...
+   ERROR mutants      0 of 1 items passed, 438 s
+           error run: signoff itself failed (OSError(28, 'No space left on device')); ...
+   FAIL  record       16 of 17 items passed, 0 s
+           fail measured: 1 recorded figures were not measured: wire_length_um
+   SIGNOFF FAIL xcf_top (not signed off): 27 passed; failed: mutants, routing, drc, lvs, record; not applicable: antenna, faults
+
+Every other check passed, among them ``PASS lock 3 of 3``, ``PASS rebuilt 4 of 4``, ``PASS frozen 6 of 6`` (placement kept as well), ``PASS grid 7 of 7`` and ``PASS ir 2 of 2``, which run 035 had failed on the new cells' supply pins, and ``PASS levels 1 of 1``. Flat timing passed at +16.8 ps setup and +7.6 ps hold.
+
+Once 47 GB were freed (release 1.3's DRC draws, run 032's build, the clean build and the CI clone), the top's sign-off command of ``scripts/signoff.sh`` was started again on the same build at 09:08:31, ``signoff run signoff/xcf_top.toml -j 14 --release`` from the checkout's root. Its result follows in the next section when it ends; until then release 1.3.1 is not signed off at the top.

@@ -4,7 +4,7 @@ Pontevedra-XCF is the cross-slice copy forwarder of a server chiplet's system ca
 
 ![Routed top: eight partitions in two rows, the spine between them and the TSV keep-out east of the crossbar](doc/images/xcf_top_routed.png)
 
-This is release 1.3.1. It makes the partition's error and stall counters and the top's `OPEN_ERRORS` and `FAILED_COPIES` stop at 0xFFFF_FFFF instead of wrapping, as a change on release 1.3's routed layouts. Release 1.3's spare cells could not carry it in metal alone (runs/034_release_1_3_1_metal_attempts.rst), so the change adds new cells by an incremental placement that holds every cell of release 1.3 in place, and the partition's timing is then repaired on its extracted wires. Release 1.3.1 is therefore not a metal-only change, and its base layers differ from release 1.3's. The figures were recorded by `SIGNOFF_RECORD=1 make signoff` from a clean checkout of bcee3e5 (runs/035_release_1_3_1_record.rst): the partition ended SIGNOFF PASS and the top failed two checks on the new cells' unconnected supply pins, which bd46846 fixed without changing a recorded figure. The release run, `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of 93163eb with an empty build folder, was started on 2026-12-25 at 07:21 UTC (run 036); until its record says otherwise, release 1.3.1 is not signed off.
+This is release 1.3.1. It makes the partition's error and stall counters and the top's `OPEN_ERRORS` and `FAILED_COPIES` stop at 0xFFFF_FFFF instead of wrapping, as a change on release 1.3's routed layouts. Release 1.3's spare cells could not carry it in metal alone (runs/034_release_1_3_1_metal_attempts.rst), so the change adds new cells by an incremental placement that holds every cell of release 1.3 in place, and the partition's timing is then repaired on its extracted wires. Release 1.3.1 is therefore not a metal-only change, and its base layers differ from release 1.3's. The figures were recorded by `SIGNOFF_RECORD=1 make signoff` from a clean checkout of bcee3e5 (runs/035_release_1_3_1_record.rst): the partition ended SIGNOFF PASS and the top failed two checks on the new cells' unconnected supply pins, which bd46846 fixed without changing a recorded figure. The release run, `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of 93163eb with an empty build folder, was started on 2026-12-25 at 07:21 UTC (runs/036_release_1_3_1.rst): the partition ended SIGNOFF PASS under the release bars, with the lock, rebuilt, frozen and record checks passing; the top's sign-off stopped on a full disk in four checks and was started again on the same build. Until that record says otherwise, release 1.3.1 is not signed off at the top.
 
 ## Releases
 
@@ -15,7 +15,7 @@ This is release 1.3.1. It makes the partition's error and stall counters and the
 | 1.1.1 | runs/021_signoff_views_on_wires.rst, runs/022_release_1_1_1.rst | 2b23ee3 (`SIGNOFF_RECORD=1 make signoff`), e131bb4 (`SIGNOFF_RELEASE=1 make signoff`, same GDS, lock check passing) | SIGNOFF PASS at both levels under the release bars, timing views on extracted wires |
 | 1.2 | runs/028_release_1_2_record.rst, runs/029_release_1_2.rst | c44ccc2 (`SIGNOFF_RECORD=1 make signoff`), 76c892f (`SIGNOFF_RELEASE=1 make signoff`, same GDS, lock check passing) | SIGNOFF PASS at both levels under the release bars; hold buffers, inverters behind flops and power below their targets |
 | 1.3 | runs/032_release_1_3_record.rst, runs/033_release_1_3.rst | 214d594 (`SIGNOFF_RECORD=1 make signoff`), 01941df (`SIGNOFF_RELEASE=1 make signoff`, same GDS, lock and rebuilt checks passing) | SIGNOFF PASS at both levels under the release bars; spare cells at both levels, the top's abstract and Liberty, committed views |
-| 1.3.1 | runs/034_release_1_3_1_metal_attempts.rst, runs/035_release_1_3_1_record.rst, run 036 (running) | bcee3e5 (`SIGNOFF_RECORD=1 make signoff`), 93163eb (`SIGNOFF_RELEASE=1 make signoff`) | record run: partition SIGNOFF PASS, top SIGNOFF FAIL on grid and ir (fixed in bd46846); release run started, result in run 036 |
+| 1.3.1 | runs/034_release_1_3_1_metal_attempts.rst, runs/035_release_1_3_1_record.rst, runs/036_release_1_3_1.rst | bcee3e5 (`SIGNOFF_RECORD=1 make signoff`), 93163eb (`SIGNOFF_RELEASE=1 make signoff`) | record run: partition SIGNOFF PASS, top SIGNOFF FAIL on grid and ir (fixed in bd46846); release run: partition SIGNOFF PASS under the release bars, top stopped on a full disk and repeated on the same build |
 
 Release 1.0 stays at 4a7c56f, with its own constraints, flow and runs/signoff.csv. Its build was not repeated for release 1.1. Release 1.1's commit 476e20d, release 1.1.1's commit e131bb4 and release 1.2's commit 76c892f each build from their own checkout. Their builds were not repeated for release 1.3. Release 1.3's commit ae76a51 is built by every build of release 1.3.1 (`make release-base`, flow/release.mk), and its GDS of both levels came out byte for byte as in run 033 (run 035).
 
@@ -130,7 +130,7 @@ Closed:
 
 Open:
 
-- Release 1.3.1 is not yet signed off under the release bars: the release run (run 036, 93163eb) was running when this was written.
+- Release 1.3.1 is signed off under the release bars at the partition only: in the release run (run 036, 93163eb) the top's sign-off stopped on a full disk in its routing, drc, lvs and mutants checks, with every other check passing, grid and ir among them. Its repeat on the same build was running when this was written.
 - The record run's top failed its grid and ir checks: the 94 new cells' supply pins were on no net, since no stage after the ECO ran global_connect at the top. bd46846 fixed it (0 of 188 supply pins open on the main build, GDS and views unchanged); the record run was not repeated after the fix.
 - The change is not metal-only (R51): release 1.3's spare mix could not carry it, and three attempts of different kinds are listed in run 034 with what ran short and the mix that would have covered it. The base layers of both levels differ from release 1.3's.
 - The partition's repair after the change reached far beyond it: 254 cells resized, 208 moved and 69 buffers removed against release 1.3 (R52).
