@@ -26,6 +26,11 @@ The machine's disk filled during the top's sign-off, with the builds of runs 035
            fail measured: 1 recorded figures were not measured: wire_length_um
    SIGNOFF FAIL xcf_top (not signed off): 27 passed; failed: mutants, routing, drc, lvs, record; not applicable: antenna, faults
 
-Every other check passed, among them ``PASS lock 3 of 3``, ``PASS rebuilt 4 of 4``, ``PASS frozen 6 of 6`` (placement kept as well), ``PASS grid 7 of 7`` and ``PASS ir 2 of 2``, which run 035 had failed on the new cells' supply pins, and ``PASS levels 1 of 1``. Flat timing passed at +16.8 ps setup and +7.6 ps hold.
+Every other check of the top passed, among them ``PASS lock 3 of 3``, ``PASS rebuilt 4 of 4``, ``PASS frozen 6 of 6`` (placement kept as well), ``PASS grid 7 of 7`` and ``PASS ir 2 of 2``, which run 035 had failed on the new cells' supply pins, and ``PASS levels 1 of 1``. Flat timing passed at +16.8 ps setup at SS and +7.6 ps hold at FF. Every project check passed, and ``make signoff`` ended at 09:28:12 with exit 2, from the top's verdict alone:
+
+* the saturation run on the RTL and on both levels' final netlists, 7,719 cycles each, and its failure on release 1.3's netlists (16 errors);
+* ``make check-eco-change`` (both change files are the script's), ``make eco-report`` and the script's and ECO stage's bad-input cases;
+* the IR drops added: 0.32% + 0.79% = 1.11% on VDD and 0.31% + 0.81% = 1.12% on VSS, read from this run's sign-off reports;
+* scan shift (4 and 9 chains), the four-state runs, SLVT 2.1% and 6.3%, the bump list, the clock arrival report, the budget report and the cell kind report (1,160 and 394 hold buffers, no spare changed).
 
 Once 47 GB were freed (release 1.3's DRC draws, run 032's build, the clean build and the CI clone), the top's sign-off command of ``scripts/signoff.sh`` was started again on the same build at 09:08:31, ``signoff run signoff/xcf_top.toml -j 14 --release`` from the checkout's root. Its result follows in the next section when it ends; until then release 1.3.1 is not signed off at the top.
