@@ -41,14 +41,14 @@ The state of each finding names the run that covers it and its result. The runs 
    * - R4
      - A duplicate line 3 of copy 2 stays in the buffer after copy 2 completes. When ID 2 is reused it leaves as the new copy's line 3, the real line 3 never leaves, and the count still completes. Freeing the slot instead would leak its credit.
      - high
-     - A line whose sequence is below its copy's next sequence, or equal to a waiting line's, is dropped when written, and a clear drops every waiting line of its copy. Both retire with ``retire_drop``, which returns the credit and counts nothing. Drops are counted in ``DROPPED``.
+     - A line whose sequence is below its copy's next sequence, or equal to a waiting line's, is dropped when written, and a clear drops every line of its copy that egress has not taken. Both retire with ``retire_drop``, which returns the credit and counts nothing. Drops are counted in ``DROPPED``.
      - ``protocol`` (duplicate, completion, reuse of the ID, egress data checked, the source's share back to eight), the duplicate message in ``make model``
      - pass: ``protocol`` in the sign-off bench checks of run 011 (first at 3ec507f). Model run ``messages`` passed with its duplicate message (3,901,832 states).
    * - R5
      - A core reset while a ring read's acknowledge is in flight clears the hold register, and the ring returns 0 with good status. A one-cycle ring reset while the acknowledge is high lets the next access complete on the stale acknowledge.
      - medium
      - The core side of each node's handshake lies outside the core reset and reports status 3 when an access meets a core reset. After a ring reset a node waits for the synchronized acknowledge to be low before its first request.
-     - ``reset_sweep`` (core reset start swept over every core cycle of a ring read), ``ring_reset`` (ring resets of 16 cycles started around the acknowledge, then an access in the first cycle after each). The one-cycle reset of the failing case is below the interface's minimum and has not been run since 4a52581.
+     - ``reset_sweep`` (core reset start swept over every core cycle of a ring read), ``ring_reset`` (ring resets of 16 cycles, the bench's own choice, started around the acknowledge, then an access in the first cycle after each). The one-cycle reset of the failing case is below the interface's minimum of 4 cycles for a reset asserted alone and has not been run since 4a52581.
      - pass: ``reset_sweep`` and ``ring_reset`` in the sign-off bench checks of run 011. At 3ec507f ``reset_sweep`` made 62 core resets, with both status 1 and status 3 seen at hops 0 and 5, and ``ring_reset`` 15 ring resets.
    * - R6
      - Three abutted macro columns leave only the front column's pins facing the cells. The rear columns' 540 or so nets must cross the front column on M6 alone, 62% to 96% of its free tracks, with no room for hold buffers.
@@ -165,9 +165,9 @@ The state of each finding names the run that covers it and its result. The runs 
      - run 016, sign-off ``--only slack``
      - pass: +5.1 ps against sign-off's +5.5 ps on the same layout, and within +1 to -10 ps at every endpoint but output ports, which the router's timer reads 31 to 53 ps worse (run 016).
    * - R25
-     - The bench's power-up ring reset lasted 6 ring cycles against the interface's minimum of 16.
+     - The bench's power-up ring reset lasted 6 ring cycles against the interface's minimum of 16 at power-up.
      - low
-     - Every ring reset of the four benches lasts 16 ring cycles, and a counter fails a run on a shorter one. ``ring_reset`` no longer runs one-cycle resets, which were R5's case.
+     - Every ring reset of the four benches lasts 16 ring cycles, the benches' own choice (the interface asks for 16 at power-up and 4 for a reset asserted alone), and a counter fails a run on a shorter one. ``ring_reset`` no longer runs one-cycle resets, which were R5's case.
      - every bench run, ``+ring_reset_cycles=6`` (seen failing)
      - pass in the sign-off bench checks at 6a43759 (doc/verification.rst, section Ring reset length). R5's short-reset case is no longer run.
    * - R26

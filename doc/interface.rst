@@ -8,7 +8,7 @@ Transfers
 
 Every valid/ready port moves one word on an edge at which both ``valid`` and ``ready`` are high. A sender that raises ``valid`` keeps it high, with its data unchanged, until that edge. A receiver may raise or drop ``ready`` at any time. The forwarder never makes its ``valid`` wait for ``ready``.
 
-No port accepts a transfer while the logic behind it is in reset. The reset pins are synchronized inside the forwarder and reach every partition and the top's own logic in the same cycle. Take edge 0 as the first ``clk`` edge at which ``rst_n`` is sampled low. Transfers on edges 0 to 3 are taken normally, and whatever they carried is then lost with the reset. ``slice<k>_in_ready``, ``hub_open_ready``, ``slice<k>_out_valid`` and ``hub_done_valid`` fall on edge 3, so they are sampled low from edge 4 on, and the logic clears on edge 4. Take edge 0 as the first edge at which ``rst_n`` is sampled high again. The handshakes can rise on edge 4 at the earliest, so they are sampled low through edge 4, and a transfer offered in the first cycle after the release is taken on edge 5 at the earliest. ``ring_rst_n`` acts on ``ring_clk`` with the same depth.
+No port accepts a transfer while the logic behind it is in reset. The reset pins are synchronized inside the forwarder and reach every partition and the top's own logic in the same cycle. Take edge 0 as the first ``clk`` edge at which ``rst_n`` is sampled low. Transfers on edges 0 to 3 are taken normally, and whatever they carried is then lost with the reset. ``slice<k>_in_ready``, ``hub_open_ready``, ``slice<k>_out_valid`` and ``hub_done_valid`` fall on edge 3, so they are sampled low from edge 4 on, and the logic clears on edge 4. Take edge 0 as the first edge at which ``rst_n`` is sampled high again. The handshakes can rise on edge 4 at the earliest, so they are sampled low through edge 4, and a transfer offered in the first cycle after the release is taken on edge 5 at the earliest. ``ring_rst_n`` acts on ``ring_clk`` with the same depth. ``ring_out_valid`` is sampled low from ring edge 5. After the release, a frame whose first byte comes on ring edge 3 or later is handled, and an earlier one is dropped whole.
 
 Top ports
 ---------
@@ -221,9 +221,9 @@ Counts are per code word, so one beat can add two.
 Ingress
 -------
 
-A line is four beats with beat indices 0, 1, 2, 3 in that order. The destination is taken from beat 0 (``slice<k>_in_dest``). The partition counts beats itself. A beat whose index is not the one expected is counted in ``PROTOCOL_ERRORS`` and taken as the expected beat. After a core reset the partition discards beats until one with index 0 arrives.
+A line is four beats with beat indices 0, 1, 2, 3 in that order. The destination is taken from beat 0 (``slice<k>_in_dest``). The partition counts beats itself. A beat whose index is not the one expected is counted in ``PROTOCOL_ERRORS`` and taken as the expected beat. After a core reset the partition discards beats until one with index 0 arrives, and counts nothing for them.
 
-A line whose copy ID (header bits 4:0, in beat 0) is ``OPEN_COPIES`` or more is discarded whole at ingress, never leaves the partition, and is counted in ``PROTOCOL_ERRORS``.
+A line whose copy ID (header bits 4:0, in beat 0) is ``OPEN_COPIES`` or more is discarded whole at ingress, never leaves the partition, and is counted in ``PROTOCOL_ERRORS``. Its code words are not counted in ``CORRECTED`` or ``UNCORRECTABLE``.
 
 A source sends beats to the crossbar in the order it takes them, so lines from one slice leave it in order. A line holds its destination in the crossbar from beat 0 to beat 3, including any cycles in which the slice pauses mid-line.
 
@@ -243,7 +243,7 @@ A line is dropped, never filled, and retired without being counted when:
      - dropped when its last beat is written, counted in ``DROPPED``
    * - same copy and sequence as a line already waiting at this slice (duplicate)
      - the later line is dropped and counted in ``DROPPED``
-   * - its copy is cleared while it waits, or in the cycle its last beat is written
+   * - its copy is cleared before egress takes the line (egress holds up to four lines, the one being filled among them), or in the cycle its last beat is written
      - dropped and counted in ``DROPPED``
 
 A line whose header word fails its parity check when read for egress is not filled. It is retired as counted and marks its copy as failed, so the copy completes and ``hub_done_error`` is set. It is counted in ``PARITY_ERRORS``. The copy, sequence and source of each waiting line are held in flops, so a damaged header word cannot misdirect its credit.
@@ -273,7 +273,7 @@ Copy opens and completion
 
 ``hub_done`` offers completed copies in a free order. A copy is reported exactly once for each open.
 
-A copy whose counted lines exceed its total, which only a hub that breaks the rules of the next section can cause, is never reported and stays open until a core reset. ``OPEN_MASK`` shows it.
+A copy whose count passes its total without equalling it, which only a hub that breaks the rules of the next section can cause, is never reported and stays open until a core reset. ``OPEN_MASK`` shows it.
 
 
 Rules for the slices and the hub
@@ -324,7 +324,7 @@ A frame is seven bytes with ``valid`` high, and frames are separated by at least
 
 A node that receives a frame with hop count 0 and an operation other than none is its target. It writes its status into byte 2, sets the hop count to 15, and for a fetch puts the data into bytes 3 to 6. A node passes a frame with hop count 15 unchanged, and decrements any other hop count. Frames with operation none pass unchanged.
 
-Reads are split. A read frame starts the access, and a later fetch frame returns its outcome. A write frame starts a write, and a later fetch returns its outcome too. The fetch that follows a read or write gets status 1 with the data once the access has finished. A fetch sent at least 8 ring cycles after the end of the read or write frame finds the access finished when no core reset intervenes.
+Reads are split. A read frame starts the access, and a later fetch frame returns its outcome. A write frame starts a write, and a later fetch returns its outcome too. The fetch that follows a read or write gets status 1 with the data once the access has finished. A fetch whose first byte follows the last byte of the read or write frame by 8 ring cycles or more finds the access finished when no core reset intervenes. A read or write frame after a finished access whose outcome was not fetched is taken, and that outcome is lost.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,7 @@ After a ring reset, a node starts no access until its previous handshake has end
 Registers
 ---------
 
-Registers are 32 bits, in the core domain, and cleared by a core reset. From release 1.3.1 the error and stall counters stop at 0xFFFF_FFFF, and further events leave them there until a core reset. An event that adds two in one cycle is cut to the room left, so a count never passes 0xFFFF_FFFF. ``LINES_IN``, ``LINES_OUT``, ``COPIES_OPENED`` and ``COPIES_DONE`` wrap from 0xFFFF_FFFF to 0, so the difference of two reads is right across a wrap. The tables give each counter's end.
+Registers are 32 bits, in the core domain, and cleared by a core reset. From release 1.3.1 the error and stall counters stop at 0xFFFF_FFFF, and further events leave them there until a core reset. An event that adds two in one cycle is cut to the room left, so a count never passes 0xFFFF_FFFF. ``LINES_IN``, ``LINES_OUT``, ``COPIES_OPENED`` and ``COPIES_DONE`` wrap from 0xFFFF_FFFF to 0, so the difference of two reads is right across a wrap. The tables give each counter's end. A write to a read-only register does nothing, and its fetch returns status 1 with data 0. Ingress counts a beat's events when it sends the beat to the crossbar, which can wait for a credit.
 
 Partition node (hops 1 to 8):
 
@@ -403,7 +403,7 @@ Partition node (hops 1 to 8):
    * - 0x09
      - ``STALL_CYCLES``
      - RO
-     - cycles since the last line release while any line waits, 0 when none waits. Stops at 0xFFFF_FFFF.
+     - cycles since the last line release or the last cycle with no line held, while any line is held, 0 when none is held. Stops at 0xFFFF_FFFF.
    * - 0x0A
      - ``WAITING``
      - RO
@@ -441,7 +441,7 @@ Top node (hop 0):
    * - 0x05
      - ``OPEN_MASK``
      - RO
-     - bit ``c`` set while copy ``c`` is open
+     - bit ``c`` set from the open of copy ``c`` until the hub takes its ``hub_done``
    * - 0x06
      - ``FAILED_COPIES``
      - RO
@@ -591,7 +591,7 @@ A beat registered at ingress is written into the destination's data macro six cy
 Resets
 ------
 
-Both resets are asserted together at power-up, with both clocks running, for at least 16 cycles of their own clock. Each is synchronized to its clock inside the top, then reaches every partition and the top's own logic in the same cycle.
+Both resets are asserted together at power-up, with both clocks running, for at least 16 cycles of their own clock. A reset asserted alone is held for at least 4 cycles of its own clock. Each is synchronized to its clock inside the top, then reaches every partition and the top's own logic in the same cycle.
 
 A core reset alone drops every line in the forwarder, returns every credit, forgets every open copy without a ``hub_done``, and clears the core registers. Ingress then discards beats until one with index 0, and egress starts every line at index 0. The ring keeps running.
 
@@ -614,7 +614,7 @@ Same-cycle events
    * - check-bit writes of one slot
      - one lane a beat under mask, on different cycles
    * - retire and clear of one copy
-     - the retire is counted if it is not a drop, and the clear drops the copy's waiting lines
+     - the retire is counted if it is not a drop, and the clear drops the copy's lines that egress has not taken (egress holds up to four lines, the one being filled among them)
    * - a line's last beat written in the cycle its copy is cleared
      - the line is dropped
    * - ring access during a core reset

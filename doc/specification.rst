@@ -261,7 +261,7 @@ Under that rule we take the oldest line, in the hub's issue order, that has not 
 
 The argument needs one more thing of the slices. A slice must accept every offered fill within a bounded time, even while its own ingress port is held off indefinitely. Suppose instead that slices ``d`` and ``e`` each take a fill only after presenting their next copy read. The head line at ``d`` waits for a credit for ``e``, whose share is held by lines waiting at ``e``'s egress. Slice ``e`` takes no fill because its own head line waits for a credit for ``d``, held by lines waiting at ``d``'s egress, and neither side can move. One slice that copies to itself deadlocks alone in the same way. The interface note states the rule (section Rules for the slices and the hub), and the bench's slice models accept fills independently of their ingress.
 
-A slice or hub that breaks the ordering rule can stall the forwarder. A missing sequence stalls its copy at that slice, and with it every source whose share of that slice fills up, until a core reset. The ring's ``STALL_CYCLES`` register shows how long the destination has released nothing while a line waits.
+A slice or hub that breaks the ordering rule can stall the forwarder. A missing sequence stalls its copy at that slice, and with it every source whose share of that slice fills up, until a core reset. The ring's ``STALL_CYCLES`` register shows how long the destination has released nothing while a line is held.
 
 A slice that pauses in the middle of a line keeps its destination's grant for that time, since a line holds its destination from beat 0 to beat 3. Other sources for that destination wait.
 
@@ -279,7 +279,7 @@ Errors
 
 A single-bit error in a beat is corrected at the source and counted in ``CORRECTED``. A double-bit error is passed on and counted in ``UNCORRECTABLE``. A beat with an unexpected index, and a line with a copy ID of ``OPEN_COPIES`` or more, are counted in ``PROTOCOL_ERRORS``, and the bad line is discarded whole at ingress.
 
-Stale and duplicate lines are dropped when their last beat is written, and a clear drops every waiting line of its copy. The outcomes of opens with a bad or open copy ID, of lines filled before their open, and of a line total of zero (which cannot be expressed) are given in the interface note, section Copy opens and completion.
+Stale and duplicate lines are dropped when their last beat is written, and a clear drops every line of its copy that egress has not taken (egress holds up to four lines, the one being filled among them). The outcomes of opens with a bad or open copy ID, of lines filled before their open, and of a line total of zero (which cannot be expressed) are given in the interface note, section Copy opens and completion.
 
 A header word that fails its parity check when it is read for egress has the following outcome:
 
@@ -320,7 +320,7 @@ From release 1.3.1 the error and stall counters stop at 0xFFFF_FFFF instead of w
 
 The line and copy counters keep wrapping, because software reads them as the difference of two reads, which a wrap leaves correct.
 
-``CORRECTED``, ``UNCORRECTABLE`` and ``PROTOCOL_ERRORS`` take a two-bit addend, so their adder can be asked for up to three in one cycle. The addend is cut to the room left, and the count stops exactly at 0xFFFF_FFFF and never passes it. The ports make at most two such events in a cycle: the two code words of one beat, or an unexpected index on beat 0 of a line whose copy ID is bad. A core reset clears every counter as before, and ``STALL_CYCLES`` also returns to 0 at the next release or when no line waits.
+``CORRECTED``, ``UNCORRECTABLE`` and ``PROTOCOL_ERRORS`` take a two-bit addend, so their adder can be asked for up to three in one cycle. The addend is cut to the room left, and the count stops exactly at 0xFFFF_FFFF and never passes it. The ports make at most two such events in a cycle: the two code words of one beat, or an unexpected index on beat 0 of a line whose copy ID is bad. A core reset clears every counter as before, and ``STALL_CYCLES`` also returns to 0 at the next release or when no line is held.
 
 Resets
 ------

@@ -103,7 +103,7 @@ The ``latency`` case is not a sign-off run. It sends four lines from every sourc
 Ring reset length
 -----------------
 
-The interface note (Resets) holds ``ring_rst_n`` low for at least 16 ring cycles. Each bench takes the length of its ring resets from one parameter, ``RING_RESET_CYCLES`` (16), and counts the ``ring_clk`` edges at which ``ring_rst_n`` is sampled low. When ``ring_rst_n`` rises after fewer, the sign-off bench and the header parity bench fail the run, and the four-state benches end with FOURSTATE FAIL. Up to 4a7c56f the sign-off bench held its power-up ring reset for 6 ring cycles, and ``ring_reset`` applied ring resets of 6, 1 and 3 cycles. The header parity bench released the ring reset with the core reset, after about 9 ring cycles. The four-state benches already held theirs for 16 to 20 cycles.
+The interface note (Resets) asks for both resets to be held for at least 16 cycles of their own clock at power-up, and for a reset asserted alone to be held for at least 4. Every ring reset of the benches lasts 16 ring cycles, the benches' own choice above that minimum. Each bench takes the length of its ring resets from one parameter, ``RING_RESET_CYCLES`` (16), and counts the ``ring_clk`` edges at which ``ring_rst_n`` is sampled low. When ``ring_rst_n`` rises after fewer, the sign-off bench and the header parity bench fail the run, and the four-state benches end with FOURSTATE FAIL. Up to 4a7c56f the sign-off bench held its power-up ring reset for 6 ring cycles, and ``ring_reset`` applied ring resets of 6, 1 and 3 cycles. The header parity bench released the ring reset with the core reset, after about 9 ring cycles. The four-state benches already held theirs for 16 to 20 cycles.
 
 The sign-off bench takes ``+ring_reset_cycles=N`` to shorten every ring reset, and a run must then fail. At 4a52581, from the repository's root:
 
@@ -318,7 +318,7 @@ Design review findings
    * - R4
      - ``protocol`` (duplicate, completion, reuse of the ID, egress data, the share back to eight)
    * - R5
-     - ``reset_sweep`` (core reset across a ring access) and ``ring_reset`` (ring resets of 16 cycles started around the acknowledge, then an access at once). The finding's one-cycle ring reset is below the interface's minimum and is no longer run (section Not covered).
+     - ``reset_sweep`` (core reset across a ring access) and ``ring_reset`` (ring resets of 16 cycles started around the acknowledge, then an access at once). The finding's one-cycle ring reset is below the interface's minimum of 4 ring cycles for a reset alone and is no longer run (section Not covered).
    * - R6, R7, R10, R11
      - not the bench: floorplan, routing and power checks
    * - R8
@@ -361,7 +361,7 @@ Not covered
 * Unknown values: the runs are two-state. Gate-level runs from random and all-ones starts are made by sign-off.
 * Other values of ``OPEN_COPIES`` than 16, other clock periods, and ring frames that break the format.
 * Latency under contention. The latency table is measured without it.
-* Ring resets shorter than the interface's minimum of 16 ring cycles. Up to 4a7c56f ``ring_reset`` applied one-cycle ring resets around the acknowledge, the failing case of design review finding R5. After 16 ring cycles the core side has long dropped its acknowledge, which takes about three ring cycles from the reset, so we expect that no run now reaches a node that holds off a new access after a ring reset until its previous handshake ends. This was not measured.
+* Ring resets shorter than the benches' own 16 ring cycles: none of 4 to 15 cycles, which the interface allows for a ring reset alone, and none below its minimum of 4. Up to 4a7c56f ``ring_reset`` applied one-cycle ring resets around the acknowledge, the failing case of design review finding R5. After 16 ring cycles the core side has long dropped its acknowledge, which takes about three ring cycles from the reset, so we expect that no run now reaches a node that holds off a new access after a ring reset until its previous handshake ends. This was not measured.
 
 Equivalence
 -----------
