@@ -1,6 +1,6 @@
 # ECO ON A ROUTED LEVEL
-# make eco LEVEL=xcf_partition ECO_CHANGE=FILE ECO_BUILD=FOLDER applies a
-# metal-only change to the level's routed database in a session of the
+# make eco LEVEL=xcf_partition ECO_CHANGE="FILE ..." ECO_BUILD=FOLDER applies a
+# change (the files in order, read as one) to the level's routed database in a session of the
 # router, and writes the database, DEF, netlist, SPEF, GDS and reports/eco.rpt
 # into ECO_BUILD. The level's own build folder is only read. The top's wires
 # are extracted by the open OpenROAD, as in its own flow, and its timing after
@@ -45,7 +45,7 @@ endif
 
 # $(call eco_session,SCRIPT,LOG[,ENV]) runs one session of the router on the
 # change, which prints the refusal or the log's tail when it fails
-eco_session = $(eco_env) ECO_LEVEL=$(LEVEL) ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_BUILD=$(abspath $(ECO_BUILD)) \
+eco_session = $(eco_env) ECO_LEVEL=$(LEVEL) ECO_CHANGE=$(abspath $(ECO_BUILD))/change.eco ECO_BUILD=$(abspath $(ECO_BUILD)) \
   ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_DATABASE=$(ECO_DATABASE) ECO_SPARES='$(ECO_SPARES)' \
   ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_MODE=$(ECO_MODE) ECO_FILLERS='$(ECO_FILLERS)' \
   $(if $(ECO_WIRES),ECO_WIRES=$(abspath $(ECO_WIRES))) $(3) \
@@ -56,11 +56,12 @@ eco_session = $(eco_env) ECO_LEVEL=$(LEVEL) ECO_CHANGE=$(abspath $(ECO_CHANGE)) 
 # would start the level's own flow.
 .PHONY: eco
 eco:
-	@test -n "$(ECO_CHANGE)" || { echo "eco: give the change as ECO_CHANGE=FILE"; exit 1; }
+	@test -n "$(ECO_CHANGE)" || { echo "eco: give the change as ECO_CHANGE=FILE [FILE ...]"; exit 1; }
 	@for file in $(ECO_CHANGE) $(ECO_START) $(ECO_START_SPEF); do \
 	  test -f $$file || { echo "eco: no $$file"; exit 1; }; done
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@rm -f $(ECO_BUILD)/$(ECO_DATABASE).odb $(ECO_BUILD)/final.* $(ECO_BUILD)/reports/eco.*
+	@cat $(ECO_CHANGE) > $(ECO_BUILD)/change.eco
 	@echo "eco $(LEVEL): $(ECO_CHANGE) on $(ECO_START)"
 	@$(call eco_session,eco,eco)
 	@test -s $(ECO_BUILD)/$(ECO_DATABASE).odb && test -s $(ECO_BUILD)/final.def \

@@ -190,7 +190,7 @@ $(PARTITION_BUILD)/6_1_eco.sha: flow-force $(RELEASE_BASE_DONE) $(PARTITION_BUIL
 $(PARTITION_ECO_BUILD)/final.odb: $(PARTITION_BUILD)/6_1_eco.sha
 	@mkdir -p $(PARTITION_BUILD)/logs
 	@$(MAKE) --no-print-directory -C $(ROOT) eco LEVEL=xcf_partition ECO_MODE=$(PARTITION_ECO_MODE) \
-	  ECO_CHANGE=$(PARTITION_ECO_CHANGE) ECO_BUILD=$(PARTITION_ECO_BUILD) \
+	  ECO_CHANGE="$(PARTITION_ECO_CHANGE)" ECO_BUILD=$(PARTITION_ECO_BUILD) \
 	  ECO_START=$(BASE_PARTITION)/final.odb ECO_START_SPEF=$(BASE_PARTITION)/final.spef > $(PARTITION_BUILD)/logs/6_1_eco.out 2>&1 \
 	  || { tail -20 $(PARTITION_BUILD)/logs/6_1_eco.out; exit 1; }
 	@grep -A3 "^timing" $(PARTITION_ECO_BUILD)/reports/eco.rpt
