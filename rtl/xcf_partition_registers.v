@@ -89,6 +89,7 @@ module xcf_partition_registers (
             dropped <= saturating_add(dropped, {1'b0, line_dropped});
             protocol_error_count <= saturating_add(protocol_error_count, protocol_errors);
             parity_error_count <= saturating_add(parity_error_count, {1'b0, parity_error});
+            // STALL_CYCLES runs while a line is held and none is released.
             if (!any_waiting || line_released)
                 stall_cycles <= 32'd0;
             else

@@ -41,7 +41,7 @@ module xcf_scoreboard #(
 
     // status
     output reg         released,
-    output reg         any_waiting,
+    output reg         any_waiting,      // a line is held in the buffer: held_lines above 0
     output reg  [6:0]  held_lines
 );
 
@@ -257,6 +257,12 @@ module xcf_scoreboard #(
     wire [SLOTS-1:0] pending_set = drop_set | filled_load | failed_load;
     wire             any_pending = |retire_pending;
 
+    // HELD LINES
+    // A line is held from its tag write to its retire, so the count includes
+    // the up to four lines that egress has taken and not yet filled.
+    // any_waiting is high while the count is above 0 (WAITING).
+    wire [6:0] held_lines_next = held_lines + {6'd0, tag_valid} - {6'd0, any_pending};
+
     always @(posedge clk) begin
         if (!reset_n) begin
             waiting <= {SLOTS{1'b0}};
@@ -289,8 +295,8 @@ module xcf_scoreboard #(
             retire_drop <= picked_drop;
             retire_error <= picked_error;
             released <= commit;
-            any_waiting <= |waiting;
-            held_lines <= held_lines + {6'd0, tag_valid} - {6'd0, any_pending};
+            any_waiting <= |held_lines_next;
+            held_lines <= held_lines_next;
         end
     end
 
