@@ -631,7 +631,7 @@ One self-checking top-level testbench, written from this document and the interf
    * - ``copies``
      - back-to-back copies, copy ID reuse, copies of 1 and 4,096 lines, exactly 512 lines to one slice from an unaligned start
    * - ``backpressure``
-     - egress ready and ingress valid held off at random, then one slice's ingress held off while its fills go on
+     - egress ready and ingress valid held off at random, then one slice's ingress held off while its fills go on, and one to five lines held at slices whose fills are held off, with ``WAITING`` and a growing ``STALL_CYCLES``
    * - ``protocol``
      - bad copy ID, stale and duplicate lines, a duplicate followed by completion and reuse of its ID, bad opens
    * - ``core_reset``

@@ -80,7 +80,7 @@ Each run is started from an initial block of its own, which waits for the common
    * - ``copies``
      - One source streams 100 lines to an idle slice, and ingress and egress each move 400 beats in 400 cycles. Ten back-to-back copies that reuse one ID as soon as its ``hub_done`` is taken, 24 copies of one line, a copy of 4,096 lines (512 to each slice, from all sources) and a copy of exactly 512 lines to one slice from an unaligned address.
    * - ``backpressure``
-     - 900 random lines with fill ready, ``hub_done_ready``, ingress gaps and pauses between beats all at random. Then slice 3's ingress is held off for the whole of 240 lines to slice 3, and its fills must go on. Last, slice 2 copies 24 lines to itself while slices 5 and 6 copy 24 lines each to each other. Their fills are held off until each source's share of its destination is full (``WAITING`` of slices 2, 5 and 6 must read 8) and its ingress has stalled behind it. Each of the three slices then holds its ingress off for 2,000 cycles and takes its fills again. Every line it had started before the hold, at least nine each, must fill during the hold, no copy may complete during it, and every copy completes once the ingress is let go.
+     - 900 random lines with fill ready, ``hub_done_ready``, ingress gaps and pauses between beats all at random. Then slice 3's ingress is held off for the whole of 240 lines to slice 3, and its fills must go on. Last, slice 2 copies 24 lines to itself while slices 5 and 6 copy 24 lines each to each other. Their fills are held off until each source's share of its destination is full (``WAITING`` of slices 2, 5 and 6 must read 8) and its ingress has stalled behind it. Each of the three slices then holds its ingress off for 2,000 cycles and takes its fills again. Every line it had started before the hold, at least nine each, must fill during the hold, no copy may complete during it, and every copy completes once the ingress is let go. Then slice 2 sends one to five lines of one copy to slices 5, 6, 7, 0 and 1, whose fills are held off. Egress takes up to four of them ahead of the fill, so at the first four of these slices no held line waits in the scoreboard. ``WAITING`` of each slice must read its held count, and ``STALL_CYCLES`` must be above zero and grow by at least 1,000 between two reads 1,000 cycles apart, and read 0 at slices 2, 3 and 4. Once the fills are let go, both read 0 at every slice.
    * - ``protocol``
      - The model's steps: bad copy IDs at ingress (16, 23 and 31), bad opens and an open of an open copy, a duplicate while the original waits, a stale line, completion and reuse of the ID with the new line 3 checked, the share of a source back to eight after the duplicate (eight lines pass a blocked egress and a ninth holds back the line behind it), duplicates from a second source, beats with the wrong index, a line filled before its open, a missing sequence with ``WAITING`` and a growing ``STALL_CYCLES``, and two sources sharing one copy. Every register of every node against the model. Last, every slice sends 4,096 lines of copy 31 with every beat index 0, which adds four protocol errors a line, and ``PROTOCOL_ERRORS`` must read past 16,384 (bit 14) at every node.
    * - ``core_reset``

@@ -2037,6 +2037,7 @@ module xcf_tb;
         source_pause_pct = 0;
         check_registers();
         test_held_copies();
+        test_held_fills();
     endtask
 
     // Slice 2 copies to itself, and slices 5 and 6 copy to each other. With their fills held
@@ -2106,6 +2107,76 @@ module xcf_tb;
             if (copy_busy[copy[k]])
                 fail($sformatf("copy %0d from slice%0d to slice%0d did not complete after the hold", copy[k], source[k], dest[k]));
         check_registers();
+    endtask
+
+    // one register of every partition, added to the next batch
+    task automatic batch_partitions(input int address);
+        for (int hop = 1; hop < NODES; hop++) begin
+            batch_hop.push_back(hop);
+            batch_address.push_back(address);
+        end
+    endtask
+
+    // Slice 2 sends one to five lines of one copy to slices 5, 6, 7, 0 and 1, whose fills are
+    // held off. Egress takes up to four lines ahead of the fill, so up to four held lines no
+    // longer wait in the scoreboard, and STALL_CYCLES must count for them all the same.
+    // Slices 2, 3 and 4 hold nothing and must read 0.
+    task automatic test_held_fills();
+        int          held  [SLICES] = '{4, 5, 0, 0, 0, 1, 2, 3};
+        int          sent  [$];
+        logic [31:0] first [SLICES];
+        logic [31:0] value;
+        string       lines [SLICES];
+        phase("one to five lines held at slices 5, 6, 7, 0 and 1, fills held off");
+        wait_copy_free(0);
+        open_copy(0, 15);
+        for (int d = 0; d < SLICES; d++) begin
+            lines[d] = held[d] == 1 ? "1 line" : $sformatf("%0d lines", held[d]);
+            if (held[d] > 0)
+                sink_block[d] = 1'b1;
+            for (int i = 0; i < held[d]; i++) begin
+                sent.push_back(issue_line(2, d, 0, random_address(), 0));
+                send_line(sent[sent.size() - 1]);
+            end
+        end
+        wait_lines_sent(sent);
+        wait_cycles(150);
+
+        // two reads 1,000 cycles apart
+        batch_partitions(REG_STALL_CYCLES);
+        batch_partitions(REG_WAITING);
+        read_batch();
+        for (int d = 0; d < SLICES; d++) begin
+            first[d] = batch_value[d];
+            if (batch_value[SLICES + d] !== 32'(held[d]))
+                fail($sformatf("WAITING of slice%0d reads %0d with %s held", d, batch_value[SLICES + d], lines[d]));
+        end
+        wait_cycles(1000);
+        batch_partitions(REG_STALL_CYCLES);
+        read_batch();
+        for (int d = 0; d < SLICES; d++) begin
+            value = batch_value[d];
+            if (held[d] > 0 && (first[d] == 0 || value < first[d] + 1000))
+                fail($sformatf("STALL_CYCLES of slice%0d read %0d, then %0d 1,000 cycles later, with %s held",
+                               d, first[d], value, lines[d]));
+            if (held[d] == 0 && (first[d] != 0 || value != 0))
+                fail($sformatf("STALL_CYCLES of slice%0d read %0d, then %0d, with no line held", d, first[d], value));
+        end
+
+        // fills let go
+        phase("fills of slices 5, 6, 7, 0 and 1 let go");
+        for (int d = 0; d < SLICES; d++)
+            sink_block[d] = 1'b0;
+        settle();
+        batch_partitions(REG_STALL_CYCLES);
+        batch_partitions(REG_WAITING);
+        read_batch();
+        for (int d = 0; d < SLICES; d++) begin
+            if (batch_value[d] !== 32'd0)
+                fail($sformatf("STALL_CYCLES of slice%0d reads %0d after its held lines were filled", d, batch_value[d]));
+            if (batch_value[SLICES + d] !== 32'd0)
+                fail($sformatf("WAITING of slice%0d reads %0d after its held lines were filled", d, batch_value[SLICES + d]));
+        end
     endtask
 
     // steps from the model's protocol case file
