@@ -82,14 +82,15 @@ scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.u_access.status_q", "u_ring_node.u_access.data_q"]
 reason = "held words of the handshake: loaded before the request rises or with the acknowledge, and read only behind the other side's synchronized level"
 
-# RELEASE 1.3.1 AGAINST RELEASE 1.3
+# RELEASE 1.3.2 AGAINST RELEASE 1.3
 # The start is release 1.3's final layout, built from its own commit by
-# flow/release.mk. The change adds cells in an incremental placement, so
-# placement and base layers are not kept (README, section Release 1.3.1).
+# flow/release.mk. The changes of releases 1.3.1 and 1.3.2 add cells in an
+# incremental placement, so placement and base layers are not kept (README,
+# section Release 1.3.2).
 [frozen]
 start = "build/release-1.3/tree/build/xcf_partition/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.3.1 makes the saturating counters on release 1.3's layout; release 1.3's spares could not carry them, so new cells were placed incrementally"
+reason = "release 1.3.2 makes the saturating counters of release 1.3.1 and the stall count over held lines on release 1.3's layout; release 1.3's spares could not carry the counters, so new cells were placed incrementally"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0, fakeregfile_64x64 = 2.0 }

@@ -75,11 +75,12 @@ built = "build/xcf_top/views/xcf_top.typical.lib"
 committed = "views/xcf_top/xcf_top.ff.lib"
 built = "build/xcf_top/views/xcf_top.fast.lib"
 
-# RELEASE 1.3.1 AGAINST RELEASE 1.3
+# RELEASES 1.3.1 AND 1.3.2 AGAINST RELEASE 1.3
 # The start is release 1.3's final layout, built from its own commit by
-# flow/release.mk. The change adds cells in an incremental placement, which
-# moves no cell of the start, so placement is kept and the base layers are
-# not (README, section Release 1.3.1).
+# flow/release.mk. The change of release 1.3.1 adds cells in an incremental
+# placement, which moves no cell of the start, so placement is kept and the
+# base layers are not (README, section Release 1.3.1). Release 1.3.2 changes
+# no cell of the top.
 [frozen]
 start = "build/release-1.3/tree/build/xcf_top/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
