@@ -2,19 +2,19 @@ name,figure,value
 xcf_partition,bench_cycles,8265
 xcf_partition,bench_hashed_throughput_gbps,89.22
 xcf_partition,bench_throughput_gbps,144.14
-xcf_partition,cell_area_um2,3546.29
+xcf_partition,cell_area_um2,3551.53
 xcf_partition,core_area_um2,9130.91
 xcf_partition,die_area_um2,9556.88
 xcf_partition,excepted_endpoints,206
 xcf_partition,exceptions,12
-xcf_partition,hold_slack_ns,0.008523
+xcf_partition,hold_slack_ns,0.008293
 xcf_partition,max_delays_ns,0.888
 xcf_partition,period_ns,0.888
-xcf_partition,power_mw,36.4827
-xcf_partition,setup_slack_ns,0.011077
-xcf_partition,synth_cells,20753
+xcf_partition,power_mw,36.5036
+xcf_partition,setup_slack_ns,0.01327
+xcf_partition,synth_cells,20121
 xcf_partition,timed_endpoints,15864
-xcf_partition,wire_length_um,230185
+xcf_partition,wire_length_um,230697
 xcf_top,bench_cycles,8265
 xcf_top,bench_hashed_throughput_gbps,89.22
 xcf_top,bench_throughput_gbps,144.14
