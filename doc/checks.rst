@@ -33,7 +33,7 @@ Every check fails when an input is missing, when a line it reads cannot be parse
      - the ECO stage refuses six changes that are not metal-only, before any edit, and in its incremental placement a new cell without a place
      - tests/cases/flow/eco/, on build/xcf_partition/final.odb
    * - ``make check-eco-change``
-     - each level's committed change (eco/) is what scripts/eco_counters.py writes from release 1.3's final DEF, whose patched cones it evaluates against the release 1.3.1 register function
+     - each level's committed change (eco/) is what scripts/eco_counters.py writes from release 1.3's final DEF, whose patched cones it evaluates against the release 1.3.1 register function, and the partition's stall count change is what scripts/eco_stall.py writes from the same DEF
      - build/release-1.3, built from commit ae76a51
    * - ``make eco-report``
      - gathers each level's change report, the ECO stage's report and the shapes changed on each metal and via layer against release 1.3 (scripts/layer_changes.py); fails on a missing or unread report
@@ -361,5 +361,7 @@ Release 1.3.1
 -------------
 
 The change of release 1.3.1 is written by scripts/eco_counters.py from release 1.3's routed DEF (runs/034_release_1_3_1_metal_attempts.rst). ``make check-eco-change`` writes it again from the DEF of release 1.3's own build and compares it with eco/ byte for byte. Before it writes anything, the script evaluates each counter's cone with the change against the release 1.3.1 register function, and the cone without it against release 1.3's, on 4,096 vectors that hold every count from 0xFFFF_FFF8 up. ``make check-eco-script-cases`` sees it fail on a DEF without ``u_top_registers.failed_copies[7]`` (``found bits [0, ..., 6, 8, ...], not 0 to 31``) and with the full flag inverted by its ``--fault`` option (4,022 of 4,096 vectors differ; the vectors follow a fixed seed for each counter), and sees scripts/layer_changes.py fail on a DEF without routing.
+
+The partition's change of release 1.3.2, eco/xcf_partition_stall.eco, is written by scripts/eco_stall.py from the same DEF, and ``make check-eco-change`` compares it with eco/ in the same way. Before it writes anything, the script evaluates the seven ``held_lines`` D cones and its three new gates on 4,096 random vectors of their 139 starts and stops if the new D of ``any_waiting`` differs from the OR of the ``held_lines`` D values. On the main build of 8ac2457 it matched on all 4,096 vectors, 2,001 of them with a line held. ``make check-eco-script-cases`` sees it fail on a DEF without ``u_scoreboard.held_lines[5]`` (``found bits [0, 1, 2, 3, 4, 6], not 0 to 6``) and with its ``--fault`` option, which builds the tree from NAND and NOR gates of the wrong kind (1,984 of 4,096 vectors differ). The ECO stage reads both partition change files, in the order of flow/release.mk, as one change.
 
 ``make saturation-sim`` builds the bench with ``XCF_DEPOSIT`` on the RTL, and with ``XCF_DEPOSIT_NETLISTS`` on the top's final netlist and the partition's final netlist in its eight places, on the scan simulation's cell models. On the netlists the deposits write each counter flop's state, in tasks that scripts/saturation_deposits.py writes from the register names that both netlists keep. The run must pass in both builds. ``make check-saturation-cases`` builds it on release 1.3's netlists, where it must fail. On the build of 5c744ea both saturation runs passed with 7,719 cycles, and on release 1.3's netlists the run failed with 16 errors, the first ``ERROR CORRECTED of hop 1 reads 0000000e, expected ffffffff``.

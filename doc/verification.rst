@@ -728,6 +728,34 @@ Sign-off's gate-level check ran the changed bench, whose twelve runs include the
 
 None of these runs takes a counter near its end, so they show that the bench still passes on gates and say nothing of saturation.
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 makes ``STALL_CYCLES`` count while any line is held in the buffer, as ``WAITING`` counts them (doc/interface.rst, section Registers). Before it the count ran only while a line waited in the scoreboard. Egress takes up to four lines ahead of the fill, so with one to four lines held behind a fill that is not taken, ``WAITING`` read 1 to 4 and ``STALL_CYCLES`` read 0.
+
+``backpressure`` ends with the held-fill case of section Runs. Slice 2 sends 4, 5, 1, 2 and 3 lines of copy 0 to slices 0, 1, 5, 6 and 7, whose fills are held off. The five-line slice is a control: its fifth line waits in the scoreboard, so it counts under either rule. The bench of ba6f940 on the RTL before the change (that of 5eb1578), with ``make sim-one TEST=backpressure SEED=4`` in a build folder of its own, failed at the four slices that hold one to four lines:
+
+.. code-block:: text
+
+   [16859.480 ns, cycle 18986] ERROR STALL_CYCLES of slice0 read 0, then 0 1,000 cycles later, with 4 lines held
+   [16859.480 ns, cycle 18986] ERROR STALL_CYCLES of slice5 read 0, then 0 1,000 cycles later, with 1 line held
+   [16859.480 ns, cycle 18986] ERROR STALL_CYCLES of slice6 read 0, then 0 1,000 cycles later, with 2 lines held
+   [16859.480 ns, cycle 18986] ERROR STALL_CYCLES of slice7 read 0, then 0 1,000 cycles later, with 3 lines held
+   test backpressure: 1244 lines, 4976 fill beats, 20331 cycles, 0 core and 0 ring resets
+   BENCH FAIL: 4 errors
+
+With the change, ``backpressure`` passed with seeds 4, 1 and 11 (20,331, 20,295 and 20,133 cycles), and ``make sim`` passed all twelve runs and the header parity bench. The run grew from 15,912 to 20,331 cycles.
+
+The case leaves these open:
+
+* a release while other lines stay held, which must return the count to 0: every release in the case comes before the first read;
+* the stop at 0xFFFF_FFFF with lines held only in egress; the saturation run holds its line in the scoreboard;
+* lines dropped or failing their header parity, which ``held_lines`` counts until their retire, so that they can run the count for a few cycles with no fill pending;
+* a core reset while the count runs on lines held only in egress;
+* 8 open copies: the bench runs with 16 only (section Not covered).
+
+Sign-off's mutant check of the partition in run 037 (a665d47) caught 28 of 30 in the draw over all modules (93.3%) and 19 of 20 in control logic (95%). The survivors are 7 and 16, as in release 1.3.1 (section Partition mutant check survivors), and control mutant 100: the reset term of slot 31's tag clock gate enable stuck at 0 (``tag_load[slot] | ~reset_n`` in the scoreboard). Slot 31's copy, sequence and source are then not cleared by a core reset. They are read only where the slot's waiting or retire bit is set, a tag write must set that bit first, and the same write loads all three fields, so we expect no port to show the mutant. No case was added for it, and this was not proven.
+
 Known misses
 ------------
 

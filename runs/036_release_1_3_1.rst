@@ -33,4 +33,4 @@ Every other check of the top passed, among them ``PASS lock 3 of 3``, ``PASS reb
 * the IR drops added: 0.32% + 0.79% = 1.11% on VDD and 0.31% + 0.81% = 1.12% on VSS, read from this run's sign-off reports;
 * scan shift (4 and 9 chains), the four-state runs, SLVT 2.1% and 6.3%, the bump list, the clock arrival report, the budget report and the cell kind report (1,160 and 394 hold buffers, no spare changed).
 
-Once 47 GB were freed (release 1.3's DRC draws, run 032's build, the clean build and the CI clone), the top's sign-off command of ``scripts/signoff.sh`` was started again on the same build at 09:08:31, ``signoff run signoff/xcf_top.toml -j 14 --release`` from the checkout's root. At 10:58 UTC, when this record was last written, the repeat had passed these checks, with none failed: lock, rebuilt, size, structure, design, equiv, rtl, bench, crossings, coverage, frozen, gatesim, mutants, lvs, drc, placement, grid, macros, power, parasitics, electrical, slack, corners, ir. Routing, clocks, constrained, exceptions, sdc, levels, goals and record had not ended, so release 1.3.1 is not recorded as signed off at the top.
+Once 47 GB were freed (release 1.3's DRC draws, run 032's build, the clean build and the CI clone), the top's sign-off command of ``scripts/signoff.sh`` was started again on the same build at 09:08:31, ``signoff run signoff/xcf_top.toml -j 14 --release`` from the checkout's root. At 10:58 UTC, when this record was last written, the repeat had passed these checks, with none failed: lock, rebuilt, size, structure, design, equiv, rtl, bench, crossings, coverage, frozen, gatesim, mutants, lvs, drc, placement, grid, macros, power, parasitics, electrical, slack, corners, ir. Routing, clocks, constrained, exceptions, sdc, levels, goals and record had not ended, so release 1.3.1 is not recorded as signed off at the top. The machine stopped before the repeat ended, and the build and its logs were lost with it. The run was not made again: release 1.3.2 (runs 037 and 038) changed the partition first, so release 1.3.1 stays signed off under the release bars at the partition only.

@@ -79,3 +79,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 035_release_1_3_1_record,2026-12-25,xcf_partition,signoff,11.1,0,8.5,,0,9130.9,56.7,25410,bcee3e5,"SIGNOFF PASS with the lock, rebuilt and frozen (5 of 5) checks passing and figures recorded; 298 new cells, 386 added, 69 removed, 254 resized, 208 moved against release 1.3; power 36.5 mW; 1160 hold buffers"
 035_release_1_3_1_record,2026-12-25,xcf_top,signoff,27.1,0,6.8,,0,137639.6,60.3,45599,bcee3e5,"SIGNOFF FAIL on grid and ir: the 94 new cells' supply pins on no net (fixed in bd46846, figures unchanged); frozen 5 of 5, 94 cells added, 0 removed, resized or moved; power 315.4 mW; flat +16.8 / +7.6"
 036_release_1_3_1,2026-12-25,xcf_partition,signoff,11.1,0,8.5,,0,9130.9,56.7,25410,93163eb,"SIGNOFF_RELEASE=1 make signoff from a clean checkout inside the tree: SIGNOFF PASS under the release bars with lock, rebuilt, frozen 5 of 5 and record 18 of 18; same GDS as run 035"
+037_release_1_3_2_record,2026-12-25,xcf_partition,eco,-106.3,,13.1,,0,9130.9,56.7,,8ac2457,"main build: both partition change files as one change on release 1.3's routed partition, before the repair; worst path the new D of u_scoreboard.any_waiting, +257.4 ps before the change"
+037_release_1_3_2_record,2026-12-25,xcf_partition,signoff,13.3,0,8.3,,0,9130.9,56.8,25410,a665d47,"signoff run --record on a clean checkout: SIGNOFF PASS with lock, rebuilt and frozen (5 of 5); 301 new cells, 346 added, 29 removed, 306 resized, 183 moved against release 1.3; power 36.5 mW; synthesized cells 20121"
