@@ -333,25 +333,31 @@ The state of each finding names the run that covers it and its result. The runs 
      - low
      - None yet. The repair is the flow's own stage 5_3 step, kept as it is so that its result follows the flow.
      - sign-off ``frozen`` figures
-     - open: 254 cells resized and 208 moved against release 1.3 (run 034).
+     - open: 254 cells resized and 208 moved against release 1.3 (run 034); with release 1.3.2's change as well, 306 resized, 183 moved and 29 removed (run 038).
    * - R53
      - The change files are written from release 1.3's routed DEF by a script, so an edit by hand, or a release 1.3 build that differs, would leave a change that nobody derived.
      - medium
-     - ``make check-eco-change`` writes each level's change again from the DEF of release 1.3's own build and fails where it differs from eco/. The script evaluates every patched cone against the release 1.3.1 register function before it writes, and sign-off's equiv and rtl checks prove the result.
+     - ``make check-eco-change`` writes each level's change, and the partition's stall count change, again from the DEF of release 1.3's own build and fails where one differs from eco/. The script evaluates every patched cone against the release 1.3.1 register function before it writes, and sign-off's equiv and rtl checks prove the result.
      - ``make check-eco-change``, ``make check-eco-script-cases``, sign-off ``equiv`` and ``rtl``
-     - pass on the main build (run 034) and in the record run (run 035); the script's cases fail as they must.
+     - pass on the main build (run 034), in the record run (run 035) and in the release run of release 1.3.2 (run 038), with the stall count change's file too; the scripts' cases fail as they must.
    * - R54
      - Each build of release 1.3.1 builds release 1.3 from its commit first, which needs the commit in the checkout's history and about six minutes more.
      - low
      - ``make release-base`` builds it once a commit, and CI places the changed RTL with the level's own flow (``RELEASE_ECO=0``), which needs no other commit.
      - the record and release runs from clean checkouts
-     - pass: run 035 built ae76a51 from its clean clone's history in about 5 minutes, with release 1.3's GDS byte for byte.
+     - pass: runs 035, 037 and 038 built ae76a51 from their clean clones' history in about 5 minutes, with release 1.3's GDS byte for byte.
    * - R55
      - The incremental placement created cells without joining their supply pins to VDD and VSS. The partition's repair stage ran ``global_connect`` afterwards, but nothing did at the top, so sign-off's grid check found 188 open supply pins and its IR check could not count the cells' current.
      - high
      - The ECO stage runs ``global_connect`` on the database's own rules once the fillers are in (bd46846).
      - sign-off ``grid`` and ``ir``
-     - fixed: the record run failed both at the top (run 035); on the main build after the fix, sign-off's grid and ir checks alone (``--only grid,ir``, their own output folder) passed 7 of 7 and 2 of 2, with 0.79% on VDD and 0.81% on VSS at the top. The release run (run 036) checks both.
+     - fixed: the record run failed both at the top (run 035); on the main build after the fix, sign-off's grid and ir checks alone (``--only grid,ir``, their own output folder) passed 7 of 7 and 2 of 2, with 0.79% on VDD and 0.81% on VSS at the top. Both passed at the top in run 036's first sign-off and in the release run of release 1.3.2 (run 038: grid 7 of 7, ir 2 of 2).
+   * - R56
+     - ``STALL_CYCLES`` was cleared whenever no scoreboard waiting bit was set. Egress takes up to four lines ahead of the fill, so with one to four lines held behind a fill that a slice does not take, ``WAITING`` read 1 to 4 and ``STALL_CYCLES`` read 0 for as long as the fill was held, and software could not see the stall that the interface promises to show.
+     - high
+     - Release 1.3.2: the scoreboard's ``any_waiting`` flop holds the OR of the next ``held_lines`` count (26c99f0), so the count runs while any line is held and none is released. The partition's layout takes it as a change of three new cells on release 1.3's layout after the counters of release 1.3.1 (eco/xcf_partition_stall.eco, scripts/eco_stall.py).
+     - ``backpressure`` (held-fill case), ``make check-eco-change``, sign-off ``equiv`` and ``rtl``
+     - fixed: the held-fill case failed with 4 errors on the RTL before the change and passes with it; both levels signed off under the release bars with the change, equiv and rtl at the partition among the checks (run 038).
 
 Lesser points
 -------------

@@ -6,7 +6,7 @@ The forwarder is handed to chip integration as one hardened top level, ``xcf_top
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.3.1 come from the record run at bcee3e5 (run 035), whose ``make handoff`` collected 27 views. The LEF and Liberty views of both levels are also committed under views/, and they equal the built ones byte for byte. Their SHA-256 checksums begin as follows, and runs/035_release_1_3_1_record.rst lists the rest.
+``make handoff`` builds every view from a clean checkout and collects it under build/handoff/, with a list of checksums (SHA256SUMS). The layout, timing and SDC views come from the final databases of both levels. It stops when a view is missing. The views of release 1.3.2 come from the release run at 1c6692d (run 038), whose ``make handoff`` collected 27 views. The LEF and Liberty views of both levels are also committed under views/, and they equal the built ones byte for byte. Their SHA-256 checksums begin as follows, and runs/038_release_1_3_2.rst lists the rest.
 
 .. list-table::
    :header-rows: 1
@@ -14,33 +14,33 @@ Deliverables
    * - view
      - SHA-256, first 16 digits
    * - ``xcf_partition/xcf_partition.gds``
-     - 4e3cb6b06c1de4b3
+     - a4b54370fdb97141
    * - ``xcf_top/xcf_top.gds``
-     - 86b1adce277f16f3
+     - def4ce31ef9ea27e
    * - ``xcf_partition/xcf_partition.lef``
      - 4ad722d0e5b8ac7e (release 1.3's)
    * - ``xcf_partition/xcf_partition.ss.lib``
-     - ede0fed9614f14eb
+     - bdba78153f942e99
    * - ``xcf_partition/xcf_partition.tt.lib``
-     - 2b6aaf8659fbee27
+     - 56f9438da0e28c22
    * - ``xcf_partition/xcf_partition.ff.lib``
-     - fc781883cb3bba5a
+     - 70ad9c6946109053
    * - ``xcf_top/xcf_top.lef``
      - 64b99abf09f1ebd8 (release 1.3's)
    * - ``xcf_top/xcf_top.ss.lib``
-     - 4cf97eda265635fd
+     - 20b9083f3d2b7a72
    * - ``xcf_top/xcf_top.tt.lib``
-     - 4e80ac76ec33cf41
+     - 9c5bf613421267ac
    * - ``xcf_top/xcf_top.ff.lib``
-     - bf97d57d66b50df4
+     - 68702d4484a57327
    * - ``xcf_partition/xcf_partition.v``
-     - c32863f4512fc84e
+     - ee4c3e215942460d
    * - ``xcf_top/xcf_top.v``
-     - 77f26650b12e32ce
+     - 77f26650b12e32ce (release 1.3.1's)
    * - ``xcf_partition/xcf_partition.spef``
-     - 3bbc7f422a6f9502
+     - 3f597d39d1ae4778
 
-Release 1.3's views (run 033, partition GDS 9ee26221..., top GDS 2191220c...) are superseded by release 1.3.1's, whose layouts carry the change. Release 1.3's LEF abstracts are release 1.3.1's unchanged. Release 1.2's views (run 029, partition GDS 2f7b6749..., top GDS 78e0dbb7...) are superseded by release 1.3's, whose partition has other cells and wires although its pins and outline are unchanged. The partition's LEF of release 1.2 differs from release 1.3's only in the writer's stamp on its first line. Release 1.1.1's views (run 022, top GDS 8341895f...) belong to release 1.1.1's layout and are superseded: a top built against them does not match release 1.2's partition. The partition's LEF is unchanged, since the outline and pins are. Release 1.1's views (run 019, top GDS 64371f2d...) are withdrawn, because the partition's Liberty views among them were timed with no wires (run 020). At SS they gave the slice outputs' clock to output up to 154 ps early and the slice inputs' hold arcs up to 85 ps high, so a top timed against them is wrong. Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
+Release 1.3.1's views (run 035, partition GDS 4e3cb6b0..., top GDS 86b1adce...) are superseded by release 1.3.2's: the partition's layout carries the stall count change, and the top's Liberty is timed against the new partition views. Release 1.3.1 was never signed off at the top under the release bars. Release 1.3's views (run 033, partition GDS 9ee26221..., top GDS 2191220c...) are superseded by release 1.3.1's, whose layouts carry the counters. Release 1.3's LEF abstracts are those of releases 1.3.1 and 1.3.2 unchanged. Release 1.2's views (run 029, partition GDS 2f7b6749..., top GDS 78e0dbb7...) are superseded by release 1.3's, whose partition has other cells and wires although its pins and outline are unchanged. The partition's LEF of release 1.2 differs from release 1.3's only in the writer's stamp on its first line. Release 1.1.1's views (run 022, top GDS 8341895f...) belong to release 1.1.1's layout and are superseded: a top built against them does not match release 1.2's partition. The partition's LEF is unchanged, since the outline and pins are. Release 1.1's views (run 019, top GDS 64371f2d...) are withdrawn, because the partition's Liberty views among them were timed with no wires (run 020). At SS they gave the slice outputs' clock to output up to 154 ps early and the slice inputs' hold arcs up to 85 ps high, so a top timed against them is wrong. Those of release 1.0 are the layouts of run 011 (the top's GDS 247e907a...).
 
 .. list-table::
    :header-rows: 1
@@ -226,10 +226,21 @@ For integration:
 * Both levels' GDS, netlists, SPEF and Liberty views are new. Both LEF abstracts are byte for byte release 1.3's, since the outline and pins are unchanged; a chiplet floorplan made with release 1.3's abstracts stands.
 * The views must be taken as a set: the top's Liberty is timed against release 1.3.1's partition views.
 
+Release 1.3.2: the stall count over held lines
+----------------------------------------------
+
+Release 1.3.2 changes one register that software sees (doc/interface.rst, section Registers). ``STALL_CYCLES`` of every partition counts the cycles since the last line release or the last cycle with no line held, while any line is held, and reads 0 when none is held; it still stops at 0xFFFF_FFFF. In release 1.3.1 it stayed 0 while one to four lines were held behind a fill that the slice did not take, so a slice whose fill path hung with four or fewer lines pending showed no stall. Software that watches ``STALL_CYCLES`` for a hung slice now sees it in that case too. ``WAITING`` and every other register are unchanged.
+
+For integration:
+
+* The top's own layout and netlist are release 1.3.1's. Its GDS is new only in the eight merged partitions, and its Liberty views are new, timed against release 1.3.2's partition views, with which they must be taken as a set.
+* The partition's GDS, netlist, SPEF and Liberty views are new. Its LEF abstract is release 1.3's, byte for byte.
+* The change is made after release 1.3.1's on release 1.3's routed partition, with three new cells on free sites and every cell of release 1.3 held in place, followed by the partition's timing repair. Ports, pins, outlines, the bump plan, the clock trees and the port budgets are release 1.3's, and every spare cell is still unused.
+
 Status
 ------
 
-Release 1.3.1 is release 1.3's layout with the change of section Release 1.3.1: counters that stop at all ones. Its ports, pins, outlines, bump plan, port budgets and clock trees are release 1.3's. The figures below were recorded by ``SIGNOFF_RECORD=1 make signoff`` from a clean checkout of bcee3e5 (run 035), in which the partition ended SIGNOFF PASS and the top failed its grid and ir checks on the new cells' unconnected supply pins, since fixed in bd46846 with the same GDS and views. The release run (run 036) decides whether release 1.3.1 is signed off under the release bars; until its record says so, it is not. Release 1.3 (run 033) stays signed off for its own layout.
+Release 1.3.2 is release 1.3's layout with the changes of sections Release 1.3.1: counters that stop at all ones, and Release 1.3.2: the stall count over held lines. Its ports, pins, outlines, bump plan, port budgets and clock trees are release 1.3's. The figures below come from the release run, ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout of 1c6692d with an empty build folder (run 038), which ended SIGNOFF PASS at both levels under the release bars, with flat timing and every project check passing. Release 1.3 (run 033) stays signed off for its own layout.
 
 The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (run 020), so integration must not use them. Release 1.1.1's and release 1.2's views are correct for their own layouts only.
 
@@ -239,15 +250,15 @@ The partition's Liberty views of releases 1.0 and 1.1 were timed with no wires (
    * - figure
      - value
    * - setup at SS, partition / top against the views / flat
-     - +11.1 ps / +27.1 ps / +16.8 ps (run 035)
+     - +13.3 ps / +27.1 ps / +17.5 ps (run 038)
    * - hold, partition / top against the views / flat
-     - +8.5 ps / +6.8 ps / +7.6 ps at FF in both modes (run 035)
+     - +8.3 ps / +6.8 ps / +7.6 ps at FF in both modes (run 038)
    * - static IR drop, top / partition / added
-     - partition 0.32% VDD and 0.31% VSS (run 035); the top's was not counted in run 035, since the new cells' supply pins were open
+     - top 0.79% VDD and 0.81% VSS, partition 0.32% and 0.31%, added 1.11% and 1.12% (run 038)
    * - power on the workload run at TT
-     - 315.4 mW, 36.5 mW of it in each partition (run 035)
+     - 315.5 mW, 36.5 mW of it in each partition (run 038)
    * - ring clock offset of the partitions' pins
-     - 8.4 to 123.4 ps at SS and 5.0 to 75.3 ps at FF, against the partition's range of -25 to 140 ps
+     - 8.4 to 123.3 ps at SS and 5.0 to 75.3 ps at FF, against the partition's range of -25 to 140 ps (``make budget-report``, run 038)
    * - spare cells
      - 600 in each partition (24 groups), 1,850 in the top (74 groups), none used
    * - scan chain lengths
@@ -257,9 +268,9 @@ Known limits:
 
 * With hashed destinations a source's head line holds back the lines behind it, and the ``hashed`` run reaches 89.22 GB/s (61.9% of the port rate). The 144.0 GB/s target holds on the rotating workload.
 * The register-file simulation model has a read-error hook: a word whose bits 47 to 14 equal 34'h3_DEAD_0BAD reads back with bit 0 inverted, in every simulation. The real macro has no such behaviour, and a design must not store that pattern in a header word if it simulates with this model.
-* Mutants that survive sign-off's checks: three of 30 at the partition, four of 30 at the top, discussed in the verification note (section Mutants). None is proven unreachable.
+* Mutants that survive sign-off's checks (run 038): two of 30 and one of 20 in control logic at the partition, four of 30 at the top, discussed in the verification note (sections Mutants and Release 1.3.2). None is proven unreachable.
 * Sign-off's rtl check of the partition leaves 149 of its 11,682 compare points, in the ingress SEC-DED decoder's registers and the header macro's write data, to 20,000 random cycles (run 028), while the project's own equivalence check proves the layout netlist equal to the RTL at every output and macro pin (verification note, section Equivalence).
 * A repeat of a line from another slice that overtakes its original while the copy is open has no bench case (review finding R19).
-* Hold is thin at the top (+6.8 ps in sign-off) and setup in the partition (+11.1 ps), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens a clock tree or a padded path must check timing again.
-* In shift mode the partition closes its ring node's hold for a ``ring_clk`` pin from 25 ps before to 140 ps after its ``clk`` pin (doc/budgets.rst, section Ring clock offset). The released layout's late edge is 16.6 ps inside the range at SS. The top's ring balance moves in coarse steps, so a rebuild of either level must be checked with ``make budget-report``.
-* The DRC deck runs on a sample of windows. On release 1.3.1's GDS, five draws of the partition covered 71 of its 108 windows, and 69 of the 92 windows where the change touched a wire or via; the top's default draw covered 286 of its 1,428 windows and all 5 that its own change touched (run 035). The windows of the partitions inside the top are the partition's GDS. The bump plan of section Bump requirement is a requirement on the chiplet.
+* Hold is thin at the top (+6.8 ps in sign-off, run 038) and setup in the partition (+13.3 ps), since hold is padded only where the flow's 10 ps margin is missed. An ECO that lengthens a clock tree or a padded path must check timing again.
+* In shift mode the partition closes its ring node's hold for a ``ring_clk`` pin from 25 ps before to 140 ps after its ``clk`` pin (doc/budgets.rst, section Ring clock offset). The released layout's late edge is 16.7 ps inside the range at SS (run 038). The top's ring balance moves in coarse steps, so a rebuild of either level must be checked with ``make budget-report``.
+* The DRC deck runs on a sample of windows. On release 1.3.2's GDS, five draws of the partition (run 038's default and seeds 1 to 4 on the main build of the same GDS) covered 71 of its 108 windows, and 70 of the 95 windows where the changes touched a wire or via; the top's default draw covered 286 of its 1,428 windows and all 5 that its own change touched (run 038). The windows of the partitions inside the top are the partition's GDS. The bump plan of section Bump requirement is a requirement on the chiplet.

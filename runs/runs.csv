@@ -81,3 +81,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,util_pct,c
 036_release_1_3_1,2026-12-25,xcf_partition,signoff,11.1,0,8.5,,0,9130.9,56.7,25410,93163eb,"SIGNOFF_RELEASE=1 make signoff from a clean checkout inside the tree: SIGNOFF PASS under the release bars with lock, rebuilt, frozen 5 of 5 and record 18 of 18; same GDS as run 035"
 037_release_1_3_2_record,2026-12-25,xcf_partition,eco,-106.3,,13.1,,0,9130.9,56.7,,8ac2457,"main build: both partition change files as one change on release 1.3's routed partition, before the repair; worst path the new D of u_scoreboard.any_waiting, +257.4 ps before the change"
 037_release_1_3_2_record,2026-12-25,xcf_partition,signoff,13.3,0,8.3,,0,9130.9,56.8,25410,a665d47,"signoff run --record on a clean checkout: SIGNOFF PASS with lock, rebuilt and frozen (5 of 5); 301 new cells, 346 added, 29 removed, 306 resized, 183 moved against release 1.3; power 36.5 mW; synthesized cells 20121"
+038_release_1_3_2,2026-12-25,xcf_partition,signoff,13.3,0,8.3,,0,9130.9,56.8,25410,1c6692d,"SIGNOFF_RELEASE=1 make signoff from a clean checkout: SIGNOFF PASS under the release bars with lock, rebuilt, frozen 5 of 5 and record 18 of 18; same GDS as run 037"
+038_release_1_3_2,2026-12-25,xcf_top,signoff,27.1,0,6.8,,0,137639.6,60.3,45599,1c6692d,"SIGNOFF_RELEASE=1 make signoff from a clean checkout: SIGNOFF PASS under the release bars with lock, rebuilt, frozen 6 of 6 and record 18 of 18; timed against the partition's new views; power 315.5 mW; flat +17.5 / +7.6 ps; every project check passed"
